@@ -182,8 +182,8 @@ for a host that answered a snoop.
 4.3 Tables of the partition
 ---------------------------
 
-The request tracker has TRACKER_ENTRIES entries of valid, Tag, line and snoop
-type, and the BI table has 16 entries of valid, BITag and line. Their rules are
+The request tracker has TRACKER_ENTRIES (32) entries of valid, Tag and line, and
+the BI table has 16 entries of valid, BITag and line. Their rules are
 listed below.
 
 .. table:: Tracker and BI table rules
@@ -196,7 +196,9 @@ listed below.
    M2S Req with SnpData or SnpInv, Tag held       replaces the entry, counted as a Tag reuse
    M2S Req with another snoop type                no tracker action
    S2M NDR Cmp, Cmp-S, Cmp-E or Cmp-M, Tag held   frees the entry; Cmp-S and Cmp-E make their grant event
-   S2M NDR Cmp, Cmp-S, Cmp-E or Cmp-M, no entry   counted as unmatched, no event
+   S2M NDR Cmp-S or Cmp-E, no entry               counted as unmatched, no event
+   S2M NDR Cmp or Cmp-M, no entry                 no action (it answers a write or an
+                                                  untracked request)
    S2M BISnp, BITag not held                      allocates the lowest free entry; if none, counted as BI full
    S2M BISnp, BITag held                          replaces the entry, not counted
    M2S BIRsp, BITag held                          frees the entry and makes its event
@@ -249,7 +251,7 @@ The flags are given below. More than one can be set.
    bit   name         set when
    ===== ============ ==================================================================
    0     OUTSIDE      the line is outside the window
-   1     LATE         the event is older than the last event that the root released
+   1     LATE         the event is older than the newest timestamp released so far
    2     COMPETING    REQ_E from h while another host's exclusive request is pending
    3     UNSOLICITED  GRANT_E to h while h has no pending exclusive request
    4     NOT_SHARER   BISNP to h while h is not a sharer
@@ -259,7 +261,8 @@ The flags are given below. More than one can be set.
 The directory and pending-E updates follow the table of the design
 specification. Two events on the same line, or on lines of the same directory
 word, are checked and applied in the order in which the root released them,
-whatever their spacing.
+whatever their spacing. The same holds for events on lines that share a
+pending-E word (the same w[12:6]).
 
 6 Ordering and Markers
 ======================
@@ -297,7 +300,7 @@ listed below.
    0x010         LOG_COUNT      RO     0          violations since the last clear, saturating
    0x100+0x20N   LINKN_DROPPED  RO     0          events of link N dropped at a full FIFO
    0x104+0x20N   LINKN_UNTRACK  RO     0          requests that found the tracker full
-   0x108+0x20N   LINKN_UNMATCH  RO     0          completions with no tracker entry
+   0x108+0x20N   LINKN_UNMATCH  RO     0          Cmp-S and Cmp-E with no tracker entry
    0x10C+0x20N   LINKN_REUSE    RO     0          requests that replaced an entry of their Tag
    0x110+0x20N   LINKN_BIFULL   RO     0          BISnps that found the BI table full
    0x114+0x20N   LINKN_BIUNM    RO     0          BIRsps with no BI table entry
@@ -338,5 +341,25 @@ below.
    ============== ===========================================================================
 
 Records that arrive while a link's FIFO write end is in reset are tracked but
-their entries are discarded without being counted. The minimum reset lengths
-are given in the design specification.
+their entries are discarded without being counted.
+
+A reset must stay asserted for at least the length given below, which covers
+the two-flop synchronizers and the FIFO handshake between lnk_clk and core_clk
+from any start state. A shorter pulse leaves the result undefined.
+
+.. table:: Minimum reset lengths
+
+   ============== ========== ==========================================================
+   reset          minimum    reason
+   ============== ========== ==========================================================
+   lnk_rst_nN     11 ns      4 core_clk and 4 lnk_clk periods of handshake, one period
+                             of synchronizer quantization, 1 ns of margin, at the
+                             slowest lnk_clk period of 1.0003 ns
+   core_rst_n     11 ns      the same handshake, seen from the core side
+   fab_rst_n      6 ns       three fab_clk periods through the fab_clk synchronizer
+   all together   11 ns      the longest of the three
+   ============== ========== ==========================================================
+
+After a link reset ends, lnk_live rises within 17 ns, and after a core reset
+within 13 ns. After a core reset or a window write the merge holds until the
+banks have drained and the 256-cycle sweep has ended (STATUS bit 0 low).

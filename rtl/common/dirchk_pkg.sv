@@ -5,7 +5,7 @@
 package dirchk_pkg;
 
   // ---------------------------------------------------------------- sizes
-  localparam int TRACKER_ENTRIES  = 24;
+  localparam int TRACKER_ENTRIES  = 32;
   localparam int BI_ENTRIES       = 16;
   localparam int FIFO_DEPTH       = 16;
   localparam int LINKS            = 8;
