@@ -1,0 +1,36 @@
+# ============================================================================
+# model.mk                 Murphi directory models, target model
+# ============================================================================
+
+MODEL_SRC     := model/murphi
+MODEL_BUILD   ?= build/model
+MODEL_THREADS ?= 4
+
+model_const = s/^\( *$(1) *:\).*/\1 $(2);/
+model_run   = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) \
+              bash $(MODEL_SRC)/run_model.sh
+
+# ---------------------------------------------------------------- runs
+# The liveness proof of three hosts alone takes over four minutes, so that
+# run checks safety and stuck states only.
+MODEL_MSGS       := $(MODEL_SRC)/dirchk_msgs.m
+MODEL_BANK       := $(MODEL_SRC)/dirchk_bank.m
+MODEL_THREE      := $(call model_const,HOSTS,3);/^liveness/,/^$$/d
+MODEL_FAULTY     := $(call model_const,FAULTY_DEVICE,true)
+MODEL_NO_EVICT   := $(call model_const,EVICT_EVENTS,false)
+MODEL_PLANNED    := $(call model_const,FORWARD_AS_PLANNED,true)
+MODEL_KEEP_FWD   := $(call model_const,SWEEP_CLEARS_FORWARD,false)
+
+.PHONY: model
+model:
+	@failed=0; \
+	run() { $(model_run) "$$@" || failed=$$((failed + 1)); }; \
+	run msgs            $(MODEL_MSGS) pass; \
+	run msgs_faulty     $(MODEL_MSGS) pass '$(MODEL_FAULTY)'; \
+	run msgs_three      $(MODEL_MSGS) pass '$(MODEL_THREE)'; \
+	run msgs_no_evict   $(MODEL_MSGS) 'no violation on legal traffic' '$(MODEL_NO_EVICT)'; \
+	run bank            $(MODEL_BANK) pass; \
+	run bank_planned    $(MODEL_BANK) 'verdict differs from the sequential directory' '$(MODEL_PLANNED)'; \
+	run bank_keep_fwd   $(MODEL_BANK) 'every word matches the sequential directory' '$(MODEL_KEEP_FWD)'; \
+	echo "model: $$((7 - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
