@@ -343,6 +343,11 @@ below.
 Records that arrive while a link's FIFO write end is in reset are tracked but
 their entries are discarded without being counted.
 
+A reset ends at the second rising edge of its own clock after its pin rises,
+when the synchronizer releases the logic. A port takes its first transfer in
+the cycle that follows. An AHB transfer that starts earlier gets OKAY and has
+no effect, as during the reset itself.
+
 A reset must stay asserted for at least the length given below, which covers
 the two-flop synchronizers and the FIFO handshake between lnk_clk and core_clk
 from any start state. A shorter pulse leaves the result undefined.

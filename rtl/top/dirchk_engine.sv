@@ -178,9 +178,16 @@ module dirchk_engine
   localparam int VERDICT_LATENCY = 6;
 
   logic [VERDICT_LATENCY-1:0] choice_history;
+  logic                       reset_seen;
+
+  // The check waits for the first reset, since the flops start anywhere.
+  initial begin
+    reset_seen = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      reset_seen     <= 1'b1;
       choice_history <= '0;
     end else begin
       choice_history <= {choice_history[VERDICT_LATENCY-2:0], root_pop};
@@ -188,7 +195,7 @@ module dirchk_engine
   end
 
   verdict_latency : assert property (
-    @(posedge clk) disable iff (rst) vrd_valid == choice_history[VERDICT_LATENCY-1]
+    @(posedge clk) disable iff (rst || !reset_seen) vrd_valid == choice_history[VERDICT_LATENCY-1]
   );
 `endif
 
