@@ -66,13 +66,13 @@ The ports of dirchk_top are listed below by edge. N runs from 0 to 7.
    scan_clk               in    1       own       scan shift clock, 100 MHz
    test_mode              in    1       static    selects scan_clk at every clock root
    scan_en                in    1       scan_clk  scan shift enable
-   scan_in                in    71      scan_clk  chain inputs
-   scan_out               out   71      scan_clk  chain outputs
+   scan_in                in    79      scan_clk  chain inputs
+   scan_out               out   79      scan_clk  chain outputs
    ====================== ===== ======= ========= ==============================================
 
-Scan chain c of partition N uses scan_in[8N+c] and scan_out[8N+c], where
-chains 0 to 6 are lnk_clk chains and chain 7 is the core_clk chain. Bits 64 to
-69 are the top's core_clk chains and bit 70 its fab_clk chain.
+Scan chain c of partition N uses scan_in[9N+c] and scan_out[9N+c], where
+chains 0 to 7 are lnk_clk chains and chain 8 is the core_clk chain. Bits 72 to
+77 are the top's core_clk chains and bit 78 its fab_clk chain.
 
 3 Partition Ports
 =================
@@ -102,8 +102,8 @@ the core side on the east edge and the scan ports on the south edge.
    scan_clk     in    1       own       scan shift clock
    test_mode    in    1       static    selects scan_clk at both clock roots
    scan_en      in    1       scan_clk  scan shift enable
-   scan_in      in    8       scan_clk  chain inputs, 0 to 6 lnk_clk, 7 core_clk
-   scan_out     out   8       scan_clk  chain outputs
+   scan_in      in    9       scan_clk  chain inputs, 0 to 7 lnk_clk, 8 core_clk
+   scan_out     out   9       scan_clk  chain outputs
    ============ ===== ======= ========= ====================================================
 
 After evt_pop the next event, if the FIFO holds one, is valid in the following

@@ -18,7 +18,7 @@ package dirchk_pkg;
   localparam int CNT_W            = 32;
 
   // ---------------------------------------------------------------- scan ports
-  localparam int PORT_LNK_CHAINS  = 7;
+  localparam int PORT_LNK_CHAINS  = 8;
   localparam int PORT_CORE_CHAINS = 1;
   localparam int PORT_CHAINS      = PORT_LNK_CHAINS + PORT_CORE_CHAINS;
   localparam int TOP_CORE_CHAINS  = 6;

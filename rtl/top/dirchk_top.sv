@@ -109,6 +109,7 @@ module dirchk_top
   logic [LINKS-1:0][EVT_W-1:0]  evt_data;
   logic [LINKS-1:0]             evt_pop;
   logic [LINKS-1:0]             lnk_live;
+  logic [LINKS-1:0]             lnk_live_sampled;
   logic [3:0]                   cnt_sel;
   logic [LINKS-1:0][CNT_W-1:0]  cnt_data;
 
@@ -197,8 +198,8 @@ module dirchk_top
     .scan_clk   (scan_clk),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[7:0]),
-    .scan_out   (scan_out[7:0])
+    .scan_in    (scan_in[8:0]),
+    .scan_out   (scan_out[8:0])
   );
 
   dirchk_port u_port1 (
@@ -219,8 +220,8 @@ module dirchk_top
     .scan_clk   (scan_clk),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[15:8]),
-    .scan_out   (scan_out[15:8])
+    .scan_in    (scan_in[17:9]),
+    .scan_out   (scan_out[17:9])
   );
 
   dirchk_port u_port2 (
@@ -241,8 +242,8 @@ module dirchk_top
     .scan_clk   (scan_clk),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[23:16]),
-    .scan_out   (scan_out[23:16])
+    .scan_in    (scan_in[26:18]),
+    .scan_out   (scan_out[26:18])
   );
 
   dirchk_port u_port3 (
@@ -263,8 +264,8 @@ module dirchk_top
     .scan_clk   (scan_clk),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[31:24]),
-    .scan_out   (scan_out[31:24])
+    .scan_in    (scan_in[35:27]),
+    .scan_out   (scan_out[35:27])
   );
 
   dirchk_port u_port4 (
@@ -285,8 +286,8 @@ module dirchk_top
     .scan_clk   (scan_clk),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[39:32]),
-    .scan_out   (scan_out[39:32])
+    .scan_in    (scan_in[44:36]),
+    .scan_out   (scan_out[44:36])
   );
 
   dirchk_port u_port5 (
@@ -307,8 +308,8 @@ module dirchk_top
     .scan_clk   (scan_clk),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[47:40]),
-    .scan_out   (scan_out[47:40])
+    .scan_in    (scan_in[53:45]),
+    .scan_out   (scan_out[53:45])
   );
 
   dirchk_port u_port6 (
@@ -329,8 +330,8 @@ module dirchk_top
     .scan_clk   (scan_clk),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[55:48]),
-    .scan_out   (scan_out[55:48])
+    .scan_in    (scan_in[62:54]),
+    .scan_out   (scan_out[62:54])
   );
 
   dirchk_port u_port7 (
@@ -351,8 +352,8 @@ module dirchk_top
     .scan_clk   (scan_clk),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[63:56]),
-    .scan_out   (scan_out[63:56])
+    .scan_in    (scan_in[71:63]),
+    .scan_out   (scan_out[71:63])
   );
 
   // The flow stitches the top's own chains.
@@ -549,7 +550,7 @@ module dirchk_top
     .clear_toggle  (clear_toggle),
     .core_rst      (core_rst),
     .sweep_running (sweep_running),
-    .lnk_live      (lnk_live),
+    .lnk_live      (lnk_live_sampled),
     .log_count     (log_count),
     .cnt_sel       (cnt_sel),
     .cnt_link      (cnt_link),
@@ -562,17 +563,19 @@ module dirchk_top
   );
 
   dirchk_ahb_core u_ahb_core (
-    .clk           (core_clk_root),
-    .fab_rst       (fab_rst),
-    .window_toggle (window_toggle),
-    .clear_toggle  (clear_toggle),
-    .cnt_link      (cnt_link),
-    .sweep_running (sweep_running),
-    .cnt_value     (cnt_value),
-    .window_write  (window_write),
-    .sweep_busy    (sweep_busy),
-    .log_clear     (log_clear),
-    .cnt_data      (cnt_data)
+    .clk              (core_clk_root),
+    .fab_rst          (fab_rst),
+    .window_toggle    (window_toggle),
+    .clear_toggle     (clear_toggle),
+    .cnt_link         (cnt_link),
+    .sweep_running    (sweep_running),
+    .lnk_live_sampled (lnk_live_sampled),
+    .cnt_value        (cnt_value),
+    .window_write     (window_write),
+    .sweep_busy       (sweep_busy),
+    .log_clear        (log_clear),
+    .lnk_live         (lnk_live),
+    .cnt_data         (cnt_data)
   );
 
 endmodule

@@ -1,0 +1,91 @@
+.. ============================================================================
+.. design_review.rst        Review findings and their coverage
+.. ============================================================================
+
+==============================
+Atrium-DIRCHK Design Review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through it.
+The table below gives each fault that was shown, its severity, the change that
+answers it and the test or run that would fail without that change. Test runs
+are named as the testbench names them (+test=NAME), models as in the Protocol
+Models document.
+
+.. table:: Review findings
+
+   ====== ======== ========================================== ========================================== ==========================================
+   id     severity failing case                               fix                                        covered by
+   ====== ======== ========================================== ========================================== ==========================================
+   DR-1   high     One link sends an event every cycle while  The front end sends Idle on M2S in every    Run busy: 1,200 events from link 0 beside
+                   seven links send Idle only now and then.   idle cycle, the partition writes a marker   seven idle links, every verdict checked,
+                   The busy link's events wait for the idle   whenever its FIFO is empty and time has    all DROPPED counters zero.
+                   links' markers and its FIFO overflows,     advanced, and each merge node keeps a
+                   losing about half of the events.           standing bound per input, so markers take
+                                                              no queue slot.
+   DR-2   high     A host writes back or cleanly evicts its   EVICT event from MemWr or MemWrPtl that    Model msgs_no_evict fails and msgs passes;
+                   line and another host then gets Cmp-S or   gives up the line and from MemClnEvct,     run directed (evict cases) and run models
+                   Cmp-E with no BISnp. The directory still   which removes the host without a check.    (T7, T8) expect no violation.
+                   lists the first host and reports a false
+                   violation.
+   DR-3   high     Requests that never get Cmp-S or Cmp-E     Only SnpData and SnpInv requests           Run tracker: 144 requests without a grant,
+                   fill the tracker for good, and a reused    allocate, any final NDR frees, and a       then 64 graded requests that must all be
+                   Tag matches two entries, one of them       request that hits its own Tag replaces     tracked; Tag reuse, full tracker and full
+                   stale.                                     the entry and is counted.                  BI table with their counters.
+   DR-4   high     A GRANT_E of the old window waits in the   On core reset or a window write the root   Model bank_keep_fwd fails and bank passes;
+                   bank's write buffer when WINDOW_BASE is    holds, the banks drain, the forwards are   run directed (window cases) and run
+                   written. The next event on the same word   invalidated, and then the sweep owns the   models (T6).
+                   forwards the old word into the new         SRAM ports.
+                   window.
+   DR-5   medium   A two-event drop steps the Gray drop       Every counter steps by at most one per     Run drops: counter reads during two-event
+                   counter by two, so the core side can read  lnk_clk cycle, with one counter per slot   drops never fall and end at the bench's
+                   a torn value, and a counter read during a  or stream added by the AHB slave, and a    count; reads during a link reset get
+                   link reset returns garbage with OKAY.      read of a link's counters while its        ERROR.
+                                                              lnk_live is low gets ERROR.
+   DR-6   high     The leaf's compare-and-pop loop had 100 ps The partition presents the head event from Placed timing of the leaf paths at both
+                   at the top under the first partition       flops with an 800 ps output budget, and    levels in the trial netlist run record.
+                   budgets, against about 270 ps needed.      evt_pop arrives at 700 ps, which leaves
+                                                              the top about 500 ps.
+   DR-7   medium   Back-to-back log reads during one          The violation queue has priority for the   Run log: 300 violations at one per cycle
+                   violation per cycle fill the queue, so a   log SRAM, and a log read waits with        during 512 back-to-back log reads; all
+                   violation among the first 256 is lost or   HREADYOUT low.                             256 entries and LOG_COUNT exact.
+                   the verdict latency breaks.
+   DR-8   medium   SRAM clock pins balanced with their launch The SRAM clock pins are clocked about      The hold-buffer share script and SRAM pin
+                   flops leave every SRAM input about 28 ps   40 ps before their bank registers, inside  hold at FF after the top's clock tree.
+                   short of the macros' 50 ps hold at FF, and the 100 ps skew limit.
+                   hold repair then costs 6 to 11% of the
+                   top's area.
+   R2-1   high     GRANT_S to host 1 and then GRANT_E to      The write buffer keeps its word after the  Model bank_planned fails and bank passes;
+                   host 2 on one line, two or three cycles    write, and B2 forwards it whenever the     run directed (forward cases at root
+                   apart in one bank. The second event reads  bank's previous event used the same word,  spacings 2 to 7) and run models (T1 to T5)
+                   the SRAM before the first one's write, and pending or not. Pending-E has its own     expect E_SHARED and both updates.
+                   the planned forward (only while the write  compare on its own word.
+                   is pending) never fires, so no violation
+                   is reported and an update is lost.
+   R2-2   high     Timestamps wrap after 2^40 ns. With plain  Every timestamp comparison in the          Run wrap: traffic that crosses 2^40,
+                   compares, the first event after the wrap   partition, merge, late check and           checked and recorded, none late; pytest
+                   is late and bypasses the directory, as     reference model uses the sign of the       cases of the reference model.
+                   does every event after it.                 40-bit difference.
+   ====== ======== ========================================== ========================================== ==========================================
+
+2 Findings of the Protocol Models
+=================================
+
+The model checks found the faults below in the written rules. They are
+answered in the Interface Specification.
+
+.. table:: Model findings
+
+   ====== ======== ========================================== ========================================== ==========================================
+   id     severity failing case                               fix                                        covered by
+   ====== ======== ========================================== ========================================== ==========================================
+   M-1    medium   Every write-back is answered by a plain    Only a Cmp-S or Cmp-E without a tracker    Run tracker (grants ahead of their
+                   Cmp with no tracker entry, so the          entry counts as unmatched.                 requests) and the reference model's
+                   unmatched counter counted normal writes.                                              pytest case for a plain Cmp.
+   M-2    low      Two events on lines that share a           The release order is kept for lines of one Model bank and run models (T4).
+                   pending-E word but not a directory word    pending-E word as well.
+                   could be applied out of order.
+   ====== ======== ========================================== ========================================== ==========================================

@@ -1,0 +1,231 @@
+.. ============================================================================
+.. floorplan_top.rst        Floorplan, pins and power grid of the top level
+.. ============================================================================
+
+==============================
+Atrium-DIRCHK Top Floorplan
+==============================
+
+1 Outline
+=========
+
+The top level dirchk_top is a tall block with the eight partitions stacked
+along its west edge and two SRAM columns to their east. Data flows from west
+to east. The link records enter on the west edge, pass the partitions and
+their merge leaves, reach the spine between the SRAM columns, and leave as
+verdicts on the east edge. The AHB-Lite slave and the log sit at the north
+end, and the scan ports are on the south edge.
+
+The outline is computed by the floorplan scripts from the loaded masters, so
+it follows the partition abstract and the SRAM views. The figures in this
+document are for the partition outline of 158.436 x 52.920 um that the
+partition's placed database gives. The outline is given below.
+
+.. table:: Die and core
+
+   ======== ========== ========== ============ ============
+   area     x0 (um)    y0 (um)    x1 (um)      y1 (um)
+   ======== ========== ========== ============ ============
+   die      0          0          237.924      482.220
+   core     0          1.080      237.924      481.140
+   ======== ========== ========== ============ ============
+
+The core is inset by 1.08 um (four rows) at the north and south edges only.
+The M5 straps of the grid end at the core edge there, so the M5 pins on those
+edges never touch a strap. The west and east edges carry M4 pins, which no
+strap uses, and the core reaches the die there.
+
+1.1 Width
+---------
+
+The width is the sum of the columns from west to east: the west strip, the
+partition, the leaf channel, column A, its halo, the rows of the spine, the
+halo of column B and column B. With a partition width of 158.436 um and
+SRAMs 16.72 um wide it is
+
+   4.00 + 158.436 + 10.00 + 16.72 + 2.00 + 28.00 + 2.00 + 16.72 = 237.876 um,
+
+which is rounded up to a multiple of 0.108 um (two placement sites) as
+237.924 um. Column B takes the rounding and stays flush with the east edge,
+so no row is left between it and the edge.
+
+1.2 Height
+----------
+
+The partition stack is eight partitions and seven 4.32 um channels,
+
+   8 x 52.92 + 7 x 4.32 = 453.60 um,
+
+above a south strip of 4.32 um for the scan port buffers. The log SRAM sits
+above the directory SRAM u_dir_b0_s1, and with its halo it reaches 22.1 um
+above the stack. This north strip also takes the AHB slave and the log
+logic. The core is rounded up to whole rows and the die adds the two 1.08 um
+pin strips, which gives 482.22 um. The aspect ratio is 482.22 / 237.924 =
+2.03.
+
+2 Regions
+=========
+
+The regions from west to east are given below. Each x range is measured
+between macro edges. A macro's 2 um halo lies inside the region beside it.
+
+.. table:: Regions
+
+   ================ ================ =====================================================================
+   region           x (um)           content
+   ================ ================ =====================================================================
+   west strip       0 to 4.03        input buffers of the 2,080 link ports, rows of 2.0 um
+   partition column 4.03 to 162.47   u_port0 (north) to u_port7 (south), all R0
+   leaf channel     162.47 to 172.44 merge leaves beside their partition pairs, rows of 5.97 um
+   SRAM column A    172.44 to 189.16 u_dir_bB_s0 and u_pend_bB, mirrored (MY) so that their pins face east
+   spine            189.16 to 221.20 middle nodes, root, dispatch, bank pipelines and verdict OR, rows of
+                                     28.05 um
+   SRAM column B    221.20 to 237.92 u_dir_bB_s1 and u_log, R0 so that their pins face west
+   ================ ================ =====================================================================
+
+The leaf channel is 9.97 um wide, inside the 10 um limit of a channel. It is
+sized for the leaves rather than for routing. A leaf holds about 270 flops
+and its compare logic, about 300 um2 of cells, and the channel offers
+110.16 x 5.97 = 657 um2 of rows beside each partition pair. The event pins of
+the partitions cross column A to the spine on M5 to M7, above the SRAMs'
+blockage of M1 to M4.
+
+The strips along the north and south edges hold full-width rows. The gap of
+column B between banks 1 and 2 (y = 204.19 to 234.67 um) holds the verdict
+output registers beside the east pins.
+
+3 Macro Placement
+=================
+
+3.1 Partitions
+--------------
+
+The partitions are found by their master, dirchk_port, and by the instance
+name u_portN. They are placed at x = 4 um, u_port7 at y = 5.40 um and each
+next one 57.24 um (52.92 + 4.32) higher, so that u_port0 is at the north end.
+place_macro snaps each origin so that the partition's pins lie on the top's
+tracks, which moves it by at most one track pitch. The placed origins are
+given below.
+
+.. table:: Partition origins
+
+   ========== ======= ============ ============
+   instance   orient  x (um)       y (um)
+   ========== ======= ============ ============
+   u_port0    R0      4.032        406.080
+   u_port1    R0      4.032        348.864
+   u_port2    R0      4.032        291.600
+   u_port3    R0      4.032        234.384
+   u_port4    R0      4.032        177.120
+   u_port5    R0      4.032        119.904
+   u_port6    R0      4.032        62.640
+   u_port7    R0      4.032        5.424
+   ========== ======= ============ ============
+
+3.2 SRAMs
+---------
+
+The SRAMs are found by their masters and by the instance names u_dir_bB_sS,
+u_pend_bB and u_log. Bank B serves the partition pair u_port(2B) and
+u_port(2B+1). In column A the bank's directory SRAM, a 4 um gap (two halos)
+and its pending-E SRAM form a group of 84.0 + 4 + 21.6 = 109.6 um, which is
+centred on the pair's 110.16 um span. The second directory SRAM of the bank
+sits in column B at the same height, so the two face each other across the
+spine. The log sits 4 um above u_dir_b0_s1. The placed origins are given
+below.
+
+.. table:: SRAM origins
+
+   ================ ================= ====== ========== ==========
+   instance         master            orient x (um)     y (um)
+   ================ ================= ====== ========== ==========
+   u_pend_b0        fakeram7_128x64   MY     172.436    437.136
+   u_dir_b0_s0      fakeram_256x128   MY     172.436    349.152
+   u_dir_b0_s1      fakeram_256x128   R0     221.204    349.152
+   u_pend_b1        fakeram7_128x64   MY     172.436    322.656
+   u_dir_b1_s0      fakeram_256x128   MY     172.436    234.672
+   u_dir_b1_s1      fakeram_256x128   R0     221.204    234.672
+   u_pend_b2        fakeram7_128x64   MY     172.436    208.176
+   u_dir_b2_s0      fakeram_256x128   MY     172.436    120.192
+   u_dir_b2_s1      fakeram_256x128   R0     221.204    120.192
+   u_pend_b3        fakeram7_128x64   MY     172.436    93.696
+   u_dir_b3_s0      fakeram_256x128   MY     172.436    5.712
+   u_dir_b3_s1      fakeram_256x128   R0     221.204    5.712
+   u_log            fakeram_256x64    R0     221.204    437.136
+   ================ ================= ====== ========== ==========
+
+Every SRAM carries a 2 um halo, which is stored on the instance, and the rows
+are cut 2 um from every macro. The groups of column A stand 4.88 um apart,
+which leaves three rows across the column between banks.
+
+3.3 Rows and taps
+-----------------
+
+Taps are placed every 50 um along each row with the next row staggered by
+25 um, and every row segment ends in a tap at both ends. The shortest
+segments are the 2.0 um rows of the west strip and the 5.97 um rows of the
+leaf channel, which hold only their two end taps. No cell is farther than
+25 um from a tap in its own row.
+
+4 Pins
+======
+
+The pins are placed after the macros, so that each link pin can be set level
+with the partition pin that it feeds. Every pin is 0.24 um deep and lies on a
+track of its layer. The pins are given below by edge.
+
+.. table:: Pins by edge
+
+   ====== ============================================ ====== ====== ========================================
+   edge   signals                                      pins   layer  placement
+   ====== ============================================ ====== ====== ========================================
+   west   lnk_clkN, lnk_rst_nN, lnkN_m2s_*, lnkN_s2m_* 2,080  M4     at the y of the partition pin it feeds
+   east   vrd_valid and the vrd_* fields               71     M4     0.384 um apart, centred on the column B
+                                                                     gap between banks 1 and 2
+   north  ahb_* inputs, core_rst_n, core_clk, fab_clk, 118    M5     0.576 um apart from x = 158.2 to
+          fab_rst_n, ahb_* outputs                                   225.6 um, clocks over the spine middle
+   south  scan_in[0:63], scan_out[0:63]                128    M5     in chain order under the partition
+                                                                     column, 1.238 um apart
+   south  scan_clk, test_mode, scan_en,                17     M5     0.576 um apart under the spine
+          scan_in[64:70], scan_out[64:70]
+   ====== ============================================ ====== ====== ========================================
+
+A link net therefore crosses the west strip on one M4 track, through its input
+buffer, and the top's link pins keep the partition's own pin pitch within
+each partition's span.
+
+5 Power Grid
+============
+
+The grid is the top's own pdngen script. The standard cells get M1 and M2
+rails, which M5 straps feed. M6 straps cross the whole block, over the
+partitions and the SRAMs, and the M7 straps above them are the block's supply
+pins. The straps are given below.
+
+.. table:: Straps of the core grid
+
+   ====== ============ ============== ============ ============ ==============================
+   layer  width (um)   spacing (um)   pitch (um)   offset (um)  role
+   ====== ============ ============== ============ ============ ==============================
+   M1     0.018        rail           0.54         0            rails along the rows
+   M2     0.018        rail           0.54         0            rails along the rows
+   M5     0.120        0.072          5.40         0.300        feed the rails
+   M6     0.288        0.096          5.40         0.513        cross the partitions and SRAMs
+   M7     0.544        0.352          10.80        2.000        supply pins of the block
+   ====== ============ ============== ============ ============ ==============================
+
+The SRAMs block M1 to M4 and bring VDD and VSS out as M4 bars across their
+width. A macro grid puts M5 straps of 0.12 um at a 2.16 um pitch over each
+SRAM, with vias to the bars below and to the M6 straps above. The partitions
+bring their supply out as M5 straps, and a macro grid with no straps of its
+own joins them to the M6 straps that cross them.
+
+The vias between the M6 and M7 straps use a cut pitch of 0.078 um in both
+directions. The default arrays put the V6 cuts 34 nm apart, below the 45 nm
+spacing rule of the kit.
+
+6 Layers
+========
+
+Signals route on M2 to M7, and M7 is the top routing layer. The partitions
+use M1 to M5, so the top's wires cross them on M6 and M7 only.

@@ -1,0 +1,6 @@
+# ============================================================================
+# save_image.tcl           Picture of a placed or routed database
+# ============================================================================
+
+read_db $::env(CHECK_ODB)
+save_image -resolution 0.05 $::env(IMAGE_FILE)

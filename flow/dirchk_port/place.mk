@@ -1,0 +1,16 @@
+# ============================================================================
+# place.mk                 Placement settings of the port partition
+# ============================================================================
+
+export PLACE_DENSITY            = 0.66
+
+# ---------------------------------------------------------------- scan chains
+export POST_GLOBAL_PLACE_TCL    = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_IN_PORT             = scan_in
+export SCAN_OUT_PORT            = scan_out
+export SCAN_DOMAINS             = lnk_clk:0-7 core_clk:8
+export SCAN_MAX_LENGTH          = 1000
+export SCAN_ASYNC_INPUTS        = lnk_rst_n core_rst_n
+export SCAN_LANE_WIDTH          = 3.0
+export SCAN_PORT_BUFFER         = BUFx2_ASAP7_75t_L
+export POST_DETAIL_PLACE_TCL    = $(COMMON_DIR)/place_repair.tcl

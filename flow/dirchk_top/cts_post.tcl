@@ -1,0 +1,152 @@
+# ============================================================================
+# cts_post.tcl             Clock tree completion and repair of the top level
+# ============================================================================
+
+# Latest arrival of a clock's rising edge at a pin, in ps, counted from the
+# edge at its source. The arrivals are valid once the clocks are propagated.
+proc top_clock_arrival { pin_name clock_name } {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set clock [sta::find_clock $clock_name]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { ![regexp "\\s$clock_name \\^ \\(clock" [$path tag]] } {
+      continue
+    }
+    set arrival [expr { [$path arrival] - [$clock time rise] }]
+    if { $latest == "" || $arrival > $latest } {
+      set latest $arrival
+    }
+  }
+  $paths finish
+  if { $latest == "" } {
+    return ""
+  }
+  return [sta::time_sta_ui $latest]
+}
+
+proc top_mean { values } {
+  if { [llength $values] == 0 } {
+    return ""
+  }
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+# Mean clock arrival at the clock pins of the registers under a pattern
+proc top_register_arrival { pattern clock_name } {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_cells $pattern] -filter "is_clock"] {
+    set arrival [top_clock_arrival [get_full_name $pin] $clock_name]
+    if { $arrival != "" } {
+      lappend arrivals $arrival
+    }
+  }
+  return [top_mean $arrivals]
+}
+
+# Registers within a few cells of an instance's outputs
+proc top_output_registers { inst } {
+  set found {}
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      lappend pending [list [$iterm getNet] 0]
+    }
+  }
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending entry]
+    lassign $entry net depth
+    foreach load [$net getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set cell [$load getInst]
+      set master [$cell getMaster]
+      if { [$master isBlock] } {
+        continue
+      }
+      if { [$master isSequential] } {
+        lappend found $cell
+      } elseif { $depth < 4 } {
+        foreach output [$cell getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend pending [list [$output getNet] [expr { $depth + 1 }]]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- SRAM clock pins
+# Each SRAM joins the input net of the clock buffer that drives most of its
+# output registers, one stage ahead of them. It is then clocked about one
+# buffer delay (near 40 ps) before the registers, which spares the hold
+# buffers on its inputs at the fast corner.
+set block [ord::get_db_block]
+dict for {name root_net} $::sram_clock_nets {
+  set sram [$block findInst $name]
+  set counts [dict create]
+  foreach register [top_output_registers $sram] {
+    set net [[$register findITerm CLK] getNet]
+    if { $net != "NULL" } {
+      dict incr counts [$net getName]
+    }
+  }
+  if { [dict size $counts] == 0 } {
+    utl::warn FLW 912 "$name: no output register found, it rejoins $root_net."
+    [$sram findITerm clk] connect [$block findNet $root_net]
+    continue
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set tap [$block findNet $leaf]
+  set driver [$tap getFirstOutput]
+  if { $driver != "NULL" } {
+    foreach iterm [[$driver getInst] getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        set tap [$iterm getNet]
+      }
+    }
+  }
+  [$sram findITerm clk] connect $tap
+}
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- fab_clk against core_clk
+# fab_clk is delayed at its root until it reaches the crossing registers
+# within 30 ps of core_clk, because the 2:1 crossing is timed with no
+# synchronizer in both directions.
+set fab_root [get_nets -of_objects [get_pins u_fab_clk_mux.u_mux/Y]]
+for { set step 0 } { $step < 24 } { incr step } {
+  set core_arrival [top_register_arrival u_ahb_core.* core_clk]
+  set fab_arrival [top_register_arrival u_ahb.* fab_clk]
+  set lag [expr { $core_arrival - $fab_arrival }]
+  utl::info FLW 913 [format "fab_clk crossing: core %.1f ps, fab %.1f ps" $core_arrival $fab_arrival]
+  if { $lag < 15 } {
+    break
+  }
+  # insert_buffer appends a number to the names that it is given, so the new
+  # root is found from the buffer itself.
+  insert_buffer -net [get_full_name $fab_root] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name fab_clk_delay_$step -net_name fab_clk_delay_$step
+  set buffer [lindex [get_cells fab_clk_delay_$step*] 0]
+  set fab_root [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  estimate_parasitics -placement
+}
+if { $lag < -30 || $lag > 30 } {
+  utl::warn FLW 914 [format "fab_clk misses core_clk by %.1f ps at the crossing." $lag]
+}
+
+# ---------------------------------------------------------------- repair on the built tree
+# The partitions' own insertion comes from their timing views.
+source [file join [file dirname [info script]] .. common post_cts.tcl]
+report_clock_latency -clocks {core_clk fab_clk} -include_internal_latency
+dict for {name root_net} $::sram_clock_nets {
+  set pin [get_full_name [get_pins $name/clk]]
+  utl::info FLW 915 [format "%s clock at %.1f ps" $pin [top_clock_arrival $pin core_clk]]
+}

@@ -1,0 +1,153 @@
+# ============================================================================
+# pins.tcl                 Top-level pin placement by edge
+# ============================================================================
+
+source [file join [file dirname [info script]] regions.tcl]
+
+set regions [top_regions]
+set block [ord::get_db_block]
+lassign [dict get $regions die] die_x0 die_y0 die_x1 die_y1
+
+# place_pin takes the centre of the pin shape, which reaches 0.24 um in
+set pin_depth 0.240
+set west_x [expr { $die_x0 + $pin_depth / 2 }]
+set east_x [expr { $die_x1 - $pin_depth / 2 }]
+set north_y [expr { $die_y1 - $pin_depth / 2 }]
+set south_y [expr { $die_y0 + $pin_depth / 2 }]
+
+proc top_port_names { pattern } {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [string match $pattern [$bterm getName]] } {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Nearest track of a layer, along x for a vertical layer and y otherwise
+proc top_on_track { layer_name value } {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if { [$layer getDirection] == "VERTICAL" } {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set dbu [ord::microns_to_dbu $value]
+  set track [expr { round(double($dbu - $origin) / $step) }]
+  return [ord::dbu_to_microns [expr { $origin + $track * $step }]]
+}
+
+# Spread pins on tracks from a centre at a fixed pitch, in the order given.
+# The row of pins must fit between low and high.
+proc top_spread { names centre pitch layer_name low high } {
+  set first [expr { $centre - $pitch * ([llength $names] - 1) / 2.0 }]
+  set last [expr { $first + $pitch * ([llength $names] - 1) }]
+  if { $first < $low || $last > $high } {
+    utl::error FLW 908 [format "%d pins from %.3f to %.3f leave the edge (%.3f to %.3f)." \
+      [llength $names] $first $last $low $high]
+  }
+  set spots {}
+  for { set i 0 } { $i < [llength $names] } { incr i } {
+    lappend spots [top_on_track $layer_name [expr { $first + $i * $pitch }]]
+  }
+  return $spots
+}
+
+# ---------------------------------------------------------------- west, links
+# Each link pin sits level with its partition pin, so the net crosses the
+# west strip on one M4 track through its input buffer.
+set link_pins 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "dirchk_port" } {
+    continue
+  }
+  if { ![regexp {^u_port(\d)$} [$inst getName] -> n] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    switch -regexp -matchvar parts -- $pin {
+      {^lnk_clk$} { set port lnk_clk$n }
+      {^lnk_rst_n$} { set port lnk_rst_n$n }
+      {^(m2s|s2m)_(.*)$} { set port lnk${n}_[lindex $parts 1]_[lindex $parts 2] }
+      default { continue }
+    }
+    set box [$iterm getBBox]
+    set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    place_pin -pin_name $port -layer M4 -location [list $west_x $y] \
+      -pin_size {0.240 0.024} -force_to_die_boundary
+    incr link_pins
+  }
+}
+
+# ---------------------------------------------------------------- east, verdicts
+# The verdict output registers sit in the column B gap between banks 1 and 2.
+lassign [dict get $regions verdict_gap] gap_y0 gap_y1
+set verdicts [concat vrd_valid [top_port_names vrd_link*] [top_port_names vrd_kind*] \
+  [top_port_names vrd_class*] [top_port_names vrd_other*] [top_port_names vrd_flags*] \
+  [top_port_names vrd_index*] [top_port_names vrd_ts*]]
+foreach port $verdicts y [top_spread $verdicts [expr { ($gap_y0 + $gap_y1) / 2.0 }] 0.384 M4 $gap_y0 $gap_y1] {
+  place_pin -pin_name $port -layer M4 -location [list $east_x $y] \
+    -pin_size {0.240 0.024} -force_to_die_boundary
+}
+
+# ---------------------------------------------------------------- north, clocks and AHB
+# Clocks and resets sit in the middle of the spine, where the trees start.
+# AHB inputs lie to the west of them and outputs to the east, over the
+# slave at the north end of the spine.
+lassign [dict get $regions spine] spine_x0 spine_x1
+set spine_mid [expr { ($spine_x0 + $spine_x1) / 2.0 }]
+set ahb_inputs {}
+set ahb_outputs {}
+foreach port [top_port_names ahb_*] {
+  if { [[$block findBTerm $port] getIoType] == "OUTPUT" } {
+    lappend ahb_outputs $port
+  } else {
+    lappend ahb_inputs $port
+  }
+}
+set north [concat $ahb_inputs {core_rst_n core_clk fab_clk fab_rst_n} $ahb_outputs]
+set centre [expr { $spine_mid - 0.576 * ([llength $ahb_inputs] - [llength $ahb_outputs]) / 2.0 }]
+foreach port $north x [top_spread $north $centre 0.576 M5 $die_x0 $die_x1] {
+  place_pin -pin_name $port -layer M5 -location [list $x $north_y] \
+    -pin_size {0.024 0.240} -force_to_die_boundary
+}
+
+# ---------------------------------------------------------------- south, scan
+# Partition chains lie under the partition column in chain order, and the
+# top's own chains and the test controls under the spine.
+lassign [dict get $regions partition_column] column_x0 column_x1
+set port_chains {}
+for { set chain 0 } { $chain < 64 } { incr chain } {
+  lappend port_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set pitch [expr { ($column_x1 - $column_x0) / [llength $port_chains] }]
+foreach port $port_chains x [top_spread $port_chains [expr { ($column_x0 + $column_x1) / 2.0 }] $pitch M5 $column_x0 $column_x1] {
+  place_pin -pin_name $port -layer M5 -location [list $x $south_y] \
+    -pin_size {0.024 0.240} -force_to_die_boundary
+}
+set top_chains {scan_clk test_mode scan_en}
+for { set chain 64 } { $chain < 71 } { incr chain } {
+  lappend top_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+foreach port $top_chains x [top_spread $top_chains $spine_mid 0.576 M5 $spine_x0 $spine_x1] {
+  place_pin -pin_name $port -layer M5 -location [list $x $south_y] \
+    -pin_size {0.024 0.240} -force_to_die_boundary
+}
+
+# ---------------------------------------------------------------- every port placed
+set loose {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [$bterm getFirstPinPlacementStatus] == "NONE" } {
+    lappend loose [$bterm getName]
+  }
+}
+if { [llength $loose] > 0 } {
+  utl::error FLW 906 "Ports left without a place: [lrange $loose 0 9]"
+}
+utl::info FLW 907 "Placed $link_pins link pins level with their partitions."

@@ -1,0 +1,112 @@
+# ============================================================================
+# top.mk                   Top-level stages on OpenROAD-flow-scripts
+# ============================================================================
+
+# The stages follow flow/flow.mk: each runs when the hash of its inputs
+# differs from its stamp, and the stamp of the stage before is one of its
+# inputs.
+
+FLOW_HOME        ?= /opt/orfs/flow
+TOP_DESIGN       := flow/dirchk_top
+TOP_WORK         := $(CURDIR)/build/dirchk_top
+TOP_RESULTS      := $(TOP_WORK)/results/asap7/dirchk_top/base
+TOP_STAMPS       := $(TOP_WORK)/stamps
+TOP_STAGE        := flow/common/stage.sh
+PORT_VIEWS       ?= $(TOP_WORK)/port_views
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on the command
+# line, as for the partition. DFFHQx4 has no scan twin.
+TOP_DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+TOP_THREADS      := 4
+TOP_SETTINGS     := "text:threads=$(TOP_THREADS)" "text:dont_use=$(TOP_DONT_USE)"
+TOP_ORFS          = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                      DESIGN_CONFIG=$(CURDIR)/$(TOP_DESIGN)/config.mk WORK_HOME=$(TOP_WORK) \
+                      NUM_CORES=$(TOP_THREADS) PORT_VIEWS=$(PORT_VIEWS) \
+                      DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+# ---------------------------------------------------------------- stage inputs
+TOP_VIEWS_IN     := $(PORT_VIEWS)/dirchk_port.lef $(PORT_VIEWS)/dirchk_port_slow.lib \
+                    $(PORT_VIEWS)/dirchk_port_fast.lib
+TOP_SYNTH_IN     := $(TOP_DESIGN)/config.mk $(TOP_VIEWS_IN) \
+                    $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) \
+                    flow/common/asap7_clk_gate.sv flow/common/asap7_clk_mux.sv
+TOP_SDC_IN       := $(TOP_DESIGN)/flow.sdc constraints/dirchk_top.func.sdc
+TOP_FLOOR_IN     := $(TOP_SDC_IN) $(TOP_DESIGN)/regions.tcl $(TOP_DESIGN)/outline.tcl \
+                    $(TOP_DESIGN)/macros.tcl $(TOP_DESIGN)/pins.tcl $(TOP_DESIGN)/scan_swap.tcl \
+                    $(TOP_DESIGN)/pdn.tcl flow/common/tapcell.tcl
+TOP_PLACE_IN     := $(TOP_DESIGN)/place_resize.tcl flow/common/scan_stitch.tcl \
+                    flow/common/place_repair.tcl
+TOP_CTS_IN       := $(TOP_SDC_IN) $(TOP_DESIGN)/cts_pre.tcl $(TOP_DESIGN)/cts_post.tcl \
+                    flow/common/pre_cts.tcl flow/common/post_cts.tcl
+
+.PHONY: top-port-views top-synth top-floorplan top-place top-cts
+.PHONY: top-report top-check top-image
+
+# ---------------------------------------------------------------- partition views
+# Views of the placed partition, written in one session a corner because a
+# session with several corners gives every view the slow clock to output.
+PORT_RESULTS     ?= $(CURDIR)/build/dirchk_port/results/asap7/dirchk_port/base
+PORT_SOURCE      ?= 3_place
+VIEW_WORK        := $(TOP_WORK)/port_abstract
+VIEW_RESULTS     := $(VIEW_WORK)/results/asap7/dirchk_port/base
+PORT_VIEW_ORFS    = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                      DESIGN_CONFIG=$(CURDIR)/flow/dirchk_port/config.mk WORK_HOME=$(VIEW_WORK) \
+                      NUM_CORES=$(TOP_THREADS) ABSTRACT_SOURCE=$(PORT_SOURCE) \
+                      'SLOW_LIB_FILES=$$(WC_NLDM_LIB_FILES)' \
+                      'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES)' \
+                      'FAST_LIB_FILES=$$(BC_NLDM_LIB_FILES)'
+
+top-port-views:
+	test -f $(PORT_RESULTS)/$(PORT_SOURCE).odb
+	mkdir -p $(VIEW_RESULTS) $(PORT_VIEWS)
+	cp $(PORT_RESULTS)/$(PORT_SOURCE).odb $(PORT_RESULTS)/$(PORT_SOURCE).sdc $(VIEW_RESULTS)/
+	for corner in slow typ fast; do \
+	  $(PORT_VIEW_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(VIEW_RESULTS)/dirchk_port_$$corner.lib $(PORT_VIEWS)/ || exit 1; \
+	  $(if $(filter 3_%,$(PORT_SOURCE)),tclsh $(TOP_DESIGN)/drop_tree_paths.tcl \
+	    $(PORT_VIEWS)/dirchk_port_$$corner.lib || exit 1;) \
+	done
+	cp $(VIEW_RESULTS)/dirchk_port.lef $(PORT_VIEWS)/
+
+# ---------------------------------------------------------------- stages
+top-synth:
+	@$(TOP_STAGE) $(TOP_STAMPS)/synth $(TOP_RESULTS)/1_synth.odb $(TOP_SETTINGS) $(TOP_SYNTH_IN) \
+	  -- '$(TOP_ORFS) clean_synth && $(TOP_ORFS) synth'
+
+# The floorplan reads the SDC as it is now, so an SDC change restarts the
+# flow here and not at synthesis.
+top-floorplan: top-synth
+	@$(TOP_STAGE) $(TOP_STAMPS)/floorplan $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/synth $(TOP_FLOOR_IN) \
+	  -- 'cp $(TOP_DESIGN)/flow.sdc $(TOP_RESULTS)/1_synth.sdc && $(TOP_ORFS) do-floorplan'
+
+top-place: top-floorplan
+	@$(TOP_STAGE) $(TOP_STAMPS)/place $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/floorplan $(TOP_PLACE_IN) \
+	  -- '$(TOP_ORFS) do-place'
+
+top-cts: top-place
+	@$(TOP_STAGE) $(TOP_STAMPS)/cts $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/place $(TOP_CTS_IN) \
+	  -- '$(TOP_ORFS) do-cts'
+
+# ---------------------------------------------------------------- placed checks
+top-report: top-place
+	@$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# The placed database against each mode's constraints, then against the
+# floorplan and scan targets. The generic floorplan check measures
+# utilization over the whole core, and its target here is 20% of the rows.
+top-check: top-place
+	@for mode in func shift; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_$$mode \
+	    CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/constraints/dirchk_top.$$mode.sdc \
+	    CHECK_MODE=$$mode || exit 1; \
+	done
+	@$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_flow \
+	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/$(TOP_DESIGN)/flow.sdc CHECK_MODE=flow
+	@$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_LIMITS=$(CURDIR)/signoff/dirchk_top.limits.toml \
+	  FLOORPLAN_ASPECT=0.5 FLOORPLAN_UTILIZATION=0.20 CHECK_UTILIZATION_TOLERANCE=0.05 \
+	  MACRO_HALO=2.0 CHECK_CHAINS=1
+
+top-image: top-place
+	@PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(TOP_WORK)/dirchk_top_placed.png \
+	  openroad -no_init -exit -python $(CURDIR)/$(TOP_DESIGN)/picture.py

@@ -1,0 +1,161 @@
+# ============================================================================
+# flat_timing.tcl          Top and partition netlists timed as one design
+# ============================================================================
+
+source [file join [file dirname [info script]] clock_sinks.tcl]
+
+# ---------------------------------------------------------------- libraries
+# One mode and one corner per session. The SRAMs have only a typical view,
+# which every corner reads, and the SDC derates them.
+set mode    $::env(FLAT_MODE)
+set corner  $::env(FLAT_CORNER)
+set kit_tag [dict get {ss SS tt TT ff FF} $corner]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach flavor {LVT RVT SLVT} {
+  foreach name {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $name $flavor $kit_tag]
+  }
+}
+foreach sram {fakeram_256x128 fakeram7_128x64 fakeram_256x64} {
+  read_liberty $lib_dir/$sram.lib
+}
+
+# ---------------------------------------------------------------- netlists
+# Taps and fillers have no Liberty view and stay black boxes. Any other
+# unknown cell fails the run.
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_PORT_NETLIST)
+link_design dirchk_top
+
+set unknown {}
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {"" NULL}
+      && ![regexp {^(TAPCELL|FILLER|DECAP)} [get_property $cell ref_name]]} {
+    lappend unknown [get_full_name $cell]
+  }
+}
+if {[llength $unknown]} {
+  puts "note: cells without a Liberty view: [lrange $unknown 0 4]"
+  puts "CHECK flat_unknown_cells [llength $unknown] <=0 FAIL"
+  exit 1
+}
+
+set partitions [get_cells u_port*]
+set linked 0
+foreach partition $partitions {
+  if {[get_property $partition is_hierarchical]} {
+    incr linked
+  }
+}
+if {[llength $partitions] != 8 || $linked != 8} {
+  puts "note: $linked of [llength $partitions] partition instances are linked to a netlist"
+  puts "CHECK flat_partitions_linked $linked >=8 FAIL"
+  exit 1
+}
+
+# ---------------------------------------------------------------- parasitics
+set top_spef  [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : ""}]
+set port_spef [expr {[info exists ::env(FLAT_PORT_SPEF)] ? $::env(FLAT_PORT_SPEF) : ""}]
+set judged [expr {$top_spef ne "" && $port_spef ne ""}]
+if {$judged} {
+  read_spef $top_spef
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $port_spef
+  }
+} else {
+  puts "note: parasitics were not read, so every figure below is unjudged and fails"
+}
+
+# ---------------------------------------------------------------- constraints
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# Inside a partition every path between its link clock and core_clk ends at
+# a synchronizer or at a FIFO row read after its pointer is synchronized.
+# The partition's constraints bound those paths without clock latency, so the
+# bound is the same here as at the partition's own sign-off and the link
+# clocks are taken as asynchronous.
+if {$mode eq "func"} {
+  foreach clock [get_clocks lnk_clk*] {
+    set_clock_groups -asynchronous -group $clock
+  }
+}
+
+# ---------------------------------------------------------------- slack
+set pass $judged
+foreach {side check} {max setup min hold} {
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  if {![string is double -strict $worst] || abs($worst) > 1e6} {
+    puts "note: no constrained $check path"
+    set worst ""
+  }
+  set pass [expr {[report_figure flat_${check}_wns_${mode}_${corner}_ps $worst >= 0 $judged] && $pass}]
+  set pass [expr {[report_figure flat_${check}_tns_${mode}_${corner}_ps $total >= 0 $judged] && $pass}]
+}
+
+if {$mode ne "func"} {
+  exit [expr {$pass ? 0 : 1}]
+}
+
+# ---------------------------------------------------------------- clock trees
+lassign [clock_sinks] sinks skipped
+if {[llength $skipped]} {
+  puts "note: [llength $skipped] clock pins with no single clock left out: [lrange $skipped 0 3]"
+}
+
+proc spread_of {clock {prefix ""}} {
+  if {![dict exists $::sinks $clock]} {
+    return {}
+  }
+  set chosen [dict filter [dict get $::sinks $clock] key ${prefix}*]
+  if {![dict size $chosen]} {
+    return {}
+  }
+  return [sink_spread [dict create $clock $chosen] $clock {register macro}]
+}
+
+# core_clk across the hierarchy, from the top port to every sink
+lassign [spread_of core_clk] latest earliest count latest_pin earliest_pin
+puts "note: core_clk reaches $count sinks, latest $latest_pin, earliest $earliest_pin"
+set pass [expr {[report_figure flat_clock_core_clk_insertion_${corner}_ps $latest <= 600 $judged] && $pass}]
+set skew [expr {$count ne "" ? $latest - $earliest : ""}]
+set pass [expr {[report_figure flat_clock_core_clk_skew_${corner}_ps $skew <= 100 $judged] && $pass}]
+
+# each partition's own domains
+set link_insertion ""
+set link_skew ""
+set core_skew ""
+foreach partition $partitions {
+  set name [get_full_name $partition]
+  regexp {([0-9]+)$} $name -> index
+  lassign [spread_of lnk_clk$index $name/] latest earliest count
+  if {$count eq ""} {
+    puts "note: lnk_clk$index reaches no register of $name"
+    set link_insertion ""
+    set link_skew ""
+    break
+  }
+  set link_insertion [expr {max($latest, $link_insertion eq "" ? $latest : $link_insertion)}]
+  set link_skew [expr {max($latest - $earliest, $link_skew eq "" ? 0 : $link_skew)}]
+  lassign [spread_of core_clk $name/] latest earliest count
+  if {$count ne ""} {
+    set core_skew [expr {max($latest - $earliest, $core_skew eq "" ? 0 : $core_skew)}]
+  }
+}
+set pass [expr {[report_figure flat_clock_lnk_clk_insertion_${corner}_ps $link_insertion <= 350 $judged] && $pass}]
+set pass [expr {[report_figure flat_clock_lnk_clk_skew_${corner}_ps $link_skew <= 80 $judged] && $pass}]
+set pass [expr {[report_figure flat_clock_partition_core_clk_skew_${corner}_ps $core_skew <= 80 $judged] && $pass}]
+
+# fab_clk and its crossing with core_clk
+lassign [spread_of fab_clk] latest earliest count
+set pass [expr {[report_figure flat_clock_fab_clk_insertion_${corner}_ps $latest <= 600 $judged] && $pass}]
+lassign [crossing_skew $sinks core_clk fab_clk {register macro}] core_to_fab core_pairs
+lassign [crossing_skew $sinks fab_clk core_clk {register macro}] fab_to_core fab_pairs
+puts "note: [expr {$core_pairs + $fab_pairs}] register pairs cross between core_clk and fab_clk"
+set crossing [expr {$core_pairs + $fab_pairs ? max($core_to_fab, $fab_to_core) : ""}]
+set pass [expr {[report_figure flat_clock_fab_core_crossing_${corner}_ps $crossing <= 30 $judged] && $pass}]
+
+exit [expr {$pass ? 0 : 1}]
