@@ -46,19 +46,26 @@ module dirchk_ahb
   input  logic [31:0]       log_data
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     DP_IDLE,
     DP_WRITE,
     DP_CORE,
     DP_COUNT,
     DP_LOG,
-    DP_ERROR
+    DP_ERROR,
+    DP_ERROR_END,
+    DP_HELD,
+    DP_HELD_LATE
   } phase_t;
 
   phase_t      phase;
+  phase_t      phase_next;
+  phase_t      start_phase;
+  phase_t      held_phase;
   logic [10:2] address;
   logic        count_sum;
   logic [1:0]  count_step;
+  logic [31:0] count_other;
   logic        live_lost;
   logic [31:0] window_lo;
   logic        window_hi;
@@ -68,6 +75,7 @@ module dirchk_ahb
   logic        low_rw;
   logic        low_ro;
   logic        in_count;
+  logic        in_log;
   logic        write_ok;
   logic        read_ok;
   logic        accept;
@@ -88,8 +96,9 @@ module dirchk_ahb
   assign low_rw   = (haddr[11:5] == 7'd0) && (word <= 3'd2);
   assign low_ro   = (haddr[11:5] == 7'd0) && ((word == 3'd3) || (word == 3'd4));
   assign in_count = (haddr[11:8] == 4'd1) && (word != 3'd7);
+  assign in_log   = haddr[11];
   assign write_ok = aligned && hwrite && low_rw;
-  assign read_ok  = aligned && !hwrite && (low_rw || low_ro || in_count || haddr[11]);
+  assign read_ok  = aligned && !hwrite && (low_rw || low_ro || in_count || in_log);
 
   // hreadyout is high only in a cycle that can end a data phase
   assign accept = hsel && hready && htrans[1] && hreadyout;
@@ -106,7 +115,7 @@ module dirchk_ahb
         fail   = core_rst;
       end
       DP_COUNT: begin
-        finish = (count_step == 2'd2) || ((count_step == 2'd1) && !count_sum);
+        finish = (count_step == 2'd3) || ((count_step == 2'd1) && !count_sum);
         fail   = live_lost || !link_live;
       end
       DP_LOG: begin
@@ -117,47 +126,59 @@ module dirchk_ahb
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      phase     <= DP_IDLE;
-      hreadyout <= 1'b1;
-      hresp     <= 1'b0;
-      log_req   <= 1'b0;
-    end else if (hreadyout) begin
-      phase     <= DP_IDLE;
-      hreadyout <= 1'b1;
-      hresp     <= 1'b0;
-      if (accept) begin
-        if (!(write_ok || read_ok)) begin
-          phase     <= DP_ERROR;
-          hreadyout <= 1'b0;
-          hresp     <= 1'b1;
-        end else if (hwrite) begin
-          phase     <= DP_WRITE;
-        end else if (low_ro) begin
-          phase     <= DP_CORE;
-          hreadyout <= 1'b0;
-        end else if (in_count) begin
-          phase     <= DP_COUNT;
-          hreadyout <= 1'b0;
-        end else if (haddr[11]) begin
-          phase     <= DP_LOG;
-          hreadyout <= 1'b0;
-          log_req   <= 1'b1;
-        end
-      end
-    end else if (phase == DP_ERROR) begin
-      phase     <= DP_IDLE;
-      hreadyout <= 1'b1;
-    end else if (finish) begin
-      hreadyout <= !fail;
-      hresp     <= fail;
-      log_req   <= 1'b0;
-      if (fail)
-        phase <= DP_ERROR;
+  // A transfer that starts in the two cycles after fab_rst_n rises meets the
+  // synchronized reset, so it is held with HREADYOUT low until the reset ends.
+  // A hold that meets a third reset edge did not come from that window and
+  // is dropped, which also clears a held state left from power-up.
+  always_comb begin
+    start_phase = DP_IDLE;
+    if (!(write_ok || read_ok))
+      start_phase = DP_ERROR;
+    else if (hwrite)
+      start_phase = DP_WRITE;
+    else if (low_ro)
+      start_phase = DP_CORE;
+    else if (in_count)
+      start_phase = DP_COUNT;
+    else if (in_log)
+      start_phase = DP_LOG;
+  end
+
+  always_comb begin
+    phase_next = phase;
+    if (hreadyout) begin
+      if (!accept)
+        phase_next = DP_IDLE;
+      else if (rst)
+        phase_next = DP_HELD;
       else
-        phase <= DP_IDLE;
+        phase_next = start_phase;
+    end else if ((phase == DP_HELD) || (phase == DP_HELD_LATE)) begin
+      if (!rst)
+        phase_next = held_phase;
+      else if (phase == DP_HELD)
+        phase_next = DP_HELD_LATE;
+      else
+        phase_next = DP_IDLE;
+    end else if (rst) begin
+      phase_next = DP_IDLE;
+    end else if (phase == DP_ERROR) begin
+      phase_next = DP_ERROR_END;
+    end else if (finish) begin
+      if (fail)
+        phase_next = DP_ERROR;
+      else
+        phase_next = DP_IDLE;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    phase     <= phase_next;
+    hreadyout <= (phase_next == DP_IDLE) || (phase_next == DP_WRITE) || (phase_next == DP_ERROR_END);
+    hresp     <= (phase_next == DP_ERROR) || (phase_next == DP_ERROR_END);
+    log_req   <= (phase_next == DP_LOG);
+    if (accept)
+      held_phase <= start_phase;
   end
 
   // ---------------------------------------------------------------- transfer fields
@@ -210,11 +231,29 @@ module dirchk_ahb
   assign local_data = word[1] ? 32'd0 : (word[0] ? {31'd0, window_hi_next} : window_lo_next);
   assign status     = {16'd0, lnk_live, 7'd0, sweep_running};
 
+  // A core_clk flop gives a fab_clk flop only 1 ns, too little for the
+  // 32-bit add, so the second counter is registered here first.
+  always_ff @(posedge clk) begin
+    count_other <= cnt_value;
+  end
+
   always_ff @(posedge clk) begin
     case (phase)
-      DP_CORE:  hrdata <= address[4] ? log_count : status;
-      DP_COUNT: hrdata <= cnt_value + (count_step[1] ? hrdata : 32'd0);
-      DP_LOG:   hrdata <= log_data;
+      DP_CORE: begin
+        hrdata <= address[4] ? log_count : status;
+      end
+      DP_COUNT: begin
+        if (count_step == 2'd1)
+          hrdata <= cnt_value;
+        else if (count_step == 2'd3)
+          hrdata <= hrdata + count_other;
+      end
+      DP_LOG: begin
+        hrdata <= log_data;
+      end
+      DP_HELD, DP_HELD_LATE: begin
+        hrdata <= '0;
+      end
       default: begin
         if (accept)
           hrdata <= local_data;

@@ -16,12 +16,14 @@ module dirchk_ahb_core
   input  logic                        clear_toggle,
   input  logic [2:0]                  cnt_link,
   output logic                        sweep_running,
+  output logic [LINKS-1:0]            lnk_live_sampled,
   output logic [CNT_W-1:0]            cnt_value,
 
   // core_clk side
   output logic                        window_write,
   input  logic                        sweep_busy,
   output logic                        log_clear,
+  input  logic [LINKS-1:0]            lnk_live,
   input  logic [LINKS-1:0][CNT_W-1:0] cnt_data
 );
 
@@ -59,9 +61,12 @@ module dirchk_ahb_core
   // at the end of the window_write cycle would miss the sweep without it.
   assign sweep_running = window_write || sweep_busy;
 
-  // ---------------------------------------------------------------- counters
+  // ---------------------------------------------------------------- partition state
+  // Both are registered beside the slave, because the partitions sit at the
+  // far west edge and a core_clk to fab_clk path has only 1 ns.
   always_ff @(posedge clk) begin
-    cnt_value <= cnt_data[cnt_link];
+    lnk_live_sampled <= lnk_live;
+    cnt_value        <= cnt_data[cnt_link];
   end
 
 endmodule
