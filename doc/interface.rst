@@ -309,14 +309,40 @@ listed below.
    0x804+8i      LOG_HI(i)      RO     \-         log entry i, bits [63:32]
    ============= ============== ====== ========== =============================================
 
-A write to WINDOW_LO or WINDOW_HI starts a sweep. A log entry is {zero[2:0],
+A write to WINDOW_LO or WINDOW_HI starts a sweep, even with the value that
+the register already holds. CONTROL reads as zero, and bits [31:1] of
+WINDOW_HI read as zero and are ignored on write. HTRANS BUSY is taken as IDLE,
+and HBURST, HPROT and HMASTLOCK are ignored. A log entry is {zero[2:0],
 other[2:0], class[1:0], host[2:0], index[12:0], ts[39:0]}. An entry i at or
 above the number of stored entries reads zero. A read of a log entry waits,
 with HREADYOUT low, while the violation queue uses the log SRAM.
 
 An access to LOG_COUNT, STATUS or a log entry while the core domain is in
-reset, and an access to a link's counters while lnk_live of that link is low,
-gets an ERROR response.
+reset, and an access to a link's counters while lnk_live of that link is low
+at any fab_clk edge of the transfer, gets an ERROR response.
+
+The wait states of each register, in fab_clk cycles with HREADYOUT low, are
+given below. A summed counter register takes two more than a single counter,
+because the second counter is registered before the 32-bit add.
+
+.. table:: Wait states
+
+   ==================================== ===================================================
+   register                             wait states
+   ==================================== ===================================================
+   WINDOW_LO, WINDOW_HI, CONTROL        0
+   STATUS, LOG_COUNT                    1
+   UNTRACK, UNMATCH, REUSE, BIFULL,     2
+   BIUNM
+   DROPPED, ORDER                       4
+   LOG_LO, LOG_HI                       2 with the violation queue idle, at most 130
+   ==================================== ===================================================
+
+A violation that arrives in the same core_clk cycle as a log clear becomes the
+first entry of the new log. The violation queue has priority for the log SRAM
+and at most one violation arrives per cycle, so a queued violation is always
+written in the next cycle and the queue holds one entry. HRDATA is not reset
+and is unknown until the first read.
 
 8 Resets
 ========
@@ -345,8 +371,9 @@ their entries are discarded without being counted.
 
 A reset ends at the second rising edge of its own clock after its pin rises,
 when the synchronizer releases the logic. A port takes its first transfer in
-the cycle that follows. An AHB transfer that starts earlier gets OKAY and has
-no effect, as during the reset itself.
+the cycle that follows. An AHB transfer that starts in the two fab_clk cycles
+before the fab reset ends is held with HREADYOUT low until it ends, and is
+then completed.
 
 A reset must stay asserted for at least the length given below, which covers
 the two-flop synchronizers and the FIFO handshake between lnk_clk and core_clk

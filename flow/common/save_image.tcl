@@ -3,4 +3,4 @@
 # ============================================================================
 
 read_db $::env(CHECK_ODB)
-save_image -resolution 0.05 $::env(IMAGE_FILE)
+save_image -resolution 0.25 $::env(IMAGE_FILE)

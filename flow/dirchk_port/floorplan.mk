@@ -21,7 +21,7 @@ export PINS_EAST                = evt_valid evt_data evt_pop core_clk core_rst_n
                                   lnk_live cnt_sel cnt_data
 export PINS_SOUTH               = $(foreach c,0 1 2 3,scan_in[$(c)] scan_out[$(c)]) \
                                   scan_clk test_mode scan_en \
-                                  $(foreach c,4 5 6 7,scan_in[$(c)] scan_out[$(c)])
+                                  $(foreach c,4 5 6 7 8,scan_in[$(c)] scan_out[$(c)])
 
 # ---------------------------------------------------------------- scan swap
 export POST_FLOORPLAN_TCL       = $(COMMON_DIR)/scan_swap.tcl

@@ -94,8 +94,8 @@ export POST_RESIZE_TCL          = $(TOP_DIR)/place_resize.tcl
 export POST_DETAIL_PLACE_TCL    = $(COMMON_DIR)/place_repair.tcl
 
 # ---------------------------------------------------------------- scan chains
-# The partitions keep chains 0 to 63. The top stitches its own core chains
-# on 64 to 69 and its fab chain on 70.
+# The partitions keep chains 0 to 71. The top stitches its own core chains
+# on 72 to 77 and its fab chain on 78.
 export POST_GLOBAL_PLACE_TCL    = $(COMMON_DIR)/scan_stitch.tcl
 export SCAN_IN_PORT             = scan_in
 export SCAN_OUT_PORT            = scan_out
