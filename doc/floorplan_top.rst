@@ -84,8 +84,8 @@ between macro edges. A macro's 2 um halo lies inside the region beside it.
    ================ ================ =====================================================================
 
 The leaf channel is 9.97 um wide, inside the 10 um limit of a channel. It is
-sized for the leaves rather than for routing. A leaf holds about 270 flops
-and its compare logic, about 300 um2 of cells, and the channel offers
+sized for the leaves rather than for routing. A placed leaf holds 185 flops
+(68 um2) beside its timestamp compares, and the channel offers
 110.16 x 5.97 = 657 um2 of rows beside each partition pair. The event pins of
 the partitions cross column A to the spine on M5 to M7, above the SRAMs'
 blockage of M1 to M4.
@@ -184,10 +184,10 @@ track of its layer. The pins are given below by edge.
                                                                      gap between banks 1 and 2
    north  ahb_* inputs, core_rst_n, core_clk, fab_clk, 118    M5     0.576 um apart from x = 158.2 to
           fab_rst_n, ahb_* outputs                                   225.6 um, clocks over the spine middle
-   south  scan_in[0:63], scan_out[0:63]                128    M5     in chain order under the partition
-                                                                     column, 1.238 um apart
+   south  scan_in[0:71], scan_out[0:71]                144    M5     in chain order under the partition
+                                                                     column, 1.100 um apart
    south  scan_clk, test_mode, scan_en,                17     M5     0.576 um apart under the spine
-          scan_in[64:70], scan_out[64:70]
+          scan_in[72:78], scan_out[72:78]
    ====== ============================================ ====== ====== ========================================
 
 A link net therefore crosses the west strip on one M4 track, through its input

@@ -48,3 +48,36 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched by placement after synthesis"
+
+# ---------------------------------------------------------------- other ports
+# Scan pins in functional mode keep 250 ps for the wire to the partitions'
+# own scan pins, which allow 500 ps. Clocks, resets and test_mode have the
+# specification's driver; the resets are timed by set_max_delay.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.020, 0.250]
+output_ns = [-0.020, 0.250]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name   = "*clk*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "*rst_n*"
+input_ns = [0.0, 0.0]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.020, 3.500]
+output_ns = [-0.020, 3.500]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10

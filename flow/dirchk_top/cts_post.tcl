@@ -46,6 +46,29 @@ proc top_register_arrival { pattern clock_name } {
   return [top_mean $arrivals]
 }
 
+# A clock net behind a clock gate, found by walking up the tree to the root
+proc top_gated { net } {
+  for { set step 0 } { $step < 32 && $net != "NULL" } { incr step } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return 1
+    }
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
 # Registers within a few cells of an instance's outputs
 proc top_output_registers { inst } {
   set found {}
@@ -117,6 +140,50 @@ dict for {name root_net} $::sram_clock_nets {
 }
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- partition clock pins
+# Each partition joins the core_clk leaf net whose buffer is nearest to its
+# core_clk pin, so that the pin sees the mean arrival of the registers. A
+# view written after the partition's own tree adds its insertion on top,
+# which the tree report below shows against the 100 ps skew limit.
+set leaves [dict create]
+foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    continue
+  }
+  set net [$iterm getNet]
+  if { [dict exists $leaves [$net getName]] || [top_gated $net] } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" && ![[[$driver getInst] getMaster] isBlock] } {
+    dict set leaves [$net getName] [$driver getInst]
+  }
+}
+dict for {name root_net} $::port_clock_nets {
+  set pin [[$block findInst $name] findITerm core_clk]
+  set box [$pin getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set best ""
+  set best_distance ""
+  dict for {leaf buffer} $leaves {
+    lassign [$buffer getLocation] bx by
+    set distance [expr { abs($bx - $x) + abs($by - $y) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if { $best == "" } {
+    utl::warn FLW 917 "$name: no core_clk leaf net found, it rejoins $root_net."
+    $pin connect [$block findNet $root_net]
+  } else {
+    $pin connect [$block findNet $best]
+  }
+}
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------- fab_clk against core_clk
 # fab_clk is delayed at its root until it reaches the crossing registers
 # within 30 ps of core_clk, because the 2:1 crossing is timed with no
@@ -146,7 +213,12 @@ if { $lag < -30 || $lag > 30 } {
 # The partitions' own insertion comes from their timing views.
 source [file join [file dirname [info script]] .. common post_cts.tcl]
 report_clock_latency -clocks {core_clk fab_clk} -include_internal_latency
-dict for {name root_net} $::sram_clock_nets {
-  set pin [get_full_name [get_pins $name/clk]]
-  utl::info FLW 915 [format "%s clock at %.1f ps" $pin [top_clock_arrival $pin core_clk]]
+utl::info FLW 918 [format "core_clk registers at %.1f ps" [top_register_arrival * core_clk]]
+dict for {name root_net} [dict merge $::sram_clock_nets $::port_clock_nets] {
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "is_clock"] {
+    set arrival [top_clock_arrival [get_full_name $pin] core_clk]
+    if { $arrival != "" } {
+      utl::info FLW 915 [format "%s clock at %.1f ps" [get_full_name $pin] $arrival]
+    }
+  }
 }

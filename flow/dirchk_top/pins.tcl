@@ -117,19 +117,31 @@ foreach port $north x [top_spread $north $centre 0.576 M5 $die_x0 $die_x1] {
 
 # ---------------------------------------------------------------- south, scan
 # Partition chains lie under the partition column in chain order, and the
-# top's own chains and the test controls under the spine.
+# top's own chains and the test controls under the spine. Each partition
+# takes as many chains as its master has scan inputs, and the top's own
+# chains follow them.
+set per_port 0
+foreach mterm [[[ord::get_db] findMaster dirchk_port] getMTerms] {
+  if { [string match {scan_in\[*} [$mterm getName]] } {
+    incr per_port
+  }
+}
+set port_chain_count [expr { 8 * $per_port }]
+set chain_count [llength [top_port_names {scan_in*}]]
+
 lassign [dict get $regions partition_column] column_x0 column_x1
 set port_chains {}
-for { set chain 0 } { $chain < 64 } { incr chain } {
+for { set chain 0 } { $chain < $port_chain_count } { incr chain } {
   lappend port_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set pitch [expr { ($column_x1 - $column_x0) / [llength $port_chains] }]
-foreach port $port_chains x [top_spread $port_chains [expr { ($column_x0 + $column_x1) / 2.0 }] $pitch M5 $column_x0 $column_x1] {
+set column_mid [expr { ($column_x0 + $column_x1) / 2.0 }]
+foreach port $port_chains x [top_spread $port_chains $column_mid $pitch M5 $column_x0 $column_x1] {
   place_pin -pin_name $port -layer M5 -location [list $x $south_y] \
     -pin_size {0.024 0.240} -force_to_die_boundary
 }
 set top_chains {scan_clk test_mode scan_en}
-for { set chain 64 } { $chain < 71 } { incr chain } {
+for { set chain $port_chain_count } { $chain < $chain_count } { incr chain } {
   lappend top_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 foreach port $top_chains x [top_spread $top_chains $spine_mid 0.576 M5 $spine_x0 $spine_x1] {
