@@ -38,9 +38,9 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "dirchk_port"
-lef  = "build/dirchk_port/results/asap7/dirchk_port/base/dirchk_port.lef"
+lef  = "build/dirchk_top/port_views/dirchk_port.lef"
 gds  = "build/dirchk_port/results/asap7/dirchk_port/base/6_final.gds"
-lib  = { slow = "build/dirchk_port/views/dirchk_port_slow.lib", typical = "build/dirchk_port/views/dirchk_port_typ.lib", fast = "build/dirchk_port/views/dirchk_port_fast.lib" }
+lib  = { slow = "build/dirchk_top/port_views/dirchk_port_slow.lib", typical = "build/dirchk_top/port_views/dirchk_port_typ.lib", fast = "build/dirchk_top/port_views/dirchk_port_fast.lib" }
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
