@@ -14,4 +14,6 @@ Atrium-DIRCHK
    models
    verification
    flow
+   floorplan_top
+   checks
    design_review

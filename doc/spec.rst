@@ -146,31 +146,22 @@ timed 2:1 crossing and starts a sweep (section 3.8).
 2.4 Minimum reset lengths
 -------------------------
 
-The minimum reset lengths are derived from the synchronizer depths. A
-two-flop synchronizer must see its reset low at two clean rising edges, and
-one more edge is allowed for a first stage that goes metastable when the reset
-falls close to an edge. A reset must therefore stay low for three periods of
-the slowest clock that synchronizes it. The lengths below take each link clock
-at its longest period (1.0003 ns) and are rounded up to a whole nanosecond.
-
-.. table:: Minimum reset lengths
-
-   ================ ================================ ============= ============= ============ ==========================
-   reset            synchronized in                  longest       three         minimum      cycles
-                                                     period (ns)   periods (ns)  length (ns)
-   ================ ================================ ============= ============= ============ ==========================
-   lnk_rst_nN       lnk_clkN, core_clk               1.0003        3.001         4            4 lnk_clkN, 4 core_clk
-   core_rst_n       core_clk, lnk_clk0 to lnk_clk7   1.0003        3.001         4            4 core_clk, 4 lnk_clkN
-   fab_rst_n        fab_clk                          2.000         6.000         6            3 fab_clk
-   all together     every clock above                2.000         6.000         6            3 fab_clk, 6 core_clk
-   ================ ================================ ============= ============= ============ ==========================
-
-For lnk_rst_nN the link clock sets the bound (3 x 1.0003 = 3.0009 ns against
-3 x 1.000 = 3.000 ns for core_clk). Every pipeline is cleared at the first edge
-at which its synchronized reset is asserted. The FIFO reset handshake and the
-sweep run after the reset is released, so they lengthen the recovery but not
-the pulse. A link stays absent from the merge until its handshake ends
-(lnk_live high), and the root releases no event until the sweep ends.
+The minimum reset lengths, given in the Interface Specification, section 8,
+follow from the synchronizer depths and the FIFO reset handshake. A two-flop
+synchronizer must see its reset low at two clean rising edges, and one more
+edge is allowed for a first stage that goes metastable when the reset falls
+close to an edge. A link or core reset must also carry the partition's FIFO
+handshake from any start state: the request crosses to the other domain, the
+hold crosses back, and each crossing takes a two-flop synchronizer, which
+makes 4 core_clk and 4 lnk_clk periods. One period is lost to the
+quantization of the first synchronizer, and 1 ns is kept as margin. At the
+longest link period of 1.0003 ns this gives 11 ns for lnk_rst_nN and for
+core_rst_n. The fab reset passes only its own synchronizer, so three fab_clk
+periods (6 ns) are enough. Every pipeline is cleared at the first edge at
+which its synchronized reset is asserted. The sweep runs after the release,
+so it lengthens the recovery but not the pulse. A link stays absent from the
+merge until its handshake ends (lnk_live high), and the root releases no
+event until the sweep ends.
 
 3 Data Flow
 ===========
@@ -411,7 +402,8 @@ Violations pass through a write queue into the 256 x 64 log SRAM, which keeps
 the first 256 violations since the last clear and counts the rest. The queue
 has priority for the SRAM port and at most one violation arrives per cycle, so
 each violation is written in the cycle after it is queued and the queue never
-overflows. An AHB read of the log waits with HREADYOUT low until the port is
+overflows. The queue therefore has one entry, where four were planned, since
+the other three could never be filled. An AHB read of the log waits with HREADYOUT low until the port is
 free.
 
 Only 256 writes can follow a clear, and the master that waits cannot clear the
@@ -470,7 +462,8 @@ busy link's FIFO overflows (design review, DR-1).
 5 Floorplan
 ===========
 
-The sizes below are estimates, which the first placed figures replace.
+The derivation below gives the planned sizes. The first placement of each
+level replaced them, and the placed figures follow each derivation.
 
 5.1 Partition
 -------------
@@ -481,6 +474,10 @@ A partition of 24,000 cells at an average of about 0.23 um2 holds about
 follows from 3h x h = 9,500 um2, which gives h = 56.3 um and a width of
 168.8 um, so the partition is about 168 x 56 um. The link pins are on the west
 edge, the core pins on the east edge and the scan pins on the south edge.
+
+At the first synthesis the partition held 24,437 cells of 3,995 um2, 0.16 um2
+each on average. At 58% the flow's floorplan script made the die 158.436 x
+52.920 um (2.99:1), and placement reached 58% (run port-trial-place).
 
 5.2 Block
 ---------
@@ -524,6 +521,13 @@ near the log logic, and needs 42.0 + 4 = 46 um above u_dir_b0_s1, which is
 20.4 um more than column A has there. Column B is therefore 470.8 um tall, and
 both columns fit in the 480 um column height.
 
+The first placement of the top (run top-trial-place) stacked the smaller
+placed partitions at a 57.24 um pitch. The die is 237.924 x 482.220 um
+(2.03:1), with the partition column at x 4.03 to 162.47, a 10 um leaf
+channel, SRAM column A at x 172.44 to 189.16, the spine to x 221.20 and SRAM
+column B flush with the east edge. The top floorplan document gives every
+macro's place.
+
 The top's own cells take about 16,000 x 0.23 = 3,700 um2. The spine, the
 channel and the west strip offer about 13,400 + 2,900 + 2,000 = 18,300 um2, so
 the top's cell area is placed at about 20%, which leaves room for the buffers
@@ -550,13 +554,13 @@ the north and south edges.
    ========== ====== ============================================== ====== ========= =========== =======
    partition  west   2 x (128 + 1) record pins, lnk_clk, lnk_rst_n  260    56        0.215       M4
    partition  east   core_clk, core_rst_n, evt_*, lnk_live, cnt_*   130    56        0.43        M4
-   partition  south  scan_clk, test_mode, scan_en, scan_in,         19     168       8.8         M5
+   partition  south  scan_clk, test_mode, scan_en, scan_in,         21     158       7.5         M5
                      scan_out
    top        west   8 x 260 link pins                              2,080  500       0.24        M4
    top        east   vrd_valid and vrd_* fields                     71     500       7.0         M4
    top        north  core_clk, core_rst_n, fab_clk, fab_rst_n,      118    250       2.1         M5
                      ahb_*
-   top        south  scan_clk, test_mode, scan_en, scan_in,         145    250       1.7         M5
+   top        south  scan_clk, test_mode, scan_en, scan_in,         161    238       1.5         M5
                      scan_out
    ========== ====== ============================================== ====== ========= =========== =======
 
@@ -764,7 +768,7 @@ Interface Specification, section 2.
    ==================== ========== ======== ===================
    level                domain     chains   flops at most
    ==================== ========== ======== ===================
-   partition            lnk_clk    7        7,000
+   partition            lnk_clk    8        8,000
    partition            core_clk   1        1,000
    top, own flops       core_clk   6        6,000
    top, own flops       fab_clk    1        1,000
