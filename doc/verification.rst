@@ -30,8 +30,8 @@ SRAM models. Its files are listed below.
    tb/dirchk_bench_pkg.sv     record builders, partition_model (decode, tracker, BI table,
                               counters), directory_model (directory, pending-E table, log),
                               link_source (one front end's stimulus), scoreboard
-   tb/dirchk_tb.sv            clocks, resets, the design as dut, front ends, verdict monitor,
-                              AHB-Lite master, the runs
+   tb/dirchk_tb.sv            clocks, resets, the design as dut, front ends, release rule,
+                              verdict monitor, AHB-Lite master, the runs
    ========================== ==================================================================
 
 The package file must be compiled before dirchk_tb.sv.
@@ -43,7 +43,18 @@ core_clk takes its period from +period_ns. fab_clk runs at twice that period
 with its rising edges on core_clk rising edges, and each lnk_clkN at 0.9997
 times it, so the links drift against core_clk by one cycle in about 3,300.
 Edges are placed from absolute times, so 1 ps rounding does not accumulate.
-scan_clk is not toggled, and test_mode, scan_en and scan_in are held at 0.
+scan_en and scan_in are held at 0 in every run.
+
+The async run ends with a phase in which every clock root runs on scan_clk.
+The functional clocks stop low before their next rising edge, test_mode is
+set while every clock is low, and scan_clk runs at ten core_clk periods
+(10 ns). The link drivers and the verdict monitor then follow scan_clk. The
+AHB port stays idle in this phase, because fab_clk and core_clk run at one
+rate there. Afterwards scan_clk stops low, test_mode is cleared and the
+functional clocks restart together with aligned rising edges. Because this
+run toggles scan_clk, the bench check needs the scan_clk entry of the design
+description to give its period of 10 ns. scan_clk is held low in every other
+run.
 
 All link clocks share one phase except in the normal and async runs, because
 each distinct edge time costs a full evaluation of the design and shared edges
@@ -76,10 +87,26 @@ after another record, or at random. Random traffic sends every record class
 and decoded opcode, including ones that make no event, completions with no
 request and records on the wrong stream.
 
-A link can be held silent (both valids low). A silent link 7 holds back every
-release, so a run can fill the FIFOs with chosen events and then let them
-leave the root as one burst in (timestamp, link) order. The directed and
-models runs set exact root spacings in this way.
+Random traffic can add the features below, which the normal, wrap and async
+runs use:
+
+- Half of the S2M actions get an M2S action in the same cycle. When both
+  streams carry a record, one of them is put 1 to 7 ticks behind the other in
+  two of three such cycles, but never behind a timestamp that the link has
+  already shown, so both orders and ties meet in the partition's compare.
+- Idle and DRS records 2 to 4 ticks old make order breaks on both streams.
+- Each link's time base gets a small forward offset, so that every link is
+  ahead of some of the others and behind the rest.
+- A star line set gives each bank a centre line and the eleven lines that
+  differ from it in one bit of w[12:2], so that every directory and pending-E
+  address bit and every slot select separates two lines in use.
+
+A link can be held silent (both valids low), for a number of cycles or over a
+window of its own timestamps. A silent link 7 holds back every release, so a
+run can fill the FIFOs with chosen events and then let them leave the root as
+one burst in (timestamp, link) order. The directed and models runs set exact
+root spacings in this way. A link's time base only ever moves forward, except
+across a reset of that link.
 
 1.4 Model in the bench
 ----------------------
@@ -142,8 +169,19 @@ expected event has left with its verdict and its final register reads agree.
    sweep hold                       no verdict while STATUS bit 0 shows a sweep, 8 cycles
                                     after it is first seen
    latency                          events marked by a run leave within the bound of section 2.3
+   release rule                     a verdict for (ts, i) leaves only after every other link j in
+                                    use has shown at its pins, before the verdict, a pair (t, j)
+                                    ordered after (ts, i). Links in reset, links quiet for 250
+                                    cycles and links within 30 cycles of their first record
+                                    after such a stretch are exempt, as they may be absent.
    AHB protocol                     an ERROR response takes two cycles, and a transfer waits at
                                     most 140 fab_clk cycles
+   wait states                      every OKAY transfer takes the wait states of the register
+                                    map (Interface Specification, section 7), and a log read
+                                    takes 2 when no violation is queued. A transfer that starts
+                                    in the two cycles before a fab reset ends is not counted.
+   window write                     the STATUS read that follows a window write back to back
+                                    shows bit 0 set
    missing verdict                  every mandatory expected event has left at the end of the run
    counters and log                 all seven counters of each checked link, LOG_COUNT and the
                                     log entries read over AHB equal the bench's own counts
@@ -167,52 +205,66 @@ thread.
    ============ ============================================================ ======== ========
    run          content and pass criterion beyond section 1.5                sim (us) wall (s)
    ============ ============================================================ ======== ========
-   normal       Random traffic on all links over 20 shared lines and 2       4        0.9
-                outside the window, with order breaks on link 6. Every link
+   normal       Random traffic on all links over 20 shared lines and 2       4        0.6
+                outside the window, with time-base offsets of 0 to 6 ticks,
+                paired streams and order breaks on every link. Every link
                 must make every event kind, both violation classes and every
-                flag but LATE must show, and all counters and the first 64
-                log entries are read back.
-   workload     One event per core cycle in all, link k on timestamps k mod  5        0.3
+                flag but LATE must show (NO_SNOOP from two BISnps of link 2
+                on one line), and all counters and the first 64 log entries
+                are read back.
+   workload     One event per core cycle in all, link k on timestamps k mod  5        0.2
                 8 with lines of bank k mod 4, every event kind, 480 events
                 per link. It prints FIGURE verdicts_per_kcycle over a steady
                 window of about 3,000 cycles.
-   busy         Link 0 at one event per cycle beside seven Idle links, 1,200 3        0.2
+   busy         Link 0 at one event per cycle beside seven Idle links, 1,200 16       0.7
                 events, none lost and every LINKn_DROPPED zero. The other
                 links then jump 48 timestamps ahead, and link 3's events go
-                under the latency check.
-   directed     Register map and ERROR responses, the write-back and clean   6        0.4
-                evict cases, the forward cases, the window cases, and a log
-                clear and restart.
-   tracker      No-completion flood and graded requests, Tag reuse, full     2        0.1
-                tracker, full BI table, same-cycle allocation and match,
-                completions ahead of their requests and order breaks.
-   drops        Two events per cycle on links 2 and 5, with LINKn_DROPPED    2        0.1
+                under the latency check. Then the absent links of section
+                2.4.
+   directed     Register map, wait states and ERROR responses, IDLE and BUSY 6        0.2
+                transfers, the write-back and clean evict cases, the forward
+                cases, the window cases, and a log clear and restart.
+   tracker      Every case below on every link, links k and k + 4 together:  7        0.3
+                no-completion flood and graded requests, grants ahead of
+                their requests, Tag reuse, a tracker and a BI table filled
+                with each key twice in consecutive cycles, random bursts of
+                allocations and matches over the free entries, same-cycle
+                allocation and match, and order breaks. Every table counter
+                of every link must move.
+   drops        Two events per cycle on links 2 and 5, with LINKn_DROPPED    19       0.9
                 read during the drops, then a link 5 reset with counter
-                reads.
-   log          300 class 2 violations at one per cycle during 512 back-to-  7        0.5
+                reads. Then three counters of every link (Tag reuse, unmatched
+                Cmp-S and S2M order breaks) step in each of 16,500 cycles, so
+                that Gray bit 14 is set, and are read back.
+   log          300 class 2 violations at one per cycle during 512 back-to-  7        0.4
                 back log reads, then all 256 entries and LOG_COUNT.
-   wrap         Random traffic from about 1,000 ns before the timestamp wrap 4        0.3
-                to 1,500 ns after it, with no LATE flag.
-   async        Random traffic with link periods within 1%, and link 6       4        0.8
-                silent for 400 cycles and then 150 timestamps behind for 20
-                cycles, so that its events are LATE.
-   resets       Each reset alone in mid-traffic with an access in the first  6        0.4
-                cycle after it, each at its minimum length alone, and all
-                together.
+   wrap         Random traffic over a star line set, then the timestamp walk 11       0.7
+                of section 2.5 through the wrap, then random traffic to 1,500
+                ticks after it, with no LATE flag.
+   async        Random traffic over a star line set with link periods within 8        0.7
+                1%, and link 6 silent for 400 cycles and then 150 timestamps
+                behind for 20 cycles, so that its events are LATE. Then 200
+                scan_clk cycles of random traffic with every clock root on
+                scan_clk (section 1.2), whose events must all leave in that
+                phase.
+   resets       Each reset alone in mid-traffic with an access in the first  6        0.3
+                cycle after it, window writes that start in either of the two
+                cycles before a fab reset ends, each reset at its minimum
+                length alone, and all together.
    reset_sweep  Resets asserted in each cycle of an AHB read into core_clk,  5        0.3
                 of a link counter read and of an event's FIFO write and
                 read.
-   models       The testbench cases T1 to T8 of the Protocol Models.         3        0.2
+   models       The testbench cases T1 to T8 of the Protocol Models.         3        0.1
    ============ ============================================================ ======== ========
 
-The twelve runs simulate about 51 us together and take about 4.5 s on one
+The twelve runs simulate about 97 us together and take about 5.5 s on one
 thread, against the 40 s allowed.
 
 2.2 Minimum reset lengths
 -------------------------
 
-The runs use the minimum lengths of the Design Specification, section 2.4:
-4 ns for lnk_rst_nN and core_rst_n, 6 ns for fab_rst_n and 6 ns for all
+The runs use the minimum lengths of the Interface Specification, section 8:
+11 ns for lnk_rst_nN and core_rst_n, 6 ns for fab_rst_n and 11 ns for all
 resets together. They scale with +period_ns.
 
 2.3 Latency bound
@@ -236,6 +288,80 @@ from the lnk_clk edge that captures the record.
    total at the nominal periods                       24.0 ns
    ================================================== ==========================
 
+Where other links carry random traffic, an event can also wait for their
+bounds and for other events at the root and the banks. The absent-link checks
+of section 2.4 therefore use a bound of 140 ns. The longest latency seen there
+was 54 ns over twelve seeds, and a link that wrongly holds the others back
+holds them for the 160 checked cycles or more.
+
+2.4 Absent links
+----------------
+
+The busy run makes links absent while the others carry traffic, in the order
+below. While the merge must wait for a silent link, the others run at a light
+rate, so that their FIFOs hold all that waits, and the release rule checks
+every verdict. Once the silent links have been idle for 300 cycles, the others
+run at a higher rate for 160 cycles, and their events must leave within the
+bound of section 2.3.
+
+.. table:: Absent-link cases of the busy run
+
+   ========================= ==========================================================
+   case                      what the silent links do
+   ========================= ==========================================================
+   each link alone           sends Idle only for 40 cycles, so that its last entry is a
+                             marker, and then nothing
+   each pair under a leaf    the same, with the upper link 60 ticks ahead, so that the
+                             two leave different bounds behind
+   each four under a middle  the same, with the upper pair 60 ticks ahead
+   node
+   each link reset           runs 200 ticks ahead with Idle only, is reset and sends
+                             nothing after its reset, so that it is live, has shown
+                             nothing and has left a bound ahead of the others
+   ========================= ==========================================================
+
+A link that has shown nothing since lnk_live rose holds every other link
+back until it has been idle for 256 cycles (Interface Specification,
+section 6), so the release rule must find no verdict in that stretch. After
+each case every link moves forward to the same time base again.
+
+2.5 Timestamp walk
+------------------
+
+The wrap run walks each quarter of the 40-bit timestamp range up to its top.
+In quarter q every link jumps forward to 24 ticks before 2^38 (q + 1) - 2^i,
+for i from 37 down to 12, and then before 2^38 (q + 1) itself. Such a point
+turns over bit i together with every bit below it, and each top turns over
+bit 38, bit 39 or the wrap. No jump exceeds 2^38 ticks, so every compare in
+the design stays within the 2^39 that the Interface Specification, section
+1, allows.
+
+At each point every leaf, with a its lower and b its upper link, runs one of
+the four cases below, which put two of its inputs on either side of the
+point. The case of leaf L at the n-th point is (n + L) mod 4, so every leaf
+meets every case once for each bit from 12 to 38.
+
+.. table:: Cases of a leaf at a point P
+
+   ====== ===================================== =============================================
+   case   setup                                 order that must leave
+   ====== ===================================== =============================================
+   0      b runs 3 ticks ahead, a sends an      (P - 1, a) before (P, b), from a compare of
+          event at P - 1 and b one at P         two heads
+   1      a runs 3 ticks ahead, a sends an      (P - 1, b) before (P, a), from a compare of
+          event at P and b one at P - 1         two heads
+   2      a is silent from P for 16 ticks, b    (P, a) before (P, b), from a's bound below P
+          sends an event at P, and a then       against b's head
+          sends one stamped P
+   3      b is silent from P for 16 ticks, a    (P - 1, b) before (P, a), from a's head
+          sends an event at P, and b then       against b's bound below P
+          sends one stamped P - 1
+   ====== ===================================== =============================================
+
+Every link also sends an event on each stream in one cycle at P + 24, one of
+them a tick older than the other, and the links' offsets are drawn again at
+every jump.
+
 3 Review Findings
 =================
 
@@ -254,10 +380,10 @@ The coverage of each finding of the design review is given below.
           then GRANT_E to another host, all without violation. A write-back with
           Meta0-State Shared must still give S_OWNED. T7 and T8 of the models run add the
           model's traces.
-   DR-3   The tracker run sends 48 MemSpecRd (No-Op), 48 MemRd SnpCur and 48 SnpData
-          requests answered by plain Cmp, then 2 x TRACKER_ENTRIES graded requests that
-          must all be tracked. It also covers Tag reuse on link 2 (the new line wins,
-          LINK2_REUSE reads 4), a full tracker on link 3 and a full BI table on link 4.
+   DR-3   The tracker run sends on every link 48 MemSpecRd (No-Op), 48 MemRd SnpCur and 48
+          SnpData requests answered by plain Cmp, then 2 x TRACKER_ENTRIES graded requests
+          that must all be tracked. It also covers Tag reuse (the new line wins), a full
+          tracker and a full BI table on every link.
    DR-4   The window cases of the directed run release GRANT_E to host 2 on a word of the
           old window, write WINDOW_LO around its release, and follow with EVICT and
           GRANT_S on the same word of the new window, which must see a cleared directory.
@@ -296,19 +422,26 @@ The other cases that the testbench must cover are given below with their run.
    T6, forward across a sweep         models, with WINDOW_LO rewritten with its own value
    T7 and T8, write-back and clean    models
    evict without BISnp
-   timestamp wrap                     wrap
-   every event kind, both classes     normal, with a coverage check per link
-   and every partition copy
+   timestamp wrap, and every          wrap, with the walk of section 2.5
+   timestamp bit turning over
+   every event kind, both classes     normal, with a coverage check per link, and tracker, which
+   and every partition copy           runs every table case on every partition copy
+   a link absent, rejoining, and      busy, with the cases of section 2.4 for every link, leaf and
+   live without having shown          middle node
+   anything
+   every clock root on scan_clk       async, last part
    FIFO full and drops                drops
    register access and ERROR          directed, with unmapped addresses, sizes 0, 1 and 3, writes to
    responses                          read-only registers, an alias above bit 11, the reserved bits
-                                      of WINDOW_HI, an unselected write and an IDLE transfer
+                                      of WINDOW_HI, CONTROL read as zero, an unselected write and
+                                      IDLE and BUSY transfers
    reset of each domain alone in      resets. Records sent during the link 3 reset must leave no
    mid-traffic, with an access in     trace, and a request sent before it is gone after it. During
    the first cycle after              the core reset LOG_COUNT, STATUS, a log entry and a link counter
                                       must get ERROR, and LOG_COUNT is read in the first fab_clk
                                       cycle after it. WINDOW_LO is written in the first fab_clk cycle
-                                      after the fab reset.
+                                      after the fab reset, and in each of the two cycles before it
+                                      ends, when the write must be held and then completed.
    minimum lengths alone, together    resets
    and from a random state
    reset in each cycle of a transfer  reset_sweep, with a core reset at eight half-cycle offsets of an
@@ -326,7 +459,7 @@ model/dirchk_ref.py is the Python model of the same rules: record fields,
 record to event decode, tracker and BI table rules with their counters, the
 merge order by (timestamp modulo 2^40, link), directory and pending-E checks
 and updates, window, LATE, the log and the register map. model/test_dirchk_ref.py
-holds 101 pytest cases taken from the tables of the Interface Specification and
+holds 102 pytest cases taken from the tables of the Interface Specification and
 the Design Specification, and cases for DR-1, DR-2, DR-3, DR-4, DR-5, DR-7 and
 the forward case. They run with python3 -m pytest model.
 
@@ -350,8 +483,9 @@ the readings below.
    SnpInv
    tracker full while a completion frees allocation is decided first, so the request is untracked
    an entry in the same cycle            (the bench never makes this case)
-   first transfer after fab_rst_n rises  must complete correctly, with wait states if needed, because
-                                         an AHB-Lite master may start in that cycle
+   two records of one cycle on the two   allowed with different timestamps, as long as neither is
+   streams                               older than a record of an earlier cycle
+   a link's time base jumping forward    allowed, since no record is then older than an earlier one
    first record after a link or core     may be taken or discarded; if its event leaves, it is checked
    reset                                 
    counter read cut by a reset           OKAY with the old value or zero, or ERROR
@@ -360,54 +494,56 @@ the readings below.
 7 Results Against the RTL
 =========================
 
-The twelve runs were made against the RTL of the working tree on top of the
-commit that adds the Murphi models, with TRACKER_ENTRIES at 32. The results
-are given below.
+The twelve runs were made against the RTL of the commit that states the AHB
+wait states and the reset release, with TRACKER_ENTRIES at 32. All of them
+pass with the default bench seed and with Verilator seeds 2 to 12 and random
+initial values. The figures below are from the default seed.
 
 .. table:: Results against the RTL
 
    ============ ========= ====================================================================
    run          result    note
    ============ ========= ====================================================================
-   normal       fail      LINKn_UNMATCH below the bench's count (7.1)
+   normal       pass      every kind on every link, both classes, every flag but LATE
    workload     pass      FIGURE verdicts_per_kcycle 1000
-   busy         pass      latency 16.7 ns at most, against 24.0 ns
-   directed     pass      spacings 2 to 7 seen, 4 of 6 window writes between the two events
-   tracker      fail      LINK0_UNMATCH reads 0, expected 4 (7.1)
-   drops        pass      410 events dropped on link 2, 180 of them second slots
-   log          pass      longest wait 127 fab_clk cycles
-   wrap         fail      LINKn_UNMATCH (7.1)
-   async        fail      LINKn_UNMATCH (7.1)
-   resets       fail      first write after fab reset lost (7.2), LINKn_UNMATCH (7.1)
+   busy         pass      link 3 latency under 24.0 ns; absent-link latency 50.8 ns at most,
+                          against 140 ns
+   directed     pass      every wait state as the register map gives it
+   tracker      pass      every table counter moved on every link
+   drops        pass      LINKn_REUSE, LINKn_UNMATCH and LINKn_ORDER past 16,500 on every link
+   log          pass      first 256 of 300 violations logged
+   wrap         pass      108 points of the walk, no LATE flag
+   async        pass      every event of the scan_clk phase left in it
+   resets       pass      both held window writes completed
    reset_sweep  pass
    models       pass
    ============ ========= ====================================================================
 
-7.1 Unmatched Cmp and Cmp-M not counted
----------------------------------------
+The mutant check of the sign-off command catches 26 of 30 mutants in the draw
+over all modules and 20 of 20 in the control draw with the default draw. The
+four survivors and the reason each is left are given below.
 
-In the tracker run, link 0 sends a plain Cmp (tags 0x0A01 to 0x0A04) one to
-four cycles before the request of the same Tag. No entry holds the Tag, so
-the Interface Specification, section 4.3, counts each as unmatched. The grants
-that follow prove that the requests kept their entries. LINK0_UNMATCH
-(0x108) reads 0 where 4 are due. The random runs fail the same way on their
-stray Cmp and Cmp-M records. The RTL counts a missed match only for Cmp-S and
-Cmp-E (counter_step of CNT_UNMATCHED in dirchk_port), so the RTL is wrong.
+.. table:: Surviving mutants of the default draw
 
-7.2 Write in the first fab_clk cycle after fab_rst_n
-----------------------------------------------------
+   =================================== =================================================================
+   mutant                              reason
+   =================================== =================================================================
+   counter bit 23 of a Gray counter    needs a count of 2^23, over 8 ms of simulated traffic
+   (link 2, Tag reuse)
+   directory write data bit 148 of     a bit of a slot that is always written as zero, so the mutant
+   bank 0 stuck at 0                   changes no state
+   core reset of read_done in the log  read_done can only be 1 while the AHB slave waits in a log
+   ignored                             read, and a core reset ends that read with ERROR at the next
+                                       fab_clk edge before the stale read_done is seen, so no port
+                                       shows a difference
+   fab reset seen as ended when a      a transfer that starts in the first cycle after fab_rst_n rises
+   held transfer leaves its hold       completes one fab_clk cycle earlier and with the same effect.
+                                       The Interface Specification, section 8, does not give the
+                                       number of wait states of a held transfer, so the bench
+                                       cannot require either
+   =================================== =================================================================
 
-In the resets run, fab_rst_n rises 0.25 fab_clk periods after an edge, and a
-write of 0x33330002 to WINDOW_LO starts its address phase in the same cycle.
-The slave answers with HREADYOUT high and OKAY, but WINDOW_LO reads back 0.
-The slave is still in its synchronized reset for two more edges and ignores
-the transfer. The specification does not say when the slave first accepts a
-transfer after fab_rst_n rises, and the requirement that no port accepts a
-transfer while the logic behind it is in reset is broken by an OKAY to a write
-that is not performed. Either the slave must hold HREADYOUT low until its
-reset has ended, or the Interface Specification, section 8, must give the
-number of fab_clk cycles in which a master must not start a transfer. The bench
-keeps the check.
+COVERAGE_PLACEHOLDER
 
 8 Known Weaknesses
 ==================
@@ -428,10 +564,21 @@ The bench has the weaknesses below.
   forward and models bursts.
 - The window switch is resolved from the OUTSIDE flag. A window rewritten with
   its own value is only tested with no events in flight (T6).
-- The latency check covers one link under one pattern, and the bound of
-  section 2.3 is derived, not specified.
+- The release rule is a necessary condition only. It counts every record
+  that reached the pins before the verdict, and it lets a link count as
+  absent after 250 quiet cycles and for 30 cycles after it comes back, so a
+  release that is early by a few cycles passes.
+- The latency bounds of sections 2.3 and 2.4 are derived, not specified, and
+  cover one link under one pattern and the absent-link cases.
+- The walk of section 2.5 covers bits 12 to 38 of the leaves' compares in
+  the four cases given there. A head below the point against a silent upper
+  link's bound above it, the reverse, and the compare of two bounds are met
+  only by chance and in the silent pairs of the busy run, where a wrong
+  result shows only through the release rule. Bits below 12 turn over in
+  every run by ordinary counting.
 - Counter and LOG_COUNT reads during traffic are checked only for
   monotonicity (drops) or for a value among zero and the final one (log).
+  Counter bits 15 and up are never set.
+- The scan_clk phase runs with scan_en low only and with the AHB port idle.
+  Scan shift is the scan script's.
 - DR-6 and DR-8 are physical findings that the bench does not reach.
-- scan_clk, test_mode and scan_en are never exercised here. Scan shift is the
-  scan script's.

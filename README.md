@@ -42,6 +42,7 @@ are estimates.
 | partition outline | about 3:1 | 158.4 x 52.9 um (2.99:1) | port-trial-place |
 | SLVT cells | at most 28% | 8.7% partition, 11.9% top (placed) | port-trial-place, top-trial-place |
 | scan chains | at most 1,000 flops | 912 to 913 (lnk_clk), 851 (core_clk) | port-trial-place |
+| mutants caught | 26 of 30 (all), 14 of 20 (control) | 26 of 30, 20 of 20 | signoff mutants, default draw |
 | hold buffers | under 8% / 10% | not measured (no clock tree) | |
 | insertion, skew | 350 / 600 ps, 80 / 100 ps | not measured (no clock tree) | |
 | static IR drop | 3% per rail | not measured | |
@@ -55,7 +56,9 @@ The test command, which CI runs, is
 It runs the reference model's tests, the sign-off command's lock, design,
 bench and mutants checks on the top, the partition's flow through placement
 with its constraint and floorplan checks, the early sign-off of both levels,
-and the top's synthesis. Other targets are `make model` (Murphi protocol
+and the top's synthesis. On a clean clone with an empty HOME it took 12.4
+minutes on this 15-core machine, the mutants taking 11.6 of them beside the
+flow. Other targets are `make model` (Murphi protocol
 models, outside CI, needs the Debian package rumur), `make port-place`,
 `make top-place`, and `make checks` (the project's own checks on the final
 databases).
