@@ -32,7 +32,7 @@ TOP_SYNTH_IN     := $(TOP_DESIGN)/config.mk $(TOP_VIEWS_IN) \
                     flow/common/asap7_clk_gate.sv flow/common/asap7_clk_mux.sv
 TOP_SDC_IN       := $(TOP_DESIGN)/flow.sdc constraints/dirchk_top.func.sdc
 TOP_FLOOR_IN     := $(TOP_SDC_IN) $(TOP_DESIGN)/regions.tcl $(TOP_DESIGN)/outline.tcl \
-                    $(TOP_DESIGN)/macros.tcl $(TOP_DESIGN)/pins.tcl $(TOP_DESIGN)/scan_swap.tcl \
+                    $(TOP_DESIGN)/macros.tcl $(TOP_DESIGN)/pins.tcl flow/common/scan_swap.tcl \
                     $(TOP_DESIGN)/pdn.tcl flow/common/tapcell.tcl
 TOP_PLACE_IN     := $(TOP_DESIGN)/place_resize.tcl flow/common/scan_stitch.tcl \
                     flow/common/place_repair.tcl

@@ -51,7 +51,9 @@ foreach inst [$block getInsts] {
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![string match SDFH* [$master getName]] \
+  # SRAMs and hardened partitions are sequential blocks with no scan flop
+  # of their own, so only standard cells are checked.
+  if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]] \
         && ![string match ICG* [$master getName]]} {
     lappend plain "[$inst getName] ([$master getName])"
   }

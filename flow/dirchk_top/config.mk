@@ -80,7 +80,7 @@ export MACRO_ORIENTATIONS       = u_port* R0 u_dir_b*_s0.* MY u_pend_b*.* MY \
                                   u_dir_b*_s1.* R0 u_log.* R0
 
 # ---------------------------------------------------------------- scan swap
-export POST_FLOORPLAN_TCL       = $(TOP_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL       = $(COMMON_DIR)/scan_swap.tcl
 export SCAN_ENABLE_PORT         = scan_en
 
 # ---------------------------------------------------------------- taps and grid
