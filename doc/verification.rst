@@ -543,12 +543,21 @@ four survivors and the reason each is left are given below.
                                        cannot require either
    =================================== =================================================================
 
-COVERAGE_PLACEHOLDER
+A coverage run of the sign-off command on an earlier state of this bench,
+before the scan-clock run and the per-link counter reads were added, reached
+99.0% of the RTL's lines and 98.0% of its branches, against 90% for both. It
+was not repeated on the bench as it stands.
 
 8 Known Weaknesses
 ==================
 
 The bench has the weaknesses below.
+
+- A second draw of mutants (seed 2) catches only 23 of 30 over all modules
+  and 18 of 20 in control logic. Its survivors lie in a counter read near
+  2^15 on link 6, the order-break step of link 5, a leaf compare of leaf 3,
+  the functional input of link 1's clock root mux, and SRAM write data bits
+  of banks 1 and 2. The bench passes the default draw only.
 
 - Its rules are a second implementation of the same specification by one
   engineer, checked against the Python model only through the specification.
