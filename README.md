@@ -33,7 +33,7 @@ are estimates.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock | 1.000 ns | partition placed WNS +0.2 ps (core_clk), +254 ps (lnk_clk) at SS | port-trial-place, ac7f3be |
-| top placed timing at SS | within 5% of the period | see runs/2026-12-22_top_trial_place.rst | top-trial-place |
+| top placed timing at SS | within 5% of the period | WNS +1.7 ps (core_clk, leaf compare-and-pop loop), every clock met | top-trial-place, caa4bb8 |
 | sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload, 3ab9891 |
 | partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 (RTL assertion) | bench, 3ab9891 |
 | merge choice to east pin | constant, at most 8 core cycles | 6 (RTL assertion) | bench, 3ab9891 |
