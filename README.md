@@ -56,8 +56,8 @@ The test command, which CI runs, is
 It runs the reference model's tests, the sign-off command's lock, design,
 bench and mutants checks on the top, the partition's flow through placement
 with its constraint and floorplan checks, the early sign-off of both levels,
-and the top's synthesis. On a clean clone with an empty HOME it took 12.4
-minutes on this 15-core machine, the mutants taking 11.6 of them beside the
+and the top's synthesis. On a clean clone with an empty HOME it took 11.6
+minutes on this 15-core machine, with the mutants (5.9 minutes) beside the
 flow. Other targets are `make model` (Murphi protocol
 models, outside CI, needs the Debian package rumur), `make port-place`,
 `make top-place`, and `make checks` (the project's own checks on the final
