@@ -87,8 +87,8 @@ after another record, or at random. Random traffic sends every record class
 and decoded opcode, including ones that make no event, completions with no
 request and records on the wrong stream.
 
-Random traffic can add the features below, which the normal, wrap and async
-runs use:
+The normal, wrap and async runs add some of the features below to their
+random traffic:
 
 - Half of the S2M actions get an M2S action in the same cycle. When both
   streams carry a record, one of them is put 1 to 7 ticks behind the other in
@@ -101,12 +101,13 @@ runs use:
   differ from it in one bit of w[12:2], so that every directory and pending-E
   address bit and every slot select separates two lines in use.
 
-A link can be held silent (both valids low), for a number of cycles or over a
-window of its own timestamps. A silent link 7 holds back every release, so a
+In every run a record without its valid carries random bits, which the
+design must ignore. A link can be held silent (both valids low), for a number
+of cycles or over a window of its own timestamps. A silent link 7 holds back every release, so a
 run can fill the FIFOs with chosen events and then let them leave the root as
 one burst in (timestamp, link) order. The directed and models runs set exact
-root spacings in this way. A link's time base only ever moves forward, except
-across a reset of that link.
+root spacings in this way. A link's time base moves forward only, except
+across a reset of that link and in the LATE case of the async run.
 
 1.4 Model in the bench
 ----------------------
@@ -170,10 +171,12 @@ expected event has left with its verdict and its final register reads agree.
                                     after it is first seen
    latency                          events marked by a run leave within the bound of section 2.3
    release rule                     a verdict for (ts, i) leaves only after every other link j in
-                                    use has shown at its pins, before the verdict, a pair (t, j)
-                                    ordered after (ts, i). Links in reset, links quiet for 250
-                                    cycles and links within 30 cycles of their first record
-                                    after such a stretch are exempt, as they may be absent.
+                                    use has shown at its pins, at least 12 cycles before the
+                                    verdict, a pair (t, j) ordered after (ts, i). A record needs
+                                    8 cycles or more to reach a leaf, and the root chooses an
+                                    event 6 cycles before its verdict. Links in reset, links quiet
+                                    for 250 cycles and links within 30 cycles of their first
+                                    record after such a stretch are exempt, as they may be absent.
    AHB protocol                     an ERROR response takes two cycles, and a transfer waits at
                                     most 140 fab_clk cycles
    wait states                      every OKAY transfer takes the wait states of the register
@@ -205,14 +208,14 @@ thread.
    ============ ============================================================ ======== ========
    run          content and pass criterion beyond section 1.5                sim (us) wall (s)
    ============ ============================================================ ======== ========
-   normal       Random traffic on all links over 20 shared lines and 2       4        0.6
+   normal       Random traffic on all links over 20 shared lines and 2       4        0.5
                 outside the window, with time-base offsets of 0 to 6 ticks,
                 paired streams and order breaks on every link. Every link
                 must make every event kind, both violation classes and every
                 flag but LATE must show (NO_SNOOP from two BISnps of link 2
                 on one line), and all counters and the first 64 log entries
                 are read back.
-   workload     One event per core cycle in all, link k on timestamps k mod  5        0.2
+   workload     One event per core cycle in all, link k on timestamps k mod  5        0.3
                 8 with lines of bank k mod 4, every event kind, 480 events
                 per link. It prints FIGURE verdicts_per_kcycle over a steady
                 window of about 3,000 cycles.
@@ -221,44 +224,46 @@ thread.
                 links then jump 48 timestamps ahead, and link 3's events go
                 under the latency check. Then the absent links of section
                 2.4.
-   directed     Register map, wait states and ERROR responses, IDLE and BUSY 6        0.2
+   directed     Register map, wait states and ERROR responses, IDLE and BUSY 9        0.4
                 transfers, the write-back and clean evict cases, the forward
-                cases, the window cases, and a log clear and restart.
-   tracker      Every case below on every link, links k and k + 4 together:  7        0.3
-                no-completion flood and graded requests, grants ahead of
-                their requests, Tag reuse, a tracker and a BI table filled
-                with each key twice in consecutive cycles, random bursts of
+                cases, fourteen window cases, and a log clear and restart.
+   tracker      Every case below on every link, links k and k + 4 together:  7        0.4
+                no-completion flood and graded exclusive requests over every
+                pending-E slot of every bank, grants ahead of their
+                requests, Tag reuse, a tracker and a BI table filled with
+                each key twice in consecutive cycles, random bursts of
                 allocations and matches over the free entries, same-cycle
                 allocation and match, and order breaks. Every table counter
                 of every link must move.
-   drops        Two events per cycle on links 2 and 5, with LINKn_DROPPED    19       0.9
+   drops        Two events per cycle on links 2 and 5, with LINKn_DROPPED    35       1.4
                 read during the drops, then a link 5 reset with counter
-                reads. Then three counters of every link (Tag reuse, unmatched
-                Cmp-S and S2M order breaks) step in each of 16,500 cycles, so
-                that Gray bit 14 is set, and are read back.
-   log          300 class 2 violations at one per cycle during 512 back-to-  7        0.4
+                reads. Then three counters of every link (Tag reuse,
+                unmatched Cmp-S and S2M order breaks) step in each of 32,900
+                cycles, so that bit 15 is set, and are read back.
+   log          300 class 2 violations at one per cycle during 512 back-to-  7        0.3
                 back log reads, then all 256 entries and LOG_COUNT.
-   wrap         Random traffic over a star line set, then the timestamp walk 11       0.7
-                of section 2.5 through the wrap, then random traffic to 1,500
-                ticks after it, with no LATE flag.
-   async        Random traffic over a star line set with link periods within 8        0.7
+   wrap         Random traffic over a star line set, then the timestamp walk 26       1.0
+                of section 2.5 through the wrap, then random traffic to
+                1,500 ticks after it, with no LATE flag.
+   async        Random traffic over a star line set with link periods within 8        0.6
                 1%, and link 6 silent for 400 cycles and then 150 timestamps
                 behind for 20 cycles, so that its events are LATE. Then 200
                 scan_clk cycles of random traffic with every clock root on
                 scan_clk (section 1.2), whose events must all leave in that
                 phase.
-   resets       Each reset alone in mid-traffic with an access in the first  6        0.3
-                cycle after it, window writes that start in either of the two
-                cycles before a fab reset ends, each reset at its minimum
-                length alone, and all together.
-   reset_sweep  Resets asserted in each cycle of an AHB read into core_clk,  5        0.3
+   resets       Each reset alone in mid-traffic with an access in the first  6        0.2
+                cycle after it, window writes that start in either of the
+                two cycles before a fab reset ends, each reset at its
+                minimum length alone, and all together.
+   reset_sweep  Resets asserted in each cycle of an AHB read into core_clk,  5        0.2
                 of a link counter read and of an event's FIFO write and
                 read.
    models       The testbench cases T1 to T8 of the Protocol Models.         3        0.1
    ============ ============================================================ ======== ========
 
-The twelve runs simulate about 97 us together and take about 5.5 s on one
-thread, against the 40 s allowed.
+The twelve runs simulate about 131 us together and take about 6.2 s on one
+thread, against the 40 s allowed. The sign-off command's bench check measured
+7.6 s.
 
 2.2 Minimum reset lengths
 -------------------------
@@ -328,18 +333,21 @@ each case every link moves forward to the same time base again.
 2.5 Timestamp walk
 ------------------
 
-The wrap run walks each quarter of the 40-bit timestamp range up to its top.
-In quarter q every link jumps forward to 24 ticks before 2^38 (q + 1) - 2^i,
-for i from 37 down to 12, and then before 2^38 (q + 1) itself. Such a point
-turns over bit i together with every bit below it, and each top turns over
-bit 38, bit 39 or the wrap. No jump exceeds 2^38 ticks, so every compare in
-the design stays within the 2^39 that the Interface Specification, section
-1, allows.
+The wrap run walks the 40-bit timestamp range from the top bit down. For each
+bit i from 40 to 12, where bit 40 stands for the wrap, every link jumps
+forward twelve times to 16 ticks before the next odd multiple of 2^i, which
+turns over bit i together with every bit below it. No jump exceeds 2^38
+ticks, and a longer distance is covered in steps of just under 2^38, each of
+which releases one event. Every compare in the design, and the LATE reference
+in particular, thus stays within the 2^39 that the Interface Specification,
+section 1, allows.
 
 At each point every leaf, with a its lower and b its upper link, runs one of
-the four cases below, which put two of its inputs on either side of the
-point. The case of leaf L at the n-th point is (n + L) mod 4, so every leaf
-meets every case once for each bit from 12 to 38.
+the cases below, which put two of its inputs on either side of the point. At
+the first four points of a bit, leaf L runs case (n + L) mod 4 at the n-th
+point. At the next eight, one leaf in turn runs case 4 or 5 and the others
+run case 0 or 1, so that their events at P can show a bound that is too high.
+Every leaf thus meets every case for every bit.
 
 .. table:: Cases of a leaf at a point P
 
@@ -356,11 +364,17 @@ meets every case once for each bit from 12 to 38.
    3      b is silent from P for 16 ticks, a    (P - 1, b) before (P, a), from a's head
           sends an event at P, and b then       against b's bound below P
           sends one stamped P - 1
+   4      a is silent from P + 1 and b from P,  no event of another leaf at P leaves before
+          for 16 ticks each                     b shows P again, from the compare of a's bound
+                                                on P with b's bound below it
+   5      a is silent from P and b from P + 1,  the same for a, from the compare of a's bound
+          for 16 ticks each                     below P with b's bound on it
    ====== ===================================== =============================================
 
-Every link also sends an event on each stream in one cycle at P + 24, one of
-them a tick older than the other, and the links' offsets are drawn again at
-every jump.
+Cases 0 to 3 show a wrong result in the order of the leaf's own verdicts,
+and cases 4 and 5 through the release rule. Every link also sends an event on
+each stream in one cycle at P + 24, one of them a tick older than the other,
+and the links' offsets are drawn again at every jump.
 
 3 Review Findings
 =================
@@ -387,7 +401,8 @@ The coverage of each finding of the design review is given below.
    DR-4   The window cases of the directed run release GRANT_E to host 2 on a word of the
           old window, write WINDOW_LO around its release, and follow with EVICT and
           GRANT_S on the same word of the new window, which must see a cleared directory.
-          Four of six trials put the write between the two events. T6 of the models run
+          Fourteen trials move the write over seven cycles around the GRANT_E, and three of
+          them put it between the two events. T6 of the models run
           rewrites the window with its own value.
    DR-5   In the drops run, LINK2_DROPPED and LINK5_DROPPED are read throughout two-event
           drops. They must never fall and must end equal to the bench's count. Reads of
@@ -494,10 +509,11 @@ the readings below.
 7 Results Against the RTL
 =========================
 
-The twelve runs were made against the RTL of the commit that states the AHB
-wait states and the reset release, with TRACKER_ENTRIES at 32. All of them
-pass with the default bench seed and with Verilator seeds 2 to 12 and random
-initial values. The figures below are from the default seed.
+The twelve runs were made against the RTL of the commit whose AHB slave
+holds the phase of a transfer cut by a reset, with TRACKER_ENTRIES at 32. All
+of them pass with the default bench seed and with Verilator seeds 2 to 6 and
+random initial values, and the sign-off command's bench check passes. The
+figures below are from the default seed.
 
 .. table:: Results against the RTL
 
@@ -506,58 +522,78 @@ initial values. The figures below are from the default seed.
    ============ ========= ====================================================================
    normal       pass      every kind on every link, both classes, every flag but LATE
    workload     pass      FIGURE verdicts_per_kcycle 1000
-   busy         pass      link 3 latency under 24.0 ns; absent-link latency 50.8 ns at most,
+   busy         pass      link 3 latency under 24.0 ns; absent-link latency 44.2 ns at most,
                           against 140 ns
-   directed     pass      every wait state as the register map gives it
+   directed     pass      every wait state as the register map gives it; spacings 2 to 7
+                          seen; 3 of 14 window writes between the two events
    tracker      pass      every table counter moved on every link
-   drops        pass      LINKn_REUSE, LINKn_UNMATCH and LINKn_ORDER past 16,500 on every link
+   drops        pass      LINKn_REUSE, LINKn_UNMATCH and LINKn_ORDER past 32,900 on every link
    log          pass      first 256 of 300 violations logged
-   wrap         pass      108 points of the walk, no LATE flag
+   wrap         pass      349 points of the walk, no LATE flag
    async        pass      every event of the scan_clk phase left in it
    resets       pass      both held window writes completed
    reset_sweep  pass
    models       pass
    ============ ========= ====================================================================
 
-The mutant check of the sign-off command catches 26 of 30 mutants in the draw
-over all modules and 20 of 20 in the control draw with the default draw. The
-four survivors and the reason each is left are given below.
+The coverage check of the sign-off command over the twelve runs reaches
+99.6% of the RTL's lines and 99.0% of its branches, against 90% for both. The
+three branches left are a counter select above 8, which the AHB slave never
+produces, a held AHB transfer that meets a third reset edge, and a violation
+in the same cycle as a log clear.
 
-.. table:: Surviving mutants of the default draw
+The mutant check catches the counts below. The draw depends only on the
+RTL's text, and the second draw was taken with --seed 2.
 
-   =================================== =================================================================
-   mutant                              reason
-   =================================== =================================================================
-   counter bit 23 of a Gray counter    needs a count of 2^23, over 8 ms of simulated traffic
-   (link 2, Tag reuse)
-   directory write data bit 148 of     a bit of a slot that is always written as zero, so the mutant
-   bank 0 stuck at 0                   changes no state
-   core reset of read_done in the log  read_done can only be 1 while the AHB slave waits in a log
-   ignored                             read, and a core reset ends that read with ERROR at the next
-                                       fab_clk edge before the stale read_done is seen, so no port
-                                       shows a difference
-   fab reset seen as ended when a      a transfer that starts in the first cycle after fab_rst_n rises
-   held transfer leaves its hold       completes one fab_clk cycle earlier and with the same effect.
-                                       The Interface Specification, section 8, does not give the
-                                       number of wait states of a held transfer, so the bench
-                                       cannot require either
-   =================================== =================================================================
+.. table:: Mutant check
 
-A coverage run of the sign-off command on an earlier state of this bench,
-before the scan-clock run and the per-link counter reads were added, reached
-99.0% of the RTL's lines and 98.0% of its branches, against 90% for both. It
-was not repeated on the bench as it stands.
+   ======== ====================== ====================== ============================
+   draw     all modules            control logic          limit
+   ======== ====================== ====================== ============================
+   default  26 of 30               20 of 20               26 of 30 and 14 of 20
+   seed 2   27 of 30               18 of 20               26 of 30 and 14 of 20
+   ======== ====================== ====================== ============================
+
+The survivors and the reason each is left are given below.
+
+.. table:: Surviving mutants
+
+   ======== =================================== =================================================
+   draw     mutant                              reason
+   ======== =================================== =================================================
+   default  counter bit 23 of a Gray counter    needs a count of 2^23, over 8 ms of simulated
+            (link 2, Tag reuse)                 traffic
+   default  directory write data bit 148 of     a bit of a slot that is always written as zero,
+            bank 0 stuck at 0                   so the mutant changes no state
+   default  core reset of read_done in the log  read_done can only be 1 while the AHB slave
+            ignored                             waits in a log read, and a core reset ends that
+                                                read with ERROR at the next fab_clk edge before
+                                                the stale read_done is seen, so no port shows a
+                                                difference
+   default  fab reset seen as ended when a      a transfer that starts in the first cycle after
+            held transfer leaves its hold       fab_rst_n rises completes one fab_clk cycle
+                                                earlier, with the same effect. The Interface
+                                                Specification, section 8, does not give the
+                                                wait states of a held transfer, so the bench
+                                                cannot require either
+   seed 2   link 1's clock root mux with its    the link domain then samples on the falling
+            functional input inverted           edge, which the bench's drive timing makes
+                                                equivalent
+   seed 2   directory write data bit 218 of     an unused slot bit again, read back but never
+            bank 1 inverted                     used
+   seed 2   the drain before a sweep ignores    an event in the dispatch register when a window
+            the dispatch register               write arrives is not held back from its bank;
+                                                the window cases did not produce a difference
+   seed 2   bank 2 directory read enable with   control draw; extra SRAM reads while idle
+            its valid stuck at 1
+   seed 2   leaf 2 compare of two bounds, one   control draw; met only by the walk's cases 4
+            term stuck at 1                     and 5, which did not expose it
+   ======== =================================== =================================================
 
 8 Known Weaknesses
 ==================
 
 The bench has the weaknesses below.
-
-- A second draw of mutants (seed 2) catches only 23 of 30 over all modules
-  and 18 of 20 in control logic. Its survivors lie in a counter read near
-  2^15 on link 6, the order-break step of link 5, a leaf compare of leaf 3,
-  the functional input of link 1's clock root mux, and SRAM write data bits
-  of banks 1 and 2. The bench passes the default draw only.
 
 - Its rules are a second implementation of the same specification by one
   engineer, checked against the Python model only through the specification.
@@ -574,20 +610,24 @@ The bench has the weaknesses below.
 - The window switch is resolved from the OUTSIDE flag. A window rewritten with
   its own value is only tested with no events in flight (T6).
 - The release rule is a necessary condition only. It counts every record
-  that reached the pins before the verdict, and it lets a link count as
-  absent after 250 quiet cycles and for 30 cycles after it comes back, so a
-  release that is early by a few cycles passes.
+  that reached the pins 12 cycles before the verdict, some 5 cycles more
+  than the merge can have seen, and it lets a link count as absent after 250
+  quiet cycles and for 30 cycles after it comes back, so a release that is
+  early by a few cycles passes.
 - The latency bounds of sections 2.3 and 2.4 are derived, not specified, and
   cover one link under one pattern and the absent-link cases.
-- The walk of section 2.5 covers bits 12 to 38 of the leaves' compares in
-  the four cases given there. A head below the point against a silent upper
-  link's bound above it, the reverse, and the compare of two bounds are met
-  only by chance and in the silent pairs of the busy run, where a wrong
-  result shows only through the release rule. Bits below 12 turn over in
-  every run by ordinary counting.
+- The walk of section 2.5 covers bits 12 to 40 of the leaves' compares in
+  the six cases given there. A head below the point against a silent upper
+  link's bound above it, and the reverse, are met only by chance, and a wrong
+  bound shows only where another link has an event on the point. Bits below
+  12 turn over in every run by ordinary counting.
 - Counter and LOG_COUNT reads during traffic are checked only for
   monotonicity (drops) or for a value among zero and the final one (log).
-  Counter bits 15 and up are never set.
+  Counter bits 16 and up are never set.
 - The scan_clk phase runs with scan_en low only and with the AHB port idle.
   Scan shift is the scan script's.
+- The drain before a sweep is tested only by the fourteen window cases, and
+  the second mutant draw shows that an event left in the dispatch register
+  there goes unseen. A violation in the same cycle as a log clear is not
+  made.
 - DR-6 and DR-8 are physical findings that the bench does not reach.
