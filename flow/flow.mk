@@ -31,7 +31,7 @@ PORT_SDC_IN      := constraints/dirchk_port.flow.sdc constraints/dirchk_port.fun
 PORT_FLOOR_IN    := $(PORT_DESIGN)/floorplan.mk $(PORT_SDC_IN) \
                     flow/common/core_size.tcl flow/common/place_pins.tcl \
                     flow/common/scan_swap.tcl flow/common/tapcell.tcl flow/common/pdn.tcl
-PORT_PLACE_IN    := $(PORT_DESIGN)/place.mk \
+PORT_PLACE_IN    := $(PORT_DESIGN)/place.mk flow/common/clock_roots.tcl \
                     flow/common/scan_stitch.tcl flow/common/place_repair.tcl
 PORT_CTS_IN      := $(PORT_DESIGN)/cts.mk $(PORT_SDC_IN) \
                     flow/common/pre_cts.tcl flow/common/post_cts.tcl

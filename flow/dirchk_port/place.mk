@@ -4,6 +4,10 @@
 
 export PLACE_DENSITY            = 0.66
 
+# ---------------------------------------------------------------- clock roots
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/clock_roots.tcl
+export CLOCK_ROOTS              = u_lnk_clk_mux.u_mux:lnk_clk u_core_clk_mux.u_mux:core_clk
+
 # ---------------------------------------------------------------- scan chains
 export POST_GLOBAL_PLACE_TCL    = $(COMMON_DIR)/scan_stitch.tcl
 export SCAN_IN_PORT             = scan_in
