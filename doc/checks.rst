@@ -11,10 +11,10 @@ Atrium-DIRCHK Project Checks
 
 The sign-off command judges each level on its own. It does not time the two
 levels together, trace scan chains, simulate with unknown values, or measure
-the hold-buffer and SLVT shares, and at the top it counts only the top's own
-registers in the clock figures. The project's scripts listed below measure
-these targets. The make targets are defined in scripts/checks.mk, and
-``make checks`` runs them all.
+the outline and the hold-buffer and SLVT shares, and at the top it counts only
+the top's own registers in the clock figures. The project's scripts listed
+below measure these targets. The make targets are defined in
+scripts/checks.mk, and ``make checks`` runs them all.
 
 .. table:: Project checks
 
@@ -22,6 +22,7 @@ these targets. The make targets are defined in scripts/checks.mk, and
    target             script                            tool       runs on
    ================== ================================= ========== ===========================================
    check-xprop        scripts/xcheck/xcheck.sh          Icarus     RTL of dirchk_top
+   check-outline      scripts/outline.tcl               openroad   database of each level, floorplan to final
    check-hold-share   scripts/hold_share.tcl            openroad   database of each level
    check-vt-share     scripts/vt_share.tcl              openroad   database of each level
    check-clocks       scripts/clock_tree.tcl            openroad   database of each level after the tree
@@ -29,12 +30,16 @@ these targets. The make targets are defined in scripts/checks.mk, and
    check-scan-shift   scripts/scan_shift/scan_shift.sh  Icarus     stitched netlists and chain lists
    ================== ================================= ========== ===========================================
 
+check-outline, check-clocks and check-scan-shift also have one target for
+each level (check-outline-port, check-outline-top, check-clocks-port and so
+on), so that a level can be checked before the other has a database.
+
 Every script prints one line per figure in the form
 ``CHECK name value limit status``, where the limit carries its comparison
-(``<=80`` or ``<8.0``) and the status is PASS or FAIL. Lines that begin with
-``note:`` explain a figure. A script exits with a non-zero code when any figure
-fails. A missing file, tool, report or value fails the figure that needs it,
-and never passes it.
+(``<=80``, ``<8.0`` or a range such as ``55.0..61.0``) and the status is PASS
+or FAIL. Lines that begin with ``note:`` explain a figure. A script exits with
+a non-zero code when any figure fails. A missing file, tool, report or value
+fails the figure that needs it, and never passes it.
 
 2 Inputs
 ========
@@ -47,8 +52,8 @@ override them, so that a check can run on an earlier stage.
    ================== ==================================================== =====================================
    variable           default                                              used by
    ================== ==================================================== =====================================
-   CHECK_PORT_ODB     build/dirchk_port/results/.../6_final.odb            hold, Vt and clock checks
-   CHECK_TOP_ODB      build/dirchk_top/results/.../6_final.odb             hold, Vt and clock checks
+   CHECK_PORT_ODB     build/dirchk_port/results/.../6_final.odb            outline, hold, Vt and clock checks
+   CHECK_TOP_ODB      build/dirchk_top/results/.../6_final.odb             outline, hold, Vt and clock checks
    CHECK_PORT_NET     build/dirchk_port/results/.../6_final.v              flat timing, scan shift
    CHECK_TOP_NET      build/dirchk_top/results/.../6_final.v               flat timing, scan shift
    CHECK_PORT_SPEF    build/dirchk_port/results/.../6_final.spef           clock checks, flat timing
@@ -60,10 +65,17 @@ override them, so that a check can run on an earlier stage.
    CHECK_THREADS      2                                                    openroad and sta
    ================== ==================================================== =====================================
 
-A SPEF path may contain the word CORNER, which each run replaces by SS, TT or
-FF, so that the sign-off command's extracted parasitics of each corner can be
-used. An empty SPEF variable makes the clock checks estimate the wires from
-placement. The flat timing run then fails every figure.
+The flow's final report extracts the parasitics once, for one process
+corner, and writes them to 6_final.spef. The kit's extraction rules hold a
+single model, so a SPEF for each corner would be the same file, and the
+default reads 6_final.spef at SS, TT and FF. A SPEF path may contain the word
+CORNER, which each run replaces by SS, TT or FF, so that a set of files named
+by corner can be used instead. Each check session holds one corner, so a
+SPEF read without a corner applies to every path that it times.
+
+An empty SPEF variable makes the clock checks estimate the wires, from the
+route guides of a globally routed database or else from placement. The flat
+timing run then fails every figure.
 
 3 Four-State Reset Simulation
 =============================
@@ -103,7 +115,75 @@ run must show unknown outputs, or the check could not fail. Icarus does not
 support concurrent assertions, so the RTL's own are skipped
 (-gsupported-assertions).
 
-4 Hold-Buffer Share
+4 Outline
+=========
+
+The script reads one level's database at any stage from the floorplan on and
+holds it to the outline, channel and layer targets of Design Specification,
+section 5. The level is taken from the design name. The die and the core are
+printed as notes with their corners, sizes and areas.
+
+The aspect ratio is the long side of the die over the short one, width over
+height for the partition and height over width for the top, and must lie
+within 5% of 3 and 2. Utilization is the standard-cell area over the core
+area less the macros, without taps, fillers and decaps. The judged figure
+also leaves out the clock tree buffers (clkbuf_* and clkload*) and the hold
+buffers (hold<N> and the HB cells), because the floorplan was not sized for
+them. The figure is then comparable from placement to the final database, and
+the share with those buffers is printed as a note. The top has no
+utilization target, and its figure is a note.
+
+At the top, the partitions are found by their master (dirchk_port) and the
+SRAMs by their instance names, u_dir_bB_s0 and u_pend_bB in column A and
+u_dir_bB_s1 and u_log in column B. A gap is measured between facing macro
+edges, so an overlap gives a negative gap, which fails. The spine between the
+SRAM columns and the gaps between the banks of column B hold rows of logic
+rather than routing, and are printed as notes only.
+
+The layer figures give the highest routing layer used by a signal wire, a
+special signal wire or a route guide, by a signal pin, and by a supply wire
+or supply pin. A via counts by its upper layer. The limits are top_layer and
+top_supply_layer of the level's limits file (M5 for the partition and M7 for
+the top). Before global routing only the pins and supply wires can be
+judged, and a note says so. The figures are given below.
+
+.. table:: Outline figures
+
+   ================================== =========== ====== ==========================================================
+   figure                             limit       level  measures
+   ================================== =========== ====== ==========================================================
+   outline_aspect_width_over_height   2.85..3.15  port   die width over height
+   outline_aspect_height_over_width   1.90..2.10  top    die height over width
+   outline_utilization_pct            55.0..61.0  port   cells without tree and hold buffers over the core
+   outline_macros_outside_core        <=0         top    macros not wholly inside the core
+   outline_macro_overlaps             <=0         top    pairs of overlapping macros
+   outline_partitions                 ==8         top    dirchk_port instances
+   outline_srams                      ==13        top    SRAMs in the two columns
+   outline_partition_order_misses     <=0         top    places in the stack, u_port0 north to u_port7 south,
+                                                         that hold the wrong instance
+   outline_partition_orient_misses    <=0         top    partitions not in R0
+   outline_partition_x_spread_um      <=0.2       top    spread of the partitions' west edges
+   outline_partition_channel_um       0..10.0     top    widest gap between neighbouring partitions, none negative
+   outline_west_strip_um              0..10.0     top    core west edge to the partition column
+   outline_leaf_channel_um            0..10.0     top    partition column to SRAM column A
+   outline_sram_orient_misses         <=0         top    SRAMs not MY in column A or not R0 in column B
+   outline_sram_column_a_x_spread_um  <=0.2       top    spread of the west edges in column A
+   outline_sram_column_b_x_spread_um  <=0.2       top    spread of the west edges in column B
+   outline_sram_column_a_channel_um   0..10.0     top    widest gap between neighbouring SRAMs of column A
+   outline_sram_column_b_east_um      0..10.0     top    column B to the core east edge
+   outline_bank_misses                <=0         top    banks not stacked 0 to 3 from north to south, directory
+                                                         SRAMs of a bank not level, or u_pend_bB not above
+                                                         u_dir_bB_s0
+   outline_signal_layer               <=M5, <=M7  both   highest layer of signal wires and route guides
+   outline_pin_layer                  <=M5, <=M7  both   highest layer of signal pins
+   outline_supply_layer               <=M5, <=M7  both   highest layer of supply wires and pins
+   ================================== =========== ====== ==========================================================
+
+The CI floorplan check (scripts/check_floorplan.tcl) measures utilization in
+the same way. An empty FLOORPLAN_UTILIZATION leaves its figure unjudged,
+which serves a level without a utilization target.
+
+5 Hold-Buffer Share
 ===================
 
 The script sums the area of the hold buffers and of all standard cells of
@@ -126,22 +206,23 @@ those of Design Specification, section 6.5, as given below.
 A database with no clock tree buffers (clkbuf_*) is taken from before the
 tree. Its share is 0%, and a note says that hold repair has not run.
 
-5 Threshold Voltage Share
+6 Threshold Voltage Share
 =========================
 
 The script counts the standard cells of one level by the suffix of their
-master (_SL, _L and _R), with the same cells left out as in section 4. A
+master (_SL, _L and _R), with the same cells left out as in section 5. A
 master of no known flavor fails the check. The SLVT share must be at most 28%
 of the cells of each level, and the LVT and RVT shares are printed beside it.
 
-6 Clock Trees
+7 Clock Trees
 =============
 
 The script reads one level's database after the tree, with the kit's Liberty
 files of one corner and the functional SDC, and propagates the clocks. It
-reads the SPEF when one is given and otherwise estimates the wires from
-placement, with clock wires on M5 as the tree builder assumes them. It runs
-once at SS and once at FF.
+reads the SPEF when one is given. Otherwise it estimates the wires from the
+route guides of a globally routed database, or from placement with clock
+wires on M5 as the tree builder assumes them. It runs once at SS and once at
+FF.
 
 A sink is a register clock pin, an SRAM clock pin or, at the top, a
 partition's clock pin. Its arrival is taken midway between its early and late
@@ -160,19 +241,30 @@ below.
    ======================================== =========== ===========================================
    clock_lnk_clk_insertion_CORNER_ps        <=350       partition registers on lnk_clk
    clock_lnk_clk_skew_CORNER_ps             <=80        partition registers on lnk_clk
+   clock_core_clk_insertion_CORNER_ps       <=600       partition registers on core_clk
    clock_core_clk_skew_CORNER_ps            <=80        partition registers on core_clk
    clock_core_clk_own_insertion_CORNER_ps   <=600       top registers and SRAM pins on core_clk
    clock_core_clk_own_skew_CORNER_ps        <=100       top registers and SRAM pins on core_clk
    clock_fab_clk_insertion_CORNER_ps        <=600       top registers on fab_clk
    clock_fab_core_crossing_CORNER_ps        <=30        registers of the core_clk and fab_clk paths
+   clock_sram_lead_min_CORNER_ps            >=28        SRAM clock pins against their bank registers
+   clock_sram_lead_max_CORNER_ps            <=60        SRAM clock pins against their bank registers
    ======================================== =========== ===========================================
 
-The partition's core_clk insertion is printed as a note, since it counts
-toward the top's 600 ps and is judged in the flat run. At the top the
-partitions are abstracts, so the core_clk figures there cover the top's own
-sinks only. A database without clock tree buffers fails every figure.
+The partition's core_clk tree is built for about 150 ps, which a note
+recalls. Its insertion counts toward the top's 600 ps and is judged flat, and
+the partition's own figure is held to 600 ps because no deeper tree can pass
+there. At the top the partitions are abstracts, so the core_clk figures there
+cover the top's own sinks only. A database without clock tree buffers fails
+every figure.
 
-7 Flat Timing
+The SRAM clock pins are clocked about 40 ps ahead of their bank registers.
+The lead is the mean arrival of a bank's registers (u_engine.g_bank[B].u_bank)
+less the arrival at each of the bank's three SRAM clock pins. It must be at
+least 28 ps, the hold shortfall of a balanced SRAM input at FF, and at most
+60 ps, which leaves 40 ps of the 100 ps skew to the registers.
+
+8 Flat Timing
 =============
 
 The script reads the top's netlist and the partition's netlist, links every
@@ -206,12 +298,15 @@ which includes hold at TT. The clock figures come from the functional mode.
    flat_clock_partition_core_clk_skew_CORNER_ps     <=80        worst partition
    flat_clock_fab_clk_insertion_CORNER_ps           <=600       top registers on fab_clk
    flat_clock_fab_core_crossing_CORNER_ps           <=30        registers of the core_clk and fab_clk paths
+   flat_clock_sram_lead_min_CORNER_ps               >=28        SRAM clock pins against their bank registers
+   flat_clock_sram_lead_max_CORNER_ps               <=60        SRAM clock pins against their bank registers
    ================================================ =========== =============================================
 
 Without both SPEFs a note says that parasitics were not read, and every
-figure fails whatever its value.
+figure fails whatever its value. A SPEF that is named but cannot be read
+fails the run.
 
-8 Scan Shift
+9 Scan Shift
 ============
 
 The script flushes a pattern through every chain of a level's stitched
@@ -230,8 +325,8 @@ function, so the bench writes their models (a latch open while CLK is low,
 passing ENA or SE), and empty ones for taps, fillers and decaps.
 
 The top's run reads both netlists and the SRAM models, and flushes the top's
-own chains (64 to 70) and, through its pins, the eight chains of every
-partition at bits 8N to 8N+7. The figures are given below.
+own chains (72 to 78) and, through its pins, the nine chains of every
+partition at bits 9N to 9N+8. The figures are given below.
 
 .. table:: Scan shift figures
 
@@ -242,44 +337,69 @@ partition at bits 8N to 8N+7. The figures are given below.
    scan_outputs_without_chain     <=0    scan_out bits that no listed chain drives
    ============================== ====== ===================================================
 
-9 Trial Runs
-============
+10 Runs
+=======
 
-No level had a routed database when the scripts were written, so each was
-run on the views that existed. The partition's clock tree in these runs was
-built in a separate openroad session (clock_tree_synthesis with BUFx12 LVT,
-clock wires on M5) on the flow's placed partition, not by the flow. Its SPEFs
-were estimated from placement. None of these figures is a sign-off figure.
-The runs are given below.
+No routed database of either level existed when the scripts were last run,
+so each was run on the flow's latest views. These were the partition's
+clock tree (4_cts) and global route (5_1_grt) and the top's floorplan and
+placement (2_floorplan, 3_place), which has no clock tree yet. The netlists
+and SPEFs of the flat and scan runs were written from the partition's
+5_1_grt, with parasitics estimated from its route guides, and from the top's
+3_place, with parasitics estimated from placement. None of these figures is
+a sign-off figure. The runs are given below.
 
-.. table:: Trial runs
+.. table:: Runs on the flow's databases
 
-   ================= ============================================================ ==============================================
-   script            input                                                        result
-   ================= ============================================================ ==============================================
-   xcheck.sh         RTL                                                          all five figures pass, 0 unknown samples of
-                                                                                  1,172, 1,172 without resets
-   hold_share.tcl    placed partition and top (3_place.odb)                       0.00%, no tree
-   hold_share.tcl    trial partition tree after repair_timing -hold at FF         5,368 hold buffers, 7.40%, pass
-   vt_share.tcl      placed partition, placed top                                 SLVT 8.67% and 11.89%, pass
-   clock_tree.tcl    trial partition tree, SS                                     lnk_clk 252.8 ps and 21.7 ps, core_clk skew
-                                                                                  12.5 ps (insertion 210.9 ps), pass
-   clock_tree.tcl    trial partition tree, FF                                     lnk_clk 155.8 ps and 17.3 ps, core_clk skew
-                                                                                  7.6 ps (insertion 120.1 ps), pass
-   clock_tree.tcl    placed top                                                   fails, no tree
-   flat_timing.tcl   synthesized netlists of both levels, func, SS                every figure fails, parasitics not read
-                                                                                  (2 min 49 s)
-   flat_timing.tcl   placed top and trial partition with estimated SPEFs, both    lnk_clk at most 309.7 ps and 21.7 ps,
-                     modes at SS, TT and FF (make check-flat-timing)              partition core_clk skew at most 12.7 ps,
-                                                                                  fab_clk at most 258.2 ps, all pass. Top
-                                                                                  core_clk, crossing and slack fail with no
-                                                                                  top tree (19 min in all)
-   scan_shift.sh     trial partition netlist                                      8 chains, 0 failing (24 s)
-   scan_shift.sh     placed top and trial partition netlists                      71 chains, 0 failing (3 min 36 s)
-   ================= ============================================================ ==============================================
+   ================= ============================================ ==============================================
+   script            input                                        result
+   ================= ============================================ ==============================================
+   xcheck.sh         RTL                                          all five figures pass, 0 unknown samples of
+                                                                  1,172, 1,172 without resets
+   outline.tcl       partition 3_place, 4_cts, 5_1_grt            aspect 2.994, utilization 57.87, 57.91 and
+                                                                  57.94% (62.70 and 62.83% with tree and hold
+                                                                  buffers), every layer M5, pass
+   outline.tcl       top 2_floorplan, 3_place                     aspect 2.027, partition channels 4.296 to
+                                                                  4.344 um, west strip 4.032 um, leaf channel
+                                                                  9.968 um, column A channels 4.896 um, signal
+                                                                  pins M5, supply M7, pass
+   hold_share.tcl    partition 4_cts, 5_1_grt                     1,222 and 1,331 hold buffers, 1.79 and 1.95%,
+                                                                  pass
+   vt_share.tcl      partition 4_cts, 5_1_grt                     SLVT 9.78 and 10.02%, pass
+   clock_tree.tcl    partition 4_cts, placement estimate          SS lnk_clk 331.2 ps and 30.7 ps, core_clk
+                                                                  216.6 ps and 11.1 ps. FF lnk_clk 193.2 ps and
+                                                                  21.5 ps, core_clk 124.9 ps and 9.6 ps. Pass
+   clock_tree.tcl    partition 5_1_grt, route guide estimate      SS lnk_clk 350.3 ps (FAIL) and 37.3 ps,
+                                                                  core_clk 225.4 ps and 11.5 ps. FF lnk_clk
+                                                                  207.2 ps and 27.9 ps, core_clk 130.1 ps and
+                                                                  10.3 ps
+   clock_tree.tcl    partition 5_1_grt of the flow's second tree  SS lnk_clk 347.5 ps and 28.3 ps, core_clk
+                     and route run, route guide estimate          225.8 ps and 11.9 ps. FF lnk_clk 201.9 ps and
+                                                                  20.6 ps, core_clk 130.7 ps and 11.2 ps. Pass.
+                                                                  Hold buffers 1.91%, SLVT 9.95%, utilization
+                                                                  57.97%
+   clock_tree.tcl    top 3_place                                  fails, no tree
+   scan_shift.sh     partition 5_1_grt netlist                    9 chains, 0 failing (20 s)
+   scan_shift.sh     top 3_place and partition 5_1_grt netlists   79 chains, 0 failing (3 min)
+   flat_timing.tcl   top 3_place and partition 5_1_grt, func SS,  lnk_clk 352.0 ps at SS (FAIL) and 259.9 ps at
+                     shift FF and func TT                         TT, its skew 37.7 and 31.5 ps, partition
+                                                                  core_clk skew 11.5 and 10.3 ps, fab_clk 311.4
+                                                                  and 215.2 ps. Slack, the top's core_clk, the
+                                                                  crossing and the SRAM lead fail with no top
+                                                                  tree (282 s, 104 s and 275 s, 3.8 GB each)
+   ================= ============================================ ==============================================
 
-Each script was also run once on a broken input in build/checks and failed,
-as recorded below.
+The link tree of the first 5_1_grt misses its 350 ps by 0.3 ps at SS with
+the route guide estimate, 19 ps above the placement estimate of the same
+tree, and the second run's tree reaches 347.5 ps. In the first, the latest
+sink (u_tracker.match_hit_l2[11]) is reached through the root mux (63 ps into
+a 16 fF net at 110 ps slew), two delay buffers that the tree builder added
+(delaybuf_2_lnk_clk and delaybuf_3_lnk_clk, 87 ps) and six tree levels. The
+link tree therefore has under 3 ps of margin, and the extracted SPEF of the
+routed partition decides the figure.
+
+Each script was also run once on a broken input and failed, as recorded
+below.
 
 .. table:: Runs on broken inputs
 
@@ -294,9 +414,19 @@ as recorded below.
    flat_timing.tcl   placed top, whose core_clk has no tree yet                   core_clk insertion 12,929.1 ps, FAIL, exit 1
    scan_shift.sh     trial partition netlist with one SI moved to skip a flop     chain on scan_out[3] 22 of 48 bits wrong,
                                                                                   scan_chains_failing 1, FAIL, exit 1
+   outline.tcl       top 3_place with u_port0 moved 6 um north                    outline_partition_channel_um 10.296, FAIL,
+                                                                                  exit 1
+   outline.tcl       partition 5_1_grt with a 10 um M6 wire on the evt_valid net  outline_signal_layer M6, FAIL, exit 1
+   outline.tcl       a database path that does not exist                          outline_database FAIL, exit 1
+   clock_tree.tcl    partition 4_cts with thirty BUFx2 ahead of one core_clk      core_clk insertion 742.0 ps, skew 536.5 ps,
+                     register                                                     FAIL, exit 1
+   clock_tree.tcl    partition 4_cts with a SPEF path that does not exist         clock_parasitics FAIL, exit 1
+   clock_tree.tcl    top 3_place, whose SRAM pins and registers have no tree      clock_sram_lead_max_ss_ps 7,337.9, FAIL,
+                                                                                  exit 1
+   flat_timing.tcl   top 3_place and partition 5_1_grt, partition SPEF missing    flat_parasitics FAIL, exit 1
    ================= ============================================================ ==============================================
 
-The routed databases, the flow's own clock trees, the top's tree and the
-extracted SPEFs did not exist, so no figure has been measured on a final
-view. The top's clock check and the hold share after a flow hold repair are
-untested on real data.
+The routed and final databases, the top's own tree and the extracted SPEFs
+did not exist, so no figure has been measured on a final view. The lower
+bound of the SRAM lead has not been seen to fail, because no top with a tree
+was at hand.

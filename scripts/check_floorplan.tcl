@@ -30,15 +30,32 @@ if {abs($aspect / $::env(FLOORPLAN_ASPECT) - 1.0) > 0.05} {
   lappend findings [format "die aspect %.2f, target %.2f" $aspect $::env(FLOORPLAN_ASPECT)]
 }
 
+# Utilization counts over the core less the macros. Tree and hold buffers
+# come after the floorplan and stay out, so that later databases compare.
 set cell_area 0.0
+set free_area [expr {double([$core dx]) * [$core dy]}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![physical_only $master] && ![$master isBlock]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set box [$inst getBBox]
+    set dx [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+    set dy [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set free_area [expr {$free_area - double($dx) * $dy}]
+    }
+    continue
   }
+  if {[physical_only $master] || [regexp {^(FILLER|DECAP)} [$master getName]]
+      || [regexp {^(clkbuf_|clkload|hold[0-9])} [$inst getName]] || [regexp {^HB[0-9]} [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
-set utilization [expr {$cell_area / (double([$core dx]) * [$core dy])}]
-if {abs($utilization - $::env(FLOORPLAN_UTILIZATION)) > $::env(CHECK_UTILIZATION_TOLERANCE)} {
+set utilization [expr {$cell_area / $free_area}]
+# An empty FLOORPLAN_UTILIZATION leaves the figure unjudged, for a level
+# whose target is set elsewhere.
+if {$::env(FLOORPLAN_UTILIZATION) ne ""
+    && abs($utilization - $::env(FLOORPLAN_UTILIZATION)) > $::env(CHECK_UTILIZATION_TOLERANCE)} {
   lappend findings [format "utilization %.1f%%, target %.1f%% within %.1f points" \
                       [expr {100 * $utilization}] [expr {100 * $::env(FLOORPLAN_UTILIZATION)}] \
                       [expr {100 * $::env(CHECK_UTILIZATION_TOLERANCE)}]]
@@ -46,6 +63,17 @@ if {abs($utilization - $::env(FLOORPLAN_UTILIZATION)) > $::env(CHECK_UTILIZATION
 
 # ---------------------------------------------------------------- pins
 # Each listed port on its edge and layer, and every signal port listed.
+proc box_layer {box} {
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$box getBlockVia]
+    }
+    return [$via getTopLayer]
+  }
+  return [$box getTechLayer]
+}
+
 proc edge_of {box die} {
   if {[$box xMin] == [$die xMin]} { return west }
   if {[$box xMax] == [$die xMax]} { return east }
@@ -77,7 +105,7 @@ foreach edge {west east south north} {
       foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
           set side [edge_of $box $die]
-          set on   [[$box getTechLayer] getName]
+          set on   [[box_layer $box] getName]
           if {$side ne $edge || $on ne $layer} {
             lappend findings "[$bterm getName] is on $side $on, not $edge $layer"
           }
@@ -158,8 +186,8 @@ if {![info exists top_layer] || ![info exists top_supply_layer]} {
     set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getRoutingLevel] > $limit} {
-          lappend findings "pin [$bterm getName] is on [[$box getTechLayer] getName]"
+        if {[[box_layer $box] getRoutingLevel] > $limit} {
+          lappend findings "pin [$bterm getName] is on [[box_layer $box] getName]"
         }
       }
     }
@@ -169,10 +197,7 @@ if {![info exists top_layer] || ![info exists top_supply_layer]} {
     set limit  [expr {$supply ? $supply_level : $top_level}]
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
-        if {[$wire isVia]} {
-          continue
-        }
-        set layer [$wire getTechLayer]
+        set layer [box_layer $wire]
         if {[$layer getRoutingLevel] > $limit} {
           lappend findings "net [$net getName] has a special wire on [$layer getName]"
           break
@@ -330,7 +355,7 @@ if {$::env(CHECK_CHAINS)} {
 
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![string match ICG* [$master getName]]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]
         && ![dict exists $chained [$inst getName]]} {
       lappend findings "register [$inst getName] ([$master getName]) is in no chain"
     }

@@ -27,14 +27,33 @@ CHECK_SRAM_LIBS   ?= $(foreach sram,fakeram_256x128 fakeram7_128x64 fakeram_256x
 CHECK_OPENROAD     = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_STA          = sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: checks check-xprop check-hold-share check-vt-share check-clocks \
-        check-flat-timing check-scan-shift
+.PHONY: checks check-xprop check-outline check-outline-port check-outline-top check-hold-share \
+        check-vt-share check-clocks check-clocks-port check-clocks-top check-flat-timing \
+        check-scan-shift check-scan-shift-port check-scan-shift-top
 
-checks: check-xprop check-hold-share check-vt-share check-clocks check-flat-timing check-scan-shift
+checks: check-xprop check-outline check-hold-share check-vt-share check-clocks check-flat-timing \
+        check-scan-shift
 
 # ---------------------------------------------------------------- four-state reset
 check-xprop:
 	XCHECK_WORK=$(CHECK_WORK)/xcheck bash scripts/xcheck/xcheck.sh
+
+# ---------------------------------------------------------------- outline
+# Any database from the floorplan on. The layer limits come from each level's
+# limits file.
+check-outline:
+	@failed=0; \
+	for odb in $(CHECK_PORT_ODB) $(CHECK_TOP_ODB); do \
+	  echo "== $$odb"; \
+	  CHECK_ODB=$$odb $(CHECK_OPENROAD) scripts/outline.tcl || failed=1; \
+	done; \
+	exit $$failed
+
+check-outline-port:
+	CHECK_ODB=$(CHECK_PORT_ODB) $(CHECK_OPENROAD) scripts/outline.tcl
+
+check-outline-top:
+	CHECK_ODB=$(CHECK_TOP_ODB) $(CHECK_OPENROAD) scripts/outline.tcl
 
 # ---------------------------------------------------------------- cell shares
 check-hold-share:
@@ -58,13 +77,26 @@ check-vt-share:
 # partition's view of the same corner.
 check-clocks:
 	@failed=0; \
+	$(MAKE) --no-print-directory check-clocks-port || failed=1; \
+	$(MAKE) --no-print-directory check-clocks-top || failed=1; \
+	exit $$failed
+
+check-clocks-port:
+	@failed=0; \
 	for name in ss ff; do \
 	  tag=$$(echo $$name | tr a-z A-Z); \
-	  view=$$(test $$name = ss && echo slow || echo fast); \
 	  echo "== $(CHECK_PORT_ODB) $$name"; \
 	  CHECK_CORNER=$$name CHECK_ODB=$(CHECK_PORT_ODB) CHECK_SDC=constraints/dirchk_port.func.sdc \
 	    CHECK_SPEF="$(subst CORNER,$$tag,$(CHECK_PORT_SPEF))" \
 	    $(CHECK_OPENROAD) scripts/clock_tree.tcl || failed=1; \
+	done; \
+	exit $$failed
+
+check-clocks-top:
+	@failed=0; \
+	for name in ss ff; do \
+	  tag=$$(echo $$name | tr a-z A-Z); \
+	  view=$$(test $$name = ss && echo slow || echo fast); \
 	  echo "== $(CHECK_TOP_ODB) $$name"; \
 	  CHECK_CORNER=$$name CHECK_ODB=$(CHECK_TOP_ODB) CHECK_SDC=constraints/dirchk_top.func.sdc \
 	    CHECK_SPEF="$(subst CORNER,$$tag,$(CHECK_TOP_SPEF))" \
@@ -91,14 +123,18 @@ check-flat-timing:
 
 # ---------------------------------------------------------------- scan shift
 # The top's run flushes its own chains and, through its pins, the chains
-# of all eight partitions, whose scan ports sit at bit 8N of the top's.
+# of all eight partitions, whose scan ports sit at bit 9N of the top's.
 check-scan-shift:
 	@failed=0; \
-	echo "== dirchk_port"; \
+	$(MAKE) --no-print-directory check-scan-shift-port || failed=1; \
+	$(MAKE) --no-print-directory check-scan-shift-top || failed=1; \
+	exit $$failed
+
+check-scan-shift-port:
 	bash scripts/scan_shift/scan_shift.sh -t dirchk_port -w $(CHECK_WORK)/scan_port \
-	  -n $(CHECK_PORT_NET) -c $(CHECK_PORT_CHAINS) || failed=1; \
-	echo "== dirchk_top"; \
+	  -n $(CHECK_PORT_NET) -c $(CHECK_PORT_CHAINS)
+
+check-scan-shift-top:
 	bash scripts/scan_shift/scan_shift.sh -t dirchk_top -w $(CHECK_WORK)/scan_top \
 	  -n $(CHECK_TOP_NET) -n $(CHECK_PORT_NET) -c $(CHECK_TOP_CHAINS) $(foreach model,$(wildcard rtl/macros/*.sv),-m $(model)) \
-	  $(foreach offset,0 9 18 27 36 45 54 63,-c $(CHECK_PORT_CHAINS)@$(offset)) || failed=1; \
-	exit $$failed
+	  $(foreach offset,0 9 18 27 36 45 54 63,-c $(CHECK_PORT_CHAINS)@$(offset))

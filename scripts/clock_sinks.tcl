@@ -85,6 +85,42 @@ proc crossing_skew {sinks from to kinds} {
   return [list $worst [dict size $pairs]]
 }
 
+# Lead in ps of each SRAM clock pin over the mean arrival of its bank's
+# registers, or nothing when a bank or one of its SRAMs is not found.
+proc sram_leads {sinks} {
+  if {![dict exists $sinks core_clk]} {
+    return {}
+  }
+  set leads {}
+  foreach bank {0 1 2 3} {
+    set prefix "u_engine.g_bank\[$bank\].u_bank."
+    set total 0.0
+    set count 0
+    set srams {}
+    dict for {cell entry} [dict get $sinks core_clk] {
+      lassign $entry pin arrival kind
+      set name [string map {\\ ""} $cell]
+      if {$kind eq "register" && [string first $prefix $name] == 0} {
+        set total [expr {$total + $arrival}]
+        incr count
+      } elseif {$kind eq "macro" && [regexp "^(u_dir_b${bank}_s\[01\]|u_pend_b${bank})\\." $name]} {
+        lappend srams $name $arrival
+      }
+    }
+    if {!$count || [llength $srams] != 6} {
+      puts "note: bank $bank has $count registers and [expr {[llength $srams] / 2}] of its 3 SRAM clock pins"
+      return {}
+    }
+    set mean [expr {$total / $count}]
+    puts [format "note: bank %d registers at %.1f ps on average, SRAM pins at %s ps" $bank $mean \
+            [join [lmap {name arrival} $srams {format %.1f $arrival}] ", "]]
+    foreach {name arrival} $srams {
+      lappend leads [expr {$mean - $arrival}]
+    }
+  }
+  return $leads
+}
+
 # One summary line; a missing value fails, and so does every figure of a
 # run that could not judge it.
 proc report_figure {name value relation limit {judged 1}} {

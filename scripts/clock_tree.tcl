@@ -37,10 +37,28 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- parasitics
-# Without a SPEF the wires are estimated from placement, with clock wires on
-# M5 as the tree builder assumed them.
+# Without a SPEF the wires are estimated from the route guides that a
+# globally routed database holds, or else from placement with clock wires on
+# M5, as the tree builder assumed them.
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    set guided 1
+    break
+  }
+}
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  if {![file readable $::env(CHECK_SPEF)]} {
+    puts "note: $::env(CHECK_SPEF) cannot be read"
+    puts "CHECK clock_parasitics - readable FAIL"
+    exit 1
+  }
   read_spef $::env(CHECK_SPEF)
+  puts "note: parasitics from $::env(CHECK_SPEF)"
+} elseif {$guided} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -global_routing
+  puts "note: parasitics estimated from the route guides"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
@@ -74,11 +92,11 @@ switch -- $design {
     set skew [expr {$count ne "" ? $latest - $earliest : ""}]
     set pass [expr {[report_figure clock_lnk_clk_skew_${corner}_ps $skew <= 80 $judged] && $pass}]
 
-    # core_clk insertion counts toward the top's limit and is judged flat.
+    # core_clk insertion counts toward the top's 600 ps, which the flat run
+    # judges. The top's tree is balanced for about 150 ps here.
     lassign [spread core_clk register] latest earliest count
-    if {$count ne ""} {
-      puts [format "note: core_clk reaches %d registers, insertion %.1f ps" $count $latest]
-    }
+    puts "note: core_clk reaches [expr {$count eq "" ? 0 : $count}] registers, planned insertion 150 ps"
+    set pass [expr {[report_figure clock_core_clk_insertion_${corner}_ps $latest <= 600 $judged] && $pass}]
     set skew [expr {$count ne "" ? $latest - $earliest : ""}]
     set pass [expr {[report_figure clock_core_clk_skew_${corner}_ps $skew <= 80 $judged] && $pass}]
   }
@@ -100,6 +118,14 @@ switch -- $design {
     puts "note: [expr {$core_pairs + $fab_pairs}] register pairs cross between core_clk and fab_clk"
     set crossing [expr {$core_pairs + $fab_pairs ? max($core_to_fab, $fab_to_core) : ""}]
     set pass [expr {[report_figure clock_fab_core_crossing_${corner}_ps $crossing <= 30 $judged] && $pass}]
+
+    # SRAM clock pins lead their bank's registers on purpose, to spare hold
+    # buffers on the SRAM inputs.
+    set leads [sram_leads $sinks]
+    set low  [expr {[llength $leads] ? [tcl::mathfunc::min {*}$leads] : ""}]
+    set high [expr {[llength $leads] ? [tcl::mathfunc::max {*}$leads] : ""}]
+    set pass [expr {[report_figure clock_sram_lead_min_${corner}_ps $low >= 28 $judged] && $pass}]
+    set pass [expr {[report_figure clock_sram_lead_max_${corner}_ps $high <= 60 $judged] && $pass}]
 
     foreach clock [lsort [dict keys $sinks]] {
       lassign [spread $clock partition] latest earliest count

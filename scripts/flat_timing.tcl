@@ -4,6 +4,10 @@
 
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
+# Liberty's output-port timing groups and the link clocks' odd period only
+# bring warnings.
+suppress_msg 1212 1010
+
 # ---------------------------------------------------------------- libraries
 # One mode and one corner per session. The SRAMs have only a typical view,
 # which every corner reads, and the SDC derates them.
@@ -58,6 +62,13 @@ if {[llength $partitions] != 8 || $linked != 8} {
 set top_spef  [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : ""}]
 set port_spef [expr {[info exists ::env(FLAT_PORT_SPEF)] ? $::env(FLAT_PORT_SPEF) : ""}]
 set judged [expr {$top_spef ne "" && $port_spef ne ""}]
+foreach file [list $top_spef $port_spef] {
+  if {$file ne "" && ![file readable $file]} {
+    puts "note: $file cannot be read"
+    puts "CHECK flat_parasitics - readable FAIL"
+    exit 1
+  }
+}
 if {$judged} {
   read_spef $top_spef
   foreach partition $partitions {
@@ -157,5 +168,12 @@ lassign [crossing_skew $sinks fab_clk core_clk {register macro}] fab_to_core fab
 puts "note: [expr {$core_pairs + $fab_pairs}] register pairs cross between core_clk and fab_clk"
 set crossing [expr {$core_pairs + $fab_pairs ? max($core_to_fab, $fab_to_core) : ""}]
 set pass [expr {[report_figure flat_clock_fab_core_crossing_${corner}_ps $crossing <= 30 $judged] && $pass}]
+
+# SRAM clock pins ahead of their bank registers
+set leads [sram_leads $sinks]
+set low  [expr {[llength $leads] ? [tcl::mathfunc::min {*}$leads] : ""}]
+set high [expr {[llength $leads] ? [tcl::mathfunc::max {*}$leads] : ""}]
+set pass [expr {[report_figure flat_clock_sram_lead_min_${corner}_ps $low >= 28 $judged] && $pass}]
+set pass [expr {[report_figure flat_clock_sram_lead_max_${corner}_ps $high <= 60 $judged] && $pass}]
 
 exit [expr {$pass ? 0 : 1}]
