@@ -208,25 +208,26 @@ thread.
    ============ ============================================================ ======== ========
    run          content and pass criterion beyond section 1.5                sim (us) wall (s)
    ============ ============================================================ ======== ========
-   normal       Random traffic on all links over 20 shared lines and 2       4        0.5
+   normal       Random traffic on all links over 20 shared lines and 2       4        0.9
                 outside the window, with time-base offsets of 0 to 6 ticks,
                 paired streams and order breaks on every link. Every link
                 must make every event kind, both violation classes and every
                 flag but LATE must show (NO_SNOOP from two BISnps of link 2
                 on one line), and all counters and the first 64 log entries
                 are read back.
-   workload     One event per core cycle in all, link k on timestamps k mod  5        0.3
+   workload     One event per core cycle in all, link k on timestamps k mod  5        0.4
                 8 with lines of bank k mod 4, every event kind, 480 events
                 per link. It prints FIGURE verdicts_per_kcycle over a steady
                 window of about 3,000 cycles.
-   busy         Link 0 at one event per cycle beside seven Idle links, 1,200 16       0.7
+   busy         Link 0 at one event per cycle beside seven Idle links, 1,200 16       1.0
                 events, none lost and every LINKn_DROPPED zero. The other
                 links then jump 48 timestamps ahead, and link 3's events go
                 under the latency check. Then the absent links of section
                 2.4.
-   directed     Register map, wait states and ERROR responses, IDLE and BUSY 9        0.4
+   directed     Register map, wait states and ERROR responses, IDLE and BUSY 15       0.9
                 transfers, the write-back and clean evict cases, the forward
-                cases, fourteen window cases, and a log clear and restart.
+                cases, fourteen window cases, the twelve drain cases of
+                section 2.6, and a log clear and restart.
    tracker      Every case below on every link, links k and k + 4 together:  7        0.4
                 no-completion flood and graded exclusive requests over every
                 pending-E slot of every bank, grants ahead of their
@@ -234,36 +235,37 @@ thread.
                 each key twice in consecutive cycles, random bursts of
                 allocations and matches over the free entries, same-cycle
                 allocation and match, and order breaks. Every table counter
-                of every link must move.
-   drops        Two events per cycle on links 2 and 5, with LINKn_DROPPED    35       1.4
+                of every link must move. The random bursts can outrun the
+                root, so drops are allowed and must equal LINKn_DROPPED.
+   drops        Two events per cycle on links 2 and 5, with LINKn_DROPPED    35       2.3
                 read during the drops, then a link 5 reset with counter
                 reads. Then three counters of every link (Tag reuse,
                 unmatched Cmp-S and S2M order breaks) step in each of 32,900
                 cycles, so that bit 15 is set, and are read back.
-   log          300 class 2 violations at one per cycle during 512 back-to-  7        0.3
+   log          300 class 2 violations at one per cycle during 512 back-to-  7        0.5
                 back log reads, then all 256 entries and LOG_COUNT.
-   wrap         Random traffic over a star line set, then the timestamp walk 26       1.0
+   wrap         Random traffic over a star line set, then the timestamp walk 34       2.5
                 of section 2.5 through the wrap, then random traffic to
                 1,500 ticks after it, with no LATE flag.
-   async        Random traffic over a star line set with link periods within 8        0.6
+   async        Random traffic over a star line set with link periods within 8        0.9
                 1%, and link 6 silent for 400 cycles and then 150 timestamps
                 behind for 20 cycles, so that its events are LATE. Then 200
                 scan_clk cycles of random traffic with every clock root on
                 scan_clk (section 1.2), whose events must all leave in that
                 phase.
-   resets       Each reset alone in mid-traffic with an access in the first  6        0.2
+   resets       Each reset alone in mid-traffic with an access in the first  6        0.4
                 cycle after it, window writes that start in either of the
                 two cycles before a fab reset ends, each reset at its
                 minimum length alone, and all together.
-   reset_sweep  Resets asserted in each cycle of an AHB read into core_clk,  5        0.2
+   reset_sweep  Resets asserted in each cycle of an AHB read into core_clk,  5        0.4
                 of a link counter read and of an event's FIFO write and
                 read.
-   models       The testbench cases T1 to T8 of the Protocol Models.         3        0.1
+   models       The testbench cases T1 to T8 of the Protocol Models.         3        0.2
    ============ ============================================================ ======== ========
 
-The twelve runs simulate about 131 us together and take about 6.2 s on one
-thread, against the 40 s allowed. The sign-off command's bench check measured
-7.6 s.
+The twelve runs simulate about 145 us together and took 10.7 s on one thread
+of a shared machine (load average about 9), against the 40 s allowed. Two
+runs of the sign-off command's bench check measured 11.0 s and 11.5 s.
 
 2.2 Minimum reset lengths
 -------------------------
@@ -349,6 +351,13 @@ point. At the next eight, one leaf in turn runs case 4 or 5 and the others
 run case 0 or 1, so that their events at P can show a bound that is too high.
 Every leaf thus meets every case for every bit.
 
+A crossing puts two bounds on either side of bit i, so it never compares two
+bounds that agree above a bit and both have it set. Four more points per bit
+therefore give each leaf in turn case 6, for every bit from 38 down to 2,
+while the other leaves run case 0 or 1. For bits 11 to 2 these are the only
+points, and the points are reached by ordinary counting. The walk has 497
+points in all, the wrap included.
+
 .. table:: Cases of a leaf at a point P
 
    ====== ===================================== =============================================
@@ -369,12 +378,38 @@ Every leaf thus meets every case for every bit.
                                                 on P with b's bound below it
    5      a is silent from P and b from P + 1,  the same for a, from the compare of a's bound
           for 16 ticks each                     below P with b's bound on it
+   6      a is silent from P + 1 and b from     the event at P + 1 does not leave before a
+          P + 3, for 16 ticks each, and the     shows P + 1 again, from the compare of a's
+          lower link of the next leaf sends an  bound on P with b's bound on P + 2
+          event at P + 1
    ====== ===================================== =============================================
 
 Cases 0 to 3 show a wrong result in the order of the leaf's own verdicts,
-and cases 4 and 5 through the release rule. Every link also sends an event on
+and cases 4 to 6 through the release rule. Every link also sends an event on
 each stream in one cycle at P + 24, one of them a tick older than the other,
 and the links' offsets are drawn again at every jump.
+
+2.6 Drain before a sweep
+------------------------
+
+The drain cases of the directed run place a window write beside a lone event,
+so that the drain must wait for an event that is still in the dispatch
+register. Each trial first leaves state in the first directory word and the
+first pending-E word of bank 0 that the sweep clears: GRANT_E to host 2 at
+w = 16, and REQ_E from host 4 at w = 20 answered by a plain Cmp. A lone EVICT
+from host 5 at w = 1040, on other words of bank 0, is then released as a
+burst of one, and WINDOW_LO is written with the other base of the pair. The
+twelve trials move the write over six core cycles around the EVICT's choice,
+two trials one core cycle apart for each step. In the new window, GRANT_S to
+host 3 at w = 16 and REQ_E from host 3 at w = 20 must find both words
+cleared. The run fails unless the EVICT was checked in the old window in some
+trials and in the new one in others.
+
+A sweep that started with the event still in the dispatch register would let
+the event's B0 read take the SRAM address in the sweep's first cycle, so the
+first words of the bank would keep their old state. A copy of the RTL whose
+drain ignored the dispatch register failed two of the twelve trials, with
+S_OWNED on the GRANT_S probe.
 
 3 Review Findings
 =================
@@ -402,8 +437,9 @@ The coverage of each finding of the design review is given below.
           old window, write WINDOW_LO around its release, and follow with EVICT and
           GRANT_S on the same word of the new window, which must see a cleared directory.
           Fourteen trials move the write over seven cycles around the GRANT_E, and three of
-          them put it between the two events. T6 of the models run
-          rewrites the window with its own value.
+          them put it between the two events. The drain cases of section 2.6 place the
+          write beside a lone event in the dispatch register. T6 of the models run rewrites
+          the window with its own value.
    DR-5   In the drops run, LINK2_DROPPED and LINK5_DROPPED are read throughout two-event
           drops. They must never fall and must end equal to the bench's count. Reads of
           link 5's counters during its reset must get ERROR.
@@ -464,7 +500,11 @@ The other cases that the testbench must cover are given below with their run.
                                       of its counter, a fab reset at four offsets of a read, a link 5
                                       reset at eleven cycles of an event's path and a core reset at
                                       sixteen
+   window write while an event is in  directed, with the drain cases of section 2.6
+   the dispatch register
    end-to-end latency                 busy, second part
+   pin to FIFO write, and choice to   the latency check of section 6, outside the testbench
+   verdict as a constant
    ================================== ================================================================
 
 5 Reference Model
@@ -478,7 +518,64 @@ holds 102 pytest cases taken from the tables of the Interface Specification and
 the Design Specification, and cases for DR-1, DR-2, DR-3, DR-4, DR-5, DR-7 and
 the forward case. They run with python3 -m pytest model.
 
-6 Readings of the Specification
+6 Latency Check
+===============
+
+Two latencies of the Design Specification, section 4, are not measured by the
+sign-off command: from a record at the partition pins to the FIFO write of
+its event, at most 6 lnk_clk cycles, and from the root's choice of an event to
+its verdict at the east pins, a constant of at most 8 core_clk cycles.
+scripts/latency/latency.sh measures both in a bench of its own
+(latency_tb), which Verilator builds from the file list of design.json and the
+SRAM models. Unlike dirchk_tb, this bench reads internal signals. The module
+latency_port_monitor is bound into every dirchk_port and watches its pins and
+its FIFO write decision, and the bench watches the root's pop and the B2
+stage of each bank. The RTL's own latency assertions are switched off there,
+so that a miss is measured and printed rather than stopping the run.
+
+All eight links carry every event kind on random lines, one in eight of them
+outside the window, with link periods spread by 0.7% either way. Link 7 falls
+silent for 500 cycles and then runs 400 ns behind for 60 cycles, so that its
+events are LATE, and WINDOW_LO is written in mid-traffic, so that the root
+holds for a drain and a sweep. Timestamps count 100 ps steps of the capture
+time and S2M adds one step, so every record of a stream has its own
+timestamp, which finds the record of each event at the FIFO write.
+
+The partition latency is counted from the cycle in which the record is at
+the pins to the first cycle in which a FIFO row holds its event. The verdict
+latency is counted from the cycle in which the root is popped to the cycle in
+which vrd_valid is high, and each verdict's link, kind, timestamp and index
+must match the chosen events in order. A bank's result reaches the pins two
+cycles after its B2 cycle, and these arrivals are counted with the verdicts,
+so that a bank out of step with the bypass shows as a second value. The
+figures of the run against the present RTL are given below.
+
+.. table:: Latency check results
+
+   ======================== ========= ========= ==========================================
+   figure                   value     limit     content
+   ======================== ========= ========= ==========================================
+   fifo_latency_cycles      5         <= 6      longest over the eight copies; every copy
+                                                had 5 as its shortest and longest
+   fifo_events              18,326    >= 5,000  events measured at the FIFO write
+   verdict_latency_cycles   6         <= 8      longest from choice to east pin
+   verdict_latency_values   1         1         distinct values over all verdicts and
+                                                bank results
+   verdict_events           18,326    >= 5,000  verdicts matched to their choice
+   verdict_bank_results     15,982    >= 1,000  bank results measured
+   verdict_late             7         >= 1      LATE verdicts, which take the bypass
+   verdict_outside          2,338     >= 1      verdicts outside the window
+   fifo_unmatched           0         0         events with no record at the pins
+   verdict_unmatched        0         0         verdicts without their choice, or choices
+                                                without a verdict
+   verdict_sweeps           2         >= 2      sweeps seen (core reset and window write)
+   ======================== ========= ========= ==========================================
+
+The check failed as it must with LATENCY_VERDICT_LIMIT=5 (verdict_latency_cycles 6), on an RTL copy with two more input registers in the partition (fifo_latency_cycles 7), on one with a fifth bypass stage (verdict_latency_values 2) and with no Verilator on the path.
+
+The build takes about 15 s on four threads and the run about 5 s.
+
+7 Readings of the Specification
 ===============================
 
 Where the specification leaves a choice open, the bench and the model take
@@ -506,14 +603,14 @@ the readings below.
    counter read cut by a reset           OKAY with the old value or zero, or ERROR
    ===================================== =============================================================
 
-7 Results Against the RTL
+8 Results Against the RTL
 =========================
 
 The twelve runs were made against the RTL of the commit whose AHB slave
 holds the phase of a transfer cut by a reset, with TRACKER_ENTRIES at 32. All
-of them pass with the default bench seed and with Verilator seeds 2 to 6 and
+of them pass with Verilator's own default seed, and with seeds 1 to 6 and
 random initial values, and the sign-off command's bench check passes. The
-figures below are from the default seed.
+figures below are from seed 1, which the sign-off command uses.
 
 .. table:: Results against the RTL
 
@@ -525,22 +622,41 @@ figures below are from the default seed.
    busy         pass      link 3 latency under 24.0 ns; absent-link latency 44.2 ns at most,
                           against 140 ns
    directed     pass      every wait state as the register map gives it; spacings 2 to 7
-                          seen; 3 of 14 window writes between the two events
-   tracker      pass      every table counter moved on every link
+                          seen; 3 of 14 window writes between the two events; the drain
+                          cases' EVICT checked 8 times in the old window and 4 times in the
+                          new
+   tracker      pass      every table counter moved on every link; no drop with seed 1, one
+                          on link 2 with Verilator's default seed, counted by the design
    drops        pass      LINKn_REUSE, LINKn_UNMATCH and LINKn_ORDER past 32,900 on every link
    log          pass      first 256 of 300 violations logged
-   wrap         pass      349 points of the walk, no LATE flag
+   wrap         pass      497 points of the walk, no LATE flag
    async        pass      every event of the scan_clk phase left in it
    resets       pass      both held window writes completed
    reset_sweep  pass
    models       pass
    ============ ========= ====================================================================
 
-The coverage check of the sign-off command over the twelve runs reaches
-99.6% of the RTL's lines and 99.0% of its branches, against 90% for both. The
-three branches left are a counter select above 8, which the AHB slave never
-produces, a held AHB transfer that meets a third reset edge, and a violation
-in the same cycle as a log clear.
+The coverage check of the sign-off command passes at both levels, with the
+figures below. The partition's configuration runs the workload run alone and
+counts dirchk_port as it stands in the top (u_port0).
+
+.. table:: Coverage check
+
+   ============ ============ ============ ==========================================
+   level        lines        branches     runs
+   ============ ============ ============ ==========================================
+   dirchk_top   99.6%        99.0%        all twelve
+   dirchk_port  96.9%        92.9%        workload
+   limit        90%          90%
+   ============ ============ ============ ==========================================
+
+At the top the three branches left are a counter select above 8, which the
+AHB slave never produces, a held AHB transfer that meets a third reset edge,
+and a violation in the same cycle as a log clear. In the partition the
+workload run steps none of u_port0's counters, and it does not reach the
+scan_clk root, a BIRSP_S, an S2M record that alone raises the newest
+timestamp, an undecoded record class, the counter select above 8 or a
+request whose Tag is already held.
 
 The mutant check catches the counts below. The draw depends only on the
 RTL's text, and the second draw was taken with --seed 2.
@@ -551,8 +667,14 @@ RTL's text, and the second draw was taken with --seed 2.
    draw     all modules            control logic          limit
    ======== ====================== ====================== ============================
    default  26 of 30               20 of 20               26 of 30 and 14 of 20
-   seed 2   27 of 30               18 of 20               26 of 30 and 14 of 20
+   seed 2   28 of 30               19 of 20               26 of 30 and 14 of 20
    ======== ====================== ====================== ============================
+
+Two survivors of the second draw were caught after the bench was improved.
+The drain before a sweep that ignored the dispatch register is caught by the
+drain cases of section 2.6. The leaf 2 compare of two bounds with the term
+~second[11] stuck at 1 is caught by case 6 of the walk (section 2.5), through
+the release rule.
 
 The survivors and the reason each is left are given below.
 
@@ -577,20 +699,19 @@ The survivors and the reason each is left are given below.
                                                 wait states of a held transfer, so the bench
                                                 cannot require either
    seed 2   link 1's clock root mux with its    the link domain then samples on the falling
-            functional input inverted           edge, which the bench's drive timing makes
-                                                equivalent
-   seed 2   directory write data bit 218 of     an unused slot bit again, read back but never
-            bank 1 inverted                     used
-   seed 2   the drain before a sweep ignores    an event in the dispatch register when a window
-            the dispatch register               write arrives is not held back from its bank;
-                                                the window cases did not produce a difference
-   seed 2   bank 2 directory read enable with   control draw; extra SRAM reads while idle
-            its valid stuck at 1
-   seed 2   leaf 2 compare of two bounds, one   control draw; met only by the walk's cases 4
-            term stuck at 1                     and 5, which did not expose it
+            functional input inverted           edge. Records change 0.3 periods after the
+                                                rising edge, inside the input budget, so the
+                                                falling edge samples the same sequence, and the
+                                                half-cycle shift cannot be told from another
+                                                phase of the asynchronous link clock
+   seed 2   directory write data bit 218 of     an unused slot bit (bit 26 of slot 2), read
+            bank 1 inverted                     back but never used
+   seed 2   bank 2 directory read enable with   control draw; extra SRAM reads while the bank
+            its valid stuck at 1                is idle, which the read register, loaded only
+                                                when B1 is valid, never takes
    ======== =================================== =================================================
 
-8 Known Weaknesses
+9 Known Weaknesses
 ==================
 
 The bench has the weaknesses below.
@@ -616,18 +737,33 @@ The bench has the weaknesses below.
   early by a few cycles passes.
 - The latency bounds of sections 2.3 and 2.4 are derived, not specified, and
   cover one link under one pattern and the absent-link cases.
-- The walk of section 2.5 covers bits 12 to 40 of the leaves' compares in
-  the six cases given there. A head below the point against a silent upper
-  link's bound above it, and the reverse, are met only by chance, and a wrong
-  bound shows only where another link has an event on the point. Bits below
-  12 turn over in every run by ordinary counting.
+- The walk of section 2.5 crosses bits 12 to 40 of the leaves' compares in
+  cases 0 to 5, and compares two bounds inside one block of each bit from 38
+  to 2 in case 6. A head below the point against a silent upper link's bound
+  above it, and the reverse, are met only by chance, and a wrong bound shows
+  only where another link has an event between the bounds. Bits below 12 turn
+  over in every run by ordinary counting, but the crossing cases are not
+  placed there.
 - Counter and LOG_COUNT reads during traffic are checked only for
   monotonicity (drops) or for a value among zero and the final one (log).
   Counter bits 16 and up are never set.
 - The scan_clk phase runs with scan_en low only and with the AHB port idle.
   Scan shift is the scan script's.
-- The drain before a sweep is tested only by the fourteen window cases, and
-  the second mutant draw shows that an event left in the dispatch register
-  there goes unseen. A violation in the same cycle as a log clear is not
-  made.
+- The drain before a sweep is tested with the lone EVICT of section 2.6 on
+  bank 0 only, and only its effect on the first words of that bank is
+  probed. A violation in the same cycle as a log clear is not made.
+- The wait states of an AHB transfer held across the end of a fab reset are
+  not given by the Interface Specification, section 8, so the bench does not
+  count them. A hold that ends one cycle early (the default mutant draw's
+  survivor in the AHB slave) is not seen.
 - DR-6 and DR-8 are physical findings that the bench does not reach.
+
+The latency check of section 6 has the weaknesses below.
+
+- It runs one traffic pattern at the nominal core and fab periods, with no
+  reset after the first and no scan_clk phase.
+- It reads internal signals (the root's pop, the dispatch window and LATE
+  decision, each bank's B2 valid and each partition's FIFO write), so a
+  renamed signal stops the build, which fails the check.
+- It matches an event to its record by timestamp, which holds only for its
+  own traffic, where no two records of a stream share one.

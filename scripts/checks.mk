@@ -29,10 +29,10 @@ CHECK_STA          = sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 .PHONY: checks check-xprop check-outline check-outline-port check-outline-top check-hold-share \
         check-vt-share check-clocks check-clocks-port check-clocks-top check-flat-timing \
-        check-scan-shift check-scan-shift-port check-scan-shift-top
+        check-scan-shift check-scan-shift-port check-scan-shift-top check-latency
 
 checks: check-xprop check-outline check-hold-share check-vt-share check-clocks check-flat-timing \
-        check-scan-shift
+        check-scan-shift check-latency
 
 # ---------------------------------------------------------------- four-state reset
 check-xprop:
@@ -138,3 +138,9 @@ check-scan-shift-top:
 	bash scripts/scan_shift/scan_shift.sh -t dirchk_top -w $(CHECK_WORK)/scan_top \
 	  -n $(CHECK_TOP_NET) -n $(CHECK_PORT_NET) -c $(CHECK_TOP_CHAINS) $(foreach model,$(wildcard rtl/macros/*.sv),-m $(model)) \
 	  $(foreach offset,0 9 18 27 36 45 54 63,-c $(CHECK_PORT_CHAINS)@$(offset))
+
+# ---------------------------------------------------------------- latency
+# Partition pin to FIFO write and merge choice to the verdict pins, from a
+# simulation of the RTL with monitors bound inside the partitions.
+check-latency:
+	LATENCY_WORK=$(CHECK_WORK)/latency LATENCY_THREADS=$(CHECK_THREADS) bash scripts/latency/latency.sh

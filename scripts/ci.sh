@@ -30,7 +30,7 @@ step reference_model python3 -m pytest -q model
 
 # ---------------------------------------------------------------- bench and mutants
 # The bench and its mutants run beside the flow, six threads against eight.
-signoff run signoff/dirchk_top.toml --only lock,design,bench,mutants -j 6 \
+signoff run signoff/dirchk_top.toml --only lock,design,bench,mutants,coverage -j 6 \
   --out build/signoff/ci_function > "$LOGS/function.log" 2>&1 &
 function_job=$!
 
@@ -40,8 +40,11 @@ step port_check make port-check
 step port_early signoff run signoff/dirchk_port.toml --early "$PORT_PLACED" -j 8 \
   --out build/signoff/ci_port_early
 
+step port_coverage signoff run signoff/dirchk_port.toml --only coverage -j 4 \
+  --out build/signoff/ci_port_coverage
+
 # ---------------------------------------------------------------- top netlist
-step top_views make top-port-views
+step top_views make top-port-views PORT_SOURCE=3_place
 step top_synth make top-synth
 step top_early signoff run signoff/dirchk_top.toml --early "$TOP_SYNTH" -j 8 \
   --out build/signoff/ci_top_early
