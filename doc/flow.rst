@@ -133,13 +133,19 @@ bus is placed from its highest bit. The edges are given below.
                        s2m_valid, s2m_rec
    east   M4     130   evt_valid, evt_data, evt_pop, core_clk,       0.374
                        core_rst_n, lnk_live, cnt_sel, cnt_data
-   south  M5     19    scan_in[c] and scan_out[c] for c = 0 to 3,    8.111
-                       scan_clk, test_mode, scan_en, then c = 4 to 7
+   south  M5     21    scan_in[c] and scan_out[c] for c = 0 to 3,    7.344
+                       scan_clk, test_mode, scan_en, then c = 4 to 8
    ====== ====== ===== ============================================= =========
 
 The west pitch is 3.9 M4 tracks of 0.048 um. lnk_clk sits at the middle of
 the west edge, so that the link tree starts at the centre of its edge, and
-core_clk sits between the event pins and the counter pins. Chain c has its
+core_clk sits between the event pins and the counter pins.
+
+Each root mux is fixed in the row beside its clock pin before global
+placement (flow/common/clock_roots.tcl), at x = 1.188 um for lnk_clk and
+x = 156.708 um for core_clk. Left to the placer, both muxes sat near the
+scan pins on the south edge, 60 um from lnk_clk and 100 um from core_clk, and
+each functional clock crossed the partition twice. Chain c has its
 two pins side by side, below the part of the partition that its flops
 occupy.
 
@@ -188,8 +194,8 @@ cleared and read again against the new ones.
 
 After global placement, flow/common/scan_stitch.tcl stitches the chains. A
 flop belongs to the functional clock port found behind its CLK pin, through
-buffers, inverters, clock gates and the root mux. Chains 0 to 6 are lnk_clk
-chains and chain 7 the core_clk chain. A domain's flops are cut into vertical
+buffers, inverters, clock gates and the root mux. Chains 0 to 7 are lnk_clk
+chains and chain 8 the core_clk chain. A domain's flops are cut into vertical
 slices of equal count, one per chain from west to east. Within a slice the
 flops behind each clock gate are kept together, because every crossing from
 one clock branch to another is a hold risk once the tree is built, and each
@@ -211,14 +217,12 @@ n times. The chains of the current RTL are listed below.
    ========= ========= =============== ========
    chains    clock     flops each      limit
    ========= ========= =============== ========
-   0 to 6    lnk_clk   1,042 to 1,043  1,000
-   7         core_clk  851             1,000
+   0 to 7    lnk_clk   912 to 913      1,000
+   8         core_clk  851             1,000
    ========= ========= =============== ========
 
-The link domain has 7,297 flops and needs eight chains to stay within 1,000,
-where the ports give seven. The floorplan check fails on it. Eight link
-chains need PORT_LNK_CHAINS = 8 in dirchk_pkg, nine scan ports on the
-partition and 79 at the top, or a link domain of at most 7,000 flops.
+The link domain has 7,297 flops, so PORT_LNK_CHAINS = 8 in dirchk_pkg gives
+the partition nine scan ports and the top 79.
 
 5 Constraints
 =============
@@ -274,9 +278,9 @@ input delay and -20 ps minimum output delay.
                                                                 register
    evt_valid, evt_data      core   800       -20      out       from flops
    cnt_data, lnk_live       core   800       -20      out       from flops
-   scan_in[0..6]            lnk    500       20       in        static in func
-   scan_out[0..6]           lnk    500       -20      out       static in func
-   scan_in[7], scan_out[7]  core   500       20, -20  in, out   static in func
+   scan_in[0..7]            lnk    500       20       in        static in func
+   scan_out[0..7]           lnk    500       -20      out       static in func
+   scan_in[8], scan_out[8]  core   500       20, -20  in, out   static in func
    ======================== ====== ========= ======== ========= ==================
 
 cnt_data and lnk_live take the event port's budget. The top reads cnt_data

@@ -58,9 +58,14 @@ port-cts: port-place
 	@$(STAGE) $(PORT_STAMPS)/cts $(PORT_RESULTS)/4_cts.odb $(PORT_STAMPS)/place $(PORT_CTS_IN) \
 	  -- '$(PORT_ORFS) do-cts'
 
+# The router stops after a fixed number of rounds, so that a knot it cannot
+# clear leaves its markers for the sign-off report instead of running on.
+PORT_ROUTE_ROUNDS := 20
+
 port-route: port-cts
 	@$(STAGE) $(PORT_STAMPS)/route $(PORT_RESULTS)/5_route.odb $(PORT_STAMPS)/cts \
-	  -- '$(PORT_ORFS) do-route'
+	  "text:rounds=$(PORT_ROUTE_ROUNDS)" \
+	  -- '$(PORT_ORFS) DETAILED_ROUTE_END_ITERATION=$(PORT_ROUTE_ROUNDS) do-route'
 
 port-final: port-route
 	@$(STAGE) $(PORT_STAMPS)/final $(PORT_RESULTS)/6_final.odb $(PORT_STAMPS)/route \

@@ -10,6 +10,12 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# The first level of each clock gate's tree lands at the gates' common
+# centre, and nine such buffers within 3 um of each other left a knot that
+# the detailed router could not clear. Padding spreads them before the last
+# legalization.
+set_placement_padding -masters $::env(CTS_BUF_LIST) -left 4 -right 4
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
