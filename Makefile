@@ -28,5 +28,21 @@ test:
 ci:
 	bash scripts/ci.sh
 
+# ---------------------------------------------------------------- sign-off
+# Both levels to GDS, the partition's views, the whole sign-off run of each
+# level, then the project's own checks. Every step runs even after a miss,
+# and any miss fails the target.
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory port-final || exit 1; \
+	$(MAKE) --no-print-directory top-port-views || exit 1; \
+	$(MAKE) --no-print-directory top-final || exit 1; \
+	$(SIGNOFF) run signoff/dirchk_port.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/dirchk_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/*

@@ -229,3 +229,28 @@ spacing rule of the kit.
 
 Signals route on M2 to M7, and M7 is the top routing layer. The partitions
 use M1 to M5, so the top's wires cross them on M6 and M7 only.
+
+7 Clock Trees
+=============
+
+core_clk enters on the north edge at the spine and passes its root mux
+(u_core_clk_mux) before the tree. The tree builder sees the partitions'
+core_clk pins with the insertion of their own trees, which their timing
+views carry as clock tree paths, and taps them earlier than the top's
+registers by that much. The SRAMs' clock pins leave the net before the tree
+is built and join the input net of the buffer that drives most of their
+output registers afterwards, so that each SRAM is clocked one buffer stage,
+about 40 ps, ahead of its bank registers.
+
+fab_clk gets its own tree behind u_fab_clk_mux, and BUFx4 cells at its root
+delay it until it reaches the crossing registers of u_ahb within 30 ps of
+core_clk at u_ahb_core. The 2:1 crossing has no synchronizer, so both
+directions rely on that match.
+
+scan_clk reaches the top's registers through the root muxes and the whole
+core tree, but reaches each partition's scan_clk pin on a short tree of its
+own. In the first trial the partitions' event registers then launched 330 ps
+ahead of the merge leaves in shift and capture, and hold repair stalled. A
+chain of BUFx2 cells now sits in front of each partition's scan_clk pin, long
+enough that the pin leads the merge leaves under scan_clk by as much as its
+core_clk pin leads them under core_clk (flow/dirchk_top/cts_post.tcl).

@@ -17,7 +17,7 @@ PORT_VIEWS       ?= $(TOP_WORK)/port_views
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
 # line, as for the partition. DFFHQx4 has no scan twin.
 TOP_DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
-TOP_THREADS      := 4
+TOP_THREADS      := 8
 TOP_SETTINGS     := "text:threads=$(TOP_THREADS)" "text:dont_use=$(TOP_DONT_USE)"
 TOP_ORFS          = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                       DESIGN_CONFIG=$(CURDIR)/$(TOP_DESIGN)/config.mk WORK_HOME=$(TOP_WORK) \
@@ -38,15 +38,18 @@ TOP_PLACE_IN     := $(TOP_DESIGN)/place_resize.tcl flow/common/scan_stitch.tcl \
                     flow/common/place_repair.tcl
 TOP_CTS_IN       := $(TOP_SDC_IN) $(TOP_DESIGN)/cts_pre.tcl $(TOP_DESIGN)/cts_post.tcl \
                     flow/common/pre_cts.tcl flow/common/post_cts.tcl
+TOP_ROUTE_IN     := $(TOP_DESIGN)/config.mk
 
-.PHONY: top-port-views top-synth top-floorplan top-place top-cts
+.PHONY: top-port-views top-synth top-floorplan top-place top-cts top-route top-final
 .PHONY: top-report top-check top-image
 
 # ---------------------------------------------------------------- partition views
-# Views of the placed partition, written in one session a corner because a
+# Views of the routed partition, written in one session a corner because a
 # session with several corners gives every view the slow clock to output.
+# write_timing_model counts an input's driving cell into every arc from it,
+# the clock ports' too, so the views come from the SDC without those lines.
 PORT_RESULTS     ?= $(CURDIR)/build/dirchk_port/results/asap7/dirchk_port/base
-PORT_SOURCE      ?= 3_place
+PORT_SOURCE      ?= 6_final
 VIEW_WORK        := $(TOP_WORK)/port_abstract
 VIEW_RESULTS     := $(VIEW_WORK)/results/asap7/dirchk_port/base
 PORT_VIEW_ORFS    = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -55,11 +58,20 @@ PORT_VIEW_ORFS    = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)
                       'SLOW_LIB_FILES=$$(WC_NLDM_LIB_FILES)' \
                       'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES)' \
                       'FAST_LIB_FILES=$$(BC_NLDM_LIB_FILES)'
+PORT_VIEW_FILES  := $(PORT_RESULTS)/$(PORT_SOURCE).odb $(if $(filter 6_%,$(PORT_SOURCE)),$(PORT_RESULTS)/$(PORT_SOURCE).spef)
 
+.PHONY: top-port-views-build
 top-port-views:
-	test -f $(PORT_RESULTS)/$(PORT_SOURCE).odb
+	@$(TOP_STAGE) $(TOP_STAMPS)/views $(PORT_VIEWS)/dirchk_port.lef "text:source=$(PORT_SOURCE)" \
+	  $(PORT_VIEW_FILES) $(PORT_RESULTS)/$(PORT_SOURCE).sdc $(TOP_DESIGN)/drop_tree_paths.tcl \
+	  -- '$(MAKE) --no-print-directory top-port-views-build'
+
+top-port-views-build:
+	rm -rf $(VIEW_WORK)
 	mkdir -p $(VIEW_RESULTS) $(PORT_VIEWS)
-	cp $(PORT_RESULTS)/$(PORT_SOURCE).odb $(PORT_RESULTS)/$(PORT_SOURCE).sdc $(VIEW_RESULTS)/
+	cp $(PORT_VIEW_FILES) $(VIEW_RESULTS)/
+	awk '/^set_driving_cell/ { skip = 1 } skip { if (!/\\$$/) skip = 0; next } { print }' \
+	  $(PORT_RESULTS)/$(PORT_SOURCE).sdc > $(VIEW_RESULTS)/$(PORT_SOURCE).sdc
 	for corner in slow typ fast; do \
 	  $(PORT_VIEW_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
 	  cp $(VIEW_RESULTS)/dirchk_port_$$corner.lib $(PORT_VIEWS)/ || exit 1; \
@@ -87,13 +99,21 @@ top-cts: top-place
 	@$(TOP_STAGE) $(TOP_STAMPS)/cts $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/place $(TOP_CTS_IN) \
 	  -- '$(TOP_ORFS) do-cts'
 
+top-route: top-cts
+	@$(TOP_STAGE) $(TOP_STAMPS)/route $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/cts $(TOP_ROUTE_IN) \
+	  -- '$(TOP_ORFS) do-route'
+
+top-final: top-route
+	@$(TOP_STAGE) $(TOP_STAMPS)/final $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/route \
+	  $(PORT_RESULTS)/6_final.gds -- '$(TOP_ORFS) do-finish'
+
 # ---------------------------------------------------------------- placed checks
 top-report: top-place
 	@$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/report_place.tcl RUN_LOG_NAME_STEM=report_place
 
 # The placed database against each mode's constraints, then against the
-# floorplan and scan targets. The generic floorplan check measures
-# utilization over the whole core, and its target here is 20% of the rows.
+# floorplan and scan targets. The top has no utilization target, so the
+# floorplan check leaves that figure out.
 top-check: top-place
 	@for mode in func shift; do \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_$$mode \
@@ -104,7 +124,7 @@ top-check: top-place
 	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/$(TOP_DESIGN)/flow.sdc CHECK_MODE=flow
 	@$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_LIMITS=$(CURDIR)/signoff/dirchk_top.limits.toml \
-	  FLOORPLAN_ASPECT=0.5 FLOORPLAN_UTILIZATION=0.20 CHECK_UTILIZATION_TOLERANCE=0.05 \
+	  FLOORPLAN_ASPECT=0.5 FLOORPLAN_UTILIZATION= CHECK_UTILIZATION_TOLERANCE=0.05 \
 	  MACRO_HALO=2.0 CHECK_CHAINS=1
 
 top-image: top-place

@@ -22,6 +22,12 @@ export ADDITIONAL_LEFS          = $(foreach m,$(SRAMS),$(KIT_DIR)/lef/$(m).lef) 
                                   $(PORT_VIEWS)/dirchk_port.lef
 export ADDITIONAL_LIBS          = $(SRAM_LIBS) $(PORT_VIEWS)/dirchk_port_slow.lib
 
+# The partition's layout comes from its own flow. The kit has no layout for
+# the SRAMs, which stay empty cells in the merged GDS.
+PORT_RESULTS ?= $(PROJECT_ROOT)/build/dirchk_port/results/asap7/dirchk_port/base
+export ADDITIONAL_GDS           = $(PORT_RESULTS)/6_final.gds
+export GDS_ALLOW_EMPTY          = fakeram.*
+
 # ---------------------------------------------------------------- synthesis
 # The same settings as the partition. The partitions come in as Liberty
 # cells and stay black boxes, and the clock gate and clock mux wrappers are

@@ -46,29 +46,6 @@ proc top_register_arrival { pattern clock_name } {
   return [top_mean $arrivals]
 }
 
-# A clock net behind a clock gate, found by walking up the tree to the root
-proc top_gated { net } {
-  for { set step 0 } { $step < 32 && $net != "NULL" } { incr step } {
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" } {
-      return 0
-    }
-    set inst [$driver getInst]
-    if { [string match ICG* [[$inst getMaster] getName]] } {
-      return 1
-    }
-    set next "NULL"
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-        set next [$iterm getNet]
-        break
-      }
-    }
-    set net $next
-  }
-  return 0
-}
-
 # Registers within a few cells of an instance's outputs
 proc top_output_registers { inst } {
   set found {}
@@ -140,56 +117,13 @@ dict for {name root_net} $::sram_clock_nets {
 }
 estimate_parasitics -placement
 
-# ---------------------------------------------------------------- partition clock pins
-# Each partition joins the core_clk leaf net whose buffer is nearest to its
-# core_clk pin, so that the pin sees the mean arrival of the registers. A
-# view written after the partition's own tree adds its insertion on top,
-# which the tree report below shows against the 100 ps skew limit.
-set leaves [dict create]
-foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"] {
-  set iterm [$block findITerm [get_full_name $pin]]
-  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-    continue
-  }
-  set net [$iterm getNet]
-  if { [dict exists $leaves [$net getName]] || [top_gated $net] } {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if { $driver != "NULL" && ![[[$driver getInst] getMaster] isBlock] } {
-    dict set leaves [$net getName] [$driver getInst]
-  }
-}
-dict for {name root_net} $::port_clock_nets {
-  set pin [[$block findInst $name] findITerm core_clk]
-  set box [$pin getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set best ""
-  set best_distance ""
-  dict for {leaf buffer} $leaves {
-    lassign [$buffer getLocation] bx by
-    set distance [expr { abs($bx - $x) + abs($by - $y) }]
-    if { $best == "" || $distance < $best_distance } {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if { $best == "" } {
-    utl::warn FLW 917 "$name: no core_clk leaf net found, it rejoins $root_net."
-    $pin connect [$block findNet $root_net]
-  } else {
-    $pin connect [$block findNet $best]
-  }
-}
-estimate_parasitics -placement
-
 # ---------------------------------------------------------------- fab_clk against core_clk
 # fab_clk is delayed at its root until it reaches the crossing registers
 # within 30 ps of core_clk, because the 2:1 crossing is timed with no
 # synchronizer in both directions.
 set fab_root [get_nets -of_objects [get_pins u_fab_clk_mux.u_mux/Y]]
-for { set step 0 } { $step < 24 } { incr step } {
+set fab_buffers 0
+for { set round 0 } { $round < 6 } { incr round } {
   set core_arrival [top_register_arrival u_ahb_core.* core_clk]
   set fab_arrival [top_register_arrival u_ahb.* fab_clk]
   set lag [expr { $core_arrival - $fab_arrival }]
@@ -197,24 +131,69 @@ for { set step 0 } { $step < 24 } { incr step } {
   if { $lag < 15 } {
     break
   }
-  # insert_buffer appends a number to the names that it is given, so the new
-  # root is found from the buffer itself.
-  insert_buffer -net [get_full_name $fab_root] -buffer_cell BUFx4_ASAP7_75t_L \
-    -buffer_name fab_clk_delay_$step -net_name fab_clk_delay_$step
-  set buffer [lindex [get_cells fab_clk_delay_$step*] 0]
-  set fab_root [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  # A BUFx4 adds about 25 ps at the slow corner. insert_buffer appends a
+  # number to the names that it is given, so the new root is found from the
+  # buffer itself.
+  for { set step 0 } { $step < max(1, int($lag / 25)) } { incr step } {
+    insert_buffer -net [get_full_name $fab_root] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name fab_clk_delay_$fab_buffers -net_name fab_clk_delay_$fab_buffers
+    set buffer [lindex [get_cells fab_clk_delay_$fab_buffers*] 0]
+    set fab_root [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    incr fab_buffers
+  }
   estimate_parasitics -placement
 }
 if { $lag < -30 || $lag > 30 } {
   utl::warn FLW 914 [format "fab_clk misses core_clk by %.1f ps at the crossing." $lag]
 }
 
+# ---------------------------------------------------------------- partition scan clocks
+# In shift and capture the merge leaves take scan_clk through the core_clk
+# root mux and the whole core tree, while the partitions' scan_clk pins hang
+# on the short scan_clk tree. The first trial missed hold by 330 ps on the
+# event paths into the leaves. Each scan_clk pin is delayed until it leads
+# the leaves by as much as the tree builder made its core_clk pin lead them.
+set leaf_core [top_register_arrival u_engine.u_merge.g_leaf* core_clk]
+set leaf_scan [top_register_arrival u_engine.u_merge.g_leaf* scan_clk]
+set targets [dict create]
+foreach inst [get_cells -filter "ref_name == dirchk_port" *] {
+  set name [get_full_name $inst]
+  set lead [expr { $leaf_core - [top_clock_arrival $name/core_clk core_clk] }]
+  dict set targets $name [expr { $leaf_scan - $lead }]
+}
+set scan_buffers 0
+for { set round 0 } { $round < 6 } { incr round } {
+  set short_pins 0
+  dict for {name target} $targets {
+    set pin [get_pins $name/scan_clk]
+    set short [expr { $target - [top_clock_arrival $name/scan_clk scan_clk] }]
+    utl::info FLW 919 [format "%s/scan_clk: %.1f ps short of %.1f ps" $name $short $target]
+    if { $short < 15 } {
+      continue
+    }
+    incr short_pins
+    # A BUFx2 next to the pin adds about 20 ps at the slow corner.
+    for { set step 0 } { $step < max(1, int($short / 20)) } { incr step } {
+      set net [get_nets -of_objects $pin]
+      insert_buffer -net [get_full_name $net] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
+        -buffer_name scan_clk_delay_$scan_buffers -net_name scan_clk_delay_$scan_buffers
+      incr scan_buffers
+    }
+  }
+  if { $short_pins == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 926 "$scan_buffers buffers delay the partitions' scan_clk pins."
+
 # ---------------------------------------------------------------- repair on the built tree
 # The partitions' own insertion comes from their timing views.
 source [file join [file dirname [info script]] .. common post_cts.tcl]
 report_clock_latency -clocks {core_clk fab_clk} -include_internal_latency
 utl::info FLW 918 [format "core_clk registers at %.1f ps" [top_register_arrival * core_clk]]
-dict for {name root_net} [dict merge $::sram_clock_nets $::port_clock_nets] {
+set ports [lmap inst [get_cells -filter "ref_name == dirchk_port" *] {get_full_name $inst}]
+foreach name [concat [dict keys $::sram_clock_nets] $ports] {
   foreach pin [get_pins -of_objects [get_cells $name] -filter "is_clock"] {
     set arrival [top_clock_arrival [get_full_name $pin] core_clk]
     if { $arrival != "" } {

@@ -25,17 +25,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 911 "Took [dict size $::sram_clock_nets] SRAM clock pins off the tree."
 
 # ---------------------------------------------------------------- partition clock pins
-# The tree builder gives the partitions a macro tree of their own, four
-# buffers deep against six or seven for the registers, which clocks them
-# hundreds of ps early. Their core_clk pins leave the net too and join the
-# register tree after it is built.
-set ::port_clock_nets [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [[$inst getMaster] getName] != "dirchk_port" } {
-    continue
-  }
-  set iterm [$inst findITerm core_clk]
-  dict set ::port_clock_nets [$inst getName] [[$iterm getNet] getName]
-  $iterm disconnect
-}
-utl::info FLW 916 "Took [dict size $::port_clock_nets] partition clock pins off the tree."
+# The partitions stay on the net. Their views carry the insertion of their
+# own trees as clock tree paths, and the tree builder taps them that much
+# earlier than the registers.
