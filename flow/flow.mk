@@ -7,6 +7,7 @@
 # flow at the first stage that reads it. File dates play no part.
 
 FLOW_HOME        ?= /opt/orfs/flow
+export FLOW_HOME
 PORT_DESIGN      := flow/dirchk_port
 PORT_WORK        := $(CURDIR)/build/dirchk_port
 PORT_RESULTS     := $(PORT_WORK)/results/asap7/dirchk_port/base
