@@ -84,7 +84,7 @@ set_output_delay {*}$outside -min 0 $ahb_outputs
 # chain's own domain so that no endpoint is left unconstrained. Partition N
 # has link chains 9N to 9N+7 and its core chain 9N+8, and the top's own
 # chains are 72 to 77 on core_clk and 78 on fab_clk. Inputs keep 250 ps for
-# the wire to the partitions' scan pins. Outputs take the whole cycle,
+# the wire to the partitions' scan pins. Outputs keep only 20 ps outside,
 # because a partition's scan_out leaves up to 530 ps after its clock pin
 # and the upper partitions lie over 400 um from the south edge.
 set core_in {}
@@ -106,20 +106,20 @@ foreach n {0 1 2 3 4 5 6 7} {
   set outside [at_mean_arrival lnk_clk$n]
   set_input_delay {*}$outside -max 250 [get_ports $link_in]
   set_input_delay {*}$outside -min 20 [get_ports $link_in]
-  set_output_delay {*}$outside -max 0 [get_ports $link_out]
+  set_output_delay {*}$outside -max 20 [get_ports $link_out]
   set_output_delay {*}$outside -min -20 [get_ports $link_out]
 }
 
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 250 [get_ports $core_in]
 set_input_delay {*}$outside -min 20 [get_ports $core_in]
-set_output_delay {*}$outside -max 0 [get_ports $core_out]
+set_output_delay {*}$outside -max 20 [get_ports $core_out]
 set_output_delay {*}$outside -min -20 [get_ports $core_out]
 
 set outside [at_mean_arrival fab_clk]
 set_input_delay {*}$outside -max 250 [get_ports {scan_in[78]}]
 set_input_delay {*}$outside -min 20 [get_ports {scan_in[78]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[78]}]
+set_output_delay {*}$outside -max 20 [get_ports {scan_out[78]}]
 set_output_delay {*}$outside -min -20 [get_ports {scan_out[78]}]
 
 # ---------------------------------------------------------------- resets

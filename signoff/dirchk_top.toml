@@ -51,14 +51,14 @@ reason = "chains are stitched by placement after synthesis"
 
 # ---------------------------------------------------------------- other ports
 # Scan pins are static in functional mode. Inputs keep 250 ps for the wire
-# to the partitions' own scan pins, and outputs take the whole cycle. Clocks,
+# to the partitions' own scan pins, and outputs keep 20 ps outside. Clocks,
 # resets and test_mode have the specification's driver; the resets are timed
 # by set_max_delay.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.020, 0.250]
-output_ns = [-0.020, 0.0]
+output_ns = [-0.020, 0.020]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
