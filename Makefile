@@ -36,9 +36,9 @@ SIGNOFF_JOBS ?= 8
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory port-final || exit 1; \
+	$(MAKE) --no-print-directory port-gds || exit 1; \
 	$(MAKE) --no-print-directory top-port-views || exit 1; \
-	$(MAKE) --no-print-directory top-final || exit 1; \
+	$(MAKE) --no-print-directory top-gds || exit 1; \
 	$(SIGNOFF) run signoff/dirchk_port.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(SIGNOFF) run signoff/dirchk_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \

@@ -37,7 +37,7 @@ PORT_PLACE_IN    := $(PORT_DESIGN)/place.mk flow/common/clock_roots.tcl \
 PORT_CTS_IN      := $(PORT_DESIGN)/cts.mk $(PORT_SDC_IN) \
                     flow/common/pre_cts.tcl flow/common/post_cts.tcl
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-abstract
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-gds port-abstract
 .PHONY: port-check port-image
 
 # ---------------------------------------------------------------- stages
@@ -71,6 +71,10 @@ port-route: port-cts
 port-final: port-route
 	@$(STAGE) $(PORT_STAMPS)/final $(PORT_RESULTS)/6_final.odb $(PORT_STAMPS)/route \
 	  -- '$(PORT_ORFS) do-finish'
+
+port-gds: port-final
+	@$(STAGE) $(PORT_STAMPS)/gds $(PORT_RESULTS)/6_final.gds $(PORT_STAMPS)/final \
+	  -- '$(PORT_ORFS) do-gds'
 
 port-abstract: port-final
 	@$(STAGE) $(PORT_STAMPS)/abstract $(PORT_RESULTS)/dirchk_port.lef $(PORT_STAMPS)/final \

@@ -40,7 +40,7 @@ TOP_CTS_IN       := $(TOP_SDC_IN) $(TOP_DESIGN)/cts_pre.tcl $(TOP_DESIGN)/cts_po
                     flow/common/pre_cts.tcl flow/common/post_cts.tcl
 TOP_ROUTE_IN     := $(TOP_DESIGN)/config.mk
 
-.PHONY: top-port-views top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-port-views top-synth top-floorplan top-place top-cts top-route top-final top-gds
 .PHONY: top-report top-check top-image
 
 # ---------------------------------------------------------------- partition views
@@ -105,7 +105,12 @@ top-route: top-cts
 
 top-final: top-route
 	@$(TOP_STAGE) $(TOP_STAMPS)/final $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/route \
-	  $(PORT_RESULTS)/6_final.gds -- '$(TOP_ORFS) do-finish'
+	  -- '$(TOP_ORFS) do-finish'
+
+# The merged layout takes the partition's own.
+top-gds: top-final
+	@$(TOP_STAGE) $(TOP_STAMPS)/gds $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/final \
+	  $(PORT_RESULTS)/6_final.gds -- '$(TOP_ORFS) do-gds'
 
 # ---------------------------------------------------------------- placed checks
 top-report: top-place
