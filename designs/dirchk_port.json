@@ -19,7 +19,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -47,7 +47,18 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=normal",
+      "+test=workload",
+      "+test=busy",
+      "+test=directed",
+      "+test=tracker",
+      "+test=drops",
+      "+test=log",
+      "+test=wrap",
+      "+test=async",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=models"
     ]
   },
   "spec": "doc/spec.rst",

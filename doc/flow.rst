@@ -365,25 +365,30 @@ A first run of the tree stage met setup and then inserted 5,362 hold buffers,
 8.0 % of the cell area, before stopping at RSZ-0060. Nearly all were on
 shift paths, where most chain steps crossed from one clock branch to another.
 With the flops of each clock gate kept together, the chains cross branches
-16 to 59 times each instead of 390 to 993 times. The run of the tree stage
-on that placement gave the figures below, at the slow corner with placement
-parasitics.
+16 to 59 times each instead of 390 to 993 times.
 
-.. table:: Tree trial
+With the root muxes fixed beside their clock ports (section 3.2) and the
+tree's buffers padded by four sites on each side before the last
+legalization, the tree stage of the routed run gave the figures below, at the
+slow corner with placement parasitics.
 
-   ============================ ===================================
-   figure                       value
-   ============================ ===================================
-   lnk_clk insertion, skew      277 to 349 ps, 72 ps
-   core_clk insertion, skew     215 to 258 ps, 43 ps
-   setup after repair           -2.6 ps (2 endpoints)
-   hold buffers                 1,176 (1.7 % of the cell area)
-   ============================ ===================================
+.. table:: Tree stage
+
+   ============================ ============================= ===============
+   figure                       routed run                    first trial
+   ============================ ============================= ===============
+   lnk_clk insertion, skew      278 to 354 ps, 76 ps          277 to 367 ps
+   core_clk insertion, skew     190 to 233 ps, 43 ps          214 to 258 ps
+   setup after repair           +0.1 ps                       -2.6 ps
+   hold buffers                 1,222 (1.8 % of the area)     1,176
+   ============================ ============================= ===============
 
 The insertion counts from the clock port and includes about 50 ps of the
-BUFx2 that drives it in the SDC. lnk_clk is then at its 350 ps limit, and the
-core_clk tree is about 100 ps deeper than the 150 ps that the top's budget
-assumes. The two setup misses are evt_pop paths into u_read.rptr_bin.
+BUFx2 that drives it in the SDC and 50 to 60 ps in the AO22x2 root mux, which
+drives a 13 to 15 fF net at 85 to 100 ps of slew. lnk_clk stays within 4 ps
+of its 350 ps limit, and the core_clk tree is about 80 ps deeper than the
+150 ps that the top's budget assumes. A buffer after each root mux is the
+next step for both.
 
 8 Flow and Checks
 =================

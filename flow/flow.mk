@@ -93,6 +93,8 @@ port-check: port-place
 	  CHECK_ODB=$(PORT_RESULTS)/3_place.odb CHECK_LIMITS=$(CURDIR)/signoff/dirchk_port.limits.toml \
 	  CHECK_UTILIZATION_TOLERANCE=0.03 MACRO_HALO=2.0 CHECK_CHAINS=1
 
-port-image: port-place
+PORT_IMAGE_STAGE ?= 6_final
+
+port-image:
 	@$(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=image \
-	  CHECK_ODB=$(PORT_RESULTS)/3_place.odb IMAGE_FILE=$(PORT_WORK)/dirchk_port_placed.png
+	  CHECK_ODB=$(PORT_RESULTS)/$(PORT_IMAGE_STAGE).odb IMAGE_FILE=$(PORT_WORK)/dirchk_port_$(PORT_IMAGE_STAGE).png

@@ -132,6 +132,8 @@ top-check: top-place
 	  FLOORPLAN_ASPECT=0.5 FLOORPLAN_UTILIZATION= CHECK_UTILIZATION_TOLERANCE=0.05 \
 	  MACRO_HALO=2.0 CHECK_CHAINS=1
 
-top-image: top-place
-	@PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(TOP_WORK)/dirchk_top_placed.png \
+TOP_IMAGE_STAGE  ?= 6_final
+
+top-image:
+	@PICTURE_ODB=$(TOP_RESULTS)/$(TOP_IMAGE_STAGE).odb PICTURE_PNG=$(TOP_WORK)/dirchk_top_$(TOP_IMAGE_STAGE).png \
 	  openroad -no_init -exit -python $(CURDIR)/$(TOP_DESIGN)/picture.py

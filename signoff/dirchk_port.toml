@@ -101,3 +101,49 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched by placement after synthesis"
+
+# ---------------------------------------------------------------- structure
+# The snoop type and both metadata fields (bits 47 to 53) are decoded only
+# for M2S records (Interface Specification, section 4.2).
+[[allow]]
+what   = "unread_input"
+names  = ["s2m_rec[47]", "s2m_rec[48]", "s2m_rec[49]", "s2m_rec[50]", "s2m_rec[51]",
+          "s2m_rec[52]", "s2m_rec[53]"]
+reason = "an S2M record's snoop type and metadata are never read"
+
+# ---------------------------------------------------------------- crossings
+# The schemes are those of the Design Specification, section 3.3. The top
+# bit of the binary write pointer is the Gray pointer's, which synthesis
+# merged into one register.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_counter[*].u_counter.gray", "u_read.rptr_gray", "u_reset.core_hold",
+          "u_reset.link_request", "u_reset.write_ack", "u_write.wptr_bin[4]", "u_write.wptr_gray"]
+reason = "Gray pointers and counters, and level handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_write.g_row[*].row"]
+reason = "a FIFO row is read only once the synchronized write pointer shows it written"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lnk_rst_n"]
+to     = ["u_lnk_rst_at_core.u_sync.stage1", "u_lnk_rst_sync.u_sync.stage1"]
+modes  = ["func"]
+reason = "the link reset reaches only its synchronizers in both domains"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_rst_at_lnk.u_sync.stage1", "u_core_rst_sync.u_sync.stage1"]
+modes  = ["func"]
+reason = "the core reset reaches only its synchronizers in both domains"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lnk_rst_n", "core_rst_n"]
+to     = ["u_lnk_rst_sync.u_sync.stage1", "u_lnk_rst_at_core.u_sync.stage1",
+          "u_core_rst_sync.u_sync.stage1", "u_core_rst_at_lnk.u_sync.stage1"]
+modes  = ["shift"]
+reason = "in shift mode both resets reach only their synchronizers, all on scan_clk"

@@ -82,3 +82,28 @@ input_ns  = [0.020, 3.500]
 output_ns = [-0.020, 3.500]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
+
+# ---------------------------------------------------------------- crossings
+# core_clk and fab_clk are related, and the links cross inside the
+# partitions, so only the resets cross at this level.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.u_sync.stage1"]
+modes  = ["func"]
+reason = "the core reset reaches only its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n"]
+to     = ["u_fab_reset_sync.u_sync.stage1"]
+modes  = ["func"]
+reason = "the fabric reset reaches only its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fab_rst_n"]
+to     = ["u_core_reset_sync.u_sync.stage1", "u_fab_reset_sync.u_sync.stage1"]
+modes  = ["shift"]
+reason = "in shift mode both resets reach only their own synchronizers, on scan_clk"
+
