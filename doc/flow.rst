@@ -407,13 +407,14 @@ targets are listed below.
    ============== ====================================== ================
    port-synth     RTL, config.mk, synth.mk, wrappers      0.8 min
    port-floorplan floorplan.mk, SDCs, floorplan hooks     1.1 min
-   port-place     place.mk, stitch and repair hooks       5.4 min
-   port-cts       cts.mk, SDCs, tree hooks                2.9 min
-   port-route     none                                    not run
-   port-final     none                                    not run
-   port-abstract  none                                    not run
+   port-place     place.mk, clock roots, stitch, repair   5.4 min
+   port-cts       cts.mk, SDCs, tree hooks                3.2 min
+   port-route     router rounds (20)                      97 min
+   port-final     none                                    3 min
+   port-gds       none                                    0.1 min
+   port-abstract  none                                    not used
    port-check     placed database                         2 min
-   port-image     placed database                         under 0.1 min
+   port-image     final database (PORT_IMAGE_STAGE)       under 0.1 min
    ============== ====================================== ================
 
 port-check is the CI part of the flow. It reads the placed database with each

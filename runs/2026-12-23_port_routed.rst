@@ -70,3 +70,55 @@ extracted SPEF at both corners.
 The run times were 2.5 minutes for global placement, 3.2 for the tree, 6.7
 for global routing and 90.5 for detailed routing, whose last four rounds ran
 on one thread. The layout is shown in runs/images/dirchk_port_routed.png.
+
+4 Sign-off
+==========
+
+The second whole run of the sign-off command on this layout ended as below
+(its configuration then lacked the two fixes named in section 5).
+
+    SIGNOFF FAIL dirchk_port (not signed off): 22 passed; failed: bench, mutants,
+    crossings; open: slack; not applicable: frozen, macros, antenna, rebuilt,
+    levels, goals, faults, record
+
+The slack of each mode and corner is given below in ps, with the extracted
+parasitics and 5 % OCV of the sign-off command.
+
+.. table:: Sign-off slack
+
+   ====== ======= ========== =========
+   mode   corner  setup (ps) hold (ps)
+   ====== ======= ========== =========
+   func   SS      +13.6      +8.6
+   func   TT      +63.4      +9.6
+   func   FF      +87.8      +4.2
+   shift  SS      +484.2     -18.4
+   shift  TT      +627.2     -26.9
+   shift  FF      +707.8     -33.4
+   ====== ======= ========== =========
+
+Other figures of the run: 8.58 mW on the workload (2.80 mW of it in the
+clock), static IR drop 2.61 mV (0.37 %, limit 1.0 %), 0 DRC violations, 0
+router markers, mean clock arrival 299 ps (lnk_clk) and 190 ps (core_clk)
+at SS, clock skew 131 ps, port skew 104 ps, clock slew 31 ps at TT,
+coverage 99.4 % of lines and 99.1 % of branches, mutants 25 of 30 (83.3 %)
+and 18 of 20 in control logic.
+
+5 Misses
+========
+
+* Output hold in shift mode misses on 123 of the 132 event, counter and
+  lnk_live outputs, by up to 33.4 ps at FF. In shift mode the port budgets
+  count from the mean arrival of scan_clk over both domains, and the core
+  domain's registers lead it by about 100 ps. The flow SDC gives these
+  outputs no scan_clk budget, so hold repair never saw them. It gets one in
+  the next run.
+* The partition's own mutant draw catches 25 of 30 (at least 85 % needed):
+  the tracker's release vector bit 8, a counter's set_below bit 29 and
+  write_ack_at_core in read_clear survive among others.
+* bench failed on one item only: the partition's design description left
+  scan_clk without a period while the scan-clock run applies 10 ns. Fixed
+  after the run.
+* crossings failed in shift mode only: the resets' cross-domain
+  synchronizers also run on scan_clk there and had no entry. Fixed after
+  the run.

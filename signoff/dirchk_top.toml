@@ -85,7 +85,8 @@ load_ff   = 10
 
 # ---------------------------------------------------------------- crossings
 # core_clk and fab_clk are related, and the links cross inside the
-# partitions, so only the resets cross at this level.
+# partitions, so only the resets cross at this level. Shift mode is not
+# searched, since it only shifts the chains.
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
@@ -101,9 +102,17 @@ modes  = ["func"]
 reason = "the fabric reset reaches only its synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "fab_rst_n"]
-to     = ["u_core_reset_sync.u_sync.stage1", "u_fab_reset_sync.u_sync.stage1"]
-modes  = ["shift"]
-reason = "in shift mode both resets reach only their own synchronizers, on scan_clk"
+scheme = "other"
+from   = ["lnk_rst_n*", "core_rst_n"]
+to     = ["u_port*.lnk_rst_n", "u_port*.core_rst_n"]
+reason = "each partition synchronizes both resets in both of its domains, which its own run checks"
+
+# ---------------------------------------------------------------- structure
+# The slave decodes a 4 KB window and answers every burst, protection and
+# lock request alike (Interface Specification, section 7).
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
+          "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "address bits above the 4 KB window, burst, protection and lock are not decoded"
 

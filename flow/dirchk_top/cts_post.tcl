@@ -46,6 +46,29 @@ proc top_register_arrival { pattern clock_name } {
   return [top_mean $arrivals]
 }
 
+# A clock net behind a clock gate, found by walking up the tree to the root
+proc top_gated { net } {
+  for { set step 0 } { $step < 32 && $net != "NULL" } { incr step } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return 1
+    }
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
 # Registers within a few cells of an instance's outputs
 proc top_output_registers { inst } {
   set found {}
@@ -87,14 +110,17 @@ estimate_parasitics -placement
 # Each SRAM joins the input net of the clock buffer that drives most of its
 # output registers, one stage ahead of them. It is then clocked about one
 # buffer delay (near 40 ps) before the registers, which spares the hold
-# buffers on its inputs at the fast corner.
+# buffers on its inputs at the fast corner. Registers behind a clock gate
+# are left out, because the SRAMs run on the free core_clk: the first routed
+# top hung 12 SRAMs on the banks' gated read trees, which the sign-off
+# equivalence check found.
 set block [ord::get_db_block]
 dict for {name root_net} $::sram_clock_nets {
   set sram [$block findInst $name]
   set counts [dict create]
   foreach register [top_output_registers $sram] {
     set net [[$register findITerm CLK] getNet]
-    if { $net != "NULL" } {
+    if { $net != "NULL" && ![top_gated $net] } {
       dict incr counts [$net getName]
     }
   }

@@ -10,42 +10,58 @@ window in eight 256x128 SRAMs, holds pending exclusive requests in four
 the east edge with its verdict, one per core cycle. An AHB-Lite slave on
 `fab_clk` sets the window and reads the log and the counters.
 
-![Top level after placement](runs/images/dirchk_top_trial_placed.png)
+![Top level after routing](runs/images/dirchk_top_routed.png)
 
-The picture shows the top after global placement: the eight partitions
-stacked on the west edge, SRAM column A (directory s0 and pending-E, mirrored)
-and column B (directory s1 and the log) on either side of the spine.
+The picture shows the routed top: the eight partitions stacked on the west
+edge, SRAM column A (directory s0 and pending-E, mirrored) and column B
+(directory s1 and the log) on either side of the spine.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models, constraints and
-both levels through placement exist at full size; clock trees, routing, GDS
-and the whole sign-off run are the next work. The RTL is not frozen yet.
-Every miss stands in `signoff/pending`.
+The design is **not signed off**. Both levels are routed to GDS at full size
+and the sign-off command has run whole on each; its misses stand in
+`signoff/pending` with their figures, and the runs are recorded in `runs/`.
+
+The RTL is frozen at commit 95a63b4, which both levels' routed runs used.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+
+One item of the top's sign-off is open for a fault of the command: its port
+budgets count from the mean clock arrival of the top's own registers, and the
+link inputs have none at the top, since they feed the partitions directly.
+The top's link inputs are then timed from the port edge against each
+partition view's own link-tree insertion. The partition's own run judges
+those budgets, and the project's flat timing check (`make check-flat-timing`)
+stands in at the top (signoff/pending, `dirchk_top:slack`).
 
 ## Targets and results
 
 The table gives each target of the specification with the latest measured
-figure and the run that produced it. Figures at placement use ideal clocks
-and placement parasitics. Figures that rest on the SRAMs' typical-only model
+figure and the run that produced it. Sign-off figures use extracted
+parasitics and 5% OCV. Figures that rest on the SRAMs' typical-only model
 are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.000 ns | partition placed WNS +0.2 ps (core_clk), +254 ps (lnk_clk) at SS | port-trial-place, ac7f3be |
-| top placed timing at SS | within 5% of the period | WNS +1.7 ps (core_clk, leaf compare-and-pop loop), every clock met | top-trial-place, caa4bb8 |
-| sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload, 3ab9891 |
-| partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 (RTL assertion) | bench, 3ab9891 |
-| merge choice to east pin | constant, at most 8 core cycles | 6 (RTL assertion) | bench, 3ab9891 |
-| partition cells | about 24,000 | 24,437 synthesized, 24,181 placed | port-trial-place |
-| partition utilization | 58% | 58% | port-trial-place |
-| partition outline | about 3:1 | 158.4 x 52.9 um (2.99:1) | port-trial-place |
-| SLVT cells | at most 28% | 8.7% partition, 11.9% top (placed) | port-trial-place, top-trial-place |
-| scan chains | at most 1,000 flops | 912 to 913 (lnk_clk), 851 (core_clk) | port-trial-place |
-| mutants caught | 26 of 30 (all), 14 of 20 (control) | 26 of 30, 20 of 20 | signoff mutants, default draw |
-| hold buffers | under 8% / 10% | not measured (no clock tree) | |
-| insertion, skew | 350 / 600 ps, 80 / 100 ps | not measured (no clock tree) | |
-| static IR drop | 3% per rail | not measured | |
+| partition timing, func | slack not negative | setup +13.6 ps (SS), hold +4.2 ps (FF) | sign-off, port-routed |
+| partition timing, shift | slack not negative | setup +484 ps, output hold -33.4 ps (FF) | sign-off, port-routed |
+| top timing (flow report) | slack not negative | setup -43.3 ps, hold -13.4 ps | top-routed, flow final report |
+| sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload |
+| partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 | make check-latency |
+| merge choice to east pin | constant, at most 8 core cycles | 6, one value | make check-latency |
+| partition cells | about 24,000 | 24,438 synthesized, 27,164 placed | sign-off, port-routed |
+| partition utilization | 58% | 63.2% after tree and repair | sign-off, port-routed |
+| partition outline | about 3:1 | 158.436 x 52.920 um (2.99:1), 8,384 um2 | port-routed |
+| top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | top-routed |
+| SLVT cells | at most 28% | 10.0% partition | make check-vt-share |
+| scan chains | at most 1,000 flops | 912 to 913 (lnk_clk), 851 (core_clk) | port-routed |
+| lnk_clk tree, partition | 350 ps, 80 ps skew | 278 to 354 ps at SS (tree stage) | port-routed |
+| core_clk tree, partition | about 150 ps, 80 ps skew | 190 to 233 ps at SS (tree stage) | port-routed |
+| static IR drop, partition | 1.0% per rail | 0.37% | sign-off, port-routed |
+| static IR drop, top (flow) | 2.0% per rail | 0.74% (flow final report) | top-routed |
+| mutants, top draw | 85% / 70% | 26 of 30, 20 of 20 | sign-off mutants |
+| mutants, partition draw | 85% / 70% | 25 of 30, 18 of 20 | sign-off, port-routed |
+| coverage | 90% lines and branches | 99.4% / 99.1% (partition run) | sign-off coverage |
 
 ## Using it
 
@@ -54,14 +70,19 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's tests, the sign-off command's lock, design,
-bench and mutants checks on the top, the partition's flow through placement
-with its constraint and floorplan checks, the early sign-off of both levels,
-and the top's synthesis. On a clean clone with an empty HOME it took 11.6
-minutes on this 15-core machine, with the mutants (5.9 minutes) beside the
-flow. Other targets are `make model` (Murphi protocol
-models, outside CI, needs the Debian package rumur), `make port-place`,
-`make top-place`, and `make checks` (the project's own checks on the final
-databases).
+bench, mutants and coverage checks on the top and coverage on the partition,
+the partition's flow through placement with its constraint and floorplan
+checks, the early sign-off of both levels, and the top's synthesis. The
+wall time of the last dry run on a clean clone with an empty HOME is given
+in the run table (runs/runs.rst).
+
+`make signoff` builds both levels from a clean checkout to GDS (port-gds,
+the partition's views in top-port-views, top-gds), runs the sign-off command
+whole on each and then `make checks`, the project's own checks on the final
+databases. It takes several hours. Other targets are `make model` (Murphi
+protocol models, outside CI, needs the Debian package rumur), the stage
+targets port-place to port-gds and top-synth to top-gds, port-image and
+top-image.
 
 Tools the project needs: the machine's sign-off command `signoff`, which is
 the project's sign-off and the only judge of SIGNOFF PASS,
