@@ -430,3 +430,127 @@ The routed and final databases, the top's own tree and the extracted SPEFs
 did not exist, so no figure has been measured on a final view. The lower
 bound of the SRAM lead has not been seen to fail, because no top with a tree
 was at hand.
+
+11 Results on the Final Databases
+=================================
+
+The checks were run on the final views of both levels, that is the
+database (6_final.odb), netlist (6_final.v) and extracted parasitics
+(6_final.spef) of the flow's final stage, with the chain lists that
+placement wrote beside them. The partition's views were written at 05:32
+and the top's at 06:07 (UTC, 23 December 2026), and the tables name them by
+level and time. Each level's single SPEF was read at every corner. The top's
+clock check read the partition timing views of 05:37, which were made from
+the partition's final database.
+
+The top's flow was started again at 06:14 and replaced the top's chain list
+at 06:20, so the top was checked on copies of its final views and chain list
+taken at 06:15. That top was synthesized, placed and routed against
+partition views written at 04:27, before the partition's final database
+existed. Figures measured at several corners give their values and results
+in the order SS, FF for the clock checks and SS, TT, FF for flat timing.
+
+The partition figures are given below.
+
+.. table:: Partition results
+
+   ========== ================================== ============= ========== =========== ==========
+   check      figure                             value         limit      result      database
+   ========== ================================== ============= ========== =========== ==========
+   outline    outline_aspect_width_over_height   2.994         2.85..3.15 PASS        port 05:32
+   outline    outline_utilization_pct            57.97         55.0..61.0 PASS        port 05:32
+   outline    outline_signal_layer               M5            <=M5       PASS        port 05:32
+   outline    outline_pin_layer                  M5            <=M5       PASS        port 05:32
+   outline    outline_supply_layer               M5            <=M5       PASS        port 05:32
+   clocks     clock_lnk_clk_insertion_CORNER_ps  314.2 / 184.1 <=350      PASS / PASS port 05:32
+   clocks     clock_lnk_clk_skew_CORNER_ps       28.5 / 20.2   <=80       PASS / PASS port 05:32
+   clocks     clock_core_clk_insertion_CORNER_ps 196.3 / 115.6 <=600      PASS / PASS port 05:32
+   clocks     clock_core_clk_skew_CORNER_ps      12.2 / 10.1   <=80       PASS / PASS port 05:32
+   hold-share hold_share_pct                     1.91          <8.0       PASS        port 05:32
+   vt-share   vt_slvt_share_pct                  9.95          <=28.0     PASS        port 05:32
+   scan-shift scan_chains_failing                0             <=0        PASS        port 05:32
+   scan-shift scan_outputs_without_chain         0             <=0        PASS        port 05:32
+   ========== ================================== ============= ========== =========== ==========
+
+Every partition figure passes. The top figures are given below. The flat
+timing and the top's scan shift read both levels, and the reset simulation
+reads the RTL.
+
+.. table:: Top results
+
+   =========== ============================================ ================================= ========== ================== =====================
+   check       figure                                       value                             limit      result             database
+   =========== ============================================ ================================= ========== ================== =====================
+   outline     outline_aspect_height_over_width             2.027                             1.90..2.10 PASS               top 06:07
+   outline     outline_macros_outside_core                  0                                 <=0        PASS               top 06:07
+   outline     outline_macro_overlaps                       0                                 <=0        PASS               top 06:07
+   outline     outline_partitions                           8                                 ==8        PASS               top 06:07
+   outline     outline_srams                                13                                ==13       PASS               top 06:07
+   outline     outline_partition_order_misses               0                                 <=0        PASS               top 06:07
+   outline     outline_partition_orient_misses              0                                 <=0        PASS               top 06:07
+   outline     outline_partition_x_spread_um                0.000                             <=0.2      PASS               top 06:07
+   outline     outline_partition_channel_um                 4.344                             0..10.0    PASS               top 06:07
+   outline     outline_west_strip_um                        4.032                             0..10.0    PASS               top 06:07
+   outline     outline_leaf_channel_um                      9.968                             0..10.0    PASS               top 06:07
+   outline     outline_sram_orient_misses                   0                                 <=0        PASS               top 06:07
+   outline     outline_sram_column_a_x_spread_um            0.000                             <=0.2      PASS               top 06:07
+   outline     outline_sram_column_b_x_spread_um            0.000                             <=0.2      PASS               top 06:07
+   outline     outline_sram_column_a_channel_um             4.896                             0..10.0    PASS               top 06:07
+   outline     outline_sram_column_b_east_um                0.000                             0..10.0    PASS               top 06:07
+   outline     outline_bank_misses                          0                                 <=0        PASS               top 06:07
+   outline     outline_signal_layer                         M7                                <=M7       PASS               top 06:07
+   outline     outline_pin_layer                            M5                                <=M7       PASS               top 06:07
+   outline     outline_supply_layer                         M7                                <=M7       PASS               top 06:07
+   clocks      clock_core_clk_own_insertion_CORNER_ps       787.0 / 526.0                     <=600      FAIL / PASS        top 06:07
+   clocks      clock_core_clk_own_skew_CORNER_ps            199.1 / 151.5                     <=100      FAIL / FAIL        top 06:07
+   clocks      clock_fab_clk_insertion_CORNER_ps            692.7 / 398.6                     <=600      FAIL / PASS        top 06:07
+   clocks      clock_fab_core_crossing_CORNER_ps            96.3 / 129.1                      <=30       FAIL / FAIL        top 06:07
+   clocks      clock_sram_lead_min_CORNER_ps                -64.3 / -63.0                     >=28       FAIL / FAIL        top 06:07
+   clocks      clock_sram_lead_max_CORNER_ps                4.4 / -6.4                        <=60       PASS / PASS        top 06:07
+   hold-share  hold_share_pct                               14.70                             <10.0      FAIL               top 06:07
+   vt-share    vt_slvt_share_pct                            8.48                              <=28.0     PASS               top 06:07
+   scan-shift  scan_chains_failing                          0                                 <=0        PASS               top 06:07, port 05:32
+   scan-shift  scan_outputs_without_chain                   0                                 <=0        PASS               top 06:07, port 05:32
+   xprop       xprop_unknown_samples                        0                                 <=0        PASS               RTL
+   xprop       xprop_unknown_reads                          0                                 <=0        PASS               RTL
+   xprop       xprop_refused_reads                          0                                 <=0        PASS               RTL
+   xprop       xprop_links_with_verdict                     8                                 >=8        PASS               RTL
+   xprop       xprop_noreset_unknown_samples                1172                              >=1        PASS               RTL
+   flat-timing flat_setup_wns_func_CORNER_ps                -48.5 / 127.5 / 235.1             >=0        FAIL / PASS / PASS top 06:07, port 05:32
+   flat-timing flat_setup_tns_func_CORNER_ps                -1562.6 / 0.0 / 0.0               >=0        FAIL / PASS / PASS top 06:07, port 05:32
+   flat-timing flat_hold_wns_func_CORNER_ps                 3.8 / -5.6 / -22.6                >=0        PASS / FAIL / FAIL top 06:07, port 05:32
+   flat-timing flat_hold_tns_func_CORNER_ps                 0.0 / -22.5 / -3362.3             >=0        PASS / FAIL / FAIL top 06:07, port 05:32
+   flat-timing flat_setup_wns_shift_CORNER_ps               327.5 / 479.1 / 559.8             >=0        PASS / PASS / PASS top 06:07, port 05:32
+   flat-timing flat_setup_tns_shift_CORNER_ps               0.0 / 0.0 / 0.0                   >=0        PASS / PASS / PASS top 06:07, port 05:32
+   flat-timing flat_hold_wns_shift_CORNER_ps                -203.0 / -130.7 / -95.7           >=0        FAIL / FAIL / FAIL top 06:07, port 05:32
+   flat-timing flat_hold_tns_shift_CORNER_ps                -213738.9 / -155457.0 / -131661.1 >=0        FAIL / FAIL / FAIL top 06:07, port 05:32
+   flat-timing flat_clock_core_clk_insertion_CORNER_ps      787.0 / 619.4 / 526.0             <=600      FAIL / FAIL / PASS top 06:07, port 05:32
+   flat-timing flat_clock_core_clk_skew_CORNER_ps           206.7 / 184.7 / 172.0             <=100      FAIL / FAIL / FAIL top 06:07, port 05:32
+   flat-timing flat_clock_lnk_clk_insertion_CORNER_ps       316.5 / 232.0 / 185.0             <=350      PASS / PASS / PASS top 06:07, port 05:32
+   flat-timing flat_clock_lnk_clk_skew_CORNER_ps            28.5 / 23.0 / 20.2                <=80       PASS / PASS / PASS top 06:07, port 05:32
+   flat-timing flat_clock_partition_core_clk_skew_CORNER_ps 12.2 / 10.2 / 10.1                <=80       PASS / PASS / PASS top 06:07, port 05:32
+   flat-timing flat_clock_fab_clk_insertion_CORNER_ps       692.7 / 507.9 / 398.6             <=600      FAIL / PASS / PASS top 06:07, port 05:32
+   flat-timing flat_clock_fab_core_crossing_CORNER_ps       112.1 / 113.4 / 129.1             <=30       FAIL / FAIL / FAIL top 06:07, port 05:32
+   flat-timing flat_clock_sram_lead_min_CORNER_ps           -64.3 / -63.6 / -63.0             >=28       FAIL / FAIL / FAIL top 06:07, port 05:32
+   flat-timing flat_clock_sram_lead_max_CORNER_ps           4.5 / -2.7 / -6.4                 <=60       PASS / PASS / PASS top 06:07, port 05:32
+   =========== ============================================ ================================= ========== ================== =====================
+
+The top fails 33 figures, all of them clock tree, timing or hold-buffer
+figures. Its core_clk tree reaches the latest sink
+(u_log_control.read_data[28]) at 787.0 ps at SS, and the SRAM clock pins
+are clocked up to 64.3 ps after their bank registers instead of 28 to 60 ps
+before them. This skew sets the worst core_clk paths. At SS the path from
+u_engine.u_merge.g_leaf[0] to g_middle[0] misses setup by 43.3 ps, with its
+launch clock at 711.0 ps and its capture clock at 613.7 ps. At FF the path
+from the evt_data register of u_port3 into g_leaf[1] misses hold by 22.6 ps,
+because the top's register is clocked 108 ps after the partition's. The
+worst setup slack at SS (-48.5 ps) is on scan_in[22], timed against
+lnk_clk2, which reaches the first flop of a u_port2 chain through the top's
+long wires and five hold buffers.
+
+Hold fails in shift mode at every corner. A separate shift session at SS
+with path reports found 2,079 failing hold endpoints, 252 in each partition
+and 63 in the top. The worst are the link input registers of u_port4
+(u_input.m2s_ts_l1), whose input delay is referenced to the mean scan_clk
+arrival of 1000.9 ps while their own scan_clk arrives at 1297.4 ps. The
+top holds 9,431 hold buffers, 687.52 of its 4,677.35 um2 of cells.
