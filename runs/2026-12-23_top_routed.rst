@@ -97,3 +97,44 @@ layout is shown in runs/images/dirchk_top_routed.png.
 * The SRAMs were hung on the banks' gated read trees, which the sign-off
   equivalence check reported for 12 of 13 SRAM clock pins. cts_post.tcl now
   leaves registers behind a clock gate out of the choice of the SRAM's tap.
+
+5 Sign-off
+==========
+
+The whole run of the sign-off command on this layout passed lock, design,
+size, grid, bench, placement, parasitics, corners, coverage, routing, lvs,
+exceptions, constrained, sdc and mutants. The other checks are listed below.
+
+.. table:: Sign-off misses
+
+   ============ ==================================================================
+   check        finding
+   ============ ==================================================================
+   slack        func setup -43.3 ps at SS (52 endpoints, merge leaf to middle);
+                hold on link inputs -215, -157, -128 ps (func SS, TT, FF) and
+                -402, -271 ps and worse at FF in shift
+   equiv        12 SRAM clock pins on the banks' gated read trees
+   rtl          the same pins, and 6 merge link registers in the random start
+                comparison
+   gatesim      the final netlist fails all twelve runs
+   clocks       port skew 61 ps at SS (limit 50 ps), clock slew 96.8 ps at TT
+                (limit 60 ps) on one bank register
+   electrical   22 pins over the 320 ps slew limit at SS
+   structure    29 unread AHB inputs (listed under [[allow]] after the run)
+   crossings    the partitions' reset pins (listed after the run)
+   macros       the layout was built on the partition's tree-stage LEF
+   power, ir    not measured: the workload fails on the final netlist
+   levels       open: the partition's whole run says FAIL
+   ============ ==================================================================
+
+The run took 34 minutes, most of it in DRC (236 windows, no violation). Its
+last line was
+
+    SIGNOFF FAIL dirchk_top (not signed off): 17 passed; failed: gatesim, equiv,
+    rtl, structure, crossings, macros, power, ir, clocks, electrical; open:
+    slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own checks on this layout are in the Project Checks document,
+section 11: outline, SLVT share (8.5 %), scan shift through 79 chains and
+the four-state reset check pass; the trees, the hold-buffer share (14.7 %)
+and flat timing miss.

@@ -19,12 +19,13 @@ before global routing.
    port-trial-place       ac7f3be    partition placement     +0.2    0       +12.7       \-         \-        4,618 (cells)
    top-trial-place        caa4bb8    top       placement     +1.7    0       \-          \-         \-        3,831 (own cells)
    port-routed            a6fdd2d    partition GDS, sign-off +13.6   0       +4.2 (func) 0          0         4,985 (cells)
-   top-routed             3834bd6    top       GDS, sign-off -43.3   -978    -13.4       0          see record 5,014 (cells)
+   top-routed             3834bd6    top       GDS, sign-off -43.3   -978    -215        0          0         4,677 (cells)
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
 extracted parasitics; shift-mode output hold misses by 33.4 ps at FF. The
-top's are the flow's final report, which reads the flow SDC. Each run has
+top's setup is the sign-off command's at SS, its TNS the flow's final report,
+and its hold the link inputs' miss at SS (a tool row). Each run has
 its record in this folder, named by its date and run.
 
 A dry run of CI (.ci/run on a clean clone, empty HOME, no other
@@ -36,4 +37,5 @@ environment) is given below.
    commit     wall time       result
    ========== =============== ==========================================
    6a44624    16.5 min        9 passed, 0 failed
+   0a5bfca    16.2 min        9 passed, 0 failed
    ========== =============== ==========================================

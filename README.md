@@ -45,7 +45,11 @@ are estimates.
 |---|---|---|---|
 | partition timing, func | slack not negative | setup +13.6 ps (SS), hold +4.2 ps (FF) | sign-off, port-routed |
 | partition timing, shift | slack not negative | setup +484 ps, output hold -33.4 ps (FF) | sign-off, port-routed |
-| top timing (flow report) | slack not negative | setup -43.3 ps, hold -13.4 ps | top-routed, flow final report |
+| top timing, func | slack not negative | setup -43.3 ps (SS), hold -215 ps (SS, link inputs, a tool row) | sign-off, top-routed |
+| top timing, shift | slack not negative | setup met, hold -402 ps (SS, link inputs) | sign-off, top-routed |
+| flat timing, func | slack not negative | setup -48.5 ps (SS), hold -5.6 ps (TT), -22.6 ps (FF) | make check-flat-timing, top-routed |
+| top core_clk tree | 600 ps, 100 ps skew | 787 ps, 199 ps at SS | make check-clocks-top, top-routed |
+| hold buffers | under 8% / 10% of cell area | 1.9% partition, 14.7% top | make check-hold-share |
 | sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload |
 | partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 | make check-latency |
 | merge choice to east pin | constant, at most 8 core cycles | 6, one value | make check-latency |
@@ -53,12 +57,12 @@ are estimates.
 | partition utilization | 58% | 63.2% after tree and repair | sign-off, port-routed |
 | partition outline | about 3:1 | 158.436 x 52.920 um (2.99:1), 8,384 um2 | port-routed |
 | top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | top-routed |
-| SLVT cells | at most 28% | 10.0% partition | make check-vt-share |
-| scan chains | at most 1,000 flops | 912 to 913 (lnk_clk), 851 (core_clk) | port-routed |
-| lnk_clk tree, partition | 350 ps, 80 ps skew | 278 to 354 ps at SS (tree stage) | port-routed |
-| core_clk tree, partition | about 150 ps, 80 ps skew | 190 to 233 ps at SS (tree stage) | port-routed |
+| SLVT cells | at most 28% | 9.95% partition, 8.5% top | make check-vt-share |
+| scan chains | at most 1,000 flops, every chain flushes | 912 to 913 (lnk_clk), 851 (core_clk); 9 and 79 chains flush | make check-scan-shift |
+| lnk_clk tree, partition | 350 ps, 80 ps skew | 314 ps, 28.5 ps at SS | make check-clocks-port, port-routed |
+| core_clk tree, partition | about 150 ps, 80 ps skew | 196 ps, 12.2 ps at SS | make check-clocks-port, port-routed |
 | static IR drop, partition | 1.0% per rail | 0.37% | sign-off, port-routed |
-| static IR drop, top (flow) | 2.0% per rail | 0.74% (flow final report) | top-routed |
+| static IR drop, top | 2.0% per rail | not measured by sign-off (workload fails on the final netlist); 0.74% VDD, 0.91% VSS in the flow's report | top-routed |
 | mutants, top draw | 85% / 70% | 26 of 30, 20 of 20 | sign-off mutants |
 | mutants, partition draw | 85% / 70% | 25 of 30, 18 of 20 | sign-off, port-routed |
 | coverage | 90% lines and branches | 99.4% / 99.1% (partition run) | sign-off coverage |
