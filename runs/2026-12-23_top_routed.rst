@@ -22,8 +22,8 @@ was added after the run. The sign-off command then ran whole
 with the routed partition's views and GDS and the SDC of commit 6a44624
 (20 ps outside delay on the scan outputs).
 
-A later ``make top-gds`` found the SDC changed and started the flow again
-from the floorplan. It was stopped in global routing, before it reached the
+A later ``make top-gds`` found the partition views and the SDC changed and
+started the flow again from synthesis. It was stopped in global routing, before it reached the
 final stage, but its logs of the floorplan to global routing replaced this
 run's. The figures of those stages below are the ones read from this run's
 logs while it ran.
