@@ -49,7 +49,13 @@ set functional_outputs [get_ports {evt_valid evt_data[*] lnk_live cnt_data[*]}]
 set_input_delay  {*}$scan_outside -max 4000 $functional_inputs
 set_input_delay  {*}$scan_outside -min 20   $functional_inputs
 set_output_delay {*}$scan_outside -max 4000 $functional_outputs
-set_output_delay {*}$scan_outside -min -20  $functional_outputs
+
+# The mean arrival of scan_clk is set by the link-domain registers, and the
+# core-domain registers that launch these outputs sit 59 ps (FF) to 95 ps
+# (SS) before it. The top's merge leaves capture them on the core tree, which
+# the top aligns to those registers, so their hold budget counts from 40 ps
+# before the mean.
+set_output_delay {*}$scan_outside -min 40   $functional_outputs
 
 # ---------------------------------------------------------------- resets
 # The reset inputs are asynchronous in this mode too and enter only the

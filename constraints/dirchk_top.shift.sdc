@@ -47,10 +47,18 @@ set_output_delay {*}$outside -min -20 [get_ports scan_out*]
 # Functional inputs are held by the tester and outputs are not observed
 # while shifting. They take the scan budgets so that every endpoint is
 # constrained.
-set data_inputs [get_ports {lnk*_m2s_* lnk*_s2m_* ahb_*} -filter "direction == input"]
+set data_inputs [get_ports {ahb_*} -filter "direction == input"]
 set data_outputs [get_ports {vrd_* ahb_*} -filter "direction == output"]
 set_input_delay {*}$outside -max 3500 $data_inputs
 set_input_delay {*}$outside -min 20 $data_inputs
+
+# The partitions' link-domain registers take scan_clk up to 700 ps after the
+# top's own registers, because their scan_clk pins are delayed to match the
+# core tree at the merge leaves. The tester therefore changes the link inputs
+# no earlier than 1 ns after the scan_clk edge.
+set link_inputs [get_ports {lnk*_m2s_* lnk*_s2m_*}]
+set_input_delay {*}$outside -max 3500 $link_inputs
+set_input_delay {*}$outside -min 1000 $link_inputs
 set_output_delay {*}$outside -max 3500 $data_outputs
 set_output_delay {*}$outside -min -20 $data_outputs
 

@@ -63,6 +63,17 @@ output_ns = [-0.020, 0.800]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
+# In shift mode the core-domain outputs are captured by the top's merge
+# leaves, which the top aligns to the partition's core-domain registers, and
+# these sit 59 to 95 ps before the mean arrival of scan_clk.
+[[timing.port]]
+name      = ["evt_valid", "evt_data*", "lnk_live", "cnt_data*"]
+modes     = ["shift"]
+input_ns  = [0.020, 4.0]
+output_ns = [0.040, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]

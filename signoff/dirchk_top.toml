@@ -75,6 +75,15 @@ driver   = "BUFx2_ASAP7_75t_R"
 name   = "test_mode"
 driver = "BUFx2_ASAP7_75t_R"
 
+# The tester holds the link inputs for 1 ns after the scan_clk edge, since
+# the partitions' link-domain registers take scan_clk late.
+[[timing.port]]
+name      = ["lnk*_m2s_*", "lnk*_s2m_*"]
+modes     = ["shift"]
+input_ns  = [1.000, 3.500]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]

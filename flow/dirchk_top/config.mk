@@ -76,8 +76,8 @@ export PIN_LAYER_VERTICAL       = M5
 export PINS_WEST                = $(foreach n,$(LINKS),lnk_clk$(n) lnk_rst_n$(n) \
                                     lnk$(n)_m2s_valid lnk$(n)_m2s_rec lnk$(n)_s2m_valid lnk$(n)_s2m_rec)
 export PINS_EAST                = vrd_valid vrd_link vrd_kind vrd_ts vrd_index vrd_class \
-                                  vrd_other vrd_flags
-export PINS_NORTH               = core_clk core_rst_n fab_clk fab_rst_n ahb_hsel ahb_haddr \
+                                  vrd_other vrd_flags core_clk
+export PINS_NORTH               = core_rst_n fab_clk fab_rst_n ahb_hsel ahb_haddr \
                                   ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot \
                                   ahb_hmastlock ahb_hready ahb_hwdata ahb_hrdata \
                                   ahb_hreadyout ahb_hresp
@@ -96,6 +96,12 @@ export PDN_TCL                  = $(TOP_DIR)/pdn.tcl
 
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY            = 0.55
+
+# The root muxes are fixed beside their clock ports before global placement,
+# as in the partition. The first routed top had its core_clk mux pulled to
+# the die's centre, 260 um from the port.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/clock_roots.tcl
+export CLOCK_ROOTS              = u_core_clk_mux.u_mux:core_clk u_fab_clk_mux.u_mux:fab_clk
 export POST_RESIZE_TCL          = $(TOP_DIR)/place_resize.tcl
 export POST_DETAIL_PLACE_TCL    = $(COMMON_DIR)/place_repair.tcl
 

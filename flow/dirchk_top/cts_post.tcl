@@ -46,27 +46,32 @@ proc top_register_arrival { pattern clock_name } {
   return [top_mean $arrivals]
 }
 
-# A clock net behind a clock gate, found by walking up the tree to the root
-proc top_gated { net } {
+# The first net above a clock net that no clock gate drives, found by
+# walking up the tree: the net itself on the free tree, else the clock input
+# net of the nearest gate above it.
+proc top_free_net { net } {
+  set start $net
   for { set step 0 } { $step < 32 && $net != "NULL" } { incr step } {
     set driver [$net getFirstOutput]
     if { $driver == "NULL" } {
-      return 0
+      return $start
     }
     set inst [$driver getInst]
-    if { [string match ICG* [[$inst getMaster] getName]] } {
-      return 1
-    }
+    set gate [string match ICG* [[$inst getMaster] getName]]
     set next "NULL"
     foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && \
+             (!$gate || [[$iterm getMTerm] getName] == "CLK") } {
         set next [$iterm getNet]
         break
       }
     }
+    if { $gate } {
+      return $next
+    }
     set net $next
   }
-  return 0
+  return $start
 }
 
 # Registers within a few cells of an instance's outputs
@@ -107,21 +112,36 @@ proc top_output_registers { inst } {
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- SRAM clock pins
-# Each SRAM joins the input net of the clock buffer that drives most of its
-# output registers, one stage ahead of them. It is then clocked about one
-# buffer delay (near 40 ps) before the registers, which spares the hold
-# buffers on its inputs at the fast corner. Registers behind a clock gate
-# are left out, because the SRAMs run on the free core_clk: the first routed
-# top hung 12 SRAMs on the banks' gated read trees, which the sign-off
-# equivalence check found.
+# Each SRAM joins the free tree about one buffer delay (near 40 ps) ahead of
+# the registers that take its outputs, which spares the hold buffers on its
+# inputs at the fast corner. For registers on the free tree that is the input
+# net of the buffer that drives them. The SRAMs run on the free core_clk, so
+# for registers behind a clock gate it is the gate's clock net: the first
+# routed top hung 12 SRAMs on the banks' gated read trees, which the sign-off
+# equivalence check found, and its next trial put the pending-E SRAMs, whose
+# outputs reach only gated registers, back on the root.
 set block [ord::get_db_block]
 dict for {name root_net} $::sram_clock_nets {
   set sram [$block findInst $name]
   set counts [dict create]
   foreach register [top_output_registers $sram] {
     set net [[$register findITerm CLK] getNet]
-    if { $net != "NULL" && ![top_gated $net] } {
-      dict incr counts [$net getName]
+    if { $net == "NULL" } {
+      continue
+    }
+    set free [top_free_net $net]
+    if { $free == $net } {
+      set driver [$net getFirstOutput]
+      if { $driver != "NULL" } {
+        foreach iterm [[$driver getInst] getITerms] {
+          if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+            set free [$iterm getNet]
+          }
+        }
+      }
+    }
+    if { $free != "NULL" } {
+      dict incr counts [$free getName]
     }
   }
   if { [dict size $counts] == 0 } {
@@ -129,16 +149,8 @@ dict for {name root_net} $::sram_clock_nets {
     [$sram findITerm clk] connect [$block findNet $root_net]
     continue
   }
-  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-  set tap [$block findNet $leaf]
-  set driver [$tap getFirstOutput]
-  if { $driver != "NULL" } {
-    foreach iterm [[$driver getInst] getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-        set tap [$iterm getNet]
-      }
-    }
-  }
+  set tap [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
+  utl::info FLW 917 "$name: clock from [$tap getName]"
   [$sram findITerm clk] connect $tap
 }
 estimate_parasitics -placement
