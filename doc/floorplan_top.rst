@@ -180,10 +180,11 @@ track of its layer. The pins are given below by edge.
    edge   signals                                      pins   layer  placement
    ====== ============================================ ====== ====== ========================================
    west   lnk_clkN, lnk_rst_nN, lnkN_m2s_*, lnkN_s2m_* 2,080  M4     at the y of the partition pin it feeds
-   east   vrd_valid and the vrd_* fields               71     M4     0.384 um apart, centred on the column B
-                                                                     gap between banks 1 and 2
-   north  ahb_* inputs, core_rst_n, core_clk, fab_clk, 118    M5     0.576 um apart from x = 158.2 to
-          fab_rst_n, ahb_* outputs                                   225.6 um, clocks over the spine middle
+   east   vrd_valid and the vrd_* fields, core_clk     72     M4     0.384 um apart, centred on the column B
+                                                                     gap between banks 1 and 2, core_clk in
+                                                                     the middle
+   north  ahb_* inputs, core_rst_n, fab_clk,           117    M5     0.576 um apart around the spine middle,
+          fab_rst_n, ahb_* outputs                                   fab_clk over the spine middle
    south  scan_in[0:71], scan_out[0:71]                144    M5     in chain order under the partition
                                                                      column, 1.100 um apart
    south  scan_clk, test_mode, scan_en,                17     M5     0.576 um apart under the spine
@@ -233,16 +234,28 @@ use M1 to M5, so the top's wires cross them on M6 and M7 only.
 7 Clock Trees
 =============
 
-core_clk enters on the north edge at the spine and passes its root mux
-(u_core_clk_mux) before the tree. The tree builder sees the partitions'
+core_clk enters on the east edge in the middle of the verdict pins, level
+with the centre of the sink region where the tree builder starts its tree,
+and passes its root mux (u_core_clk_mux), which is fixed beside the pin
+before global placement. In the first routed top the pin sat on the north
+edge and the mux was pulled to the die's centre, so 260 um of trunk (105 ps
+at SS) came before the tree. A trial of the tree on that placement with the
+pin in the verdict gap brought the registers' mean insertion from 611 to
+551 ps at SS, and the partitions' core_clk pins from 400 to 436 ps to 331 to
+368 ps. The tree builder sees the partitions'
 core_clk pins with the insertion of their own trees, which their timing
 views carry as clock tree paths, and taps them earlier than the top's
 registers by that much. The SRAMs' clock pins leave the net before the tree
-is built and join the input net of the buffer that drives most of their
-output registers afterwards, so that each SRAM is clocked one buffer stage,
-about 40 ps, ahead of its bank registers.
+is built and join the free register tree afterwards, on the input net of
+the leaf buffer nearest to each SRAM's clock pin. Each SRAM is then clocked
+about one buffer stage, near 40 ps, ahead of the registers around it, on a
+short wire. The SRAMs run on the free core_clk, so no SRAM joins a gated
+net. A trial that took the banks' clock-gate nets on the partitions' branch
+instead loaded one of them with six SRAMs across 300 um, which gave 207 ps
+of slew there and held that bank's gate 170 ps late.
 
-fab_clk gets its own tree behind u_fab_clk_mux, and BUFx4 cells at its root
+fab_clk gets its own tree behind u_fab_clk_mux, which is fixed beside the
+fab_clk pin, and BUFx4 cells at its root
 delay it until it reaches the crossing registers of u_ahb within 30 ps of
 core_clk at u_ahb_core. The 2:1 crossing has no synchronizer, so both
 directions rely on that match.

@@ -125,3 +125,8 @@ names  = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "a
           "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
 reason = "address bits above the 4 KB window, burst, protection and lock are not decoded"
 
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "only HTRANS[1] tells a transfer (NONSEQ or SEQ) from IDLE and BUSY, which the slave answers alike with a zero-wait OKAY"
+

@@ -46,112 +46,39 @@ proc top_register_arrival { pattern clock_name } {
   return [top_mean $arrivals]
 }
 
-# The first net above a clock net that no clock gate drives, found by
-# walking up the tree: the net itself on the free tree, else the clock input
-# net of the nearest gate above it.
-proc top_free_net { net } {
-  set start $net
-  for { set step 0 } { $step < 32 && $net != "NULL" } { incr step } {
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" } {
-      return $start
-    }
-    set inst [$driver getInst]
-    set gate [string match ICG* [[$inst getMaster] getName]]
-    set next "NULL"
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && \
-             (!$gate || [[$iterm getMTerm] getName] == "CLK") } {
-        set next [$iterm getNet]
-        break
-      }
-    }
-    if { $gate } {
-      return $next
-    }
-    set net $next
-  }
-  return $start
-}
-
-# Registers within a few cells of an instance's outputs
-proc top_output_registers { inst } {
-  set found {}
-  set pending {}
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
-      lappend pending [list [$iterm getNet] 0]
-    }
-  }
-  while { [llength $pending] > 0 } {
-    set pending [lassign $pending entry]
-    lassign $entry net depth
-    foreach load [$net getITerms] {
-      if { ![$load isInputSignal] } {
-        continue
-      }
-      set cell [$load getInst]
-      set master [$cell getMaster]
-      if { [$master isBlock] } {
-        continue
-      }
-      if { [$master isSequential] } {
-        lappend found $cell
-      } elseif { $depth < 4 } {
-        foreach output [$cell getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend pending [list [$output getNet] [expr { $depth + 1 }]]
-          }
-        }
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- SRAM clock pins
-# Each SRAM joins the free tree about one buffer delay (near 40 ps) ahead of
-# the registers that take its outputs, which spares the hold buffers on its
-# inputs at the fast corner. For registers on the free tree that is the input
-# net of the buffer that drives them. The SRAMs run on the free core_clk, so
-# for registers behind a clock gate it is the gate's clock net: the first
+# Each SRAM joins the free register tree one stage above the leaf buffer
+# nearest to its clock pin, so that it is clocked about one buffer delay
+# (near 40 ps) ahead of the registers around it, on a short wire. The first
 # routed top hung 12 SRAMs on the banks' gated read trees, which the sign-off
-# equivalence check found, and its next trial put the pending-E SRAMs, whose
-# outputs reach only gated registers, back on the root.
+# equivalence check found. Its next trial took the clock gates' own nets on
+# the partitions' branch, and one of those, loaded with six SRAMs across
+# 300 um, reached 207 ps of slew and held its bank's gate 170 ps late.
 set block [ord::get_db_block]
+set leaves [get_cells clkbuf_leaf_*_core_clk_root_regs]
+if { [llength $leaves] == 0 } {
+  utl::error FLW 916 "No leaf buffer of the register tree found."
+}
 dict for {name root_net} $::sram_clock_nets {
-  set sram [$block findInst $name]
-  set counts [dict create]
-  foreach register [top_output_registers $sram] {
-    set net [[$register findITerm CLK] getNet]
-    if { $net == "NULL" } {
-      continue
-    }
-    set free [top_free_net $net]
-    if { $free == $net } {
-      set driver [$net getFirstOutput]
-      if { $driver != "NULL" } {
-        foreach iterm [[$driver getInst] getITerms] {
-          if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-            set free [$iterm getNet]
-          }
-        }
-      }
-    }
-    if { $free != "NULL" } {
-      dict incr counts [$free getName]
+  set pin [[$block findInst $name] findITerm clk]
+  set box [$pin getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set nearest ""
+  foreach leaf $leaves {
+    lassign [[$block findInst [get_full_name $leaf]] getLocation] leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $nearest == "" || $distance < $best } {
+      set nearest $leaf
+      set best $distance
     }
   }
-  if { [dict size $counts] == 0 } {
-    utl::warn FLW 912 "$name: no output register found, it rejoins $root_net."
-    [$sram findITerm clk] connect [$block findNet $root_net]
-    continue
-  }
-  set tap [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]]
-  utl::info FLW 917 "$name: clock from [$tap getName]"
-  [$sram findITerm clk] connect $tap
+  set tap [get_nets -of_objects [get_pins -of_objects $nearest -filter "direction == input"]]
+  utl::info FLW 917 [format "%s: clock from %s, %.1f um from its leaf buffer" $name \
+    [get_full_name $tap] [ord::dbu_to_microns $best]]
+  $pin connect [$block findNet [get_full_name $tap]]
 }
 estimate_parasitics -placement
 
