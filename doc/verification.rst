@@ -232,11 +232,15 @@ thread.
                 no-completion flood and graded exclusive requests over every
                 pending-E slot of every bank, grants ahead of their
                 requests, Tag reuse, a tracker and a BI table filled with
-                each key twice in consecutive cycles, random bursts of
-                allocations and matches over the free entries, same-cycle
-                allocation and match, and order breaks. Every table counter
-                of every link must move. The random bursts can outrun the
-                root, so drops are allowed and must equal LINKn_DROPPED.
+                each key twice in consecutive cycles, BIRsp records with
+                every undecoded opcode for held and missing BITags, random
+                bursts of allocations and matches over the free entries,
+                same-cycle allocation and match, and order breaks. A second
+                Cmp-S for every Tag of the full tracker must find no entry,
+                and the emptied tracker must then take TRACKER_ENTRIES
+                requests again. Every table counter of every link must
+                move. The random bursts can outrun the root, so drops are
+                allowed and must equal LINKn_DROPPED.
    drops        Two events per cycle on links 2 and 5, with LINKn_DROPPED    35       2.3
                 read during the drops, then a link 5 reset with counter
                 reads. Then three counters of every link (Tag reuse,
