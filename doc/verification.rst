@@ -219,7 +219,7 @@ thread.
                 8 with lines of bank k mod 4, every event kind, 480 events
                 per link. It prints FIGURE verdicts_per_kcycle over a steady
                 window of about 3,000 cycles.
-   busy         Link 0 at one event per cycle beside seven Idle links, 1,200 16       1.0
+   busy         Link 0 at one event per cycle beside seven Idle links, 1,200 21       1.0
                 events, none lost and every LINKn_DROPPED zero. The other
                 links then jump 48 timestamps ahead, and link 3's events go
                 under the latency check. Then the absent links of section
@@ -329,12 +329,24 @@ bound of section 2.3.
    each link reset           runs 200 ticks ahead with Idle only, is reset and sends
                              nothing after its reset, so that it is live, has shown
                              nothing and has left a bound ahead of the others
+   each link reset, then     the same, but once lnk_live is high it sends one Idle
+   one record                record stamped with the newest timestamp that it showed
+                             before the reset, and then nothing
    ========================= ==========================================================
 
 A link that has shown nothing since lnk_live rose holds every other link
 back until it has been idle for 256 cycles (Interface Specification,
 section 6), so the release rule must find no verdict in that stretch. After
 each case every link moves forward to the same time base again.
+
+In the last case the record is the first since the reset and the FIFO is
+empty, so the partition must write a marker with its timestamp (Interface
+Specification, section 6), although an entry with the same timestamp was
+written before the reset. That bound is about 150 ticks ahead of the others,
+so their events are checked against the bound of section 2.3 for the 100
+cycles that follow the record. A partition that compared the record with its
+last entry from before the reset would write no marker, and the others would
+wait for the 256 idle cycles.
 
 2.5 Timestamp walk
 ------------------
