@@ -241,11 +241,14 @@ thread.
                 requests again. Every table counter of every link must
                 move. The random bursts can outrun the root, so drops are
                 allowed and must equal LINKn_DROPPED.
-   drops        Two events per cycle on links 2 and 5, with LINKn_DROPPED    35       2.3
+   drops        Two events per cycle on links 2 and 5, with LINKn_DROPPED    36       2.3
                 read during the drops, then a link 5 reset with counter
-                reads. Then three counters of every link (Tag reuse,
-                unmatched Cmp-S and S2M order breaks) step in each of 32,900
-                cycles, so that bit 15 is set, and are read back.
+                reads. Then a core reset while the FIFO of link 0 is full,
+                with two events per cycle from the reset's first cycle on,
+                which must leave LINK0_DROPPED unchanged (section 2.7).
+                Then three counters of every link (Tag reuse, unmatched
+                Cmp-S and S2M order breaks) step in each of 32,900 cycles,
+                so that bit 15 is set, and are read back.
    log          300 class 2 violations at one per cycle during 512 back-to-  7        0.5
                 back log reads, then all 256 entries and LOG_COUNT.
    wrap         Random traffic over a star line set, then the timestamp walk 34       2.5
@@ -427,6 +430,27 @@ first words of the bank would keep their old state. A copy of the RTL whose
 drain ignored the dispatch register failed two of the twelve trials, with
 S_OWNED on the GRANT_S probe.
 
+2.7 Core reset with a full FIFO
+-------------------------------
+
+A core reset also clears the write end of every FIFO, through each
+partition's handshake, and the events of records that arrive while a write
+end is in reset are discarded without being counted (Interface
+Specification, section 8). The drops run holds the merge with a silent link
+7, sends 48 events from link 0 at one per cycle, so that its FIFO fills and
+the rest are dropped, and reads LINK0_DROPPED once the drops have ended.
+core_rst_n then falls 0.2 periods after a lnk_clk edge of link 0, and from
+the next edge on link 0 sends an EVICT and a BISnp in every cycle.
+
+The core reset reaches the link domain through its own two-flop synchronizer
+(Design Specification, section 2.3), which acts within three lnk_clk edges
+when one edge is allowed for metastability. A record takes five stages from
+the pins to the FIFO write (Design Specification, section 3.2), so none of
+these events can reach the write end before it is in reset, and
+LINK0_DROPPED must read the same value after the reset as before it. A link
+0 reset then clears the counters, because the drops before the core reset
+left no verdicts by which the bench could count them.
+
 3 Review Findings
 =================
 
@@ -497,7 +521,7 @@ The other cases that the testbench must cover are given below with their run.
    live without having shown          middle node
    anything
    every clock root on scan_clk       async, last part
-   FIFO full and drops                drops
+   FIFO full and drops                drops, also with a core reset while the FIFO of link 0 is full
    register access and ERROR          directed, with unmapped addresses, sizes 0, 1 and 3, writes to
    responses                          read-only registers, an alias above bit 11, the reserved bits
                                       of WINDOW_HI, CONTROL read as zero, an unselected write and
