@@ -228,7 +228,7 @@ thread.
                 transfers, the write-back and clean evict cases, the forward
                 cases, fourteen window cases, the twelve drain cases of
                 section 2.6, and a log clear and restart.
-   tracker      Every case below on every link, links k and k + 4 together:  7        0.4
+   tracker      Every case below on every link, links k and k + 4 together:  9        0.4
                 no-completion flood and graded exclusive requests over every
                 pending-E slot of every bank, grants ahead of their
                 requests, Tag reuse, a tracker and a BI table filled with
@@ -238,7 +238,10 @@ thread.
                 same-cycle allocation and match, and order breaks. A second
                 Cmp-S for every Tag of the full tracker must find no entry,
                 and the emptied tracker must then take TRACKER_ENTRIES
-                requests again. Every table counter of every link must
+                requests again. Then every entry of both tables takes a
+                line once more in the complemented window, with the
+                complemented index, so that each line bit of each entry is
+                seen in both states. Every table counter of every link must
                 move. The random bursts can outrun the root, so drops are
                 allowed and must equal LINKn_DROPPED.
    drops        Two events per cycle on links 2 and 5, with LINKn_DROPPED    36       2.3
