@@ -208,23 +208,23 @@ thread.
    ============ ============================================================ ======== ========
    run          content and pass criterion beyond section 1.5                sim (us) wall (s)
    ============ ============================================================ ======== ========
-   normal       Random traffic on all links over 20 shared lines and 2       4        0.9
+   normal       Random traffic on all links over 20 shared lines and 2       4        0.6
                 outside the window, with time-base offsets of 0 to 6 ticks,
                 paired streams and order breaks on every link. Every link
                 must make every event kind, both violation classes and every
                 flag but LATE must show (NO_SNOOP from two BISnps of link 2
                 on one line), and all counters and the first 64 log entries
                 are read back.
-   workload     One event per core cycle in all, link k on timestamps k mod  5        0.4
+   workload     One event per core cycle in all, link k on timestamps k mod  5        0.2
                 8 with lines of bank k mod 4, every event kind, 480 events
                 per link. It prints FIGURE verdicts_per_kcycle over a steady
                 window of about 3,000 cycles.
-   busy         Link 0 at one event per cycle beside seven Idle links, 1,200 21       1.0
+   busy         Link 0 at one event per cycle beside seven Idle links, 1,200 21       0.9
                 events, none lost and every LINKn_DROPPED zero. The other
                 links then jump 48 timestamps ahead, and link 3's events go
                 under the latency check. Then the absent links of section
                 2.4.
-   directed     Register map, wait states and ERROR responses, IDLE and BUSY 15       0.9
+   directed     Register map, wait states and ERROR responses, IDLE and BUSY 15       0.6
                 transfers, the write-back and clean evict cases, the forward
                 cases, fourteen window cases, the twelve drain cases of
                 section 2.6, and a log clear and restart.
@@ -244,7 +244,7 @@ thread.
                 seen in both states. Every table counter of every link must
                 move. The random bursts can outrun the root, so drops are
                 allowed and must equal LINKn_DROPPED.
-   drops        Two events per cycle on links 2 and 5, with LINKn_DROPPED    36       2.3
+   drops        Two events per cycle on links 2 and 5, with LINKn_DROPPED    36       1.4
                 read during the drops, then a link 5 reset with counter
                 reads. Then a core reset while the FIFO of link 0 is full,
                 with two events per cycle from the reset's first cycle on,
@@ -252,30 +252,31 @@ thread.
                 Then three counters of every link (Tag reuse, unmatched
                 Cmp-S and S2M order breaks) step in each of 32,900 cycles,
                 so that bit 15 is set, and are read back.
-   log          300 class 2 violations at one per cycle during 512 back-to-  7        0.5
+   log          300 class 2 violations at one per cycle during 512 back-to-  7        0.3
                 back log reads, then all 256 entries and LOG_COUNT.
-   wrap         Random traffic over a star line set, then the timestamp walk 34       2.5
+   wrap         Random traffic over a star line set, then the timestamp walk 34       1.8
                 of section 2.5 through the wrap, then random traffic to
                 1,500 ticks after it, with no LATE flag.
-   async        Random traffic over a star line set with link periods within 8        0.9
+   async        Random traffic over a star line set with link periods within 8        0.7
                 1%, and link 6 silent for 400 cycles and then 150 timestamps
                 behind for 20 cycles, so that its events are LATE. Then 200
                 scan_clk cycles of random traffic with every clock root on
                 scan_clk (section 1.2), whose events must all leave in that
                 phase.
-   resets       Each reset alone in mid-traffic with an access in the first  6        0.4
+   resets       Each reset alone in mid-traffic with an access in the first  6        0.3
                 cycle after it, window writes that start in either of the
                 two cycles before a fab reset ends, each reset at its
                 minimum length alone, and all together.
-   reset_sweep  Resets asserted in each cycle of an AHB read into core_clk,  5        0.4
+   reset_sweep  Resets asserted in each cycle of an AHB read into core_clk,  5        0.3
                 of a link counter read and of an event's FIFO write and
                 read.
-   models       The testbench cases T1 to T8 of the Protocol Models.         3        0.2
+   models       The testbench cases T1 to T8 of the Protocol Models.         3        0.1
    ============ ============================================================ ======== ========
 
-The twelve runs simulate about 145 us together and took 10.7 s on one thread
-of a shared machine (load average about 9), against the 40 s allowed. Two
-runs of the sign-off command's bench check measured 11.0 s and 11.5 s.
+The twelve runs simulate about 153 us together. In the sign-off command's
+bench check, which runs them three at a time on a shared machine, they took
+7.6 s of wall time in all, against the 40 s allowed, and the wall times above
+are from that check.
 
 2.2 Minimum reset lengths
 -------------------------
@@ -650,10 +651,12 @@ the readings below.
 =========================
 
 The twelve runs were made against the RTL of the commit whose AHB slave
-holds the phase of a transfer cut by a reset, with TRACKER_ENTRIES at 32. All
-of them pass with Verilator's own default seed, and with seeds 1 to 6 and
-random initial values, and the sign-off command's bench check passes. The
-figures below are from seed 1, which the sign-off command uses.
+holds the phase of a transfer cut by a reset, with TRACKER_ENTRIES at 32, and
+again with the cases of sections 2.4 and 2.7 and the tracker run's refill and
+complemented window added. All of them pass with Verilator's own default
+seed, with seeds 1 to 6, and with seeds 1 to 6 and random initial values, and
+the sign-off command's bench check passes at both levels. The figures below
+are from seed 1, which the sign-off command uses.
 
 .. table:: Results against the RTL
 
@@ -662,15 +665,16 @@ figures below are from seed 1, which the sign-off command uses.
    ============ ========= ====================================================================
    normal       pass      every kind on every link, both classes, every flag but LATE
    workload     pass      FIGURE verdicts_per_kcycle 1000
-   busy         pass      link 3 latency under 24.0 ns; absent-link latency 44.2 ns at most,
+   busy         pass      link 3 latency under 24.0 ns; absent-link latency 44.7 ns at most,
                           against 140 ns
    directed     pass      every wait state as the register map gives it; spacings 2 to 7
                           seen; 3 of 14 window writes between the two events; the drain
                           cases' EVICT checked 8 times in the old window and 4 times in the
                           new
-   tracker      pass      every table counter moved on every link; no drop with seed 1, one
-                          on link 2 with Verilator's default seed, counted by the design
-   drops        pass      LINKn_REUSE, LINKn_UNMATCH and LINKn_ORDER past 32,900 on every link
+   tracker      pass      every table counter moved on every link; no drop with seed 1 or
+                          with Verilator's default seed
+   drops        pass      LINK0_DROPPED 26 before and after the core reset with a full FIFO;
+                          LINKn_REUSE, LINKn_UNMATCH and LINKn_ORDER past 32,900 on every link
    log          pass      first 256 of 300 violations logged
    wrap         pass      497 points of the walk, no LATE flag
    async        pass      every event of the scan_clk phase left in it
@@ -701,58 +705,120 @@ scan_clk root, a BIRSP_S, an S2M record that alone raises the newest
 timestamp, an undecoded record class, the counter select above 8 or a
 request whose Tag is already held.
 
-The mutant check catches the counts below. The draw depends only on the
-RTL's text, and the second draw was taken with --seed 2.
+The mutant check catches the counts below at each level. The draw depends
+only on the RTL's text, and the second draw was taken with --seed 2. The
+partition's check runs the twelve runs with dirchk_port mutated where it
+stands in the top.
 
 .. table:: Mutant check
 
-   ======== ====================== ====================== ============================
-   draw     all modules            control logic          limit
-   ======== ====================== ====================== ============================
-   default  26 of 30               20 of 20               26 of 30 and 14 of 20
-   seed 2   28 of 30               19 of 20               26 of 30 and 14 of 20
-   ======== ====================== ====================== ============================
+   ============ ======== ====================== ====================== ============================
+   level        draw     all modules            control logic          limit
+   ============ ======== ====================== ====================== ============================
+   dirchk_top   default  26 of 30               20 of 20               26 of 30 and 14 of 20
+   dirchk_top   seed 2   28 of 30               19 of 20               26 of 30 and 14 of 20
+   dirchk_port  default  28 of 30               19 of 20               26 of 30 and 14 of 20
+   dirchk_port  seed 2   29 of 30               20 of 20               26 of 30 and 14 of 20
+   ============ ======== ====================== ====================== ============================
 
-Two survivors of the second draw were caught after the bench was improved.
-The drain before a sweep that ignored the dispatch register is caught by the
-drain cases of section 2.6. The leaf 2 compare of two bounds with the term
-~second[11] stuck at 1 is caught by case 6 of the walk (section 2.5), through
-the release rule.
+In the partition's second draw one of 21 control mutants (the NDR class
+compare of the grant decode stuck at 1) was proved to change no output and
+was replaced.
+
+Two survivors of the top's second draw were caught after the bench was
+improved. The drain before a sweep that ignored the dispatch register is
+caught by the drain cases of section 2.6. The leaf 2 compare of two bounds
+with the term ~second[11] stuck at 1 is caught by case 6 of the walk
+(section 2.5), through the release rule.
+
+The partition's default draw first caught 25 of 30 and 18 of 20. The
+mutants below were caught after the bench was improved, each by the case
+given.
+
+.. table:: Partition mutants caught by later cases
+
+   ======== ============================================ ==========================================
+   draw     mutant                                       caught by
+   ======== ============================================ ==========================================
+   default  tracker release vector bit 8 stuck at 0,     tracker, the second Cmp-S of the full
+            so entry 8 is never freed                    case, which made a GRANT_S
+   default  core reset not seen by the link domain's     drops, section 2.7: LINK0_DROPPED read 28
+            synchronizer, so the write end is held only  after the reset against 26 before
+            once the core's handshake comes back
+   default  the marker decision ignores a reset, and     busy, the reset case of section 2.4 with
+            compares with the last entry from before it  one record, whose marker never came
+   default  BIRsp opcode decode stuck at 1, in the       tracker, the undecoded BIRsp opcodes,
+            control draw                                 which made BIRSP_S events
+   seed 2   BI table entry 13 line bit 16 stuck at 1     tracker, the complemented window, where
+                                                         the BIRSP_I verdicts came out OUTSIDE
+   ======== ============================================ ==========================================
 
 The survivors and the reason each is left are given below.
 
 .. table:: Surviving mutants
 
-   ======== =================================== =================================================
-   draw     mutant                              reason
-   ======== =================================== =================================================
-   default  counter bit 23 of a Gray counter    needs a count of 2^23, over 8 ms of simulated
-            (link 2, Tag reuse)                 traffic
-   default  directory write data bit 148 of     a bit of a slot that is always written as zero,
-            bank 0 stuck at 0                   so the mutant changes no state
-   default  core reset of read_done in the log  read_done can only be 1 while the AHB slave
-            ignored                             waits in a log read, and a core reset ends that
-                                                read with ERROR at the next fab_clk edge before
-                                                the stale read_done is seen, so no port shows a
-                                                difference
-   default  fab reset seen as ended when a      a transfer that starts in the first cycle after
-            held transfer leaves its hold       fab_rst_n rises completes one fab_clk cycle
-                                                earlier, with the same effect. The Interface
-                                                Specification, section 8, does not give the
-                                                wait states of a held transfer, so the bench
-                                                cannot require either
-   seed 2   link 1's clock root mux with its    the link domain then samples on the falling
-            functional input inverted           edge. Records change 0.3 periods after the
-                                                rising edge, inside the input budget, so the
-                                                falling edge samples the same sequence, and the
-                                                half-cycle shift cannot be told from another
-                                                phase of the asynchronous link clock
-   seed 2   directory write data bit 218 of     an unused slot bit (bit 26 of slot 2), read
-            bank 1 inverted                     back but never used
-   seed 2   bank 2 directory read enable with   control draw; extra SRAM reads while the bank
-            its valid stuck at 1                is idle, which the read register, loaded only
-                                                when B1 is valid, never takes
-   ======== =================================== =================================================
+   ============ ======== =================================== =================================================
+   level        draw     mutant                              reason
+   ============ ======== =================================== =================================================
+   dirchk_top   default  counter bit 23 of a Gray counter    needs a count of 2^23, over 8 ms of simulated
+                         (link 2, Tag reuse)                 traffic
+   dirchk_top   default  directory write data bit 148 of     a bit of a slot that is always written as zero,
+                         bank 0 stuck at 0                   so the mutant changes no state
+   dirchk_top   default  core reset of read_done in the log  read_done can only be 1 while the AHB slave
+                         ignored                             waits in a log read, and a core reset ends that
+                                                             read with ERROR at the next fab_clk edge before
+                                                             the stale read_done is seen, so no port shows a
+                                                             difference
+   dirchk_top   default  fab reset seen as ended when a      a transfer that starts in the first cycle after
+                         held transfer leaves its hold       fab_rst_n rises completes one fab_clk cycle
+                                                             earlier, with the same effect. The Interface
+                                                             Specification, section 8, does not give the
+                                                             wait states of a held transfer, so the bench
+                                                             cannot require either
+   dirchk_top   seed 2   link 1's clock root mux with its    the link domain then samples on the falling
+                         functional input inverted           edge. Records change 0.3 periods after the
+                                                             rising edge, inside the input budget, so the
+                                                             falling edge samples the same sequence, and the
+                                                             half-cycle shift cannot be told from another
+                                                             phase of the asynchronous link clock
+   dirchk_top   seed 2   directory write data bit 218 of     an unused slot bit (bit 26 of slot 2), read
+                         bank 1 inverted                     back but never used
+   dirchk_top   seed 2   bank 2 directory read enable with   control draw; extra SRAM reads while the bank
+                         its valid stuck at 1                is idle, which the read register, loaded only
+                                                             when B1 is valid, never takes
+   dirchk_port  default  bit 29 of the lowest-set-bit mask   it matters only for a code whose lowest set bit
+                         of a Gray counter stuck at 1 (link  is bit 29 or above, and the first such code is
+                         0, M2S order breaks)                that of the count 2^30 - 1. At one step per
+                                                             lnk_clk cycle this needs 1.07 s of simulated
+                                                             traffic, about 15 hours of the bench
+   dirchk_port  default  the read pointer cleared from the   the read end is held throughout the hold with
+                         start of the core's hold, without   evt_valid low, and the write end is already
+                         waiting for the write end's         held when the cleared pointer reaches it. A
+                         acknowledge                         link reset holds it at once, and the link
+                                                             domain's synchronizer of the core reset acts
+                                                             within three lnk_clk edges, while the pointer
+                                                             needs four core_clk and two lnk_clk edges.
+                                                             Both pointers end at zero as before. Only
+                                                             evt_data differs during the hold, while
+                                                             evt_valid is low, and the merge ignores it, so
+                                                             no port of the top shows it
+   dirchk_port  default  link reset of the L2 EVICT decode   at the first edge of a link reset the register
+                         register lost, in the control draw  takes the decode of the record in L1, but L1's
+                                                             valid is cleared at that edge, so the register
+                                                             is zero again at the next edge, at which L3 is
+                                                             still in reset. A link reset of the 11 ns
+                                                             minimum holds the synchronized reset for ten
+                                                             lnk_clk edges or more, so nothing reaches L4
+   dirchk_port  seed 2   the link's FIFO reset request ends  the core answers within seven edges of the pin
+                         with the link reset instead of at   falling (two synchronizers and the hold
+                         the core's answer                   register), and a link reset of the 11 ns
+                                                             minimum holds the synchronized reset for ten
+                                                             lnk_clk edges or more. The answer is therefore
+                                                             always there when the reset ends, and the
+                                                             request ends in the same cycle either way. Only
+                                                             a shorter pulse, whose result is undefined,
+                                                             could show the difference
+   ============ ======== =================================== =================================================
 
 9 Known Weaknesses
 ==================
@@ -792,6 +858,9 @@ The bench has the weaknesses below.
   Counter bits 16 and up are never set.
 - The scan_clk phase runs with scan_en low only and with the AHB port idle.
   Scan shift is the scan script's.
+- The core reset with a full FIFO (section 2.7) is made on link 0 only, at
+  one phase of core_rst_n against lnk_clk, and the drops before it are
+  checked only as a value that the reset must not change.
 - The drain before a sweep is tested with the lone EVICT of section 2.6 on
   bank 0 only, and only its effect on the first words of that bank is
   probed. A violation in the same cycle as a log clear is not made.

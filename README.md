@@ -64,7 +64,7 @@ are estimates.
 | static IR drop, partition | 1.0% per rail | 0.37% | sign-off, port-routed |
 | static IR drop, top | 2.0% per rail | not measured by sign-off (workload fails on the final netlist); 0.74% VDD, 0.91% VSS in the flow's report | top-routed |
 | mutants, top draw | 85% / 70% | 26 of 30, 20 of 20 | sign-off mutants |
-| mutants, partition draw | 85% / 70% | 25 of 30, 18 of 20 | sign-off, port-routed |
+| mutants, partition draw | 85% / 70% | 28 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% lines and branches | 99.4% / 99.1% (partition run) | sign-off coverage |
 
 ## Using it
