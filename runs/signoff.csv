@@ -5,7 +5,7 @@ dirchk_port,core_area_um2,7932.57
 dirchk_port,die_area_um2,8384.43
 dirchk_port,excepted_endpoints,994
 dirchk_port,exceptions,25
-dirchk_port,hold_slack_ns,-0.033355
+dirchk_port,hold_slack_ns,0.002764
 dirchk_port,max_delays_ns,1.9
 dirchk_port,period_ns,1
 dirchk_port,power_mw,8.58436
