@@ -104,6 +104,9 @@ module dirchk_merge
   end
 
   // ---------------------------------------------------------------- middle nodes
+  // Each parent rebuilds a child's link number from the child's position and
+  // its choice bits. The upper bits of a child's output link are constant,
+  // and synthesis removes those registers.
   logic [1:0]                   middle_valid;
   logic [1:0][2:0]              middle_link;
   evt_t [1:0]                   middle_event;
@@ -118,7 +121,7 @@ module dirchk_merge
       .rst            (rst),
       .a_valid        (leaf_valid[2*middle]),
       .a_marker       (1'b0),
-      .a_link         (leaf_link[2*middle]),
+      .a_link         ({2'(2*middle), leaf_link[2*middle][0]}),
       .a_event        (leaf_event[2*middle]),
       .a_bound_ts     (leaf_bound_ts[2*middle]),
       .a_bound_inf    (leaf_bound_inf[2*middle]),
@@ -126,7 +129,7 @@ module dirchk_merge
       .a_pop          (leaf_pop[2*middle]),
       .b_valid        (leaf_valid[2*middle+1]),
       .b_marker       (1'b0),
-      .b_link         (leaf_link[2*middle+1]),
+      .b_link         ({2'(2*middle+1), leaf_link[2*middle+1][0]}),
       .b_event        (leaf_event[2*middle+1]),
       .b_bound_ts     (leaf_bound_ts[2*middle+1]),
       .b_bound_inf    (leaf_bound_inf[2*middle+1]),
@@ -150,7 +153,7 @@ module dirchk_merge
     .rst            (rst),
     .a_valid        (middle_valid[0]),
     .a_marker       (1'b0),
-    .a_link         (middle_link[0]),
+    .a_link         ({1'b0, middle_link[0][1:0]}),
     .a_event        (middle_event[0]),
     .a_bound_ts     (middle_bound_ts[0]),
     .a_bound_inf    (middle_bound_inf[0]),
@@ -158,7 +161,7 @@ module dirchk_merge
     .a_pop          (middle_pop[0]),
     .b_valid        (middle_valid[1]),
     .b_marker       (1'b0),
-    .b_link         (middle_link[1]),
+    .b_link         ({1'b1, middle_link[1][1:0]}),
     .b_event        (middle_event[1]),
     .b_bound_ts     (middle_bound_ts[1]),
     .b_bound_inf    (middle_bound_inf[1]),
