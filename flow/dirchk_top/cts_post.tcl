@@ -79,11 +79,15 @@ dict for {name root_net} $::sram_clock_nets {
   utl::info FLW 917 [format "%s: clock from %s, %.1f um from its leaf buffer" $name \
     [get_full_name $tap] [ord::dbu_to_microns $best]]
   $pin connect [$block findNet [get_full_name $tap]]
+}
+estimate_parasitics -placement
 
-  # An SRAM's clock pin takes 25 fF, as much as fifty flops, and three of
-  # them on one tap net gave 529 ps of slew at its leaf buffers in the
-  # second routed top. Each SRAM therefore gets a buffer of its own.
-  insert_buffer -net [get_full_name $tap] -load_pins [get_pins $name/clk] \
+# An SRAM's clock pin takes 25 fF, as much as fifty flops, and three of them
+# on one tap net gave 529 ps of slew at its leaf buffers in the second routed
+# top. Each SRAM therefore gets a buffer of its own.
+foreach name [dict keys $::sram_clock_nets] {
+  set sram_pin [get_pins $name/clk]
+  insert_buffer -net [get_full_name [get_nets -of_objects $sram_pin]] -load_pins $sram_pin \
     -buffer_cell BUFx12_ASAP7_75t_L -buffer_name sram_clk_[lindex [split $name .] 0] \
     -net_name sram_clk_[lindex [split $name .] 0]
 }
