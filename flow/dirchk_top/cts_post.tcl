@@ -82,6 +82,17 @@ dict for {name root_net} $::sram_clock_nets {
 }
 estimate_parasitics -placement
 
+# An SRAM's clock pin takes 25 fF, as much as fifty flops, and three of them
+# on one tap net gave 529 ps of slew at its leaf buffers in the second routed
+# top. Each SRAM therefore gets a buffer of its own.
+foreach name [dict keys $::sram_clock_nets] {
+  set sram_pin [get_pins $name/clk]
+  insert_buffer -net [get_full_name [get_nets -of_objects $sram_pin]] -load_pins $sram_pin \
+    -buffer_cell BUFx12_ASAP7_75t_L -buffer_name sram_clk_[lindex [split $name .] 0] \
+    -net_name sram_clk_[lindex [split $name .] 0]
+}
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------- fab_clk against core_clk
 # fab_clk is delayed at its root until it reaches the crossing registers
 # within 30 ps of core_clk, because the 2:1 crossing is timed with no
