@@ -20,6 +20,10 @@ before global routing.
    top-trial-place        caa4bb8    top       placement     +1.7    0       \-          \-         \-        3,831 (own cells)
    port-routed            a6fdd2d    partition GDS, sign-off +13.6   0       +4.2 (func) 0          0         4,985 (cells)
    top-routed             3834bd6    top       GDS, sign-off -43.3   -978    -215        0          0         4,677 (cells)
+   port-signoff-3         2b7a339    partition sign-off      +13.6   0       +2.8 shift  0          0         4,985 (cells)
+   port-signoff-5         1459bd8    partition PASS          +13.6   0       +2.8 shift  0          0         4,985 (cells)
+   top-routed-2           84da1b7    top       GDS, sign-off -111.8  \-      -215        0          0         4,868 (cells)
+   top-routed-3           1459bd8    top       GDS, sign-off -62.9   -708    -215        0          0         4,477 (cells)
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
@@ -38,4 +42,5 @@ environment) is given below.
    ========== =============== ==========================================
    6a44624    16.5 min        9 passed, 0 failed
    0a5bfca    16.2 min        9 passed, 0 failed
+   1459bd8    13.7 min        9 passed, 0 failed
    ========== =============== ==========================================

@@ -10,7 +10,7 @@ window in eight 256x128 SRAMs, holds pending exclusive requests in four
 the east edge with its verdict, one per core cycle. An AHB-Lite slave on
 `fab_clk` sets the window and reads the log and the counters.
 
-![Top level after routing](runs/images/dirchk_top_routed.png)
+![Top level after routing](runs/images/dirchk_top_routed3.png)
 
 The picture shows the routed top: the eight partitions stacked on the west
 edge, SRAM column A (directory s0 and pending-E, mirrored) and column B
@@ -18,12 +18,17 @@ edge, SRAM column A (directory s0 and pending-E, mirrored) and column B
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at full size
-and the sign-off command has run whole on each; its misses stand in
-`signoff/pending` with their figures, and the runs are recorded in `runs/`.
+The design is **not signed off** as a whole. The port partition signs off:
+its whole sign-off run gives SIGNOFF PASS (run port-signoff-5, commit
+1459bd8). The top is routed to GDS at full size and its whole sign-off run
+passes 19 checks; its misses stand in `signoff/pending` with their figures,
+and the runs are recorded in `runs/`.
 
-The RTL is frozen at commit 95a63b4, which both levels' routed runs used.
-After the freeze an RTL change needs a reason from a report, a review or a
+The RTL was frozen at commit 95a63b4. One change came after the freeze, in
+commit cab4c3e, for the sign-off rtl check of the routed top: the merge's
+parents rebuild the constant upper bits of a child's link number. The
+partition's layout predates it and is unaffected, since the change lies in
+the top's merge. An RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
 One item of the top's sign-off is open for a fault of the command: its port
@@ -43,29 +48,30 @@ are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition timing, func | slack not negative | setup +13.6 ps (SS), hold +4.2 ps (FF) | sign-off, port-routed |
-| partition timing, shift | slack not negative | setup +484 ps, output hold -33.4 ps (FF) | sign-off, port-routed |
-| top timing, func | slack not negative | setup -43.3 ps (SS), hold -215 ps (SS, link inputs, a tool row) | sign-off, top-routed |
-| top timing, shift | slack not negative | setup met, hold -402 ps (SS, link inputs) | sign-off, top-routed |
-| flat timing, func | slack not negative | setup -48.5 ps (SS), hold -5.6 ps (TT), -22.6 ps (FF) | make check-flat-timing, top-routed |
-| top core_clk tree | 600 ps, 100 ps skew | 787 ps, 199 ps at SS | make check-clocks-top, top-routed |
-| hold buffers | under 8% / 10% of cell area | 1.9% partition, 14.7% top | make check-hold-share |
+| partition timing, func | slack not negative | setup +13.6 ps (SS), hold +4.2 ps (FF), +9.6 ps (TT) | sign-off, port-signoff-5 |
+| partition timing, shift | slack not negative | setup +484 ps, hold +2.8 ps (FF) | sign-off, port-signoff-5 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | port-signoff-5 |
+| top timing, func | slack not negative | setup -62.9 ps (SS, fab_clk to core_clk), hold -215 ps (SS, link inputs, a tool row), -157 ps (TT) | sign-off, top-routed-3 |
+| top timing, shift | slack not negative | setup met, hold -176 ps (SS, AHB inputs) | sign-off, top-routed-3 |
+| flat timing, func | slack not negative | setup -62.9 ps (SS), hold -14.4 ps (SS), -6.7 ps (TT), -14.6 ps (FF) | make check-flat-timing, top-routed-3 |
+| top core_clk tree | 600 ps, 100 ps skew | 522.5 ps, 126.7 ps skew at SS (73.2 ps at FF) | make check-clocks-top, top-routed-3 |
+| hold buffers | under 8% / 10% of cell area | 1.9% partition, 12.1% top | make check-hold-share, top-routed-3 |
 | sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload |
 | partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 | make check-latency |
 | merge choice to east pin | constant, at most 8 core cycles | 6, one value | make check-latency |
-| partition cells | about 24,000 | 24,438 synthesized, 27,164 placed | sign-off, port-routed |
-| partition utilization | 58% | 63.2% after tree and repair | sign-off, port-routed |
+| partition cells | about 24,000 | 24,438 synthesized, 27,164 placed | sign-off, port-signoff-5 |
+| partition utilization | 58% | 63.2% after tree and repair | sign-off, port-signoff-5 |
 | partition outline | about 3:1 | 158.436 x 52.920 um (2.99:1), 8,384 um2 | port-routed |
-| top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | top-routed |
-| SLVT cells | at most 28% | 9.95% partition, 8.5% top | make check-vt-share |
-| scan chains | at most 1,000 flops, every chain flushes | 912 to 913 (lnk_clk), 851 (core_clk); 9 and 79 chains flush | make check-scan-shift |
-| lnk_clk tree, partition | 350 ps, 80 ps skew | 314 ps, 28.5 ps at SS | make check-clocks-port, port-routed |
-| core_clk tree, partition | about 150 ps, 80 ps skew | 196 ps, 12.2 ps at SS | make check-clocks-port, port-routed |
-| static IR drop, partition | 1.0% per rail | 0.37% | sign-off, port-routed |
-| static IR drop, top | 2.0% per rail | not measured by sign-off (workload fails on the final netlist); 0.74% VDD, 0.91% VSS in the flow's report | top-routed |
-| mutants, top draw | 85% / 70% | 26 of 30, 20 of 20 | sign-off mutants |
-| mutants, partition draw | 85% / 70% | 28 of 30, 19 of 20 | sign-off mutants |
-| coverage | 90% lines and branches | 99.4% / 99.1% (partition run) | sign-off coverage |
+| top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | top-routed-3 |
+| SLVT cells | at most 28% | 9.95% partition, 9.69% top | make check-vt-share |
+| scan chains | at most 1,000 flops, every chain flushes | 912 to 913 (lnk_clk), 851 (core_clk); 9 and 79 chains flush | make check-scan-shift, top-routed-3 |
+| lnk_clk tree, partition | 350 ps, 80 ps skew | 314 ps, 28.5 ps at SS | make check-clocks-port |
+| core_clk tree, partition | about 150 ps, 80 ps skew | 196 ps, 12.2 ps at SS | make check-clocks-port |
+| static IR drop, partition | 1.0% per rail | 0.37% | sign-off, port-signoff-5 |
+| static IR drop, top | 2.0% per rail | 0.73% (estimate: SRAM power as the specification assumes it) | sign-off, top-routed-3 |
+| mutants, top draw | 85% / 70% | 26 of 30, 20 of 20 | sign-off, top-routed-3 |
+| mutants, partition draw | 85% / 70% | 28 of 30, 19 of 20 | sign-off, port-signoff-5 |
+| coverage | 90% lines and branches | 99.6% / 99.0% (top run) | sign-off coverage |
 
 ## Using it
 
