@@ -554,3 +554,31 @@ and 63 in the top. The worst are the link input registers of u_port4
 (u_input.m2s_ts_l1), whose input delay is referenced to the mean scan_clk
 arrival of 1000.9 ps while their own scan_clk arrives at 1297.4 ps. The
 top holds 9,431 hold buffers, 687.52 of its 4,677.35 um2 of cells.
+
+11.1 Run top-routed-3
+---------------------
+
+``make -k checks`` was run again on the final views of run top-routed-3
+(commit 1459bd8) and the same partition views. Its results are given below.
+Every other figure of the checks equals the partition's above.
+
+.. table:: Results on run top-routed-3
+
+   ===================================== ================ ======== ======
+   figure                                measured         limit    result
+   ===================================== ================ ======== ======
+   hold-buffer share, top                12.14 %          < 10 %   FAIL
+   SLVT share, top                       9.69 %           <= 28 %  PASS
+   core_clk insertion, top, SS / FF      522.5 / 319.9 ps <= 600   PASS
+   core_clk skew, top, SS / FF           126.7 / 73.2 ps  <= 100   FAIL
+   fab_clk against core_clk, SS          29.3 ps          <= 30    PASS
+   SRAM lead, SS (least, most)           -71.2, -20.6 ps  28 to 60 FAIL
+   flat func setup, SS                   -62.9 ps         >= 0     FAIL
+   flat func hold, SS / TT / FF          -14.4 / -6.7 /   >= 0     FAIL
+                                         -14.6 ps
+   flat shift hold, SS / TT / FF         -73.4 / -75.1 /  >= 0     FAIL
+                                         -77.6 ps
+   scan chains failing, both levels      0                0        PASS
+   outline, four-state reset, latency    as above         \-       PASS
+   ===================================== ================ ======== ======
+
