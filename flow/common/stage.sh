@@ -34,7 +34,7 @@ hash=$(for input in "${inputs[@]}"; do
          if [[ $input == text:* ]]; then
            printf '%s\n' "$input"
          else
-           printf '%s %s\n' "$(sha256sum < "$input" | cut -d' ' -f1)" "$input"
+           printf '%s %s\n' "$(sha256sum < "$input" | cut -d' ' -f1)" "${input#"$PWD"/}"
          fi
        done | sha256sum | cut -d' ' -f1)
 
