@@ -17,6 +17,15 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 60 [get_clocks fab_clk]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk fab_clk}]
 
+# A counter read samples cnt_value two fab_clk edges after the slave loads
+# the link number, so the core_clk register has three core cycles from it.
+# The formal check check-ahb-hold proves that every read returns a value
+# taken at least that late, and the hold check stays on the launch edge.
+set counter_links [get_cells {u_ahb.address[5]* u_ahb.address[6]* u_ahb.address[7]*}]
+set counter_values [get_cells {u_ahb_core.cnt_value*}]
+set_multicycle_path 3 -setup -end -from $counter_links -to $counter_values
+set_multicycle_path 2 -hold -end -from $counter_links -to $counter_values
+
 # ---------------------------------------------------------------- link clocks
 # 1 GHz + 300 ppm, asynchronous to each other and to core_clk. At this level
 # no path joins two of them, since every crossing lies inside a partition.

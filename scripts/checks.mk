@@ -29,10 +29,11 @@ CHECK_STA          = sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 .PHONY: checks check-xprop check-outline check-outline-port check-outline-top check-hold-share \
         check-vt-share check-clocks check-clocks-port check-clocks-top check-flat-timing \
-        check-scan-shift check-scan-shift-port check-scan-shift-top check-latency
+        check-scan-shift check-scan-shift-port check-scan-shift-top check-latency \
+        check-ahb-hold
 
 checks: check-xprop check-outline check-hold-share check-vt-share check-clocks check-flat-timing \
-        check-scan-shift check-latency
+        check-scan-shift check-latency check-ahb-hold
 
 # ---------------------------------------------------------------- four-state reset
 check-xprop:
@@ -144,3 +145,7 @@ check-scan-shift-top:
 # simulation of the RTL with monitors bound inside the partitions.
 check-latency:
 	LATENCY_WORK=$(CHECK_WORK)/latency LATENCY_THREADS=$(CHECK_THREADS) bash scripts/latency/latency.sh
+
+# ---------------------------------------------------------------- counter-read multicycle
+check-ahb-hold:
+	@FORMAL_WORK=$(CURDIR)/$(CHECK_WORK)/formal bash scripts/formal/ahb_hold.sh

@@ -34,6 +34,9 @@ signoff run signoff/dirchk_top.toml --only lock,design,bench,mutants,coverage -j
   --out build/signoff/ci_function > "$LOGS/function.log" 2>&1 &
 function_job=$!
 
+# ---------------------------------------------------------------- counter-read multicycle
+step ahb_hold make check-ahb-hold
+
 # ---------------------------------------------------------------- partition through placement
 step port_place make port-place
 step port_check make port-check
