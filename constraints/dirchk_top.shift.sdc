@@ -44,13 +44,17 @@ set_input_delay {*}$outside -min 20 [get_ports scan_in*]
 set_output_delay {*}$outside -max 3500 [get_ports scan_out*]
 set_output_delay {*}$outside -min -20 [get_ports scan_out*]
 
-# Functional inputs are held by the tester and outputs are not observed
-# while shifting. They take the scan budgets so that every endpoint is
-# constrained.
-set data_inputs [get_ports {ahb_*} -filter "direction == input"]
+# Functional outputs are not observed while shifting. They take the scan
+# budgets so that every endpoint is constrained.
 set data_outputs [get_ports {vrd_* ahb_*} -filter "direction == output"]
+
+# The tester holds the AHB inputs while shifting. The fab_clk registers take
+# scan_clk behind the root mux and the fab_clk delay chain, about 300 ps
+# after the core registers, so the inputs change no earlier than 1 ns after
+# the scan_clk edge, as the link inputs below do.
+set data_inputs [get_ports {ahb_*} -filter "direction == input"]
 set_input_delay {*}$outside -max 3500 $data_inputs
-set_input_delay {*}$outside -min 20 $data_inputs
+set_input_delay {*}$outside -min 1000 $data_inputs
 
 # The partitions' link-domain registers take scan_clk up to 700 ps after the
 # top's own registers, because their scan_clk pins are delayed to match the

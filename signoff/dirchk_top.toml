@@ -75,10 +75,12 @@ driver   = "BUFx2_ASAP7_75t_R"
 name   = "test_mode"
 driver = "BUFx2_ASAP7_75t_R"
 
-# The tester holds the link inputs for 1 ns after the scan_clk edge, since
-# the partitions' link-domain registers take scan_clk late.
+# The tester holds the link and AHB inputs for 1 ns after the scan_clk edge,
+# since the partitions' link-domain registers and the fab_clk registers take
+# scan_clk late.
 [[timing.port]]
-name      = ["lnk*_m2s_*", "lnk*_s2m_*"]
+name      = ["lnk*_m2s_*", "lnk*_s2m_*", "ahb_hsel", "ahb_haddr*", "ahb_htrans*", "ahb_hwrite",
+             "ahb_hsize*", "ahb_hburst*", "ahb_hprot*", "ahb_hmastlock", "ahb_hready", "ahb_hwdata*"]
 modes     = ["shift"]
 input_ns  = [1.000, 3.500]
 driver    = "BUFx2_ASAP7_75t_R"
