@@ -76,8 +76,8 @@ export PIN_LAYER_VERTICAL       = M5
 export PINS_WEST                = $(foreach n,$(LINKS),lnk_clk$(n) lnk_rst_n$(n) \
                                     lnk$(n)_m2s_valid lnk$(n)_m2s_rec lnk$(n)_s2m_valid lnk$(n)_s2m_rec)
 export PINS_EAST                = vrd_valid vrd_link vrd_kind vrd_ts vrd_index vrd_class \
-                                  vrd_other vrd_flags core_clk
-export PINS_NORTH               = core_rst_n fab_clk fab_rst_n ahb_hsel ahb_haddr \
+                                  vrd_other vrd_flags core_clk fab_clk
+export PINS_NORTH               = core_rst_n fab_rst_n ahb_hsel ahb_haddr \
                                   ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot \
                                   ahb_hmastlock ahb_hready ahb_hwdata ahb_hrdata \
                                   ahb_hreadyout ahb_hresp

@@ -82,26 +82,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ---------------------------------------------------------------- east, verdicts and core_clk
+# ---------------------------------------------------------------- east, verdicts and clocks
 # The verdict output registers sit in the column B gap between banks 1 and 2.
 # core_clk enters in the middle of them, level with the centre of the core
 # tree. From the north edge the first routed top spent 105 ps on the trunk
 # down to that centre, and the tree builder moved the root mux there.
+# fab_clk enters beside it. With fab_clk on the north edge, scan_clk reached
+# the fab_clk root mux 185 ps after the core_clk one, and in shift mode every
+# core-to-fab path of the third routed top missed hold by up to 155 ps.
 lassign [dict get $regions verdict_gap] gap_y0 gap_y1
 set verdicts [concat vrd_valid [top_port_names vrd_link*] [top_port_names vrd_kind*] \
   [top_port_names vrd_class*] [top_port_names vrd_other*] [top_port_names vrd_flags*] \
   [top_port_names vrd_index*] [top_port_names vrd_ts*]]
 set middle [expr { [llength $verdicts] / 2 }]
-set verdicts [linsert $verdicts $middle core_clk]
+set verdicts [linsert $verdicts $middle core_clk fab_clk]
 foreach port $verdicts y [top_spread $verdicts [expr { ($gap_y0 + $gap_y1) / 2.0 }] 0.384 M4 $gap_y0 $gap_y1] {
   place_pin -pin_name $port -layer M4 -location [list $east_x $y] \
     -pin_size {0.240 0.024} -force_to_die_boundary
 }
 
 # ---------------------------------------------------------------- north, clocks and AHB
-# fab_clk and the resets sit in the middle of the spine. AHB inputs lie to
-# the west of them and outputs to the east, over the slave at the north end
-# of the spine.
+# The resets sit in the middle of the spine. AHB inputs lie to the west of
+# them and outputs to the east, over the slave at the north end of the spine.
 lassign [dict get $regions spine] spine_x0 spine_x1
 set spine_mid [expr { ($spine_x0 + $spine_x1) / 2.0 }]
 set ahb_inputs {}
@@ -113,7 +115,7 @@ foreach port [top_port_names ahb_*] {
     lappend ahb_inputs $port
   }
 }
-set north [concat $ahb_inputs {core_rst_n fab_clk fab_rst_n} $ahb_outputs]
+set north [concat $ahb_inputs {core_rst_n fab_rst_n} $ahb_outputs]
 set centre [expr { $spine_mid - 0.576 * ([llength $ahb_inputs] - [llength $ahb_outputs]) / 2.0 }]
 foreach port $north x [top_spread $north $centre 0.576 M5 $die_x0 $die_x1] {
   place_pin -pin_name $port -layer M5 -location [list $x $north_y] \
