@@ -93,6 +93,69 @@ foreach name [dict keys $::sram_clock_nets] {
 }
 estimate_parasitics -placement
 
+# That buffer stands in for the leaf buffer, and with its heavier load it put
+# the SRAMs 21 to 71 ps after their registers in the third routed top. An
+# SRAM that leads the registers on its tap net by less than 20 ps takes its
+# buffer's input one stage up the tree, which skips a buffer of about 35 ps.
+proc top_tap_registers { net_name } {
+  set registers {}
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    if { [get_property $pin is_clock] } {
+      lappend registers [get_full_name $pin]
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if { [string match clkbuf_* [get_full_name $cell]] } {
+      set out [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      lappend registers {*}[top_tap_registers [get_full_name $out]]
+    }
+  }
+  return $registers
+}
+
+set block [ord::get_db_block]
+for { set round 0 } { $round < 2 } { incr round } {
+  set moved 0
+  foreach name [dict keys $::sram_clock_nets] {
+    set sram_pin [get_pins $name/clk]
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $sram_pin] \
+                  -filter "direction == output"]]
+    set buffer_in [get_pins -of_objects $buffer -filter "direction == input"]
+    set tap [get_nets -of_objects $buffer_in]
+    set arrivals {}
+    foreach pin [top_tap_registers [get_full_name $tap]] {
+      set arrival [top_clock_arrival $pin core_clk]
+      if { $arrival != "" } {
+        lappend arrivals $arrival
+      }
+    }
+    set sram_arrival [top_clock_arrival [get_full_name $sram_pin] core_clk]
+    if { [llength $arrivals] == 0 || $sram_arrival == "" } {
+      utl::warn FLW 929 "$name: no register arrival under [get_full_name $tap]."
+      continue
+    }
+    set lead [expr { [top_mean $arrivals] - $sram_arrival }]
+    utl::info FLW 930 [format "%s: %.1f ps ahead of %d registers on %s" $name $lead \
+      [llength $arrivals] [get_full_name $tap]]
+    if { $lead >= 20 } {
+      continue
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects $tap -filter "direction == output"]]
+    if { ![string match clkbuf_* [get_full_name $driver]] } {
+      continue
+    }
+    set upper [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    set iterm [[$block findInst [get_full_name $buffer]] findITerm [get_property $buffer_in lib_pin_name]]
+    $iterm disconnect
+    $iterm connect [$block findNet [get_full_name $upper]]
+    incr moved
+  }
+  if { $moved == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 # ---------------------------------------------------------------- fab_clk against core_clk
 # fab_clk is delayed at its root until it reaches the crossing registers
 # within 30 ps of core_clk, because the 2:1 crossing is timed with no
