@@ -96,5 +96,5 @@ port-check: port-place
 PORT_IMAGE_STAGE ?= 6_final
 
 port-image:
-	@$(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=image \
+	@QT_QPA_PLATFORM=offscreen $(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=image \
 	  CHECK_ODB=$(PORT_RESULTS)/$(PORT_IMAGE_STAGE).odb IMAGE_FILE=$(PORT_WORK)/dirchk_port_$(PORT_IMAGE_STAGE).png

@@ -135,5 +135,5 @@ top-check: top-place
 TOP_IMAGE_STAGE  ?= 6_final
 
 top-image:
-	@$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=image \
+	@QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=image \
 	  CHECK_ODB=$(TOP_RESULTS)/$(TOP_IMAGE_STAGE).odb IMAGE_FILE=$(TOP_WORK)/dirchk_top_$(TOP_IMAGE_STAGE).png
