@@ -14,6 +14,7 @@ all: ci
 # ---------------------------------------------------------------- flow stages
 include flow/flow.mk
 include flow/top.mk
+include flow/handoff.mk
 
 # ---------------------------------------------------------------- own checks
 include scripts/checks.mk

@@ -94,6 +94,12 @@ protocol models, outside CI, needs the Debian package rumur), the stage
 targets port-place to port-gds and top-synth to top-gds, port-image and
 top-image.
 
+`make handoff` collects the views that chip integration receives, for each
+level, into build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
+and the SDC of both modes. It reads the final databases that `make signoff`
+leaves and fails on any missing or empty file. The Integration Notes
+describe the views and what the chip must provide.
+
 Tools the project needs: the machine's sign-off command `signoff`, which is
 the project's sign-off and the only judge of SIGNOFF PASS,
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in),
