@@ -15,5 +15,6 @@ Atrium-DIRCHK
    verification
    flow
    floorplan_top
+   integration
    checks
    design_review

@@ -1,0 +1,530 @@
+.. ============================================================================
+.. integration.rst          Notes for the team that places the block
+.. ============================================================================
+
+==================================
+Atrium-DIRCHK Integration Notes
+==================================
+
+1 Block
+=======
+
+dirchk_top is a hard macro of 237.924 x 482.220 um in ASAP7, routed on M1 to
+M7. Eight copies of the port partition dirchk_port (u_port0 to u_port7) are
+stacked along its west edge, one for each host link, and thirteen SRAMs stand
+in two columns to their east. Link records enter on the west edge, verdicts
+leave on the east edge, the AHB-Lite slave and the fab_clk domain sit at the
+north end, and the scan ports are on the south edge. The supply is brought in
+on M7 straps over the whole block.
+
+The block is not signed off. The partition passes its own sign-off run, and
+the top's open items are listed in section 10. Every figure below names the
+run it comes from. Tables whose caption ends in "(refresh)" hold figures of
+a named run, and they must be replaced with those of the final run.
+
+2 Hand-Off Views
+================
+
+2.1 Files
+---------
+
+``make handoff`` collects the views of both levels into build/handoff, one
+folder per level. It reads each level's final database as it stands and runs
+no flow stage, so it follows ``make signoff`` or the stages up to top-gds.
+It fails when any listed file is missing or empty, lists the files, and
+writes their checksums to build/handoff/SHA256SUMS. On the final databases
+of runs top-routed-3 and port-routed it took 1.5 minutes with two threads,
+nearly all of it in the top's three view sessions (run handoff-1). The files
+of one level are given below, with LEVEL standing for dirchk_top or
+dirchk_port.
+
+.. table:: Hand-off files of one level
+
+   ======================== ==============================================================
+   file                     content
+   ======================== ==============================================================
+   LEVEL.gds                merged layout of the final stage
+   LEVEL.lef                abstract with pins, blockages and supply pins
+   LEVEL_slow.lib           timing view at SS (0.63 V, 100 C)
+   LEVEL_typ.lib            timing view at TT (0.70 V, 25 C)
+   LEVEL_fast.lib           timing view at FF (0.77 V, 0 C)
+   LEVEL.v                  netlist of the final stage, with scan and clock trees
+   LEVEL.spef               parasitics extracted from the routed layout
+   LEVEL.func.sdc           constraints of the functional mode
+   LEVEL.shift.sdc          constraints of the scan shift mode
+   ======================== ==============================================================
+
+The top's layout contains the partitions' layout. The SRAMs are instances of
+the kit's fakeram macros, which are empty cells in the GDS because the kit
+has no layout for them (section 9). The partition's files are needed only
+to time or check the block flat, since the top already holds its eight
+copies.
+
+2.2 How the views are written
+-----------------------------
+
+The partition's LEF and Liberty files handed off are the same files that the
+top is built on. They are copied unchanged from build/dirchk_top/port_views,
+where the top-port-views target writes them from the partition's final
+database and SPEF, and they are not characterized a second time.
+
+The top's views are written by ``do-generate_abstract`` of
+OpenROAD-flow-scripts from its final database and SPEF, in one session for
+each corner. A session with several corners loaded gives every view the slow
+clock to output. Each corner reads the kit's cells of that corner, the
+partition view of the same corner and the SRAMs' typical view. Both levels
+are characterized with the SDC of the flow, in which test_mode and scan_en
+are free and scan_clk is defined beside the functional clocks, so one view
+serves both modes.
+
+The SDC is read without its set_driving_cell lines at both levels, because
+write_timing_model counts an input's driving cell into every arc from that
+input, the clock ports included. The top's view reads the flow SDC again
+rather than the SDC of its final stage. The final SDC also holds the hold
+false path that the tree stage puts on the link inputs, and a view written
+from it had no hold arc on any link data input (run handoff-1).
+
+2.3 Limits of the views
+-----------------------
+
+The following limits apply to the views:
+
+* Setup and hold arcs are single values, and clock to output is indexed by
+  load only. write_timing_model sets the SDC's derates aside (a partition
+  view written with and without them came out the same), so the views carry
+  no OCV and the chip's own derates apply.
+* The top's view times through the partition views and the SRAMs' typical
+  view. Its figures are estimates (section 9).
+* The sign-off command does not compare a block's Liberty with its layout.
+  The flat timing check (Project Checks, section 8) times both netlists with
+  their SPEFs instead.
+* Both SDC files source the sign-off command's /opt/signoff/sdc.tcl for
+  at_mean_arrival (section 6). A session without that file can replace each
+  ``{*}$outside`` by ``-clock CLOCK`` and add the mean arrival of section 6
+  to every delay.
+
+3 Outline and Pins
+==================
+
+3.1 Outline
+-----------
+
+The outline follows from the partition abstract and the SRAM sizes, as
+derived in the Top Floorplan, section 1. The die and core of the routed top
+are given below.
+
+.. table:: Outline of dirchk_top
+
+   ======== ========== ========== ============ ============
+   area     x0 (um)    y0 (um)    x1 (um)      y1 (um)
+   ======== ========== ========== ============ ============
+   die      0          0          237.924      482.220
+   core     0          1.080      237.924      481.140
+   ======== ========== ========== ============ ============
+
+The block uses M1 to M7 for signals and power. M8 and above are free over the
+whole block.
+
+3.2 Pins
+--------
+
+Every signal pin is 0.240 um deep from the die edge and one track wide
+(0.024 um), and lies on a track of its layer. The pins are placed by
+flow/dirchk_top/pins.tcl, and the positions below are read from the routed
+database through the top's LEF. They are given below by edge.
+
+.. table:: Pins by edge
+
+   ====== ====== ====== ===================================== ============================================
+   edge   layer  pins   signals                               position (um)
+   ====== ====== ====== ===================================== ============================================
+   west   M4     2,080  lnk_clkN, lnk_rst_nN, lnkN_m2s_*,     y = 7.692 to 456.732, each level with the
+                        lnkN_s2m_*                            partition pin that it feeds (table below)
+   east   M4     72     vrd_* and core_clk                    y = 205.788 to 233.052, 0.384 apart,
+                                                              core_clk at y = 219.228
+   north  M5     117    ahb_* inputs, core_rst_n, fab_clk,    x = 158.508 to 225.324, 0.576 apart,
+                        fab_rst_n, ahb_* outputs              fab_clk at x = 205.164
+   south  M5     144    scan_in[0:71], scan_out[0:71]         x = 4.572 to 161.868, 1.1 apart, under the
+                                                              partition column in chain order
+   south  M5     17     scan_clk, test_mode, scan_en,         x = 200.556 to 209.772, 0.576 apart,
+                        scan_in[72:78], scan_out[72:78]       scan_clk at x = 200.556
+   ====== ====== ====== ===================================== ============================================
+
+The west pins of one link keep the partition's own pin order and pitch
+(0.187 um on average). From south to north a link's group holds s2m_rec,
+s2m_valid, lnk_rst_nN, lnk_clkN, m2s_rec and m2s_valid, each bus from its
+lowest bit. The groups are given below.
+
+.. table:: Link pin groups on the west edge
+
+   ====== ========== =================== ==============
+   link   partition  pins, y (um)        lnk_clkN, y (um)
+   ====== ========== =================== ==============
+   0      u_port0    408.348 to 456.732  432.636
+   1      u_port1    351.132 to 399.516  375.420
+   2      u_port2    293.868 to 342.252  318.156
+   3      u_port3    236.652 to 285.036  260.940
+   4      u_port4    179.388 to 227.772  203.676
+   5      u_port5    122.172 to 170.556  146.460
+   6      u_port6    64.908 to 113.292   89.196
+   7      u_port7    7.692 to 56.076     31.980
+   ====== ========== =================== ==============
+
+Each link pin meets one input buffer in the 4 um west strip and then the
+partition pin at the same height, so a link's record wires on the chip side
+should arrive at the pitch of its group.
+
+4 Power
+=======
+
+4.1 Supply pins and grid
+------------------------
+
+The block has one supply net pair, VDD and VSS, with no power domains. Its
+supply pins are the M7 straps of its own grid, as given below.
+
+.. table:: Supply pins of dirchk_top
+
+   ====== ===== ====== ========== ========== ================= ================
+   net    layer straps width (um) pitch (um) first at x (um)   y (um)
+   ====== ===== ====== ========== ========== ================= ================
+   VSS    M7    22     0.544      10.80      1.728 to 2.272    1.071 to 481.149
+   VDD    M7    22     0.544      10.80      2.624 to 3.168    1.071 to 481.149
+   ====== ===== ====== ========== ========== ================= ================
+
+The chip's grid must join every strap, from M8 or by abutment on M7. Below
+the straps the block's own grid runs as follows. M6 straps cross the whole
+block, over the partitions and the SRAMs. M5 straps feed the M1 and M2 rails
+of the standard-cell rows. Each partition brings its supply out as M5 straps
+(29 per net, 0.120 um wide, 5.40 um apart), and a macro grid joins them by
+vias to the M6 straps that cross them. Each SRAM gets M5 straps over its M4
+supply bars, tied to the M6 straps above. The strap sizes are given in the
+Top Floorplan, section 5.
+
+4.2 Static IR drop
+------------------
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add (Design Specification, section 6.4). Each level is measured
+from its own supply pins on their highest layer, so the drop of the chip's
+grid up to the M7 straps comes on top of the block's 3%. The shares and the
+measured drops are given below.
+
+.. table:: Static IR drop by level (refresh)
+
+   ========== ======== ================= ==================== ================================
+   level      share    measured          run                  note
+   ========== ======== ================= ==================== ================================
+   partition  1.0%     0.37% (2.61 mV)   port-signoff-5       workload power 8.58 mW
+   top        2.0%     0.73%             top-routed-3         estimate, SRAMs at the assumed
+                                                              power
+   block      3.0%     1.10%             sum of the two
+   ========== ======== ================= ==================== ================================
+
+The SRAMs are taken at 3 mW for each 256x128 macro and 1.5 mW for each
+smaller one, 31.5 mW in all, because their views carry no power data.
+
+5 Clocks
+========
+
+5.1 Clock ports
+---------------
+
+The clocks of the block are given below. Every register is clocked on the
+rising edge.
+
+.. table:: Clock ports
+
+   ========== ====== ===== =========== ==========================================================
+   port       edge   layer period (ns) relation
+   ========== ====== ===== =========== ==========================================================
+   core_clk   east   M4    1.000       system PLL
+   fab_clk    north  M5    2.000       same PLL, 2:1 with core_clk, rising edges aligned at the
+                                       pins, paths timed both ways
+   lnk_clkN   west   M4    0.9997      asynchronous to each other and to core_clk (1 GHz,
+                                       +300 ppm)
+   scan_clk   south  M5    10.000      shift and capture only, selected by test_mode
+   ========== ====== ===== =========== ==========================================================
+
+5.2 Insertion delay
+-------------------
+
+The insertion delays below are the clock tree paths of the Liberty views
+written by ``make handoff``, at the rising edge, as the least and the
+greatest arrival over the sinks. The top's views were written from the final
+database of run top-routed-3, and the partition's views from its final
+database of run port-routed.
+
+.. table:: Insertion delay from the views in ps (refresh)
+
+   ============ ========== ================ ================ ================
+   level        clock      SS               TT               FF
+   ============ ========== ================ ================ ================
+   dirchk_top   core_clk   383.1 to 526.4   291.6 to 396.2   239.8 to 322.6
+   dirchk_top   fab_clk    503.7 to 520.7   372.8 to 385.7   294.8 to 305.8
+   dirchk_top   scan_clk   525.7 to 567.4   401.5 to 435.8   361.3 to 573.0
+   dirchk_top   lnk_clkN   none             none             none
+   dirchk_port  lnk_clk    275.4 to 316.0   200.6 to 232.4   158.9 to 185.6
+   dirchk_port  core_clk   174.0 to 197.0   127.3 to 144.9   100.6 to 116.5
+   dirchk_port  scan_clk   241.6 to 385.8   179.1 to 286.0   143.0 to 229.6
+   ============ ========== ================ ================ ================
+
+The top's view reports scan_clk with its least insertion above its greatest
+at SS and TT, and the table gives the two values in order of size. The top
+has no register of its own on a link clock, so its view gives lnk_clkN no
+tree (0.04 ps). The partitions' link trees, 275 to 316 ps at SS, lie inside
+the setup and hold arcs of the link inputs instead (section 6.3). A chip
+tree that balances the link clocks by the view alone must therefore add the
+partition figure.
+
+5.3 Alignment of core_clk and fab_clk
+-------------------------------------
+
+core_clk and fab_clk cross without a synchronizer, and every path between
+them is timed in both directions. The constraints give both clocks zero
+source latency, so the block is closed for rising edges of fab_clk that
+coincide with every second rising edge of core_clk at the pins. Inside the
+block fab_clk is delayed at its root so that it reaches the crossing
+registers within 30 ps of core_clk (29.3 ps at SS, run top-routed-3). The
+chip's tree must therefore deliver the two pins with aligned rising edges.
+An offset at the pins adds to the crossing paths in one direction and comes
+off them in the other, and the top already misses setup on the fab_clk to
+core_clk paths (section 10). Note that the two pins are on different edges,
+with core_clk 263 um below and 33 um east of fab_clk.
+
+6 Port Timing
+=============
+
+6.1 Budgets
+-----------
+
+Every port budget counts from the mean clock arrival at the level's own
+registers, which is the sign-off command's convention (``at_mean_arrival``
+in the SDC). The budgets of the functional mode are given below. The
+partition's budgets are given in the Port Partition Physical Flow, section
+5.2.
+
+.. table:: Functional port budgets of dirchk_top
+
+   ============================ ========= ============ ============ ===========================
+   ports                        clock     max (ps)     min (ps)     note
+   ============================ ========= ============ ============ ===========================
+   lnkN_m2s_*, lnkN_s2m_*       lnk_clkN  400 in       20 in        counted from the pin edge
+                                                                    (section 6.3)
+   vrd_*                        core_clk  450 out      -20 out
+   ahb_* inputs                 fab_clk   900 in       0 in
+   ahb_* outputs                fab_clk   900 out      0 out
+   scan_in, in func             own chain 250 in       20 in        static in this mode
+   scan_out, in func            own chain 20 out       -20 out      static in this mode
+   reset inputs                 own       1,000 max    no hold      asynchronous, synchronized
+                                          delay                     inside
+   ============================ ========= ============ ============ ===========================
+
+In shift mode every scan port and every functional data input and output takes
+3,500 ps of the 10 ns scan_clk period, with 20 ps minimum input delay and
+-20 ps minimum output delay, except the link inputs, whose minimum is
+1,000 ps (section 8).
+
+6.2 Mean arrival
+----------------
+
+The mean arrivals that the budgets count from are given below. The top's were
+read with mean_clock_arrival of /opt/signoff/sdc.tcl on the final database
+and SPEF of run top-routed-3, one session per corner, and the partition's
+are the sign-off command's figures of run port-signoff-5.
+
+.. table:: Mean clock arrival at the registers in ps (refresh)
+
+   ============ ========= ======= ======= ======= ===============
+   level        clock     SS      TT      FF      run
+   ============ ========= ======= ======= ======= ===============
+   dirchk_top   core_clk  483.5   360.3   291.0   top-routed-3
+   dirchk_top   fab_clk   516.5   382.2   302.6   top-routed-3
+   dirchk_top   scan_clk  713.5   536.2   436.3   top-routed-3
+   dirchk_top   lnk_clkN  0       0       0       top-routed-3
+   dirchk_port  lnk_clk   298.9   218.6   174.0   port-signoff-5
+   dirchk_port  core_clk  189.9   138.5   109.8   port-signoff-5
+   dirchk_port  scan_clk  376.1   274.7   217.9   port-signoff-5
+   ============ ========= ======= ======= ======= ===============
+
+A chip tree that balances core_clk and fab_clk by the views' insertion puts
+the chip's own registers near these arrivals, and the budgets then hold at
+the chip's registers as written.
+
+6.3 Link inputs
+---------------
+
+The top has no register on a link clock, so its link budgets count from the
+lnk_clkN pin edge, while the registers that capture the records sit at the
+end of the partition's link tree. The 20 ps minimum input delay therefore
+does not cover the hold that the layout needs, and the top's sign-off misses
+it (section 10). The partition's own budget of 20 ps counts from its
+registers' mean arrival and is met there. The view arcs below give what the
+link inputs and the other port groups need at the top's pins.
+
+.. table:: Worst arcs of the top's views in ps (refresh)
+
+   ============================ ========= ===================== ======== ======== ========
+   ports                        clock     arc                   SS       TT       FF
+   ============================ ========= ===================== ======== ======== ========
+   lnkN_m2s_*, lnkN_s2m_*       lnk_clkN  hold                  224.3    166.2    137.6
+   lnkN_m2s_*, lnkN_s2m_*       lnk_clkN  setup                 -112.8   -95.7    -84.8
+   ahb_* inputs                 fab_clk   hold                  429.9    318.5    257.9
+   ahb_* inputs                 fab_clk   setup                 411.8    247.2    163.3
+   ahb_* outputs                fab_clk   clock to output       792.4    566.7    438.4
+   vrd_*                        core_clk  clock to output       848.7    607.7    469.2
+   ============================ ========= ===================== ======== ======== ========
+
+Clock to output is given at 11.52 fF, the table point nearest the 10 fF load
+of the constraints. The views come from run top-routed-3 on the partition
+views of run port-routed. A front end that launches link records on the
+same lnk_clkN edge must therefore hold them for at least the hold arc after
+that edge reaches the block's pin, or clock its own registers from a point
+of the link tree that lies that much later.
+
+The pins below have no timing arc in the top's views, because no path from
+them reaches a register: lnkN_s2m_rec[53:47] (56 pins, the snoop and meta
+fields that the partition does not read from S2M records), ahb_haddr[31:12],
+ahb_htrans[0], ahb_hburst, ahb_hprot, ahb_hmastlock and test_mode.
+
+7 Resets
+========
+
+Every domain has an active-low reset pin that is asynchronous to every clock.
+Each passes a two-flop synchronizer in every domain that it clears and acts
+as a synchronous reset of control state only. No flop has an asynchronous
+reset, so a reset acts only while the clocks of its domains run. The reset
+ports are given below with the minimum lengths of the Interface
+Specification, section 8.
+
+.. table:: Reset ports
+
+   ============ ===== ========= ========== ======================================================
+   port         edge  clears    minimum    recovery after the reset ends
+   ============ ===== ========= ========== ======================================================
+   lnk_rst_nN   west  link N    11 ns      lnk_live N high within 17 ns; the link rejoins the
+                                           merge with its next entry
+   core_rst_n   north core      11 ns      lnk_live high within 13 ns; verdicts resume after the
+                                           banks drain and the 256-cycle sweep
+   fab_rst_n    north fab       6 ns       registers at their reset values, which starts a sweep
+   all together                 11 ns      the longest of the three
+   ============ ===== ========= ========== ======================================================
+
+The minimum lengths hold from any start state, with every clock running. A
+shorter pulse leaves the result undefined. The specification sets no release
+order. Each reset can be released alone or with the others, and the
+testbench applies each alone in mid-traffic and all together at these
+lengths. A port accepts its first transfer in the cycle after its reset ends,
+at the second rising edge of its own clock after the pin rises.
+
+The reset pins are constrained as asynchronous inputs. Their paths are
+bounded to 1,000 ps with set_max_delay -ignore_clock_latency and have no hold
+check, since the synchronizers absorb a release at any time.
+
+8 Scan
+======
+
+8.1 Protocol
+------------
+
+Every flop is a scan flop (SDFH), and each stage inverts the shifted data,
+so a chain of L flops delivers its input inverted L times. For shift the
+tester holds the inputs given below and clocks scan_clk at 100 MHz.
+
+.. table:: Inputs held during shift
+
+   ============================== ================================================================
+   inputs                         held at
+   ============================== ================================================================
+   test_mode                      1, which selects scan_clk at every clock root of both levels
+   scan_en                        1
+   core_clk, fab_clk, lnk_clk0-7  0
+   ahb_* inputs                   static, or changed within the 3,500 ps shift budget
+   lnkN_m2s_*, lnkN_s2m_*         changed no earlier than 1 ns after the scan_clk rising edge,
+                                  because the partitions' link-domain registers take scan_clk up
+                                  to 700 ps after the top's own
+   reset pins                     static; every flop takes its scan input while scan_en is 1
+   ============================== ================================================================
+
+scan_in and scan_out are timed against scan_clk with 3,500 ps on each side of
+the pins. Capture cycles run on scan_clk with test_mode at 1 and scan_en at
+0. The top's sign-off shift mode holds scan_en at 1 and times shift only, so
+at the top the capture paths are timed only in the flow's constraints, in
+which scan_en is free. The project's shift simulation holds every other
+input at 0, resets included, and flushes every chain of both levels (Project
+Checks, section 9).
+
+8.2 Chains
+----------
+
+Chains stay within one clock domain and one level and hold at most 1,000
+flops. The chains are given below. Their lengths are read from the chain
+lists that the flow writes beside each routed database, those of run
+top-routed-3 for the top and of the partition's routed database.
+
+.. table:: Scan chains (refresh)
+
+   ============================ ========== ======== =============== =================================
+   scan_in / scan_out bits      level      domain   flops           chains
+   ============================ ========== ======== =============== =================================
+   9N to 9N+7                   u_portN    lnk_clkN 912 to 913      8 per partition, 64 in all
+   9N+8                         u_portN    core_clk 851             1 per partition, 8 in all
+   72 to 77                     top        core_clk 721 to 722      6
+   78                           top        fab_clk  128             1
+   ============================ ========== ======== =============== =================================
+
+The block holds 8 x 8,148 + 4,455 = 69,639 scan flops in 79 chains. The
+longest chain sets 913 shift cycles per load.
+
+9 SRAM Models
+=============
+
+The SRAMs are fakeram_256x128 (eight), fakeram7_128x64 (four) and
+fakeram_256x64 (one) from the kit, all clocked by core_clk. They have the
+limits given below.
+
+* Their Liberty views exist at the typical corner only (218 ps clock to
+  output, 50 ps setup and hold) and are used at every corner with a 10%
+  derate. Every timing figure that rests on them is an estimate, the top's
+  views included.
+* Their power is taken as assumed figures (section 4.2), so the top's IR drop
+  and power are estimates.
+* The kit has no layout for them, and they are empty cells in the top's GDS.
+  Their LEF blocks M1 to M4, and their signal pins are on one edge in M4.
+* fakeram7_128x64 ships an empty behavioural model, so the project writes
+  its own (rtl/macros).
+
+The chip team must place real memories with the same footprint and pins, or
+characterize these before the figures that rest on them can be signed off.
+
+10 Open Items
+=============
+
+The partition passes its sign-off run (run port-signoff-5, SIGNOFF PASS). The
+top does not. Its open items stand in signoff/pending with their figures,
+which are those of run top-routed-3, as given below.
+
+.. table:: Pending items of the top (refresh)
+
+   ================================ ===================================================================
+   pending key                      figure and cause
+   ================================ ===================================================================
+   dirchk_top:slack:hold/func/*     link inputs, -215 ps at SS, -157 ps at TT, -128 ps at FF, timed
+                                    from the pin edge (section 6.3); a fault of the command
+   dirchk_top:slack:hold/shift/*    AHB inputs in shift mode, -176 ps at SS, -157 ps at TT, -149 ps
+                                    at FF
+   dirchk_top:slack:setup/func/SS   -62.9 ps on 54 endpoints, fab_clk address to the core_clk
+                                    counter read
+   dirchk_top:electrical            slew over 320 ps on 19 pins at SS, worst 576 ps
+   dirchk_top:record                the recorded figures are those of run top-routed
+   hold_share                       top 12.1% of the cell area against 10%
+   clock_tree                       core_clk skew 126.7 ps at SS against 100 ps; SRAM clock pins 21 to
+                                    71 ps after their bank registers
+   flat_timing                      func setup -62.9 ps at SS, func hold -14.4 ps at SS, shift hold
+                                    -73.4 ps at SS
+   ================================ ===================================================================
+
+Besides these, the following have not been checked on the handed-off
+views: a timing run of the chip against the Liberty views, the views against
+the flat timing of the same databases, and DRC and LVS of the block placed
+in a chip.
