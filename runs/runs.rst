@@ -24,13 +24,15 @@ before global routing.
    port-signoff-5         1459bd8    partition PASS          +13.6   0       +2.8 shift  0          0         4,985 (cells)
    top-routed-2           84da1b7    top       GDS, sign-off -111.8  \-      -215        0          0         4,868 (cells)
    top-routed-3           1459bd8    top       GDS, sign-off -62.9   -708    -215        0          0         4,477 (cells)
+   handoff-1              3855fd9    both      views         \-      \-      \-          \-         \-        \-
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
 extracted parasitics; shift-mode output hold misses by 33.4 ps at FF. The
 top's setup is the sign-off command's at SS, its TNS the flow's final report,
-and its hold the link inputs' miss at SS (a tool row). Each run has
-its record in this folder, named by its date and run.
+and its hold the link inputs' miss at SS (a tool row). Run handoff-1 wrote
+the hand-off views of the final databases and measured nothing of the
+layout. Each run has its record in this folder, named by its date and run.
 
 A dry run of CI (.ci/run on a clean clone, empty HOME, no other
 environment) is given below.
