@@ -86,6 +86,13 @@ input_ns  = [1.000, 3.500]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
+# The tester does not strobe the verdict and AHB outputs while shifting.
+[[timing.port]]
+name      = ["vrd_*", "ahb_hrdata*", "ahb_hreadyout", "ahb_hresp"]
+modes     = ["shift"]
+output_ns = [-1.000, 3.500]
+load_ff   = 10
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
