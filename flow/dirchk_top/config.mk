@@ -65,7 +65,10 @@ export MACRO_PLACEMENT_TCL      = $(TOP_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL     = $(TOP_DIR)/pins.tcl
 export MACRO_PLACE_HALO         = 2 2
 export MACRO_ROWS_HALO_X        = 2
-export MACRO_ROWS_HALO_Y        = 2
+# Rows stop 0.54 um above and below a macro, which leaves twelve rows in
+# each 4.32 um channel between partitions for the repeaters of the scan
+# links up the column. The SRAMs keep their 2 um placement halo.
+export MACRO_ROWS_HALO_Y        = 0.54
 export MAX_ROUTING_LAYER        = M7
 
 # Pin sides and macro orientations, as scripts/check_floorplan.tcl holds the

@@ -123,12 +123,15 @@ foreach port $north x [top_spread $north $centre 0.576 M5 $die_x0 $die_x1] {
 }
 
 # ---------------------------------------------------------------- south, scan
-# Partition chains lie under the partition column in chain order, and the
-# top's own chains and the test controls under the spine. Each partition
-# takes as many chains as its master has scan inputs, and the top's own
-# chains follow them.
+# Each partition chain's pin sits straight under that partition's own scan
+# pin, 0.8 um further east for each partition up the stack. The eight pins
+# of a partition scan pin then fit before the next one, 7.3 um on. In chain
+# order along the column, the third routed top ran these links up to 280 um
+# sideways and missed the slew limit on 14 of them. The top's own chains and
+# the test controls lie under the spine.
 set per_port 0
-foreach mterm [[[ord::get_db] findMaster dirchk_port] getMTerms] {
+set port_master [[ord::get_db] findMaster dirchk_port]
+foreach mterm [$port_master getMTerms] {
   if { [string match {scan_in\[*} [$mterm getName]] } {
     incr per_port
   }
@@ -136,16 +139,18 @@ foreach mterm [[[ord::get_db] findMaster dirchk_port] getMTerms] {
 set port_chain_count [expr { 8 * $per_port }]
 set chain_count [llength [top_port_names {scan_in*}]]
 
-lassign [dict get $regions partition_column] column_x0 column_x1
-set port_chains {}
-for { set chain 0 } { $chain < $port_chain_count } { incr chain } {
-  lappend port_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set pitch [expr { ($column_x1 - $column_x0) / [llength $port_chains] }]
-set column_mid [expr { ($column_x0 + $column_x1) / 2.0 }]
-foreach port $port_chains x [top_spread $port_chains $column_mid $pitch M5 $column_x0 $column_x1] {
-  place_pin -pin_name $port -layer M5 -location [list $x $south_y] \
-    -pin_size {0.024 0.240} -force_to_die_boundary
+for { set n 0 } { $n < 8 } { incr n } {
+  set port_x [lindex [dict get $regions port $n] 0]
+  for { set k 0 } { $k < $per_port } { incr k } {
+    set chain [expr { $per_port * $n + $k }]
+    foreach side {in out} {
+      set box [[$port_master findMTerm "scan_$side\[$k\]"] getBBox]
+      set offset [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+      set x [top_on_track M5 [expr { $port_x + $offset + 0.8 * $n }]]
+      place_pin -pin_name "scan_$side\[$chain\]" -layer M5 -location [list $x $south_y] \
+        -pin_size {0.024 0.240} -force_to_die_boundary
+    }
+  }
 }
 set top_chains {scan_clk test_mode scan_en}
 for { set chain $port_chain_count } { $chain < $chain_count } { incr chain } {
