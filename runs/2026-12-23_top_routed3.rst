@@ -66,7 +66,7 @@ global-route overflow. The figures before and after are given below.
    func hold SS / TT / FF        -215 / -157 /    -215 / -157 /    -215 / -157 /
    (link inputs, tool row)       -128 ps          -128 ps          -128 ps
    shift hold SS                 -402 ps          -181 ps          -176 ps
-   hold buffers in the flow      9,431            189              1,385
+   hold buffers in the flow      9,431            189              7,453
    hold-buffer share             14.7 %           not measured     12.1 %
    core_clk insertion SS         787 ps           not measured     522.5 ps
    core_clk skew SS              199 ps           not measured     126.7 ps
@@ -88,9 +88,17 @@ command's last line:
    levels
 
 The SRAM buffers put the SRAM clock pins 21 to 71 ps after their bank
-registers at SS, where about 40 ps before was planned, and global routing
-then needed 1,286 hold buffers, most on SRAM inputs. That is the next fix:
-take the tap one level higher in the register tree, ahead of the buffer.
-The core_clk skew comes mostly from the north strip, whose registers the
-tree reaches 100 ps later than the spine's. The layout is shown in
+registers at SS, where about 40 ps before was planned, and most hold
+buffers went on SRAM inputs.
+
+A later reading of the databases of this run corrected two statements of
+the first version of this record. The flow inserted 7,453 hold buffers
+(6,170 at the clock tree stage and 1,283 at global routing), not 1,385: the
+tree stage's log reports only the last of its repair passes. The share of
+12.1 % was measured on the final database and stands. The core_clk skew of
+126.7 ps runs from bank 3's gated write-buffer registers (395.9 ps) to the
+log SRAM's clock pin (522.5 ps). The tree builder takes each bank's clock
+gate as a plain sink and leaves out the 90 to 145 ps of tree below it, so
+the gated registers came 20 to 100 ps before the free ones. The north strip
+is only about 10 ps later than the rest of the free tree. The layout is shown in
 runs/images/dirchk_top_routed3.png.
