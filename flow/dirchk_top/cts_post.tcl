@@ -48,6 +48,150 @@ proc top_register_arrival { pattern clock_name } {
 
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- core_clk balance
+# The tree builder takes each bank's clock gate as a plain sink beside the
+# partitions, without the 90 to 145 ps of tree below it, and delays the free
+# register tree against the partitions' view insertion. In the third routed
+# top the gated registers came 20 to 100 ps before the free ones and the
+# partitions' registers about 45 ps before, for 126.7 ps of core_clk skew.
+# The free tree therefore gives up root delay buffers until it meets the
+# partitions, and each early clock gate and partition pin is delayed to it.
+proc top_tree_registers { net } {
+  set registers {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if { [regexp {^(clkbuf|delaybuf|core_clk_delay)_} $name] } {
+      set out [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      lappend registers {*}[top_tree_registers $out]
+    } elseif { [get_property $pin is_clock] && ![string match ICG* [get_property $cell ref_name]] } {
+      lappend registers [get_full_name $pin]
+    }
+  }
+  return $registers
+}
+
+proc top_pins_arrival { pins } {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [top_clock_arrival $pin core_clk]
+    if { $arrival != "" } {
+      lappend arrivals $arrival
+    }
+  }
+  return [top_mean $arrivals]
+}
+
+# The partition's own insertion, from its slow view
+set view_insertion ""
+foreach lib $::env(ADDITIONAL_LIBS) {
+  if { [string match *dirchk_port_slow.lib $lib] } {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
+      $text -> view_insertion
+  }
+}
+if { $view_insertion == "" } {
+  utl::error FLW 931 "No core_clk insertion found in the partition's slow view."
+}
+
+set block [ord::get_db_block]
+set ports [get_cells -filter "ref_name == dirchk_port" *]
+proc top_port_arrival { ports insertion } {
+  set arrivals {}
+  foreach port $ports {
+    lappend arrivals [expr { [top_clock_arrival [get_full_name $port]/core_clk core_clk] + $insertion }]
+  }
+  return [top_mean $arrivals]
+}
+
+set regs_root [lindex [get_cells clkbuf_regs_*_core_clk] 0]
+if { $regs_root == "" } {
+  utl::error FLW 932 "No root buffer of the free register tree found."
+}
+set regs_out [get_nets -of_objects [get_pins -of_objects $regs_root -filter "direction == output"]]
+set free_pins [top_tree_registers $regs_out]
+set removed 0
+while { 1 } {
+  set free [top_pins_arrival $free_pins]
+  set partitions [top_port_arrival $ports $view_insertion]
+  utl::info FLW 933 [format "core_clk: free registers %.1f ps, partition registers %.1f ps" \
+    $free $partitions]
+  if { $free - $partitions < 15 } {
+    break
+  }
+  set root_in [get_pins -of_objects $regs_root -filter "direction == input"]
+  set delay [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $root_in] \
+               -filter "direction == output"]]
+  if { ![string match delaybuf_* [get_full_name $delay]] } {
+    break
+  }
+  set inner [$block findNet [get_full_name [get_nets -of_objects $root_in]]]
+  set outer [$block findNet [get_full_name [get_nets -of_objects \
+               [get_pins -of_objects $delay -filter "direction == input"]]]]
+  set root_iterm [[$block findInst [get_full_name $regs_root]] findITerm \
+                    [get_property $root_in lib_pin_name]]
+  $root_iterm disconnect
+  $root_iterm connect $outer
+  odb::dbInst_destroy [$block findInst [get_full_name $delay]]
+  odb::dbNet_destroy $inner
+  incr removed
+  estimate_parasitics -placement
+}
+utl::info FLW 934 "$removed root delay buffers taken off the free register tree."
+
+# Against the routed third top, this estimate put the gated branches 26 ps
+# later than the free tree, so a gate is aligned 25 ps later here.
+set gated_offset 25
+set gates [get_cells -filter "ref_name =~ ICG*" *]
+set delays 0
+for { set round 0 } { $round < 4 } { incr round } {
+  set short_sinks 0
+  set sinks [dict create]
+  set free [top_pins_arrival $free_pins]
+  foreach gate $gates {
+    set clock_pin [get_pins -of_objects $gate -filter "direction == input && is_clock"]
+    set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    set arrival [top_pins_arrival [top_tree_registers $gated]]
+    if { $arrival == "" || [top_clock_arrival [get_full_name $clock_pin] core_clk] == "" } {
+      continue
+    }
+    dict set sinks [get_full_name $clock_pin] $arrival
+  }
+  foreach port $ports {
+    dict set sinks [get_full_name $port]/core_clk [expr { $view_insertion + \
+      [top_clock_arrival [get_full_name $port]/core_clk core_clk] }]
+  }
+  dict for {pin arrival} $sinks {
+    set short [expr { $free - $arrival }]
+    if { [string match */CLK $pin] } {
+      set short [expr { $short + $gated_offset }]
+    }
+    if { $round == 0 || $short >= 15 } {
+      utl::info FLW 935 [format "%s: registers %.1f ps, %.1f ps short" $pin $arrival $short]
+    }
+    if { $short < 15 } {
+      continue
+    }
+    incr short_sinks
+    # A BUFx4 beside the pin adds about 25 ps at the slow corner.
+    for { set step 0 } { $step < max(1, round($short / 25.0)) } { incr step } {
+      set net [get_nets -of_objects [get_pins $pin]]
+      insert_buffer -net [get_full_name $net] -load_pins [get_pins $pin] \
+        -buffer_cell BUFx4_ASAP7_75t_L -buffer_name core_clk_delay_$delays \
+        -net_name core_clk_delay_$delays
+      incr delays
+    }
+  }
+  if { $short_sinks == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 936 "$delays buffers delay clock gates and partition pins."
+
 # ---------------------------------------------------------------- SRAM clock pins
 # Each SRAM joins the free register tree one stage above the leaf buffer
 # nearest to its clock pin, so that it is clocked about one buffer delay
@@ -94,27 +238,41 @@ foreach name [dict keys $::sram_clock_nets] {
 estimate_parasitics -placement
 
 # That buffer stands in for the leaf buffer, and with its heavier load it put
-# the SRAMs 21 to 71 ps after their registers in the third routed top. An
-# SRAM that leads the registers on its tap net by less than 20 ps takes its
-# buffer's input one stage up the tree, which skips a buffer of about 35 ps.
-proc top_tap_registers { net_name } {
-  set registers {}
-  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
-    if { [get_property $pin is_clock] } {
-      lappend registers [get_full_name $pin]
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    if { [string match clkbuf_* [get_full_name $cell]] } {
-      set out [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      lappend registers {*}[top_tap_registers [get_full_name $out]]
+# the SRAMs 21 to 71 ps after their registers in the third routed top. The
+# registers that launch an SRAM's inputs sit on gated branches, up to 15 ps
+# before the SRAM at the fast corner, where its 50 ps hold then took two or
+# three hold buffers an input. Each SRAM's buffer therefore takes its input
+# one stage up the tree, a stage of 15 to 35 ps at a time, until the SRAM
+# leads the mean of its launching registers by at least 50 ps at the slow
+# corner.
+proc top_launch_arrival { name } {
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if { [get_name $pin] != "clk" } {
+      lappend inputs $pin
     }
   }
-  return $registers
+  set arrivals {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    if { [get_property $cell ref_name] in {dirchk_port fakeram_256x128 fakeram7_128x64 fakeram_256x64} } {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+      set arrival [top_clock_arrival [get_full_name $pin] core_clk]
+      if { $arrival != "" } {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  return [top_mean $arrivals]
 }
 
 set block [ord::get_db_block]
-for { set round 0 } { $round < 2 } { incr round } {
+set sram_launch [dict create]
+foreach name [dict keys $::sram_clock_nets] {
+  dict set sram_launch $name [top_launch_arrival $name]
+}
+for { set round 0 } { $round < 4 } { incr round } {
   set moved 0
   foreach name [dict keys $::sram_clock_nets] {
     set sram_pin [get_pins $name/clk]
@@ -122,26 +280,20 @@ for { set round 0 } { $round < 2 } { incr round } {
                   -filter "direction == output"]]
     set buffer_in [get_pins -of_objects $buffer -filter "direction == input"]
     set tap [get_nets -of_objects $buffer_in]
-    set arrivals {}
-    foreach pin [top_tap_registers [get_full_name $tap]] {
-      set arrival [top_clock_arrival $pin core_clk]
-      if { $arrival != "" } {
-        lappend arrivals $arrival
-      }
-    }
+    set launch [dict get $sram_launch $name]
     set sram_arrival [top_clock_arrival [get_full_name $sram_pin] core_clk]
-    if { [llength $arrivals] == 0 || $sram_arrival == "" } {
-      utl::warn FLW 929 "$name: no register arrival under [get_full_name $tap]."
+    if { $launch == "" || $sram_arrival == "" } {
+      utl::warn FLW 929 "$name: no launching register arrival."
       continue
     }
-    set lead [expr { [top_mean $arrivals] - $sram_arrival }]
-    utl::info FLW 930 [format "%s: %.1f ps ahead of %d registers on %s" $name $lead \
-      [llength $arrivals] [get_full_name $tap]]
-    if { $lead >= 20 } {
+    set lead [expr { $launch - $sram_arrival }]
+    utl::info FLW 930 [format "%s: %.1f ps ahead of its launching registers, clock from %s" \
+      $name $lead [get_full_name $tap]]
+    if { $lead >= 50 } {
       continue
     }
     set driver [get_cells -of_objects [get_pins -of_objects $tap -filter "direction == output"]]
-    if { ![string match clkbuf_* [get_full_name $driver]] } {
+    if { ![regexp {^(clkbuf|delaybuf)_} [get_full_name $driver]] } {
       continue
     }
     set upper [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
