@@ -167,6 +167,13 @@ segments are the 2.0 um rows of the west strip and the 5.97 um rows of the
 leaf channel, which hold only their two end taps. No cell is farther than
 25 um from a tap in its own row.
 
+Rows stop 2 um to either side of a macro but only 0.54 um above and below
+it. Each 4.32 um channel between two partitions then holds twelve rows, which
+take the repeaters of the scan links that run up the partition column. With
+2 um above and below, as in the third routed top, the channels had no rows,
+the repeaters went to the west strip and the leaf channel, and 14 scan links
+broke the slew limit. The SRAMs keep a placement halo of 2 um on every side.
+
 4 Pins
 ======
 
@@ -180,20 +187,22 @@ track of its layer. The pins are given below by edge.
    edge   signals                                      pins   layer  placement
    ====== ============================================ ====== ====== ========================================
    west   lnk_clkN, lnk_rst_nN, lnkN_m2s_*, lnkN_s2m_* 2,080  M4     at the y of the partition pin it feeds
-   east   vrd_valid and the vrd_* fields, core_clk     72     M4     0.384 um apart, centred on the column B
-                                                                     gap between banks 1 and 2, core_clk in
-                                                                     the middle
-   north  ahb_* inputs, core_rst_n, fab_clk,           117    M5     0.576 um apart around the spine middle,
-          fab_rst_n, ahb_* outputs                                   fab_clk over the spine middle
-   south  scan_in[0:71], scan_out[0:71]                144    M5     in chain order under the partition
-                                                                     column, 1.100 um apart
+   east   vrd_valid and the vrd_* fields, core_clk,    73     M4     0.384 um apart, centred on the column B
+          fab_clk                                                    gap between banks 1 and 2, core_clk and
+                                                                     fab_clk side by side in the middle
+   north  ahb_* inputs, core_rst_n, fab_rst_n,         116    M5     0.576 um apart around the spine middle
+          ahb_* outputs
+   south  scan_in[0:71], scan_out[0:71]                144    M5     chain 9N+k under u_portN's scan_in[k] or
+                                                                     scan_out[k], 0.8 um east for each N
    south  scan_clk, test_mode, scan_en,                17     M5     0.576 um apart under the spine
           scan_in[72:78], scan_out[72:78]
    ====== ============================================ ====== ====== ========================================
 
 A link net therefore crosses the west strip on one M4 track, through its input
 buffer, and the top's link pins keep the partition's own pin pitch within
-each partition's span.
+each partition's span. A partition's scan pins lie at least 7.3 um apart on
+its south edge, so the eight top pins that serve one partition pin fit
+before the next, and each scan link runs straight up the column.
 
 5 Power Grid
 ============
@@ -245,20 +254,50 @@ pin in the verdict gap brought the registers' mean insertion from 611 to
 368 ps. The tree builder sees the partitions'
 core_clk pins with the insertion of their own trees, which their timing
 views carry as clock tree paths, and taps them earlier than the top's
-registers by that much. The SRAMs' clock pins leave the net before the tree
-is built and join the free register tree afterwards, on the input net of
-the leaf buffer nearest to each SRAM's clock pin. Each SRAM is then clocked
-about one buffer stage, near 40 ps, ahead of the registers around it, on a
-short wire. The SRAMs run on the free core_clk, so no SRAM joins a gated
-net. A trial that took the banks' clock-gate nets on the partitions' branch
-instead loaded one of them with six SRAMs across 300 um, which gave 207 ps
-of slew there and held that bank's gate 170 ps late.
+registers by that much. It takes each bank's clock gate as a plain sink on
+the same branch, without the 90 to 145 ps of tree below the gate, and it
+delays the free register tree at its root to match. In the third routed top
+the gated registers came 20 to 100 ps before the free ones and the
+partitions' registers about 45 ps before, for 126.7 ps of skew at SS.
 
-fab_clk gets its own tree behind u_fab_clk_mux, which is fixed beside the
-fab_clk pin, and BUFx4 cells at its root
-delay it until it reaches the crossing registers of u_ahb within 30 ps of
-core_clk at u_ahb_core. The 2:1 crossing has no synchronizer, so both
-directions rely on that match.
+cts_post.tcl therefore balances the built tree in three steps, with the
+flow's placement estimate at the slow corner.
+
+1. The free register tree gives up delay buffers at its root, one at a time,
+   until its registers' mean arrival is within 15 ps of the partitions'
+   registers, taken as the pin's arrival plus the view's insertion.
+2. Each clock gate whose registers arrive more than 15 ps early, and each
+   partition pin that does, gets BUFx4 cells of about 25 ps in front of it.
+   Against the routed third top the estimate put the gated branches 26 ps
+   later, relative to the free tree, than the routed database did, so a gate
+   is aligned 25 ps later than the free tree in the estimate.
+3. The SRAMs' clock pins leave the net before the tree is built. Each SRAM
+   then gets a BUFx12 of its own, fed from the input net of the leaf buffer
+   nearest to it, and the buffer's input moves up the tree, a stage at a
+   time, until the SRAM leads the mean clock arrival of the registers that
+   launch its inputs by at least 50 ps. Those registers sit on the gated
+   branches, and the SRAMs' 50 ps hold at the fast corner needs the lead.
+
+The SRAMs run on the free core_clk, so no SRAM joins a gated net. A trial
+that took the banks' clock-gate nets on the partitions' branch instead
+loaded one of them with six SRAMs across 300 um, which gave 207 ps of slew
+there and held that bank's gate 170 ps late.
+
+fab_clk enters beside core_clk and gets its own tree behind u_fab_clk_mux,
+which is fixed beside the pin. BUFx4 cells at its root delay it until it
+reaches the crossing registers of u_ahb within 30 ps of core_clk at
+u_ahb_core. The 2:1 crossing has no synchronizer, so both directions rely on
+that match. With fab_clk on the north edge, scan_clk reached the fab_clk mux
+185 ps after the core_clk mux, and the core-to-fab paths missed hold in
+shift mode. Side by side, both muxes take scan_clk at the same time.
+
+The counter read is the one crossing path with more than one cycle. The
+slave samples cnt_value two fab_clk edges after it loads the link number, so
+the path from u_ahb.address[7:5] to u_ahb_core.cnt_value has three core_clk
+cycles, and the constraints give it a multicycle path of 3. The formal check
+check-ahb-hold proves that every counter read with an OKAY response returns
+a value that was sampled that late, and it fails on a slave that samples
+one cycle early.
 
 scan_clk reaches the top's registers through the root muxes and the whole
 core tree, but reaches each partition's scan_clk pin on a short tree of its
