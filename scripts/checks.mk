@@ -30,10 +30,10 @@ CHECK_STA          = sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 .PHONY: checks check-xprop check-outline check-outline-port check-outline-top check-hold-share \
         check-vt-share check-clocks check-clocks-port check-clocks-top check-flat-timing \
         check-scan-shift check-scan-shift-port check-scan-shift-top check-latency \
-        check-ahb-hold
+        check-ahb-hold check-top-hold
 
 checks: check-xprop check-outline check-hold-share check-vt-share check-clocks check-flat-timing \
-        check-scan-shift check-latency check-ahb-hold
+        check-scan-shift check-latency check-ahb-hold check-top-hold
 
 # ---------------------------------------------------------------- four-state reset
 check-xprop:
@@ -149,3 +149,10 @@ check-latency:
 # ---------------------------------------------------------------- counter-read multicycle
 check-ahb-hold:
 	@FORMAL_WORK=$(CURDIR)/$(CHECK_WORK)/formal bash scripts/formal/ahb_hold.sh
+
+# ---------------------------------------------------------------- top hold without the link inputs
+# Reads the endpoint slacks of the top's last whole sign-off run.
+TOP_SIGNOFF_RUN ?= build/signoff/dirchk_top
+
+check-top-hold:
+	@bash scripts/top_hold_report.sh $(TOP_SIGNOFF_RUN)
