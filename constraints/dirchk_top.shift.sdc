@@ -64,9 +64,9 @@ set link_inputs [get_ports {lnk*_m2s_* lnk*_s2m_*}]
 set_input_delay {*}$outside -max 3500 $link_inputs
 set_input_delay {*}$outside -min 1000 $link_inputs
 # The tester does not strobe the functional outputs while shifting, so they
-# may change up to 1 ns before the scan_clk edge.
+# need hold for no more than 1 ns before the scan_clk edge.
 set_output_delay {*}$outside -max 3500 $data_outputs
-set_output_delay {*}$outside -min -1000 $data_outputs
+set_output_delay {*}$outside -min 1000 $data_outputs
 
 # ---------------------------------------------------------------- resets
 set resets [get_ports {core_rst_n fab_rst_n lnk_rst_n*}]

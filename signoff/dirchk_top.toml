@@ -90,7 +90,7 @@ load_ff   = 10
 [[timing.port]]
 name      = ["vrd_*", "ahb_hrdata*", "ahb_hreadyout", "ahb_hresp"]
 modes     = ["shift"]
-output_ns = [-1.000, 3.500]
+output_ns = [1.000, 3.500]
 load_ff   = 10
 
 [[timing.port]]
