@@ -18,5 +18,7 @@ set view {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Instances/Names" visible true
 }
-append view "save_image -resolution 0.2 $::env(IMAGE_FILE)"
+# um per pixel
+set resolution [expr { [info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.2 }]
+append view "save_image -resolution $resolution $::env(IMAGE_FILE)"
 gui::show $view false
