@@ -19,8 +19,9 @@ on M7 straps over the whole block.
 
 The block is not signed off. The partition passes its own sign-off run, and
 the top's open items are listed in section 10. Every figure below names the
-run it comes from. Tables whose caption ends in "(refresh)" hold figures of
-a named run, and they must be replaced with those of the final run.
+run it comes from. Figures of run top-routed-5 are the latest. The mean
+arrivals and the worst view arcs of section 6 are still those of run
+top-routed-3, and have not been read on the later layout.
 
 2 Hand-Off Views
 ================
@@ -140,12 +141,13 @@ database through the top's LEF. They are given below by edge.
    ====== ====== ====== ===================================== ============================================
    west   M4     2,080  lnk_clkN, lnk_rst_nN, lnkN_m2s_*,     y = 7.692 to 456.732, each level with the
                         lnkN_s2m_*                            partition pin that it feeds (table below)
-   east   M4     72     vrd_* and core_clk                    y = 205.788 to 233.052, 0.384 apart,
-                                                              core_clk at y = 219.228
-   north  M5     117    ahb_* inputs, core_rst_n, fab_clk,    x = 158.508 to 225.324, 0.576 apart,
-                        fab_rst_n, ahb_* outputs              fab_clk at x = 205.164
-   south  M5     144    scan_in[0:71], scan_out[0:71]         x = 4.572 to 161.868, 1.1 apart, under the
-                                                              partition column in chain order
+   east   M4     73     vrd_*, core_clk and fab_clk           y = 205.596 to 233.244, 0.384 apart,
+                                                              core_clk at y = 219.036, fab_clk at 219.420
+   north  M5     116    ahb_* inputs, core_rst_n, fab_rst_n,  x = 158.796 to 225.036, 0.576 apart
+                        ahb_* outputs
+   south  M5     144    scan_in[0:71], scan_out[0:71]         x = 9.804 to 162.204, chain 9N+k under
+                                                              u_portN's scan_in[k] or scan_out[k], 0.8 um
+                                                              east for each N
    south  M5     17     scan_clk, test_mode, scan_en,         x = 200.556 to 209.772, 0.576 apart,
                         scan_in[72:78], scan_out[72:78]       scan_clk at x = 200.556
    ====== ====== ====== ===================================== ============================================
@@ -210,15 +212,15 @@ from its own supply pins on their highest layer, so the drop of the chip's
 grid up to the M7 straps comes on top of the block's 3%. The shares and the
 measured drops are given below.
 
-.. table:: Static IR drop by level (refresh)
+.. table:: Static IR drop by level
 
    ========== ======== ================= ==================== ================================
    level      share    measured          run                  note
    ========== ======== ================= ==================== ================================
-   partition  1.0%     0.37% (2.61 mV)   port-signoff-5       workload power 8.58 mW
-   top        2.0%     0.73%             top-routed-3         estimate, SRAMs at the assumed
-                                                              power
-   block      3.0%     1.10%             sum of the two
+   partition  1.0%     0.37% (2.61 mV)   port-signoff-6       workload power 8.58 mW
+   top        2.0%     2.86% (20 mV)     top-routed-5         over its share; estimate, SRAMs
+                                                              at the assumed power
+   block      3.0%     3.23%             sum of the two       over the limit
    ========== ======== ================= ==================== ================================
 
 The SRAMs are taken at 3 mW for each 256x128 macro and 1.5 mW for each
@@ -239,7 +241,7 @@ rising edge.
    port       edge   layer period (ns) relation
    ========== ====== ===== =========== ==========================================================
    core_clk   east   M4    1.000       system PLL
-   fab_clk    north  M5    2.000       same PLL, 2:1 with core_clk, rising edges aligned at the
+   fab_clk    east   M4    2.000       same PLL, 2:1 with core_clk, rising edges aligned at the
                                        pins, paths timed both ways
    lnk_clkN   west   M4    0.9997      asynchronous to each other and to core_clk (1 GHz,
                                        +300 ppm)
@@ -252,17 +254,17 @@ rising edge.
 The insertion delays below are the clock tree paths of the Liberty views
 written by ``make handoff``, at the rising edge, as the least and the
 greatest arrival over the sinks. The top's views were written from the final
-database of run top-routed-3, and the partition's views from its final
+database of run top-routed-5, and the partition's views from its final
 database of run port-routed.
 
-.. table:: Insertion delay from the views in ps (refresh)
+.. table:: Insertion delay from the views in ps
 
    ============ ========== ================ ================ ================
    level        clock      SS               TT               FF
    ============ ========== ================ ================ ================
-   dirchk_top   core_clk   383.1 to 526.4   291.6 to 396.2   239.8 to 322.6
-   dirchk_top   fab_clk    503.7 to 520.7   372.8 to 385.7   294.8 to 305.8
-   dirchk_top   scan_clk   525.7 to 567.4   401.5 to 435.8   361.3 to 573.0
+   dirchk_top   core_clk   428.5 to 555.1   318.9 to 433.0   255.6 to 363.9
+   dirchk_top   fab_clk    520.6 to 541.2   392.3 to 408.3   316.5 to 330.6
+   dirchk_top   scan_clk   592.9 to 659.9   439.9 to 502.2   350.2 to 411.3
    dirchk_top   lnk_clkN   none             none             none
    dirchk_port  lnk_clk    275.4 to 316.0   200.6 to 232.4   158.9 to 185.6
    dirchk_port  core_clk   174.0 to 197.0   127.3 to 144.9   100.6 to 116.5
@@ -270,7 +272,7 @@ database of run port-routed.
    ============ ========== ================ ================ ================
 
 The top's view reports scan_clk with its least insertion above its greatest
-at SS and TT, and the table gives the two values in order of size. The top
+at every corner, and the table gives the two values in order of size. The top
 has no register of its own on a link clock, so its view gives lnk_clkN no
 tree (0.04 ps). The partitions' link trees, 275 to 316 ps at SS, lie inside
 the setup and hold arcs of the link inputs instead (section 6.3). A chip
@@ -285,12 +287,12 @@ them is timed in both directions. The constraints give both clocks zero
 source latency, so the block is closed for rising edges of fab_clk that
 coincide with every second rising edge of core_clk at the pins. Inside the
 block fab_clk is delayed at its root so that it reaches the crossing
-registers within 30 ps of core_clk (29.3 ps at SS, run top-routed-3). The
-chip's tree must therefore deliver the two pins with aligned rising edges.
-An offset at the pins adds to the crossing paths in one direction and comes
-off them in the other, and the top already misses setup on the fab_clk to
-core_clk paths (section 10). Note that the two pins are on different edges,
-with core_clk 263 um below and 33 um east of fab_clk.
+registers close to core_clk. The flow aims at 30 ps, and make
+check-clocks-top reads 88.0 ps at SS on run top-routed-5, over the limit
+(section 10). The chip's tree must therefore deliver the two pins with
+aligned rising edges. An offset at the pins adds to the crossing paths in
+one direction and comes off them in the other. The two pins sit side by
+side on the east edge, 0.384 um apart.
 
 6 Port Timing
 =============
@@ -333,7 +335,7 @@ read with mean_clock_arrival of /opt/signoff/sdc.tcl on the final database
 and SPEF of run top-routed-3, one session per corner, and the partition's
 are the sign-off command's figures of run port-signoff-5.
 
-.. table:: Mean clock arrival at the registers in ps (refresh)
+.. table:: Mean clock arrival at the registers in ps
 
    ============ ========= ======= ======= ======= ===============
    level        clock     SS      TT      FF      run
@@ -362,7 +364,7 @@ it (section 10). The partition's own budget of 20 ps counts from its
 registers' mean arrival and is met there. The view arcs below give what the
 link inputs and the other port groups need at the top's pins.
 
-.. table:: Worst arcs of the top's views in ps (refresh)
+.. table:: Worst arcs of the top's views in ps
 
    ============================ ========= ===================== ======== ======== ========
    ports                        clock     arc                   SS       TT       FF
@@ -439,7 +441,11 @@ tester holds the inputs given below and clocks scan_clk at 100 MHz.
    test_mode                      1, which selects scan_clk at every clock root of both levels
    scan_en                        1
    core_clk, fab_clk, lnk_clk0-7  0
-   ahb_* inputs                   static, or changed within the 3,500 ps shift budget
+   ahb_* inputs                   changed no earlier than 1 ns after the scan_clk rising edge,
+                                  because the fab_clk registers take scan_clk behind the fab_clk
+                                  delay chain
+   vrd_*, ahb_* outputs           not strobed; they may change from 1 ns before the scan_clk
+                                  rising edge
    lnkN_m2s_*, lnkN_s2m_*         changed no earlier than 1 ns after the scan_clk rising edge,
                                   because the partitions' link-domain registers take scan_clk up
                                   to 700 ps after the top's own
@@ -462,7 +468,7 @@ flops. The chains are given below. Their lengths are read from the chain
 lists that the flow writes beside each routed database, those of run
 top-routed-3 for the top and of the partition's routed database.
 
-.. table:: Scan chains (refresh)
+.. table:: Scan chains
 
    ============================ ========== ======== =============== =================================
    scan_in / scan_out bits      level      domain   flops           chains
@@ -500,28 +506,28 @@ characterize these before the figures that rest on them can be signed off.
 10 Open Items
 =============
 
-The partition passes its sign-off run (run port-signoff-5, SIGNOFF PASS). The
+The partition passes its sign-off run (run port-signoff-6, SIGNOFF PASS). The
 top does not. Its open items stand in signoff/pending with their figures,
-which are those of run top-routed-3, as given below.
+which are those of run top-routed-5, as given below.
 
-.. table:: Pending items of the top (refresh)
+.. table:: Pending items of the top
 
    ================================ ===================================================================
    pending key                      figure and cause
    ================================ ===================================================================
    dirchk_top:slack:hold/func/*     link inputs, -215 ps at SS, -157 ps at TT, -128 ps at FF, timed
-                                    from the pin edge (section 6.3); a fault of the command
-   dirchk_top:slack:hold/shift/*    AHB inputs in shift mode, -176 ps at SS, -157 ps at TT, -149 ps
-                                    at FF
-   dirchk_top:slack:setup/func/SS   -62.9 ps on 54 endpoints, fab_clk address to the core_clk
-                                    counter read
-   dirchk_top:electrical            slew over 320 ps on 19 pins at SS, worst 576 ps
-   dirchk_top:record                the recorded figures are those of run top-routed
-   hold_share                       top 12.1% of the cell area against 10%
-   clock_tree                       core_clk skew 126.7 ps at SS against 100 ps; SRAM clock pins 21 to
-                                    71 ps after their bank registers
-   flat_timing                      func setup -62.9 ps at SS, func hold -14.4 ps at SS, shift hold
-                                    -73.4 ps at SS
+                                    from the pin edge (section 6.3), a fault of the command; without
+                                    them -15.6 / -9.5 / -11.7 ps on scan inputs to the partitions
+   dirchk_top:slack:hold/shift/*    scan inputs to the partitions, -38.7 ps at SS
+   dirchk_top:slack:setup/func/SS   -46.3 ps on 165 endpoints in the merge leaves
+   dirchk_top:electrical            slew over 320 ps on 18 pins at SS inside the spine, worst 420 ps
+   dirchk_top:ir                    VDD drop 2.86% against 2%, rows between the partitions fed from
+                                    their ends
+   dirchk_top:clocks:slew/*/TT      one register clock pin at 120.6 ps against 60 ps
+   clock_tree                       core_clk skew 111.6 ps at SS against 100 ps; fab_clk against
+                                    core_clk 88.0 ps against 30 ps; SRAM leads 27.0 to 65.2 ps
+   flat_timing                      func setup -46.3 ps at SS; shift hold -7.2 ps at TT and -9.0 ps at
+                                    FF; the clock figures of clock_tree
    ================================ ===================================================================
 
 Besides these, the following have not been checked on the handed-off

@@ -25,6 +25,9 @@ before global routing.
    top-routed-2           84da1b7    top       GDS, sign-off -111.8  \-      -215        0          0         4,868 (cells)
    top-routed-3           1459bd8    top       GDS, sign-off -62.9   -708    -215        0          0         4,477 (cells)
    handoff-1              3855fd9    both      views         \-      \-      \-          \-         \-        \-
+   top-routed-4           7c9769c    top       GDS, timing   -30.0   -927    -215        0          0         4,286 (cells)
+   port-signoff-6         0899f4b    partition PASS          +13.6   0       +2.8 shift  0          0         4,985 (cells)
+   top-routed-5           b29d96b    top       GDS, sign-off -46.3   -1,263  -215        0          0         4,103 (cells)
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with

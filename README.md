@@ -10,19 +10,30 @@ window in eight 256x128 SRAMs, holds pending exclusive requests in four
 the east edge with its verdict, one per core cycle. An AHB-Lite slave on
 `fab_clk` sets the window and reads the log and the counters.
 
-![Top level after routing](runs/images/dirchk_top_routed3.png)
+![Top level after routing](runs/images/dirchk_top_routed5_small.png)
 
-The picture shows the routed top: the eight partitions stacked on the west
-edge, SRAM column A (directory s0 and pending-E, mirrored) and column B
-(directory s1 and the log) on either side of the spine.
+The picture shows the routed top (run top-routed-5) with power, signal wires
+and fill hidden: the eight partitions stacked on the west edge, SRAM column
+A (directory s0 and pending-E) and column B (directory s1 and the log) on
+either side of the spine, the spine's cells and the clock nets.
 
 ## Status
 
 The design is **not signed off** as a whole. The port partition signs off:
-its whole sign-off run gives SIGNOFF PASS (run port-signoff-5, commit
-1459bd8). The top is routed to GDS at full size and its whole sign-off run
-passes 19 checks; its misses stand in `signoff/pending` with their figures,
-and the runs are recorded in `runs/`.
+its whole sign-off run gives SIGNOFF PASS (run port-signoff-6, commit
+0899f4b, the same figures as run port-signoff-5). The top is routed to GDS
+at full size (run top-routed-5, flow at commit b29d96b) and its whole
+sign-off run fails on slack, ir and clocks, with electrical open. Every miss
+stands in `signoff/pending` with its figure and cause, and the runs are
+recorded in `runs/`. Release 1.0 has not been made.
+
+Closed in this round: the fab_clk to core_clk setup miss (a multicycle path
+with a formal proof, `make check-ahb-hold`), the AHB inputs' shift hold, the
+hold-buffer share (12.1 % to 3.53 %), the partition scan links' slew and
+the sign-off record. Open: setup in the merge leaves (-46.3 ps at SS),
+scan-input hold, slew inside the spine, the IR drop of the new rows between
+partitions (2.86 %), one clock pin's slew, and the core_clk skew, SRAM lead
+and fab_clk match after routing (runs/2026-12-23_top_closure.rst).
 
 The RTL was frozen at commit 95a63b4. One change came after the freeze, in
 commit cab4c3e, for the sign-off rtl check of the routed top: the merge's
@@ -35,9 +46,16 @@ One item of the top's sign-off is open for a fault of the command: its port
 budgets count from the mean clock arrival of the top's own registers, and the
 link inputs have none at the top, since they feed the partitions directly.
 The top's link inputs are then timed from the port edge against each
-partition view's own link-tree insertion. The partition's own run judges
-those budgets, and the project's flat timing check (`make check-flat-timing`)
-stands in at the top (signoff/pending, `dirchk_top:slack`).
+partition view's own link-tree insertion (-215 ps at SS, -157 ps at TT,
+-128 ps at FF). Two checks of the project stand in. The flat timing check
+(`make check-flat-timing`) times the link inputs with their 400 ps and 20 ps
+budgets from the mean arrival at the partitions' link registers, and passes
+functional hold on run top-routed-5 (+7.4, +7.4 and +2.8 ps at SS, TT and
+FF). `make check-top-hold` reads the sign-off run's own endpoint slacks and
+gives the worst functional hold of the top without the link inputs. On run
+top-routed-5 that is -15.6 ps at SS, -9.5 ps at TT and -11.7 ps at FF, on
+scan inputs to the partitions, so the row does not hold for every other
+endpoint yet, and the pending row says so.
 
 ## Targets and results
 
@@ -48,30 +66,30 @@ are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition timing, func | slack not negative | setup +13.6 ps (SS), hold +4.2 ps (FF), +9.6 ps (TT) | sign-off, port-signoff-5 |
-| partition timing, shift | slack not negative | setup +484 ps, hold +2.8 ps (FF) | sign-off, port-signoff-5 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | port-signoff-5 |
-| top timing, func | slack not negative | setup -62.9 ps (SS, fab_clk to core_clk), hold -215 ps (SS, link inputs, a tool row), -157 ps (TT) | sign-off, top-routed-3 |
-| top timing, shift | slack not negative | setup met, hold -176 ps (SS, AHB inputs) | sign-off, top-routed-3 |
-| flat timing, func | slack not negative | setup -62.9 ps (SS), hold -14.4 ps (SS), -6.7 ps (TT), -14.6 ps (FF) | make check-flat-timing, top-routed-3 |
-| top core_clk tree | 600 ps, 100 ps skew | 522.5 ps, 126.7 ps skew at SS (73.2 ps at FF) | make check-clocks-top, top-routed-3 |
-| hold buffers | under 8% / 10% of cell area | 1.9% partition, 12.1% top | make check-hold-share, top-routed-3 |
+| partition timing, func | slack not negative | setup +13.6 ps (SS), hold +4.2 ps (FF), +9.6 ps (TT) | sign-off, port-signoff-6 |
+| partition timing, shift | slack not negative | setup +484 ps, hold +2.8 ps (FF) | sign-off, port-signoff-6 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | port-signoff-6 |
+| top timing, func | slack not negative | setup -46.3 ps (SS, merge leaf); hold without link inputs -15.6 / -9.5 / -11.7 ps (SS / TT / FF); link inputs -215 ps (SS, a tool row), -157 ps (TT) | sign-off, top-routed-5 |
+| top timing, shift | slack not negative | setup met, hold -38.7 ps (SS, scan inputs) | sign-off, top-routed-5 |
+| flat timing, func | slack not negative | setup -46.3 ps (SS); hold +7.4 ps (SS), +7.4 ps (TT), +2.8 ps (FF) | make check-flat-timing, top-routed-5 |
+| top core_clk tree | 600 ps, 100 ps skew | 549.8 ps, 111.6 ps skew at SS (99.7 ps at FF) | make check-clocks-top, top-routed-5 |
+| hold buffers | under 8% / 10% of cell area | 1.91% partition, 3.53% top (1,984 buffers) | make check-hold-share, top-routed-5 |
 | sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload |
 | partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 | make check-latency |
 | merge choice to east pin | constant, at most 8 core cycles | 6, one value | make check-latency |
-| partition cells | about 24,000 | 24,438 synthesized, 27,164 placed | sign-off, port-signoff-5 |
-| partition utilization | 58% | 63.2% after tree and repair | sign-off, port-signoff-5 |
+| partition cells | about 24,000 | 24,438 synthesized, 27,164 placed | sign-off, port-signoff-6 |
+| partition utilization | 58% | 63.2% after tree and repair | sign-off, port-signoff-6 |
 | partition outline | about 3:1 | 158.436 x 52.920 um (2.99:1), 8,384 um2 | port-routed |
-| top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | top-routed-3 |
-| SLVT cells | at most 28% | 9.95% partition, 9.69% top | make check-vt-share |
-| scan chains | at most 1,000 flops, every chain flushes | 912 to 913 (lnk_clk), 851 (core_clk); 9 and 79 chains flush | make check-scan-shift, top-routed-3 |
+| top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | top-routed-5 |
+| SLVT cells | at most 28% | 9.95% partition, 11.43% top | make check-vt-share, top-routed-5 |
+| scan chains | at most 1,000 flops, every chain flushes | 912 to 913 (lnk_clk), 851 (core_clk); 9 and 79 chains flush | make check-scan-shift, top-routed-5 |
 | lnk_clk tree, partition | 350 ps, 80 ps skew | 314 ps, 28.5 ps at SS | make check-clocks-port |
 | core_clk tree, partition | about 150 ps, 80 ps skew | 196 ps, 12.2 ps at SS | make check-clocks-port |
-| static IR drop, partition | 1.0% per rail | 0.37% | sign-off, port-signoff-5 |
-| static IR drop, top | 2.0% per rail | 0.73% (estimate: SRAM power as the specification assumes it) | sign-off, top-routed-3 |
-| mutants, top draw | 85% / 70% | 26 of 30, 20 of 20 | sign-off, top-routed-3 |
-| mutants, partition draw | 85% / 70% | 28 of 30, 19 of 20 | sign-off, port-signoff-5 |
-| coverage | 90% lines and branches | 99.6% / 99.0% (top run) | sign-off coverage |
+| static IR drop, partition | 1.0% per rail | 0.37% | sign-off, port-signoff-6 |
+| static IR drop, top | 2.0% per rail | 2.86% VDD (estimate: SRAM power as the specification assumes it) | sign-off, top-routed-5 |
+| mutants, top draw | 85% / 70% | sign-off mutants check passes | sign-off, top-routed-5 |
+| mutants, partition draw | 85% / 70% | 28 of 30, 19 of 20 | sign-off, port-signoff-6 |
+| coverage | 90% lines and branches | sign-off coverage check passes | sign-off, top-routed-5 |
 
 ## Using it
 
