@@ -582,3 +582,39 @@ Every other figure of the checks equals the partition's above.
    outline, four-state reset, latency    as above         \-       PASS
    ===================================== ================ ======== ======
 
+
+11.2 Run top-routed-5
+---------------------
+
+The checks were run again on the final views of run top-routed-5 (flow at
+commit b29d96b), with the same partition views, as ``make -k`` on every
+target of ``checks`` but check-top-hold, which read the run's own sign-off
+folder afterwards. The shift-mode flat timing was repeated once the
+shift constraints had been corrected (commit f94dec1), and the table gives
+that repeat. Its results are given below.
+
+.. table:: Results on run top-routed-5
+
+   ===================================== ================ ======== ======
+   figure                                measured         limit    result
+   ===================================== ================ ======== ======
+   hold-buffer share, top                3.53 %           < 10 %   PASS
+   SLVT share, top                       11.43 %          <= 28 %  PASS
+   core_clk insertion, top, SS / FF      549.8 / 360.3 ps <= 600   PASS
+   core_clk skew, top, SS / FF           111.6 / 99.7 ps  <= 100   FAIL
+   fab_clk against core_clk, SS / FF     88.0 / 47.6 ps   <= 30    FAIL
+   SRAM lead, SS (least, most)           27.0, 65.2 ps    28 to 60 FAIL
+   SRAM lead, FF (least, most)           9.6, 42.4 ps     28 to 60 FAIL
+   flat func setup, SS / TT / FF         -46.3 / +191.4 / >= 0     FAIL
+                                         +293.1 ps
+   flat func hold, SS / TT / FF          +7.4 / +7.4 /    >= 0     PASS
+                                         +2.8 ps
+   flat shift hold, SS / TT / FF         +18.0 / -7.2 /   >= 0     FAIL
+                                         -9.0 ps
+   top hold without link inputs,         -15.6 / -9.5 /   >= 0     FAIL
+   SS / TT / FF (check-top-hold)         -11.7 ps
+   counter-read proof (check-ahb-hold)   proved, bad case \-       PASS
+                                         fails
+   scan chains failing, both levels      0                0        PASS
+   outline, four-state reset, latency    as above         \-       PASS
+   ===================================== ================ ======== ======

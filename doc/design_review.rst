@@ -53,11 +53,12 @@ Models document.
                    violation per cycle fill the queue, so a   log SRAM, and a log read waits with        during 512 back-to-back log reads; all
                    violation among the first 256 is lost or   HREADYOUT low.                             256 entries and LOG_COUNT exact.
                    the verdict latency breaks.
-   DR-8   medium   SRAM clock pins balanced with their launch The SRAM clock pins are clocked about      Not met. make check-clocks-top on run
-                   flops leave every SRAM input about 28 ps   40 ps before their bank registers, inside  top-routed-3 reads the SRAM pins 21 to
-                   short of the macros' 50 ps hold at FF, and the 100 ps skew limit.                   71 ps after their bank registers at SS,
-                   hold repair then costs 6 to 11% of the                                               and hold buffers take 12.1% of the top's
-                   top's area.                                                                          area (signoff/pending, clock_tree).
+   DR-8   medium   SRAM clock pins balanced with their launch The SRAM clock pins are clocked about      Partly met. make check-clocks-top on run
+                   flops leave every SRAM input about 28 ps   40 ps before their bank registers, inside  top-routed-5 reads SRAM leads of 27.0
+                   short of the macros' 50 ps hold at FF, and the 100 ps skew limit.                   to 65.2 ps at SS and from 9.6 ps at FF
+                   hold repair then costs 6 to 11% of the                                               (28 ps wanted); hold buffers take 3.53%
+                   top's area.                                                                          of the top's
+                                                                                                        area (signoff/pending, clock_tree).
    R2-1   high     GRANT_S to host 1 and then GRANT_E to      The write buffer keeps its word after the  Model bank_planned fails and bank passes;
                    host 2 on one line, two or three cycles    write, and B2 forwards it whenever the     run directed (forward cases at root
                    apart in one bank. The second event reads  bank's previous event used the same word,  spacings 2 to 7) and run models (T1 to T5)
