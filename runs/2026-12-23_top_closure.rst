@@ -102,7 +102,14 @@ every run and stands under the tool row. The first whole run of
 top-routed-5 gave the shift-mode minimum output delay of the functional
 outputs the wrong sign (-1000 ps asks for hold after the edge) and missed
 output hold by 903 ps. The constraint was corrected (commit f94dec1) and the
-whole run was repeated on the same layout.
+whole run was repeated on the same layout with ``--record`` at commit
+171c4c2. Its last line:
+
+::
+
+   SIGNOFF OPEN dirchk_top (not signed off): 25 passed; open: ir, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, faults,
+   record
 
 4 What the runs show
 ====================

@@ -23,9 +23,9 @@ The design is **not signed off** as a whole. The port partition signs off:
 its whole sign-off run gives SIGNOFF PASS (run port-signoff-6, commit
 0899f4b, the same figures as run port-signoff-5). The top is routed to GDS
 at full size (run top-routed-5, flow at commit b29d96b) and its whole
-sign-off run fails on slack, ir and clocks, with electrical open. Every miss
-stands in `signoff/pending` with its figure and cause, and the runs are
-recorded in `runs/`. Release 1.0 has not been made.
+sign-off run gives SIGNOFF OPEN: 25 checks pass, and slack, ir, clocks and
+electrical stay open. Every miss stands in `signoff/pending` with its figure
+and cause, and the runs are recorded in `runs/`. Release 1.0 has not been made.
 
 Closed in this round: the fab_clk to core_clk setup miss (a multicycle path
 with a formal proof, `make check-ahb-hold`), the AHB inputs' shift hold, the
