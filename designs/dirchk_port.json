@@ -56,8 +56,8 @@
       "+test=log",
       "+test=wrap",
       "+test=async",
-      "+test=resets",
-      "+test=reset_sweep",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=reset_sweep +verilator+rand+reset+2",
       "+test=models"
     ]
   },
