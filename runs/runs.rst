@@ -48,4 +48,6 @@ environment) is given below.
    6a44624    16.5 min        9 passed, 0 failed
    0a5bfca    16.2 min        9 passed, 0 failed
    1459bd8    13.7 min        9 passed, 0 failed
+   771feba    13.0 min        10 passed, 0 failed
+   c80a9a1    14.3 min        10 passed, 0 failed
    ========== =============== ==========================================
