@@ -21,6 +21,14 @@ MODEL_NO_EVICT   := $(call model_const,EVICT_EVENTS,false)
 MODEL_PLANNED    := $(call model_const,FORWARD_AS_PLANNED,true)
 MODEL_KEEP_FWD   := $(call model_const,SWEEP_CLEARS_FORWARD,false)
 
+# Without EVICT the checker keeps a host that gave the line up, which shows
+# as a false violation or as a checker that disagrees with the device.
+NO_EVICT_ERRORS  := no violation on legal traffic|checker agrees with the device when quiet
+
+# A wrong forward shows as a wrong verdict or as a stale word in a quiet bank,
+# whichever trace the threads reach first.
+FORWARD_ERRORS   := verdict differs from the sequential directory|every word matches the sequential directory
+
 .PHONY: model
 model:
 	@failed=0; \
@@ -28,9 +36,9 @@ model:
 	run msgs            $(MODEL_MSGS) pass; \
 	run msgs_faulty     $(MODEL_MSGS) pass '$(MODEL_FAULTY)'; \
 	run msgs_three      $(MODEL_MSGS) pass '$(MODEL_THREE)'; \
-	run msgs_no_evict   $(MODEL_MSGS) 'no violation on legal traffic' '$(MODEL_NO_EVICT)'; \
+	run msgs_no_evict   $(MODEL_MSGS) '$(NO_EVICT_ERRORS)' '$(MODEL_NO_EVICT)'; \
 	run bank            $(MODEL_BANK) pass; \
-	run bank_planned    $(MODEL_BANK) 'verdict differs from the sequential directory' '$(MODEL_PLANNED)'; \
-	run bank_keep_fwd   $(MODEL_BANK) 'every word matches the sequential directory' '$(MODEL_KEEP_FWD)'; \
+	run bank_planned    $(MODEL_BANK) '$(FORWARD_ERRORS)' '$(MODEL_PLANNED)'; \
+	run bank_keep_fwd   $(MODEL_BANK) '$(FORWARD_ERRORS)' '$(MODEL_KEEP_FWD)'; \
 	echo "model: $$((7 - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -4,7 +4,8 @@
 # ============================================================================
 #
 # usage: run_model.sh NAME SOURCE EXPECT [SED_SCRIPT]
-# EXPECT is "pass" or the text of the error that the variant must report.
+# EXPECT is "pass" or the texts of the errors that the variant may report,
+# separated by "|".
 
 set -euo pipefail
 
@@ -64,10 +65,15 @@ if [ "$status" -eq 0 ]; then
   echo "$name: FAIL, passed although it must report: $expect"
   exit 1
 fi
-if grep -qF "$expect" "$log"; then
-  echo "$name: expected failure ($expect), $states, $seconds s"
-  exit 0
-fi
+# The threads reach the first error by different traces, so a variant may
+# stop at any of the errors that its fault causes.
+IFS='|' read -r -a texts <<< "$expect"
+for text in "${texts[@]}"; do
+  if grep -qF "$text" "$log"; then
+    echo "$name: expected failure ($text), $states, $seconds s"
+    exit 0
+  fi
+done
 echo "$name: FAIL, failed for another reason, see $log"
 grep -A 2 'error trace for the error' "$log" || true
 exit 1
