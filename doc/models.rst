@@ -79,7 +79,9 @@ The checked properties are listed below.
 1.3 Results
 -----------
 
-The runs of make model give the figures below (4 threads).
+The runs of make model with MODEL_THREADS=2 give the figures below (commit
+03c79d6). The times are those of the model checker alone, without rumur and
+gcc.
 
 .. table:: Message model runs
 
@@ -87,13 +89,16 @@ The runs of make model give the figures below (4 threads).
    run            hosts  device       states        time     result
    ============== ====== ============ ============= ======== ========================
    msgs           2      legal        57,737        1 s      pass
-   msgs_faulty    2      faulty       527,337       16 s     pass
-   msgs_three     3      legal        7,482,779     53 s     pass, without liveness
+   msgs_faulty    2      faulty       527,337       17 s     pass
+   msgs_three     3      legal        7,482,779     104 s    pass, without liveness
    msgs_no_evict  2      legal        under 5,000   0 s      fails as expected
    ============== ====== ============ ============= ======== ========================
 
 A failing run stops at its first error, and its state count varies from run
-to run because the threads reach different first traces. The three-host run
+to run because the threads reach different first traces. The first error can
+also differ: msgs_no_evict stops either at the false violation or at the
+order invariant, since a checker that keeps a host after its write-back
+breaks both. The three-host run
 with its liveness proof took 324 s in one run, over the
 five-minute limit, so the liveness property is removed from that variant.
 msgs_no_evict drops the EVICT event and must report a violation on legal
@@ -105,7 +110,8 @@ was made once to confirm that the breach invariant fails, which it did after
 -------------
 
 The model leaves out data values, MemWrPtl, SnpCur, Cmp-M, BISnpCur and the
-BIConflict flow. CXL lets the Req, RwD and BIRsp channels pass each other, but
+BIConflict flow. The three-host run also leaves out the liveness property,
+which took 324 s with four threads. CXL lets the Req, RwD and BIRsp channels pass each other, but
 the model keeps each direction of a link in one ordered queue. BITag is not
 modelled because at most one BISnp per host is outstanding for one line. The
 partition's pipeline, FIFO drops, the merge tree and late events are replaced
@@ -173,17 +179,24 @@ event through a sweep and that a core reset drops a pending write.
 -----------
 
 Each run is bounded to three events and one window write or core reset. The
-runs of make model give the figures below (4 threads).
+runs of make model with MODEL_THREADS=2 give the figures below (commit
+03c79d6).
 
 .. table:: Bank model runs
 
    ============== ============================= ============= ======== ==================
    run            forward rule                  states        time     result
    ============== ============================= ============= ======== ==================
-   bank           corrected (section 4)         1,382,582     52 s     pass
-   bank_planned   only while the write pends    under 40,000  1 s      fails as expected
-   bank_keep_fwd  corrected, sweep keeps it     under 10,000  0 s      fails as expected
+   bank           corrected (section 4)         1,382,582     64 s     pass
+   bank_planned   only while the write pends    under 40,000  0 s      fails as expected
+   bank_keep_fwd  corrected, sweep keeps it     570 to        0 to     fails as expected
+                                                651,918       10 s
    ============== ============================= ============= ======== ==================
+
+The two failing variants stop at a wrong verdict or at a stale word in a
+quiet bank, whichever trace the threads reach first. Both errors come from
+the same wrong forward, so either counts. The state counts of bank_keep_fwd
+are those of six runs.
 
 One-off runs of the planned rule settled the question of spacing. With events
 offered at a spacing of three cycles or more, the planned rule failed at a
@@ -398,10 +411,13 @@ events of other banks between them give three cycles, and three give four.
 ====================
 
 make model builds each run with rumur, compiles it with gcc -O2 -mcx16 and runs
-it on four threads, one run after the other. It takes about three minutes. The
-expected failures count as passed only when the run reports the named error,
-and the target fails when a run that must pass finds an error, when an
-expected failure passes, or when a run exceeds 300 s. The variants are made by
+it on MODEL_THREADS threads (4 unless set), one run after the other. With two
+threads the whole target took 230 s, and the longest run, msgs_three, took
+104 s of the 300 s allowed. An expected failure counts as passed only when
+the run reports one of the errors named for it, and the target fails when a
+run that must pass finds an error, when an expected failure passes or stops
+at another error, or when a run exceeds 300 s. A variant given only an error
+that it does not reach was seen to fail the target. The variants are made by
 editing one constant of the model (FAULTY_DEVICE, HOSTS, EVICT_EVENTS,
 FORWARD_AS_PLANNED, SWEEP_CLEARS_FORWARD). Logs, generated C and binaries go to
 build/model.

@@ -58,7 +58,9 @@ run.
 
 All link clocks share one phase except in the normal and async runs, because
 each distinct edge time costs a full evaluation of the design and shared edges
-make the runs about three times shorter. The normal run gives link N a phase
+make the runs about three times shorter. In reset_sweep the links run at the
+core_clk period, so that every trial of a sweep meets the same phases
+(section 2.9). The normal run gives link N a phase
 of (0.05 + 0.113 N) periods. The async run gives the links the periods below,
 all within 1% of the nominal period.
 
@@ -167,6 +169,12 @@ expected event has left with its verdict and its final register reads agree.
                                     apart
    reset                            no verdict while core_rst_n has been low for four cycles,
                                     nor within 200 cycles after it rises (the sweep)
+   core reset clears                an event that has not left four cycles after core_rst_n
+                                    falls never leaves, nor does the event of a record that
+                                    reaches the pins until four cycles before core_rst_n rises
+   link reset edges                 a record captured at the first two lnk_clk edges after
+                                    lnk_rst_nN rises is not taken, and one captured at the third
+                                    edge is taken (section 2.8)
    sweep hold                       no verdict while STATUS bit 0 shows a sweep, 8 cycles
                                     after it is first seen
    latency                          events marked by a run leave within the bound of section 2.3
@@ -188,7 +196,7 @@ expected event has left with its verdict and its final register reads agree.
    missing verdict                  every mandatory expected event has left at the end of the run
    counters and log                 all seven counters of each checked link, LOG_COUNT and the
                                     log entries read over AHB equal the bench's own counts
-   watchdog                         60,000 core_clk periods
+   watchdog                         60,000 core_clk periods, 150,000 in reset_sweep
    ================================ =============================================================
 
 2 Runs
@@ -198,8 +206,9 @@ expected event has left with its verdict and its final register reads agree.
 ------------
 
 Each run is selected by +test=NAME, and +period_ns is added last. Every run
-starts with all resets low for 20 periods, releases them together, waits until
-STATUS shows all links live and no sweep, and sets its window. The runs are
+but resets and reset_sweep starts with all resets low for 20 periods, releases
+them together, waits until STATUS shows all links live and no sweep, and sets
+its window. The power-on of those two runs is given in section 2.8. The runs are
 given below with the simulated time and the wall time of one run on one
 thread.
 
@@ -219,16 +228,16 @@ thread.
                 8 with lines of bank k mod 4, every event kind, 480 events
                 per link. It prints FIGURE verdicts_per_kcycle over a steady
                 window of about 3,000 cycles.
-   busy         Link 0 at one event per cycle beside seven Idle links, 1,200 21       0.9
+   busy         Link 0 at one event per cycle beside seven Idle links, 1,200 21       1.1
                 events, none lost and every LINKn_DROPPED zero. The other
                 links then jump 48 timestamps ahead, and link 3's events go
                 under the latency check. Then the absent links of section
                 2.4.
-   directed     Register map, wait states and ERROR responses, IDLE and BUSY 15       0.6
+   directed     Register map, wait states and ERROR responses, IDLE and BUSY 15       0.7
                 transfers, the write-back and clean evict cases, the forward
                 cases, fourteen window cases, the twelve drain cases of
                 section 2.6, and a log clear and restart.
-   tracker      Every case below on every link, links k and k + 4 together:  9        0.4
+   tracker      Every case below on every link, links k and k + 4 together:  9        0.5
                 no-completion flood and graded exclusive requests over every
                 pending-E slot of every bank, grants ahead of their
                 requests, Tag reuse, a tracker and a BI table filled with
@@ -244,7 +253,7 @@ thread.
                 seen in both states. Every table counter of every link must
                 move. The random bursts can outrun the root, so drops are
                 allowed and must equal LINKn_DROPPED.
-   drops        Two events per cycle on links 2 and 5, with LINKn_DROPPED    36       1.4
+   drops        Two events per cycle on links 2 and 5, with LINKn_DROPPED    36       1.7
                 read during the drops, then a link 5 reset with counter
                 reads. Then a core reset while the FIFO of link 0 is full,
                 with two events per cycle from the reset's first cycle on,
@@ -252,38 +261,48 @@ thread.
                 Then three counters of every link (Tag reuse, unmatched
                 Cmp-S and S2M order breaks) step in each of 32,900 cycles,
                 so that bit 15 is set, and are read back.
-   log          300 class 2 violations at one per cycle during 512 back-to-  7        0.3
+   log          300 class 2 violations at one per cycle during 512 back-to-  7        0.4
                 back log reads, then all 256 entries and LOG_COUNT.
-   wrap         Random traffic over a star line set, then the timestamp walk 34       1.8
+   wrap         Random traffic over a star line set, then the timestamp walk 34       1.7
                 of section 2.5 through the wrap, then random traffic to
                 1,500 ticks after it, with no LATE flag.
-   async        Random traffic over a star line set with link periods within 8        0.7
+   async        Random traffic over a star line set with link periods within 8        0.8
                 1%, and link 6 silent for 400 cycles and then 150 timestamps
                 behind for 20 cycles, so that its events are LATE. Then 200
                 scan_clk cycles of random traffic with every clock root on
                 scan_clk (section 1.2), whose events must all leave in that
                 phase.
-   resets       Each reset alone in mid-traffic with an access in the first  6        0.3
-                cycle after it, window writes that start in either of the
-                two cycles before a fab reset ends, each reset at its
-                minimum length alone, and all together.
-   reset_sweep  Resets asserted in each cycle of an AHB read into core_clk,  5        0.3
-                of a link counter read and of an event's FIFO write and
-                read.
+   resets       Power-on from random flop values with each reset alone at    13       0.7
+                its minimum length. Each reset alone in mid-traffic with an
+                access in the first cycle after it, every link twice at its
+                minimum length with the edges at two phases of lnk_clk,
+                window writes that start in either of the two cycles before
+                a fab reset ends, each reset at its minimum length alone,
+                and all together (section 2.8).
+   reset_sweep  Power-on from random flop values with all resets together    51       2.3
+                at their minimum length. Every reset asserted in each cycle
+                of an AHB transfer across the 2:1 crossing and of an event's
+                way through the FIFO of every link (section 2.9).
    models       The testbench cases T1 to T8 of the Protocol Models.         3        0.1
    ============ ============================================================ ======== ========
 
-The twelve runs simulate about 153 us together. In the sign-off command's
-bench check, which runs them three at a time on a shared machine, they took
-7.6 s of wall time in all, against the 40 s allowed, and the wall times above
-are from that check.
+The twelve runs simulate about 206 us together. In the sign-off command's
+bench check of run verif_top2 (commit 03c79d6), which runs them three at a
+time on a shared machine, they took 10.7 s of wall time in all, against the
+40 s allowed, and the wall times above are from that check. Before the reset
+cases of sections 2.8 and 2.9 were added, the same check took 7.5 s (run
+base_top, commit fb0e156). The wall time depends on the load of the machine,
+and one run of the check under heavier load took 14.6 s (verif_top1).
 
 2.2 Minimum reset lengths
 -------------------------
 
 The runs use the minimum lengths of the Interface Specification, section 8:
 11 ns for lnk_rst_nN and core_rst_n, 6 ns for fab_rst_n and 11 ns for all
-resets together. They scale with +period_ns.
+resets together. They scale with +period_ns. Every reset of the resets and
+reset_sweep runs has its minimum length, except the first reset of link 3
+and the core reset with the ERROR reads (20 and 30 periods), and the fab
+resets before the held writes (20 periods).
 
 2.3 Latency bound
 -----------------
@@ -455,6 +474,150 @@ LINK0_DROPPED must read the same value after the reset as before it. A link
 0 reset then clears the counters, because the drops before the core reset
 left no verdicts by which the bench could count them.
 
+2.8 Reset Cases
+---------------
+
+A reset ends at the second rising edge of its own clock after its pin rises,
+and the logic behind it takes its first transfer at the next edge (Interface
+Specification, section 8). In the bench the pins change between clock edges,
+so these edges are exact. A record captured at the first or second lnk_clk
+edge after lnk_rst_nN rises must leave no trace in the tracker, the BI table
+or the counters, and a record captured at the third edge must be taken. Its
+event may still be discarded while the FIFO write end finishes its handshake,
+so the bench treats the link's events as optional until lnk_live is seen high
+and 16 cycles have passed, while its model of the tables stays exact.
+
+A core reset leaves the link domains running. Their tables keep every request
+and snoop made during the reset, and their counters keep counting. Everything
+in flight towards the east pins is cleared, so the bench forbids each such
+event to leave (section 1.5).
+
+The resets and reset_sweep runs start with every reset high and take random
+flop values from the simulator (+verilator+rand+reset+2 among their
+plusargs). The resets run then applies each reset alone at its minimum
+length: link 0 to link 7 one after another, then core_rst_n, then fab_rst_n.
+The reset_sweep run applies all of them together for 11 ns. Both runs then
+require every counter, LOG_COUNT, log entry 0, WINDOW_LO and WINDOW_HI to
+read zero, and every tracker and BI table to be empty: TRACKER_ENTRIES
+requests and BI_ENTRIES snoops on each link must leave LINKn_UNTRACK and
+LINKn_BIFULL at zero.
+
+The table below gives, for each reset and each case of the requirements, the
+run and what it checks. In every case but the one with the other resets, each
+link N from 0 to 7 is reset on its own.
+
+.. table:: Reset cases
+
+   ============ ============================ ============ ==========================================================
+   reset        case                         run          checks
+   ============ ============================ ============ ==========================================================
+   lnk_rst_nN   alone in mid-traffic         resets       link N's own random traffic runs through the reset, and
+                                                          every event of the other links is checked. A request, a
+                                                          snoop and an unmatched Cmp-S from before the reset, and a
+                                                          request during it, leave no trace. LINKN_UNMATCH read
+                                                          during the reset gets ERROR, and all seven counters of
+                                                          link N restart from zero. Link 3 is also reset for 20 ns
+                                                          with the probes of the earlier bench.
+   lnk_rst_nN   access in the first cycle    resets       a SnpData request and a BISnp captured at the edge that
+                after it                                  ends the reset are not taken, so their completions are
+                                                          unmatched, and the pair captured at the next edge is
+                                                          held, so GRANT_S and BIRSP_I must leave. Both reset edges
+                                                          fall at 0.15 and, in a second reset, at 0.65 of a lnk_clk
+                                                          period after a rising edge.
+   lnk_rst_nN   minimum length alone         resets       both resets above are 11 ns long. The busy run also
+                                                          resets every link for 11 ns while it runs ahead.
+   lnk_rst_nN   minimum length with the      resets,      all ten resets together for 11 ns from a running state
+                others                       reset_sweep  (resets) and at power-on (reset_sweep)
+   lnk_rst_nN   from a random start state    resets       link N reset alone for 11 ns right after power-on from
+                                                          random flop values, then the clean state above
+   lnk_rst_nN   each cycle of a FIFO         reset_sweep  the reset falls after each lnk_clk edge from two before
+                transfer                                  the capture of an EVICT until the event has left twice
+                                                          in a row (section 2.9)
+   lnk_rst_nN   each cycle of an AHB         reset_sweep  the reset falls in each of 14 core_clk cycles of a
+                transfer                                  LINKN_ORDER read, which crosses fab_clk, core_clk and the
+                                                          partition. The read gets ERROR or the count
+   core_rst_n   alone in mid-traffic         resets,      LOG_COUNT, STATUS, LOG_LO(1) and LINK2_UNMATCH get ERROR
+                                             drops        during the reset and WINDOW_LO does not. A request and a
+                                                          snoop made on link 2 during it are held, so their
+                                                          GRANT_S and BIRSP_S must leave. No cleared event leaves.
+                                                          In drops the FIFO of link 0 is full at the reset
+                                                          (section 2.7).
+   core_rst_n   access in the first cycle    resets       STATUS read in the first fab_clk cycle after an 11 ns
+                after it                                  reset must be OKAY with bit 0 set, and LOG_COUNT OKAY
+                                                          and zero. A LOG_COUNT read whose address is sampled at
+                                                          the edge that ends the reset may get ERROR.
+   core_rst_n   minimum length alone         resets,      11 ns in mid-traffic and in the first-cycle cases above,
+                                             reset_sweep  and in every trial of the sweeps
+   core_rst_n   minimum length with the      resets,      as for lnk_rst_nN
+                others                       reset_sweep
+   core_rst_n   from a random start state    resets       reset alone for 11 ns after the link resets of the
+                                                          power-on, from random core_clk state, then the clean
+                                                          state above
+   core_rst_n   each cycle of a FIFO         reset_sweep  the reset falls in each core_clk cycle from the capture
+                transfer                                  of an EVICT, on each link in turn, until the event has
+                                                          left twice in a row (section 2.9)
+   core_rst_n   each cycle of an AHB         reset_sweep  the reset falls in each core_clk cycle of a LOG_COUNT
+                transfer                                  read, a LINK4_UNMATCH read, a LINK4_ORDER read and a
+                                                          WINDOW_LO write, 8, 10, 14 and 8 cycles. A read gets
+                                                          ERROR, its old value or zero. The write gets OKAY and
+                                                          the core judges later events by the written window.
+   fab_rst_n    alone in mid-traffic         resets       WINDOW_LO and WINDOW_HI return to zero and the events
+                                                          that follow are judged in window zero
+   fab_rst_n    access in the first cycle    resets       WINDOW_LO written in the first fab_clk cycle after the
+                after it                                  reset, with no wait state, and read back. Writes whose
+                                                          address is sampled at either of the two edges before
+                                                          the end are held and then completed.
+   fab_rst_n    minimum length alone         resets,      6 ns in mid-traffic, and in every trial of the sweeps
+                                             reset_sweep
+   fab_rst_n    minimum length with the      resets,      as for lnk_rst_nN, at 11 ns
+                others                       reset_sweep
+   fab_rst_n    from a random start state    resets       reset alone for 6 ns after the core reset of the
+                                                          power-on, from random fab_clk state, then the clean
+                                                          state above
+   fab_rst_n    each cycle of a FIFO         reset_sweep  the reset falls in each of 16 core_clk cycles from the
+                transfer                                  capture of an EVICT, on each link in turn. The fab
+                                                          reset touches no event path, so the event must leave
+                                                          every time.
+   fab_rst_n    each cycle of an AHB         reset_sweep  the reset falls in each core_clk cycle of a LOG_COUNT
+                transfer                                  read and a LINK3_ORDER read, 8 and 14 cycles. A read that
+                                                          ended before the fall gives its value, and WINDOW_LO
+                                                          reads zero afterwards.
+   ============ ============================ ============ ==========================================================
+
+2.9 Sweeps Across the FIFO
+--------------------------
+
+In the FIFO sweeps of reset_sweep an EVICT on a line of its own is placed on
+one lnk_clk cycle, and the reset falls a chosen number of cycles later. A
+trial records whether the event left with a verdict. Each trial must start
+at the same phase of every clock and with the merge in the same state, so the
+links run at the core_clk period in this run, every other link carries Idle
+records only and runs 100 ticks ahead of the swept link, and the merge then
+releases the swept event as soon as it reaches the leaf. Over the trials of a
+sweep the result may then change only once, from lost to left.
+
+For a link reset the offset counts lnk_clk edges from the capture of the
+record to the last edge before the reset falls. The synchronized reset acts
+at the third edge after the fall, and the record is written into the FIFO at
+the fourth edge after its capture, so up to offset 1 the record is still in
+the partition pipeline and its event must be lost. Every link must give the
+same result at every offset, since every partition copy stands at the same
+place in the merge tree. For the core reset the offset counts core_clk cycles
+from the capture, and the check of section 1.5 forbids the event to leave
+once the reset has acted.
+
+The sweeps of run verif_top2 gave the results below.
+
+.. table:: Results of the FIFO sweeps (verif_top2)
+
+   ================ =========================== ==================================
+   reset            event lost at offsets       event left at offsets
+   ================ =========================== ==================================
+   lnk_rst_nN       -2 to 4, on every link      5 and 6, on every link
+   core_rst_n       0 to 13                     14 and 15
+   fab_rst_n        none                        0 to 15
+   ================ =========================== ==================================
+
 3 Review Findings
 =================
 
@@ -530,20 +693,13 @@ The other cases that the testbench must cover are given below with their run.
    responses                          read-only registers, an alias above bit 11, the reserved bits
                                       of WINDOW_HI, CONTROL read as zero, an unselected write and
                                       IDLE and BUSY transfers
-   reset of each domain alone in      resets. Records sent during the link 3 reset must leave no
-   mid-traffic, with an access in     trace, and a request sent before it is gone after it. During
-   the first cycle after              the core reset LOG_COUNT, STATUS, a log entry and a link counter
-                                      must get ERROR, and LOG_COUNT is read in the first fab_clk
-                                      cycle after it. WINDOW_LO is written in the first fab_clk cycle
-                                      after the fab reset, and in each of the two cycles before it
-                                      ends, when the write must be held and then completed.
-   minimum lengths alone, together    resets
-   and from a random state
-   reset in each cycle of a transfer  reset_sweep, with a core reset at eight half-cycle offsets of an
-   between clocks                     AHB read into core_clk, a link 4 reset at six offsets of a read
-                                      of its counter, a fab reset at four offsets of a read, a link 5
-                                      reset at eleven cycles of an event's path and a core reset at
-                                      sixteen
+   reset of each domain alone in      resets, for every reset as section 2.8 gives it
+   mid-traffic, with an access in
+   the first cycle after
+   minimum lengths alone, together    resets and reset_sweep, both from random flop values at
+   and from a random state            power-on (section 2.8)
+   reset in each cycle of a transfer  reset_sweep, every reset across the FIFO of every link and
+   between clocks                     across AHB transfers into core_clk (sections 2.8 and 2.9)
    window write while an event is in  directed, with the drain cases of section 2.6
    the dispatch register
    end-to-end latency                 busy, second part
@@ -642,8 +798,13 @@ the readings below.
    two records of one cycle on the two   allowed with different timestamps, as long as neither is
    streams                               older than a record of an earlier cycle
    a link's time base jumping forward    allowed, since no record is then older than an earlier one
-   first record after a link or core     may be taken or discarded; if its event leaves, it is checked
-   reset                                 
+   event of a record taken after a       may be discarded until lnk_live has been seen high for 16
+   link reset ends                       cycles, because the FIFO write end may still be in reset. The
+                                         table update of the record is always taken.
+   first record after a core reset       may be taken or discarded, and if its event leaves, it is
+                                         checked
+   event in the FIFO at a link reset     lost while the partition holds it, kept once the merge has
+                                         taken it
    counter read cut by a reset           OKAY with the old value or zero, or ERROR
    ===================================== =============================================================
 
@@ -653,10 +814,12 @@ the readings below.
 The twelve runs were made against the RTL of the commit whose AHB slave
 holds the phase of a transfer cut by a reset, with TRACKER_ENTRIES at 32, and
 again with the cases of sections 2.4 and 2.7 and the tracker run's refill and
-complemented window added. All of them pass with Verilator's own default
-seed, with seeds 1 to 6, and with seeds 1 to 6 and random initial values, and
-the sign-off command's bench check passes at both levels. The figures below
-are from seed 1, which the sign-off command uses.
+complemented window added. With the reset cases of sections 2.8 and 2.9
+(commit b28d755) all of them pass with Verilator's own default seed, with
+seeds 1 to 6, and with seeds 1 to 6 and random start values in every run, and
+the sign-off command's bench check passes at both levels (runs verif_top2 and
+verif_port2). The figures below are from seed 1, which the sign-off command
+uses.
 
 .. table:: Results against the RTL
 
@@ -678,14 +841,17 @@ are from seed 1, which the sign-off command uses.
    log          pass      first 256 of 300 violations logged
    wrap         pass      497 points of the walk, no LATE flag
    async        pass      every event of the scan_clk phase left in it
-   resets       pass      both held window writes completed
-   reset_sweep  pass
+   resets       pass      both held window writes completed. On every link the request and
+                          snoop captured at the edge that ends the reset were dropped, and
+                          those of the next edge held.
+   reset_sweep  pass      FIFO sweeps as in section 2.9
    models       pass
    ============ ========= ====================================================================
 
 The coverage check of the sign-off command passes at both levels, with the
-figures below. The partition's configuration runs the workload run alone and
-counts dirchk_port as it stands in the top (u_port0).
+figures below (runs verif_top2 and verif_port2, commit 03c79d6). The
+partition's configuration runs all twelve runs and counts dirchk_port as it
+stands in the top, its eight copies as one.
 
 .. table:: Coverage check
 
@@ -693,37 +859,46 @@ counts dirchk_port as it stands in the top (u_port0).
    level        lines        branches     runs
    ============ ============ ============ ==========================================
    dirchk_top   99.6%        99.0%        all twelve
-   dirchk_port  96.9%        92.9%        workload
+   dirchk_port  99.4%        99.1%        all twelve
    limit        90%          90%
    ============ ============ ============ ==========================================
 
 At the top the three branches left are a counter select above 8, which the
 AHB slave never produces, a held AHB transfer that meets a third reset edge,
-and a violation in the same cycle as a log clear. In the partition the
-workload run steps none of u_port0's counters, and it does not reach the
-scan_clk root, a BIRSP_S, an S2M record that alone raises the newest
-timestamp, an undecoded record class, the counter select above 8 or a
-request whose Tag is already held.
+and a violation in the same cycle as a log clear. In the partition the one
+branch left is the counter select above 8.
 
 The mutant check catches the counts below at each level. The draw depends
 only on the RTL's text, and the second draw was taken with --seed 2. The
 partition's check runs the twelve runs with dirchk_port mutated where it
-stands in the top.
+stands in the top. The figures are from commit 03c79d6, in the runs named.
 
 .. table:: Mutant check
 
-   ============ ======== ====================== ====================== ============================
-   level        draw     all modules            control logic          limit
-   ============ ======== ====================== ====================== ============================
-   dirchk_top   default  26 of 30               20 of 20               26 of 30 and 14 of 20
-   dirchk_top   seed 2   28 of 30               19 of 20               26 of 30 and 14 of 20
-   dirchk_port  default  28 of 30               19 of 20               26 of 30 and 14 of 20
-   dirchk_port  seed 2   29 of 30               20 of 20               26 of 30 and 14 of 20
-   ============ ======== ====================== ====================== ============================
+   ============ ======== ============ ============ ================= ====================
+   level        draw     all modules  control      run               before (fb0e156)
+   ============ ======== ============ ============ ================= ====================
+   dirchk_top   default  26 of 30     20 of 20     verif_top2        26 of 30, 20 of 20
+   dirchk_top   seed 2   29 of 30     19 of 20     verif_top2_seed2  28 of 30, 19 of 20
+   dirchk_port  default  28 of 30     19 of 20     verif_port2       28 of 30, 19 of 20
+   dirchk_port  seed 2   29 of 30     20 of 20     verif_port2_seed2 29 of 30, 20 of 20
+   limit                 26 of 30     14 of 20
+   ============ ======== ============ ============ ================= ====================
+
+The mutant check took 748 s at the top and 334 s in the partition with three
+cores (verif_top2, verif_port2), against 730 s at the top before the reset
+cases were added (base_top).
 
 In the partition's second draw one of 21 control mutants (the NDR class
 compare of the grant decode stuck at 1) was proved to change no output and
 was replaced.
+
+The top's second draw had lost link 1's clock root mux with its functional
+input inverted, so that the link domain samples on the falling edge. The
+resets run now catches it: with the reset edges at 0.65 of a lnk_clk period,
+the falling edge that follows the pin is the one that releases the
+synchronizer, the request and the snoop captured at the third rising edge
+are lost, and their GRANT_S and BIRSP_I never leave.
 
 Two survivors of the top's second draw were caught after the bench was
 improved. The drain before a sweep that ignored the dispatch register is
@@ -775,12 +950,6 @@ The survivors and the reason each is left are given below.
                                                              Specification, section 8, does not give the
                                                              wait states of a held transfer, so the bench
                                                              cannot require either
-   dirchk_top   seed 2   link 1's clock root mux with its    the link domain then samples on the falling
-                         functional input inverted           edge. Records change 0.3 periods after the
-                                                             rising edge, inside the input budget, so the
-                                                             falling edge samples the same sequence, and the
-                                                             half-cycle shift cannot be told from another
-                                                             phase of the asynchronous link clock
    dirchk_top   seed 2   directory write data bit 218 of     an unused slot bit (bit 26 of slot 2), read
                          bank 1 inverted                     back but never used
    dirchk_top   seed 2   bank 2 directory read enable with   control draw; extra SRAM reads while the bank
@@ -820,6 +989,46 @@ The survivors and the reason each is left are given below.
                                                              could show the difference
    ============ ======== =================================== =================================================
 
+The two partition survivors that rest on the minimum reset length still
+survive the reset cases of sections 2.8 and 2.9, which apply every link reset
+at exactly 11 ns, with its edges at two phases of lnk_clk, from random start
+values, and at every lnk_clk cycle of an event's way through the FIFO. Both
+differences need a synchronized reset shorter than the handshake, and no
+legal pulse gives one.
+
+The checks added for the reset cases were seen to fail on the copies of the
+RTL below, each built and run outside the repository. The earlier bench
+passed all twelve runs on the first copy.
+
+.. table:: Copies of the RTL that the reset checks fail
+
+   ==================================================== ==================================================
+   change in the copy                                   failure
+   ==================================================== ==================================================
+   merge node queues not cleared by the core reset      drops, events cleared by the core reset left 280 ns
+                                                        later. resets and reset_sweep, verdicts from the
+                                                        random start after the power-on resets
+   a third flop in every reset synchronizer             resets, the request captured at the third edge
+                                                        after a link reset was lost (LINK0_UNMATCH 4, not 3)
+   link counters not reset                              resets and reset_sweep, counters not zero after the
+                                                        power-on resets
+   tracker valid bits not reset                         resets and reset_sweep, LINK0_UNTRACK 13 and
+                                                        LINK0_BIFULL 5 after filling the tables
+   FIFO pointers not cleared by the link reset          resets and reset_sweep at power-on. With the FIFO
+                                                        sweeps run alone, the event left at offset 1 on
+                                                        every link
+   AHB slave taking the core reset two fab_clk cycles   resets, STATUS and LOG_COUNT got ERROR in the first
+   late                                                 cycle after a core reset
+   ==================================================== ==================================================
+
+Three weaknesses of the earlier bench came to light. Its core reset made
+every event in flight optional, so a merge that kept its queues across the
+reset passed. Its first record after a link reset was driven in the cycle in
+which the pin rose, so it was captured while the synchronizer still held the
+reset, and its event was optional. Its LOG_COUNT read after the core reset
+had its address phase at the edge that ends the reset, so an ERROR was
+accepted, and no access was made in the first cycle after that edge.
+
 9 Known Weaknesses
 ==================
 
@@ -828,9 +1037,21 @@ The bench has the weaknesses below.
 - Its rules are a second implementation of the same specification by one
   engineer, checked against the Python model only through the specification.
   A rule that both read the same wrong way passes.
-- Link and core reset windows make events optional, so an event lost just
-  after a reset (before lnk_live is seen high over AHB, plus 16 cycles) goes
-  unnoticed.
+- After a link reset the link's events stay optional until lnk_live is seen
+  high over AHB and 16 cycles have passed, so an event lost in that stretch
+  goes unnoticed, although its table update is checked. Events of records
+  that reach the pins in the last four cycles of a core reset are optional
+  too.
+- Which events a link reset may keep is checked only in the FIFO sweeps of
+  section 2.9, at one phase of the clocks, with Idle records on the other
+  links. Elsewhere the events in flight at a link reset are optional.
+- The random start values are those of one seed per run in the bench check.
+  A start state that the reset handshake cannot leave within the minimum
+  length may lie in another seed. The sign-off command's gate-level runs add
+  three more seeds and all ones.
+- A counter read cut by a reset may return zero with OKAY, which the
+  specification does not rule out, so a counter cleared before lnk_live
+  falls is not seen.
 - Drops are inferred from later verdicts and from the end of traffic. On the
   drop links a late verdict that arrives after its expiry (400 cycles) is
   reported as unexpected, not as late.
