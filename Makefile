@@ -31,17 +31,23 @@ ci:
 
 # ---------------------------------------------------------------- sign-off
 # Both levels to GDS, the partition's views, the whole sign-off run of each
-# level, then the project's own checks. Every step runs even after a miss,
-# and any miss fails the target.
-SIGNOFF_JOBS ?= 8
+# level, then the project's own checks. The partition's sign-off run needs
+# nothing from the top, so it runs beside the top's flow, its output in
+# build/signoff_dirchk_port.log. Every step runs even after a miss, and any
+# miss fails the target.
+SIGNOFF_JOBS      ?= 8
+PORT_SIGNOFF_JOBS ?= 4
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory port-gds || exit 1; \
 	$(MAKE) --no-print-directory top-port-views || exit 1; \
-	$(MAKE) --no-print-directory top-gds || exit 1; \
-	$(SIGNOFF) run signoff/dirchk_port.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/dirchk_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/dirchk_port.toml -j $(PORT_SIGNOFF_JOBS) > $(BUILD)/signoff_dirchk_port.log 2>&1 & \
+	port=$$!; \
+	$(MAKE) --no-print-directory top-gds || status=1; \
+	if [ $$status = 0 ]; then $(SIGNOFF) run signoff/dirchk_top.toml -j $(SIGNOFF_JOBS) || status=1; fi; \
+	wait $$port || status=1; \
+	tail -n 5 $(BUILD)/signoff_dirchk_port.log; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

@@ -96,6 +96,15 @@ set_output_delay {*}$outside -min 0 $ahb_outputs
 # the wire to the partitions' scan pins. Outputs keep only 20 ps outside,
 # because a partition's scan_out leaves up to 530 ps after its clock pin
 # and the upper partitions lie over 400 um from the south edge.
+#
+# The flow repairs hold on the scan inputs against a minimum 50 ps below the
+# 20 ps that sign-off reads. Their straight links to the partitions run
+# on M6 and M7, whose resistance the flow's estimates overstate, and in run
+# top-routed-5 they missed hold by up to 38.7 ps after a flow that had met it.
+set scan_in_min 20
+if {[info exists ::flow_sdc] && $::flow_sdc} {
+  set scan_in_min -30
+}
 set core_in {}
 set core_out {}
 foreach c {72 73 74 75 76 77} {
@@ -114,20 +123,20 @@ foreach n {0 1 2 3 4 5 6 7} {
 
   set outside [at_mean_arrival lnk_clk$n]
   set_input_delay {*}$outside -max 250 [get_ports $link_in]
-  set_input_delay {*}$outside -min 20 [get_ports $link_in]
+  set_input_delay {*}$outside -min $scan_in_min [get_ports $link_in]
   set_output_delay {*}$outside -max 20 [get_ports $link_out]
   set_output_delay {*}$outside -min -20 [get_ports $link_out]
 }
 
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 250 [get_ports $core_in]
-set_input_delay {*}$outside -min 20 [get_ports $core_in]
+set_input_delay {*}$outside -min $scan_in_min [get_ports $core_in]
 set_output_delay {*}$outside -max 20 [get_ports $core_out]
 set_output_delay {*}$outside -min -20 [get_ports $core_out]
 
 set outside [at_mean_arrival fab_clk]
 set_input_delay {*}$outside -max 250 [get_ports {scan_in[78]}]
-set_input_delay {*}$outside -min 20 [get_ports {scan_in[78]}]
+set_input_delay {*}$outside -min $scan_in_min [get_ports {scan_in[78]}]
 set_output_delay {*}$outside -max 20 [get_ports {scan_out[78]}]
 set_output_delay {*}$outside -min -20 [get_ports {scan_out[78]}]
 

@@ -220,9 +220,20 @@ pins. The straps are given below.
    M1     0.018        rail           0.54         0            rails along the rows
    M2     0.018        rail           0.54         0            rails along the rows
    M5     0.120        0.072          5.40         0.300        feed the rails
-   M6     0.288        0.096          5.40         0.513        cross the partitions and SRAMs
+   M6     0.288        0.096          5.724        1.824        cross the partitions and SRAMs,
+                                                                one pair in each channel
    M7     0.544        0.352          10.80        2.000        supply pins of the block
    ====== ============ ============== ============ ============ ==============================
+
+The rows in the channels between partitions get M5 straps only inside the
+channel, so those straps reach the grid only through an M6 pair in the same
+channel. At the first M6 pitch of 5.40 um the channels between u_port0 and
+u_port1 and between u_port5 and u_port6 had no M6 strap and the others one at
+an edge, and run top-routed-5 measured 2.86 % of static drop on a repeater in
+a channel, against 0.73 % in the spine of run top-routed-3. The M6 pitch is
+now a tenth of the partition pitch (57.24 um), and the offset puts a VDD and
+VSS pair in the middle of every channel. pdn.tcl computes both from the
+floorplan's regions.
 
 The SRAMs block M1 to M4 and bring VDD and VSS out as M4 bars across their
 width. A macro grid puts M5 straps of 0.12 um at a 2.16 um pitch over each

@@ -126,4 +126,11 @@ export POST_CTS_TCL             = $(TOP_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
 export CTS_BUF_LIST             = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN        = 10
+# Extracted after routing, run top-routed-5 missed setup by 46.3 ps in the
+# merge leaves and the 320 ps slew limit on 18 spine pins by up to 31 %,
+# where the flow's repair had worked on estimates. Repair therefore aims
+# 40 ps and 30 % inside the limits.
+export SETUP_SLACK_MARGIN       = 40
+export SLEW_MARGIN              = 30
+export CAP_MARGIN               = 20
 export CTS_TARGETS              = core_clk 600 100 fab_clk 600 100

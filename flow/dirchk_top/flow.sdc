@@ -22,6 +22,8 @@ set_clock_groups -logically_exclusive -group [get_clocks scan_clk] \
 # ---------------------------------------------------------------- shift ports
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 3500 -add_delay [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$scan_outside -min 20 -add_delay [get_ports {scan_in[*] scan_en}]
+# scan_in takes the flow's lower minimum from the functional file.
+set_input_delay {*}$scan_outside -min $scan_in_min -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -min 20 -add_delay [get_ports {scan_en}]
 set_output_delay {*}$scan_outside -max 3500 -add_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min -20 -add_delay [get_ports {scan_out[*]}]
