@@ -35,17 +35,21 @@ ci:
 # nothing from the top, so it runs beside the top's flow, its output in
 # build/signoff_dirchk_port.log. Every step runs even after a miss, and any
 # miss fails the target.
+# The runs write their figures to runs/signoff.csv (--record). The release
+# run adds --release to a level with no open row.
 SIGNOFF_JOBS      ?= 8
 PORT_SIGNOFF_JOBS ?= 4
+PORT_SIGNOFF_ARGS ?= --record
+TOP_SIGNOFF_ARGS  ?= --record
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory port-gds || exit 1; \
 	$(MAKE) --no-print-directory top-port-views || exit 1; \
-	$(SIGNOFF) run signoff/dirchk_port.toml -j $(PORT_SIGNOFF_JOBS) > $(BUILD)/signoff_dirchk_port.log 2>&1 & \
+	$(SIGNOFF) run signoff/dirchk_port.toml -j $(PORT_SIGNOFF_JOBS) $(PORT_SIGNOFF_ARGS) > $(BUILD)/signoff_dirchk_port.log 2>&1 & \
 	port=$$!; \
 	$(MAKE) --no-print-directory top-gds || status=1; \
-	if [ $$status = 0 ]; then $(SIGNOFF) run signoff/dirchk_top.toml -j $(SIGNOFF_JOBS) || status=1; fi; \
+	if [ $$status = 0 ]; then $(SIGNOFF) run signoff/dirchk_top.toml -j $(SIGNOFF_JOBS) $(TOP_SIGNOFF_ARGS) || status=1; fi; \
 	wait $$port || status=1; \
 	tail -n 5 $(BUILD)/signoff_dirchk_port.log; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
