@@ -36,7 +36,9 @@ ci:
 # build/signoff_dirchk_port.log. Every step runs even after a miss, and any
 # miss fails the target.
 # The runs write their figures to runs/signoff.csv (--record). The release
-# run adds --release to a level with no open row.
+# run gives a level with no open row --release in place of --record, since
+# the command compares a release with the record and refuses to write it in
+# the same run.
 SIGNOFF_JOBS      ?= 8
 PORT_SIGNOFF_JOBS ?= 4
 PORT_SIGNOFF_ARGS ?= --record

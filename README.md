@@ -107,7 +107,11 @@ in the run table (runs/runs.rst).
 `make signoff` builds both levels from a clean checkout to GDS (port-gds,
 the partition's views in top-port-views, top-gds), runs the sign-off command
 whole on each and then `make checks`, the project's own checks on the final
-databases. It takes several hours. Other targets are `make model` (Murphi
+databases. The partition's sign-off run goes beside the top's flow, and both
+runs write their figures to runs/signoff.csv (`--record`). The release run is
+`make signoff PORT_SIGNOFF_ARGS=--release`, which applies the release bars to
+the partition, the level with no open row, against its recorded figures. It takes several
+hours. Other targets are `make model` (Murphi
 protocol models, outside CI, needs the Debian package rumur), the stage
 targets port-place to port-gds and top-synth to top-gds, port-image and
 top-image.
