@@ -10,6 +10,9 @@ FLOW_HOME        ?= /opt/orfs/flow
 TOP_DESIGN       := flow/dirchk_top
 TOP_WORK         := $(CURDIR)/build/dirchk_top
 TOP_RESULTS      := $(TOP_WORK)/results/asap7/dirchk_top/base
+# The routed database goes through an ECO stage, whose result is the eco
+# variant; the final report and the GDS are written there.
+TOP_ECO_RESULTS  := $(TOP_WORK)/results/asap7/dirchk_top/eco
 TOP_STAMPS       := $(TOP_WORK)/stamps
 TOP_STAGE        := flow/common/stage.sh
 PORT_VIEWS       ?= $(TOP_WORK)/port_views
@@ -39,8 +42,9 @@ TOP_PLACE_IN     := $(TOP_DESIGN)/place_resize.tcl flow/common/scan_stitch.tcl \
 TOP_CTS_IN       := $(TOP_SDC_IN) $(TOP_DESIGN)/cts_pre.tcl $(TOP_DESIGN)/cts_post.tcl \
                     flow/common/pre_cts.tcl flow/common/post_cts.tcl
 TOP_ROUTE_IN     := $(TOP_DESIGN)/config.mk
+TOP_ECO_IN       := $(TOP_DESIGN)/eco.tcl $(TOP_DESIGN)/eco_extract.tcl
 
-.PHONY: top-port-views top-synth top-floorplan top-place top-cts top-route top-final top-gds
+.PHONY: top-port-views top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds
 .PHONY: top-report top-check top-image
 
 # ---------------------------------------------------------------- partition views
@@ -103,14 +107,29 @@ top-route: top-cts
 	@$(TOP_STAGE) $(TOP_STAMPS)/route $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/cts $(TOP_ROUTE_IN) \
 	  -- '$(TOP_ORFS) do-route'
 
-top-final: top-route
-	@$(TOP_STAGE) $(TOP_STAMPS)/final $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/route \
-	  -- '$(TOP_ORFS) do-finish'
+# Slew, setup and hold repaired on the extracted routed database; only the
+# nets whose pins change are routed again. Extraction runs in a session of
+# its own. The run target of the flow does not pass on a failure, so the
+# stage checks for its result.
+TOP_ECO_RUN       = $(TOP_ORFS) run ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_RESULTS)/5_route.sdc \
+                      ECO_SPEF=$(TOP_ECO_RESULTS)/5_route_in.spef ECO_RESULTS=$(TOP_ECO_RESULTS)
+
+top-eco: top-route
+	@$(TOP_STAGE) $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_route.odb $(TOP_STAMPS)/route $(TOP_ECO_IN) \
+	  -- 'rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && \
+	      $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	      test -s $(TOP_ECO_RESULTS)/5_route_in.spef && \
+	      $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco && \
+	      test -f $(TOP_ECO_RESULTS)/5_route.odb'
+
+top-final: top-eco
+	@$(TOP_STAGE) $(TOP_STAMPS)/final $(TOP_ECO_RESULTS)/6_final.odb $(TOP_STAMPS)/eco \
+	  -- '$(TOP_ORFS) FLOW_VARIANT=eco do-finish'
 
 # The merged layout takes the partition's own.
 top-gds: top-final
-	@$(TOP_STAGE) $(TOP_STAMPS)/gds $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/final \
-	  $(PORT_RESULTS)/6_final.gds -- '$(TOP_ORFS) do-gds'
+	@$(TOP_STAGE) $(TOP_STAMPS)/gds $(TOP_ECO_RESULTS)/6_final.gds $(TOP_STAMPS)/final \
+	  $(PORT_RESULTS)/6_final.gds -- '$(TOP_ORFS) FLOW_VARIANT=eco do-gds'
 
 # ---------------------------------------------------------------- placed checks
 top-report: top-place
@@ -136,4 +155,4 @@ TOP_IMAGE_STAGE  ?= 6_final
 
 top-image:
 	@QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=image \
-	  CHECK_ODB=$(TOP_RESULTS)/$(TOP_IMAGE_STAGE).odb IMAGE_FILE=$(TOP_WORK)/dirchk_top_$(TOP_IMAGE_STAGE).png
+	  CHECK_ODB=$(TOP_ECO_RESULTS)/$(TOP_IMAGE_STAGE).odb IMAGE_FILE=$(TOP_WORK)/dirchk_top_$(TOP_IMAGE_STAGE).png

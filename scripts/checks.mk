@@ -6,7 +6,8 @@ FLOW_HOME         ?= /opt/orfs/flow
 CHECK_WORK        ?= build/checks
 CHECK_THREADS     ?= 2
 CHECK_PORT_DIR    ?= build/dirchk_port/results/asap7/dirchk_port/base
-CHECK_TOP_DIR     ?= build/dirchk_top/results/asap7/dirchk_top/base
+CHECK_TOP_DIR     ?= build/dirchk_top/results/asap7/dirchk_top/eco
+CHECK_TOP_FLOW    ?= build/dirchk_top/results/asap7/dirchk_top/base
 
 # ---------------------------------------------------------------- inputs
 # Final views of both levels by default. A SPEF path may hold the word
@@ -19,7 +20,7 @@ CHECK_TOP_NET     ?= $(CHECK_TOP_DIR)/6_final.v
 CHECK_PORT_SPEF   ?= $(CHECK_PORT_DIR)/6_final.spef
 CHECK_TOP_SPEF    ?= $(CHECK_TOP_DIR)/6_final.spef
 CHECK_PORT_CHAINS ?= $(CHECK_PORT_DIR)/scan_chains.json
-CHECK_TOP_CHAINS  ?= $(CHECK_TOP_DIR)/scan_chains.json
+CHECK_TOP_CHAINS  ?= $(CHECK_TOP_FLOW)/scan_chains.json
 CHECK_PORT_VIEWS  ?= build/dirchk_top/port_views
 CHECK_SRAM_LIBS   ?= $(foreach sram,fakeram_256x128 fakeram7_128x64 fakeram_256x64, \
                        $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
