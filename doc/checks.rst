@@ -618,3 +618,39 @@ that repeat. Its results are given below.
    scan chains failing, both levels      0                0        PASS
    outline, four-state reset, latency    as above         \-       PASS
    ===================================== ================ ======== ======
+
+11.3 Run top-eco-1
+------------------
+
+The checks were run as ``make -k checks`` at commit f43775e on the final
+views of run top-eco-1, beside that layout's whole sign-off run;
+check-top-hold read the new run's timing tables, which that run had
+written before the check started. The ``make checks`` step of run
+release-1 read the eco paths before that layout existed and measured
+nothing of the top. The results on run top-eco-1 are given below.
+
+.. table:: Results on run top-eco-1
+
+   ===================================== ================ ======== ======
+   figure                                measured         limit    result
+   ===================================== ================ ======== ======
+   hold-buffer share, top                4.51 %           < 10 %   PASS
+   SLVT share, top                       11.69 %          <= 28 %  PASS
+   core_clk insertion, top, SS / FF      537.5 / 342.6 ps <= 600   PASS
+   core_clk skew, top, SS / FF           123.1 / 95.4 ps  <= 100   FAIL
+   fab_clk against core_clk, SS / FF     88.3 / 50.8 ps   <= 30    FAIL
+   SRAM lead, SS (least, most)           25.0, 88.2 ps    28 to 60 FAIL
+   SRAM lead, FF (least, most)           10.1, 51.9 ps    28 to 60 FAIL
+   flat func setup, SS / TT / FF         -0.5 / +212.7 /  >= 0     FAIL
+                                         +321.6 ps
+   flat func hold, SS / TT / FF          +21.2 / +13.0 /  >= 0     PASS
+                                         +4.2 ps
+   flat shift hold, SS / TT / FF         +20.8 / -4.9 /   >= 0     FAIL
+                                         -8.2 ps
+   top hold without link inputs,         +25.1 / +14.7 /  >= 0     PASS
+   SS / TT / FF (check-top-hold)         +8.1 ps
+   counter-read proof (check-ahb-hold)   proved, bad case \-       PASS
+                                         fails
+   scan chains failing, both levels      0                0        PASS
+   outline, four-state reset, latency    as above         \-       PASS
+   ===================================== ================ ======== ======

@@ -54,18 +54,19 @@ Models document.
                    violation among the first 256 is lost or   HREADYOUT low.                             256 entries and LOG_COUNT exact.
                    the verdict latency breaks.
    DR-8   medium   SRAM clock pins balanced with their launch The SRAM clock pins are clocked about      Partly met. make check-clocks-top on run
-                   flops leave every SRAM input about 28 ps   40 ps before their bank registers, inside  top-routed-5 reads SRAM leads of 27.0
-                   short of the macros' 50 ps hold at FF, and the 100 ps skew limit.                   to 65.2 ps at SS and from 9.6 ps at FF
-                   hold repair then costs 6 to 11% of the                                               (28 ps wanted); hold buffers take 3.53%
-                   top's area.                                                                          of the top's
-                                                                                                        area (signoff/pending, clock_tree).
+                   flops leave every SRAM input about 28 ps   40 ps before their bank registers, inside  top-eco-1 reads SRAM leads of 25.0 to
+                   short of the macros' 50 ps hold at FF,     the 100 ps skew limit.                     88.2 ps at SS and from 10.1 ps at FF
+                   and hold repair then costs 6 to 11% of                                                (28 to 60 ps wanted); hold buffers take
+                   the top's area.                                                                       4.51% of the top's area (signoff/pending,
+                                                                                                         clock_tree).
    R2-1   high     GRANT_S to host 1 and then GRANT_E to      The write buffer keeps its word after the  Model bank_planned fails and bank passes;
                    host 2 on one line, two or three cycles    write, and B2 forwards it whenever the     run directed (forward cases at root
                    apart in one bank. The second event reads  bank's previous event used the same word,  spacings 2 to 7) and run models (T1 to T5)
-                   the SRAM before the first one's write, and pending or not. Pending-E has its own     expect E_SHARED and both updates.
-                   the planned forward (only while the write  compare on its own word.
-                   is pending) never fires, so no violation
-                   is reported and an update is lost.
+                   the SRAM before the first one's write,     pending or not. Pending-E has its own      expect E_SHARED and both updates.
+                   and the planned forward (only while the    compare on its own word.
+                   write is pending) never fires, so no
+                   violation is reported and an update is
+                   lost.
    R2-2   high     Timestamps wrap after 2^40 ns. With plain  Every timestamp comparison in the          Run wrap: traffic that crosses 2^40,
                    compares, the first event after the wrap   partition, merge, late check and           checked and recorded, none late; pytest
                    is late and bypasses the directory, as     reference model uses the sign of the       cases of the reference model.

@@ -317,3 +317,54 @@ ahead of the merge leaves in shift and capture, and hold repair stalled. A
 chain of BUFx2 cells now sits in front of each partition's scan_clk pin, long
 enough that the pin leads the merge leaves under scan_clk by as much as its
 core_clk pin leads them under core_clk (flow/dirchk_top/cts_post.tcl).
+
+8 Repair and ECO
+================
+
+The flow repairs on estimates: placement estimates up to the tree, route
+guides at global routing. Extracted after routing, run top-routed-5 still
+missed setup by 46.3 ps in the merge leaves, the slew limit on 18 spine pins
+by up to 31 %, and hold by up to 38.7 ps on the straight scan links into the
+partitions, which run on M6 and M7 at about 12 ohm/um against the estimate's
+32 ohm/um. The flow therefore repairs with margins (flow/dirchk_top/config.mk
+and the flow SDC):
+
+.. table:: Repair margins of the top's flow
+
+   ============================== ========== =============================================
+   margin                         value      reason
+   ============================== ========== =============================================
+   SETUP_SLACK_MARGIN             40 ps      merge-leaf setup after extraction
+   SLEW_MARGIN, CAP_MARGIN        30 %, 20 % spine slew after extraction
+   HOLD_SLACK_MARGIN              10 ps      the step from SS and FF to TT
+   scan_in minimum input delay    -30 ps     50 ps below sign-off's 20 ps, for the
+                                             straight scan links
+   ============================== ========== =============================================
+
+Run release-1 then missed setup by 11.5 ps on one endpoint, shift hold by
+4.9 ps on four, and the slew limit on one pin. The stage top-eco repairs
+what is left on the routed database (flow/dirchk_top/eco.tcl):
+
+1. eco_extract.tcl extracts the routed database with the kit's rules in a
+   session of its own, since extraction drops the router's patches from the
+   database that it reads.
+2. eco.tcl reads the routed database, the flow SDC and that SPEF. Each
+   signal net with a pin over its slew limit gets one buffer: at its driver
+   when the driver's pin is over, or else halfway along the wire to each load
+   that is over. Setup is then repaired by sizing and threshold-voltage swaps
+   only (rebuffering needs global routes that the session does not hold, and
+   it stopped with a crash in a trial), and hold by hold buffers.
+3. Cells that existed before keep their places: they are locked while the
+   legalizer places the new and resized cells. Each net whose pins, masters
+   or places changed loses its wires, the global router routes those nets
+   incrementally, and the detailed router routes them and repairs what it
+   finds. Fill cells go back in.
+4. The result is the eco variant, on which the flow's final report, the GDS
+   and sign-off run.
+
+The resizer estimates the nets that it changes from placement until they are
+routed. In run top-eco-1 the slew step inserted one buffer and the hold
+repair reported 95 hold buffers and four resized cells; the stage's own count
+of the database gives 183 new cells and three with a new master, and the
+difference was not traced. 372 nets were rerouted, and the router ended with
+no violation.

@@ -19,7 +19,7 @@ on M7 straps over the whole block.
 
 The block is not signed off. The partition passes its own sign-off run, and
 the top's open items are listed in section 10. Every figure below names the
-run it comes from. Figures of run top-routed-5 are the latest. The mean
+run it comes from. Figures of run top-eco-1 are the latest. The mean
 arrivals and the worst view arcs of section 6 are still those of run
 top-routed-3, and have not been read on the later layout.
 
@@ -217,10 +217,10 @@ measured drops are given below.
    ========== ======== ================= ==================== ================================
    level      share    measured          run                  note
    ========== ======== ================= ==================== ================================
-   partition  1.0%     0.37% (2.61 mV)   port-signoff-6       workload power 8.58 mW
-   top        2.0%     2.86% (20 mV)     top-routed-5         over its share; estimate, SRAMs
-                                                              at the assumed power
-   block      3.0%     3.23%             sum of the two       over the limit
+   partition  1.0%     0.37% (2.61 mV)   port-release-1       workload power 8.58 mW
+   top        2.0%     0.80% (5.6 mV)    top-eco-1            estimate, SRAMs at the assumed
+                                                              power
+   block      3.0%     1.17%             sum of the two       within the limit
    ========== ======== ================= ==================== ================================
 
 The SRAMs are taken at 3 mW for each 256x128 macro and 1.5 mW for each
@@ -255,7 +255,8 @@ The insertion delays below are the clock tree paths of the Liberty views
 written by ``make handoff``, at the rising edge, as the least and the
 greatest arrival over the sinks. The top's views were written from the final
 database of run top-routed-5, and the partition's views from its final
-database of run port-routed.
+database of run port-routed. make handoff has not been run on the layout of
+run top-eco-1, so the top's figures below are not yet those of that layout.
 
 .. table:: Insertion delay from the views in ps
 
@@ -288,7 +289,7 @@ source latency, so the block is closed for rising edges of fab_clk that
 coincide with every second rising edge of core_clk at the pins. Inside the
 block fab_clk is delayed at its root so that it reaches the crossing
 registers close to core_clk. The flow aims at 30 ps, and make
-check-clocks-top reads 88.0 ps at SS on run top-routed-5, over the limit
+check-clocks-top reads 88.3 ps at SS on run top-eco-1, over the limit
 (section 10). The chip's tree must therefore deliver the two pins with
 aligned rising edges. An offset at the pins adds to the crossing paths in
 one direction and comes off them in the other. The two pins sit side by
@@ -506,28 +507,26 @@ characterize these before the figures that rest on them can be signed off.
 10 Open Items
 =============
 
-The partition passes its sign-off run (run port-signoff-6, SIGNOFF PASS). The
-top does not. Its open items stand in signoff/pending with their figures,
-which are those of run top-routed-5, as given below.
+The partition passes its release run (run port-release-1, SIGNOFF PASS with
+the release bars). The top does not: its whole run gives SIGNOFF OPEN (run
+top-eco-1). Its open items stand in signoff/pending with their figures, as
+given below.
 
 .. table:: Pending items of the top
 
    ================================ ===================================================================
    pending key                      figure and cause
    ================================ ===================================================================
-   dirchk_top:slack:hold/func/*     link inputs, -215 ps at SS, -157 ps at TT, -128 ps at FF, timed
-                                    from the pin edge (section 6.3), a fault of the command; without
-                                    them -15.6 / -9.5 / -11.7 ps on scan inputs to the partitions
-   dirchk_top:slack:hold/shift/*    scan inputs to the partitions, -38.7 ps at SS
-   dirchk_top:slack:setup/func/SS   -46.3 ps on 165 endpoints in the merge leaves
-   dirchk_top:electrical            slew over 320 ps on 18 pins at SS inside the spine, worst 420 ps
-   dirchk_top:ir                    VDD drop 2.86% against 2%, rows between the partitions fed from
-                                    their ends
-   dirchk_top:clocks:slew/*/TT      one register clock pin at 120.6 ps against 60 ps
-   clock_tree                       core_clk skew 111.6 ps at SS against 100 ps; fab_clk against
-                                    core_clk 88.0 ps against 30 ps; SRAM leads 27.0 to 65.2 ps
-   flat_timing                      func setup -46.3 ps at SS; shift hold -7.2 ps at TT and -9.0 ps at
-                                    FF; the clock figures of clock_tree
+   dirchk_top:slack:hold/func/*     link inputs, -215.3 ps at SS, -156.9 ps at TT, -128.1 ps at FF,
+                                    timed from the pin edge (section 6.3), a fault of the command;
+                                    without them +25.1 / +14.7 / +8.1 ps
+   dirchk_top:clocks:slew/\*/TT     two register clock pins of bank 3 at 82.7 ps against 60 ps, on
+                                    two long leaf nets of the bank's gated buffer tree
+   clock_tree                       core_clk skew 123.1 ps at SS against 100 ps; fab_clk against
+                                    core_clk 88.3 ps against 30 ps; SRAM leads 25.0 to 88.2 ps at SS
+                                    and from 10.1 ps at FF
+   flat_timing                      func setup -0.5 ps at SS; shift hold -4.9 ps at TT and -8.2 ps at
+                                    FF, one endpoint each; the clock figures of clock_tree
    ================================ ===================================================================
 
 Besides these, the following have not been checked on the handed-off

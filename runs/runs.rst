@@ -28,12 +28,16 @@ before global routing.
    top-routed-4           7c9769c    top       GDS, timing   -30.0   -927    -215        0          0         4,286 (cells)
    port-signoff-6         0899f4b    partition PASS          +13.6   0       +2.8 shift  0          0         4,985 (cells)
    top-routed-5           b29d96b    top       GDS, sign-off -46.3   -1,263  -215        0          0         4,103 (cells)
+   port-release-1         c4a3072    partition PASS, release +13.6   0       +2.8 shift  0          0         4,985 (cells)
+   release-1              c4a3072    top       GDS, sign-off -11.5   -11.5   -215        0          0         4,157 (cells)
+   top-eco-1              f43775e    top       ECO, sign-off +5.0    0       -215        0          0         4,170 (cells)
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
 extracted parasitics; shift-mode output hold misses by 33.4 ps at FF. The
 top's setup is the sign-off command's at SS, its TNS the flow's final report,
-and its hold the link inputs' miss at SS (a tool row). Run handoff-1 wrote
+and its hold the link inputs' miss at SS (a tool row); from run release-1 on,
+the top's TNS is the sign-off command's too. Run handoff-1 wrote
 the hand-off views of the final databases and measured nothing of the
 layout. Each run has its record in this folder, named by its date and run.
 
@@ -50,4 +54,5 @@ environment) is given below.
    1459bd8    13.7 min        9 passed, 0 failed
    771feba    13.0 min        10 passed, 0 failed
    c80a9a1    14.3 min        10 passed, 0 failed
+   57fecc8    13.5 min        10 passed, 0 failed
    ========== =============== ==========================================

@@ -10,30 +10,33 @@ window in eight 256x128 SRAMs, holds pending exclusive requests in four
 the east edge with its verdict, one per core cycle. An AHB-Lite slave on
 `fab_clk` sets the window and reads the log and the counters.
 
-![Top level after routing](runs/images/dirchk_top_routed5_small.png)
+![Top level after routing](runs/images/dirchk_top_eco1_small.png)
 
-The picture shows the routed top (run top-routed-5) with power, signal wires
+The picture shows the routed top (run top-eco-1) with power, signal wires
 and fill hidden: the eight partitions stacked on the west edge, SRAM column
 A (directory s0 and pending-E) and column B (directory s1 and the log) on
 either side of the spine, the spine's cells and the clock nets.
 
 ## Status
 
-The design is **not signed off** as a whole. The port partition signs off:
-its whole sign-off run gives SIGNOFF PASS (run port-signoff-6, commit
-0899f4b, the same figures as run port-signoff-5). The top is routed to GDS
-at full size (run top-routed-5, flow at commit b29d96b) and its whole
-sign-off run gives SIGNOFF OPEN: 25 checks pass, and slack, ir, clocks and
-electrical stay open. Every miss stands in `signoff/pending` with its figure
-and cause, and the runs are recorded in `runs/`. Release 1.0 has not been made.
+The design is **not signed off** as a whole, and release 1.0 has not been
+made. The port partition signs off: its release run gives SIGNOFF PASS with
+the release bars (run port-release-1, `signoff run --release` at commit
+c4a3072, 28 checks). The top is laid out at full size and its whole sign-off
+run gives SIGNOFF OPEN (run top-eco-1, commit f43775e): 27 checks pass, and
+two stay open, each with its row in `signoff/pending`:
 
-Closed in this round: the fab_clk to core_clk setup miss (a multicycle path
-with a formal proof, `make check-ahb-hold`), the AHB inputs' shift hold, the
-hold-buffer share (12.1 % to 3.53 %), the partition scan links' slew and
-the sign-off record. Open: setup in the merge leaves (-46.3 ps at SS),
-scan-input hold, slew inside the spine, the IR drop of the new rows between
-partitions (2.86 %), one clock pin's slew, and the core_clk skew, SRAM lead
-and fab_clk match after routing (runs/2026-12-23_top_closure.rst).
+* slack: the link inputs' functional hold, a tool row (below);
+* clocks: two register clock pins of bank 3 at 82.7 ps of clock slew at TT,
+  against 60 ps.
+
+The project's own checks on that layout pass except the clock-tree figures
+(core_clk skew 123.1 ps at SS against 100 ps, fab_clk against core_clk
+88.3 ps against 30 ps, SRAM leads outside 28 to 60 ps) and flat timing
+(setup -0.5 ps at SS on one endpoint, shift hold -4.9 ps at TT and -8.2 ps
+at FF on one endpoint each). Closed since run top-routed-5: setup, slew, the
+IR drop (2.86 % to 0.80 %), shift hold and the top's functional hold without
+the link inputs (runs/2026-12-24_release.rst).
 
 The RTL was frozen at commit 95a63b4. One change came after the freeze, in
 commit cab4c3e, for the sign-off rtl check of the routed top: the merge's
@@ -44,18 +47,17 @@ failing test, named in its commit.
 
 One item of the top's sign-off is open for a fault of the command: its port
 budgets count from the mean clock arrival of the top's own registers, and the
-link inputs have none at the top, since they feed the partitions directly.
-The top's link inputs are then timed from the port edge against each
-partition view's own link-tree insertion (-215 ps at SS, -157 ps at TT,
--128 ps at FF). Two checks of the project stand in. The flat timing check
-(`make check-flat-timing`) times the link inputs with their 400 ps and 20 ps
-budgets from the mean arrival at the partitions' link registers, and passes
-functional hold on run top-routed-5 (+7.4, +7.4 and +2.8 ps at SS, TT and
-FF). `make check-top-hold` reads the sign-off run's own endpoint slacks and
-gives the worst functional hold of the top without the link inputs. On run
-top-routed-5 that is -15.6 ps at SS, -9.5 ps at TT and -11.7 ps at FF, on
-scan inputs to the partitions, so the row does not hold for every other
-endpoint yet, and the pending row says so.
+link clocks reach none at the top, since the link inputs feed the
+partitions directly. The top's link inputs are then timed from the port edge
+against each partition view's own link-tree insertion (-215.3 ps at SS,
+-156.9 ps at TT, -128.1 ps at FF). Two checks of the project stand in. The
+flat timing check (`make check-flat-timing`) times the link inputs with
+their 400 ps and 20 ps budgets from the mean arrival at the partitions' link
+registers, and passes functional hold on run top-eco-1 (+21.2, +13.0 and
++4.2 ps at SS, TT and FF). `make check-top-hold` reads the sign-off run's own
+endpoint slacks and gives the worst functional hold of the top without the
+link inputs: +25.1 ps at SS, +14.7 ps at TT and +8.1 ps at FF on run
+top-eco-1, so every other endpoint passes.
 
 ## Targets and results
 
@@ -66,30 +68,35 @@ are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition timing, func | slack not negative | setup +13.6 ps (SS), hold +4.2 ps (FF), +9.6 ps (TT) | sign-off, port-signoff-6 |
-| partition timing, shift | slack not negative | setup +484 ps, hold +2.8 ps (FF) | sign-off, port-signoff-6 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | port-signoff-6 |
-| top timing, func | slack not negative | setup -46.3 ps (SS, merge leaf); hold without link inputs -15.6 / -9.5 / -11.7 ps (SS / TT / FF); link inputs -215 ps (SS, a tool row), -157 ps (TT) | sign-off, top-routed-5 |
-| top timing, shift | slack not negative | setup met, hold -38.7 ps (SS, scan inputs) | sign-off, top-routed-5 |
-| flat timing, func | slack not negative | setup -46.3 ps (SS); hold +7.4 ps (SS), +7.4 ps (TT), +2.8 ps (FF) | make check-flat-timing, top-routed-5 |
-| top core_clk tree | 600 ps, 100 ps skew | 549.8 ps, 111.6 ps skew at SS (99.7 ps at FF) | make check-clocks-top, top-routed-5 |
-| hold buffers | under 8% / 10% of cell area | 1.91% partition, 3.53% top (1,984 buffers) | make check-hold-share, top-routed-5 |
-| sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload |
-| partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 | make check-latency |
-| merge choice to east pin | constant, at most 8 core cycles | 6, one value | make check-latency |
-| partition cells | about 24,000 | 24,438 synthesized, 27,164 placed | sign-off, port-signoff-6 |
-| partition utilization | 58% | 63.2% after tree and repair | sign-off, port-signoff-6 |
-| partition outline | about 3:1 | 158.436 x 52.920 um (2.99:1), 8,384 um2 | port-routed |
-| top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | top-routed-5 |
-| SLVT cells | at most 28% | 9.95% partition, 11.43% top | make check-vt-share, top-routed-5 |
-| scan chains | at most 1,000 flops, every chain flushes | 912 to 913 (lnk_clk), 851 (core_clk); 9 and 79 chains flush | make check-scan-shift, top-routed-5 |
-| lnk_clk tree, partition | 350 ps, 80 ps skew | 314 ps, 28.5 ps at SS | make check-clocks-port |
-| core_clk tree, partition | about 150 ps, 80 ps skew | 196 ps, 12.2 ps at SS | make check-clocks-port |
-| static IR drop, partition | 1.0% per rail | 0.37% | sign-off, port-signoff-6 |
-| static IR drop, top | 2.0% per rail | 2.86% VDD (estimate: SRAM power as the specification assumes it) | sign-off, top-routed-5 |
-| mutants, top draw | 85% / 70% | sign-off mutants check passes | sign-off, top-routed-5 |
-| mutants, partition draw | 85% / 70% | 28 of 30, 19 of 20 | sign-off, port-signoff-6 |
-| coverage | 90% lines and branches | sign-off coverage check passes | sign-off, top-routed-5 |
+| partition timing, func | slack not negative | setup +13.6 ps (SS), hold +4.2 ps (FF), +9.6 ps (TT) | sign-off, port-release-1 |
+| partition timing, shift | slack not negative | setup +484 ps, hold +2.8 ps (FF) | sign-off, port-release-1 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 28 checks | port-release-1 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass; open slack (tool row) and clocks | top-eco-1 |
+| top timing, func | slack not negative | setup +5.0 ps (SS), +212.7 ps (TT); hold without link inputs +25.1 / +14.7 / +8.1 ps (SS / TT / FF); link inputs -215.3 ps (SS, a tool row), -156.9 ps (TT) | sign-off and make check-top-hold, top-eco-1 |
+| top timing, shift | slack not negative | setup +587.5 ps (SS), hold +25.1 / +14.7 / +8.1 ps (SS / TT / FF) | sign-off, top-eco-1 |
+| flat timing, func | slack not negative | setup -0.5 ps (SS, one endpoint); hold +21.2 ps (SS), +13.0 ps (TT), +4.2 ps (FF) | make check-flat-timing, top-eco-1 |
+| flat timing, shift | slack not negative | hold +20.8 ps (SS), -4.9 ps (TT), -8.2 ps (FF), one endpoint each | make check-flat-timing, top-eco-1 |
+| top core_clk tree | 600 ps, 100 ps skew | 537.5 ps, 123.1 ps skew at SS (342.6 ps, 95.4 ps at FF) | make check-clocks-top, top-eco-1 |
+| fab_clk against core_clk | 30 ps | 88.3 ps (SS), 50.8 ps (FF) | make check-clocks-top, top-eco-1 |
+| clock slew, top | 60 ps at TT | 82.7 ps on two bank-3 register pins | sign-off, top-eco-1 |
+| hold buffers | under 8% / 10% of cell area | 1.91% partition (1,308), 4.51% top (2,578, 187.9 um2) | make check-hold-share, top-eco-1 |
+| sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload, sign-off top-eco-1 |
+| partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 | make check-latency, top-eco-1 |
+| merge choice to east pin | constant, at most 8 core cycles | 6, one value | make check-latency, top-eco-1 |
+| partition cells | about 24,000 | 24,438 synthesized, 27,164 placed | sign-off, port-release-1 |
+| top cells | about 16,000 | 24,532 synthesized, 31,117 placed; 206,433 over both levels | sign-off, top-eco-1 |
+| partition utilization | 58% | 63.2% after tree and repair | sign-off, port-release-1 |
+| partition outline | about 3:1 | 158.436 x 52.920 um (2.99:1), 8,384 um2 | port-release-1 |
+| top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | top-eco-1 |
+| SLVT cells | at most 28% | 9.95% partition, 11.69% top | make check-vt-share, top-eco-1 |
+| scan chains | at most 1,000 flops, every chain flushes | 912 to 913 (lnk_clk), 851 (core_clk); 9 and 79 chains flush | make check-scan-shift, top-eco-1 |
+| lnk_clk tree, partition | 350 ps, 80 ps skew | 314 ps, 28.5 ps at SS | make check-clocks-port, top-eco-1 |
+| core_clk tree, partition | about 150 ps, 80 ps skew | 196 ps, 12.2 ps at SS | make check-clocks-port, top-eco-1 |
+| static IR drop, partition | 1.0% per rail | 0.37% | sign-off, port-release-1 |
+| static IR drop, top | 2.0% per rail | 0.80% VDD (estimate: SRAM power as the specification assumes it) | sign-off, top-eco-1 |
+| mutants, top draw | 85% / 70% | 86.7% / 100% | sign-off, top-eco-1 |
+| mutants, partition draw | 85% / 70% | 28 of 30, 19 of 20 | sign-off, port-release-1 |
+| coverage | 90% lines and branches | 99.6% lines, 99.0% branches (top) | sign-off, top-eco-1 |
 
 ## Using it
 
@@ -113,7 +120,8 @@ runs write their figures to runs/signoff.csv (`--record`). The release run is
 the partition, the level with no open row, against its recorded figures. It takes several
 hours. Other targets are `make model` (Murphi
 protocol models, outside CI, needs the Debian package rumur), the stage
-targets port-place to port-gds and top-synth to top-gds, port-image and
+targets port-place to port-gds and top-synth to top-gds (top-eco, the ECO on
+the routed database, lies between top-route and top-final), port-image and
 top-image.
 
 `make handoff` collects the views that chip integration receives, for each
