@@ -55,4 +55,5 @@ environment) is given below.
    771feba    13.0 min        10 passed, 0 failed
    c80a9a1    14.3 min        10 passed, 0 failed
    57fecc8    13.5 min        10 passed, 0 failed
+   103d2b3    12.2 min        10 passed, 0 failed
    ========== =============== ==========================================
