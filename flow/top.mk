@@ -109,17 +109,27 @@ top-route: top-cts
 
 # Slew, setup and hold repaired on the extracted routed database; only the
 # nets whose pins change are routed again. Extraction runs in a session of
-# its own. The run target of the flow does not pass on a failure, so the
-# stage checks for its result.
-TOP_ECO_RUN       = $(TOP_ORFS) run ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_RESULTS)/5_route.sdc \
-                      ECO_SPEF=$(TOP_ECO_RESULTS)/5_route_in.spef ECO_RESULTS=$(TOP_ECO_RESULTS)
+# its own. The first pass also balances the clock tree (eco_clock.tcl) and
+# reroutes some 1,800 nets, whose routes then differ from the estimates that
+# it repaired on, so a second pass repairs again on the first pass's own
+# extraction, without the clock step. The run target of the flow does not
+# pass on a failure, so the stage checks for each result.
+TOP_ECO_PASS1     := $(TOP_ECO_RESULTS)/pass1
+TOP_ECO_RUN1      = $(TOP_ORFS) run ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_RESULTS)/5_route.sdc \
+                      ECO_SPEF=$(TOP_ECO_PASS1)/5_route_in.spef ECO_RESULTS=$(TOP_ECO_PASS1)
+TOP_ECO_RUN2      = $(TOP_ORFS) run ECO_ODB=$(TOP_ECO_PASS1)/5_route.odb ECO_SDC=$(TOP_ECO_PASS1)/5_route.sdc \
+                      ECO_SPEF=$(TOP_ECO_RESULTS)/5_route_in.spef ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_CLOCK=0
 
 top-eco: top-route
 	@$(TOP_STAGE) $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_route.odb $(TOP_STAMPS)/route $(TOP_ECO_IN) \
-	  -- 'rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && \
-	      $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  -- 'rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_PASS1) && \
+	      $(TOP_ECO_RUN1) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	      test -s $(TOP_ECO_PASS1)/5_route_in.spef && \
+	      $(TOP_ECO_RUN1) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco && \
+	      test -f $(TOP_ECO_PASS1)/5_route.odb && \
+	      $(TOP_ECO_RUN2) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract && \
 	      test -s $(TOP_ECO_RESULTS)/5_route_in.spef && \
-	      $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco && \
+	      $(TOP_ECO_RUN2) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_repair && \
 	      test -f $(TOP_ECO_RESULTS)/5_route.odb'
 
 top-final: top-eco

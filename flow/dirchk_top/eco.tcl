@@ -14,7 +14,8 @@
 # (its parasitics, from eco_extract.tcl in a session of its own, because
 # extraction drops the router's patches from the session's database).
 # Settings: ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), and for the clock
-# step in eco_clock.tcl ECO_CLOCK_SLEW (ps at the slow corner), ECO_CLOCK_STEP
+# step in eco_clock.tcl ECO_CLOCK (0 to leave it out), ECO_CLOCK_SLEW (ps at
+# the slow corner), ECO_CLOCK_STEP
 # (the delay in ps that one tree buffer is taken to add) and ECO_SRAM_LEAD
 # (ps by which an SRAM's clock pin leads its bank's registers).
 # Outputs: ECO_RESULTS/5_route.odb and 5_route.sdc.
@@ -194,12 +195,15 @@ log_cmd global_route -start_incremental
 # Clock slew and core_clk balance on the extracted arrivals first, since
 # they move every register's timing. A clock pin over the slew limit at the
 # slow corner splits its net; sign-off's limit holds at the typical one.
-source [file join [file dirname [info script]] eco_clock.tcl]
-set clock_slew [expr { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] ? $::env(ECO_CLOCK_SLEW) : 60 }]
-set clock_step [expr { [env_var_exists_and_non_empty ECO_CLOCK_STEP] ? $::env(ECO_CLOCK_STEP) : 22 }]
-set sram_lead [expr { [env_var_exists_and_non_empty ECO_SRAM_LEAD] ? $::env(ECO_SRAM_LEAD) : 42 }]
-eco_clock_balance $::env(ECO_SPEF) $clock_slew $clock_step $sram_lead
-eco_report "after clock balance"
+# ECO_CLOCK = 0 leaves the clock step out (the stage's second pass).
+if { ![env_var_exists_and_non_empty ECO_CLOCK] || $::env(ECO_CLOCK) != 0 } {
+  source [file join [file dirname [info script]] eco_clock.tcl]
+  set clock_slew [expr { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] ? $::env(ECO_CLOCK_SLEW) : 60 }]
+  set clock_step [expr { [env_var_exists_and_non_empty ECO_CLOCK_STEP] ? $::env(ECO_CLOCK_STEP) : 22 }]
+  set sram_lead [expr { [env_var_exists_and_non_empty ECO_SRAM_LEAD] ? $::env(ECO_SRAM_LEAD) : 50 }]
+  eco_clock_balance $::env(ECO_SPEF) $clock_slew $clock_step $sram_lead
+  eco_report "after clock balance"
+}
 
 # Slew and capacitance first, then setup, then hold, as the flow orders
 # them. The margins cover the step from the slow and fast corners that the
