@@ -39,7 +39,7 @@ TOP_FLOOR_IN     := $(TOP_SDC_IN) $(TOP_DESIGN)/regions.tcl $(TOP_DESIGN)/outlin
                     $(TOP_DESIGN)/pdn.tcl flow/common/tapcell.tcl
 TOP_PLACE_IN     := $(TOP_DESIGN)/place_resize.tcl flow/common/scan_stitch.tcl \
                     flow/common/place_repair.tcl flow/common/clock_roots.tcl
-TOP_CTS_IN       := $(TOP_SDC_IN) $(TOP_DESIGN)/cts_pre.tcl $(TOP_DESIGN)/cts_post.tcl $(TOP_DESIGN)/clock_arrival.tcl \
+TOP_CTS_IN       := $(TOP_SDC_IN) $(TOP_DESIGN)/cts_pre.tcl $(TOP_DESIGN)/cts_post.tcl \
                     flow/common/pre_cts.tcl flow/common/post_cts.tcl
 TOP_ROUTE_IN     := $(TOP_DESIGN)/config.mk
 TOP_ECO_IN       := $(TOP_DESIGN)/eco.tcl $(TOP_DESIGN)/eco_clock.tcl $(TOP_DESIGN)/clock_arrival.tcl $(TOP_DESIGN)/eco_extract.tcl

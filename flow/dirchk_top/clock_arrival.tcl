@@ -1,6 +1,10 @@
 # ============================================================================
-# clock_arrival.tcl        Clock arrival at a pin, for the tree and ECO stages
+# clock_arrival.tcl        Clock arrival at a pin, for the ECO stage
 # ============================================================================
+
+# cts_post.tcl holds the same procedure. It keeps its own copy until the tree
+# stage next changes, since any edit to it rebuilds the tree and the routing
+# that the ECO stage starts from.
 
 # Latest arrival of a clock's rising edge at a pin, in ps, counted from the
 # edge at its source. The arrivals are valid once the clocks are propagated.
