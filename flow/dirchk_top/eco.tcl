@@ -191,6 +191,11 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 log_cmd global_route -start_incremental
+# On a database that an ECO pass wrote, the resizer stopped with EST-0104
+# (inconsistent parasitics state) unless the estimates and the extracted
+# parasitics are read again once the incremental router has started.
+log_cmd estimate_parasitics -placement
+log_cmd read_spef $::env(ECO_SPEF)
 
 # Clock slew and core_clk balance on the extracted arrivals first, since
 # they move every register's timing. A clock pin over the slew limit at the
