@@ -368,3 +368,90 @@ repair reported 95 hold buffers and four resized cells; the stage's own count
 of the database gives 183 new cells and three with a new master, and the
 difference was not traced. 372 nets were rerouted, and the router ended with
 no violation.
+
+8.1 Clock balance on the routed tree
+------------------------------------
+
+The tree stage balances on placement estimates (section 7), and the routed
+tree does not follow them. Extracted, run top-eco-1 reached the top's
+registers over core_clk from 457.5 to 537.5 ps at SS: the registers beside
+the partitions first, the north strip (u_log_control, u_ahb_core) last. The
+SRAM pins came at 414 to 471 ps and the partitions' registers at 462 to
+496 ps, so core_clk spread over 123.1 ps, fab_clk missed core_clk by
+88.3 ps at the crossing, and two leaf nets of bank 3's gated tree, each with
+registers spread over up to 128 um, gave 82.7 ps of clock slew at TT.
+
+The ECO stage's first pass therefore starts with a clock step on the
+extracted arrivals (flow/dirchk_top/eco_clock.tcl):
+
+1. A leaf net with a register clock pin over 60 ps of slew at the slow
+   corner is split in two halves by distance from its buffer, and each half
+   gets a BUFx12 at its centre, so that both halves pass one more stage.
+2. Every core_clk sink gets a target: the latest mean arrival of one leaf
+   net's registers for a register, less the view's insertion for a
+   partition's core_clk pin, and less 50 ps for an SRAM's clock pin, the
+   planned lead. The tree is read from the sinks up through buffers and
+   clock gates. In rounds, the highest tree buffer whose whole subtree is at
+   least 13 ps early gets a BUFx12 after it, and so does each partition pin
+   that is still early (a BUFx4 in front of it); each round measures again.
+   One buffer then serves a whole branch.
+3. Each partition's scan_clk pin gets BUFx4 cells until it is as much later
+   as its core_clk pin became, which keeps the shift-mode relation that
+   cts_post.tcl set.
+
+A net whose pins change keeps no valid extracted parasitics, so the step
+judges its edits on placement estimates of every net, before and after: a
+sink's arrival is its extracted arrival plus the change of its estimated
+arrival. Once done, it reads the extracted parasitics again for every net
+that kept its pins, and the changed nets keep their estimates until they are
+routed. The repairs follow as before, then legalization and routing.
+
+The first pass reroutes some 1,700 nets, and their routes differ from the
+estimates that it repaired on: the one-pass trial top-eco-2 ended with setup
+at -9.1 ps at SS on one merge-leaf endpoint and shift hold at -7.5 ps at FF
+on 37 SRAM write-data inputs. A second pass therefore extracts the first
+pass's result and repairs slew, setup and hold again, without the clock
+step. On a database that an ECO pass wrote, the resizer stopped with
+EST-0104 (inconsistent parasitics state) until the estimates and the
+extracted parasitics were read again after the incremental router started,
+so both passes read them again there. In run top-eco-3 the first pass added
+188 core_clk and 24 scan_clk buffers, 832 cells in all, and rerouted 1,637
+nets; the second added 384 cells, nearly all hold buffers, and rerouted 772
+nets; the router ended each pass with no violation. The stage's own report
+of setup at SS went from -8.9 ps on the first pass's extraction to +5.5 ps
+after the second, and sign-off reads +5.5 ps.
+
+.. table:: The clock step in runs top-eco-2 and top-eco-3 (make check-clocks-top)
+
+   ============================== ================ ================ ================
+   figure                         top-eco-1        top-eco-2        top-eco-3
+   ============================== ================ ================ ================
+   core_clk skew, SS / FF         123.1 / 95.4 ps  63.3 / 62.1 ps   69.9 / 61.8 ps
+   core_clk insertion, SS         537.5 ps         562.9 ps         562.3 ps
+   fab_clk against core_clk, SS   88.3 ps          22.8 ps          42.4 ps
+   SRAM leads, SS                 25.0 to 88.2 ps  32.9 to 48.9 ps  38.8 to 56.1 ps
+   SRAM leads, FF                 10.1 to 51.9 ps  12.7 to 41.9 ps  17.5 to 41.8 ps
+   flat core_clk skew, SS         123.1 ps         71.0 ps          78.4 ps
+   clock slew at TT (sign-off)    82.7 ps          not measured     under 60 ps
+   ============================== ================ ================ ================
+
+Trial top-eco-2 placed the SRAM pins 42 ps before the registers' target at
+SS, and their lead at FF came 5 to 21 ps smaller than at SS, so the target is
+now 50 ps (run top-eco-3, two passes). The clock slew row of the top's
+sign-off closed with the split of bank 3's leaf net. Three misses of the project's own
+clock checks remain on run top-eco-3:
+
+* fab_clk against core_clk, 42.4 ps at SS, is the AHB address registers
+  into the log SRAM, whose clock pin leads the registers' target by the SRAM
+  lead like the banks' SRAMs; fab_clk and core_clk registers cross within
+  21.4 ps. The log SRAM needs a lead of its own, under 30 ps less the
+  registers' spread.
+* The lead is set at the slow corner. At FF it comes 19 to 30 ps smaller in
+  banks 0 to 2 (17.5 to 29.6 ps) and 5 to 8 ps smaller in bank 3, whose
+  registers sit on longer wires. A target at both corners needs the fast
+  corner's arrivals in the clock step.
+* The partitions' core_clk pins are delayed in steps of a BUFx4, about 25 ps,
+  and spread from 345.0 to 376.1 ps at SS. The flat timing check then finds
+  the event path from one partition's head register through the merge to
+  another partition's read pointer 18.5 ps short at SS, while the top's
+  sign-off, which reads the partitions through their views, passes it.
