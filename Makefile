@@ -33,7 +33,10 @@ ci:
 # Both levels to GDS, the partition's views, the whole sign-off run of each
 # level, then the project's own checks. The partition's sign-off run needs
 # nothing from the top, so it runs beside the top's flow, its output in
-# build/signoff_dirchk_port.log. Every step runs even after a miss, and any
+# build/signoff_dirchk_port.log. The top's run starts once the partition's
+# has ended, since its check levels reads the partition's report: in run
+# release-2 the top's stages were already built, both runs started at once,
+# and levels found no report. Every step runs even after a miss, and any
 # miss fails the target.
 # The runs write their figures to runs/signoff.csv (--record). The release
 # run gives a level with no open row --release in place of --record, since
@@ -50,10 +53,11 @@ signoff:
 	$(MAKE) --no-print-directory top-port-views || exit 1; \
 	$(SIGNOFF) run signoff/dirchk_port.toml -j $(PORT_SIGNOFF_JOBS) $(PORT_SIGNOFF_ARGS) > $(BUILD)/signoff_dirchk_port.log 2>&1 & \
 	port=$$!; \
-	$(MAKE) --no-print-directory top-gds || status=1; \
-	if [ $$status = 0 ]; then $(SIGNOFF) run signoff/dirchk_top.toml -j $(SIGNOFF_JOBS) $(TOP_SIGNOFF_ARGS) || status=1; fi; \
+	built=0; \
+	$(MAKE) --no-print-directory top-gds || { built=1; status=1; }; \
 	wait $$port || status=1; \
 	tail -n 5 $(BUILD)/signoff_dirchk_port.log; \
+	if [ $$built = 0 ]; then $(SIGNOFF) run signoff/dirchk_top.toml -j $(SIGNOFF_JOBS) $(TOP_SIGNOFF_ARGS) || status=1; fi; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

@@ -654,3 +654,45 @@ nothing of the top. The results on run top-eco-1 are given below.
    scan chains failing, both levels      0                0        PASS
    outline, four-state reset, latency    as above         \-       PASS
    ===================================== ================ ======== ======
+
+11.4 Run top-eco-3
+------------------
+
+The checks were run as ``make -k checks TOP_SIGNOFF_RUN=build/signoff_eco3``
+at commit 04c72b9 on the final views of run top-eco-3, the ECO stage with
+the clock step and two passes (Top Floorplan, section 8.1). check-top-hold
+read the timing tables of that layout's sign-off run of the slack, clocks
+and electrical checks (build/signoff_eco3). The results are given below.
+
+.. table:: Results on run top-eco-3
+
+   ===================================== ================ ======== ======
+   figure                                measured         limit    result
+   ===================================== ================ ======== ======
+   hold-buffer share, top                5.79 %           < 10 %   PASS
+   SLVT share, top                       11.33 %          <= 28 %  PASS
+   core_clk insertion, top, SS / FF      562.3 / 360.1 ps <= 600   PASS
+   core_clk skew, top, SS / FF           69.9 / 61.8 ps   <= 100   PASS
+   fab_clk against core_clk, SS / FF     42.4 / 25.3 ps   <= 30    FAIL
+   SRAM lead, SS (least, most)           38.8, 56.1 ps    28 to 60 PASS
+   SRAM lead, FF (least, most)           17.5, 41.8 ps    28 to 60 FAIL
+   flat func setup, SS / TT / FF         -18.5 / +216.8 / >= 0     FAIL
+                                         +326.0 ps
+   flat func hold, SS / TT / FF          +21.2 / +13.0 /  >= 0     PASS
+                                         +3.6 ps
+   flat shift hold, SS / TT / FF         +7.2 / +5.1 /    >= 0     FAIL
+                                         -7.0 ps
+   flat core_clk skew, SS / TT / FF      78.4 / 60.9 /    <= 100   PASS
+                                         61.8 ps
+   top hold without link inputs,         +25.3 / +14.1 /  >= 0     PASS
+   SS / TT / FF (check-top-hold)         +7.1 ps
+   counter-read proof (check-ahb-hold)   proved, bad case \-       PASS
+                                         fails
+   scan chains failing, both levels      0                0        PASS
+   outline, four-state reset, latency    as above         \-       PASS
+   ===================================== ================ ======== ======
+
+The fab_clk figure at SS is the AHB address registers into the log SRAM,
+whose clock pin leads by the SRAM lead; registers of the two domains cross
+within 21.4 ps. The flat setup miss is the event path from u_port5's head
+register through the merge to u_port4's read pointer.

@@ -19,7 +19,7 @@ on M7 straps over the whole block.
 
 The block is not signed off. The partition passes its own sign-off run, and
 the top's open items are listed in section 10. Every figure below names the
-run it comes from. Figures of run top-eco-1 are the latest. The mean
+run it comes from. Figures of runs release-2 and top-eco-3, the same layout, are the latest. The mean
 arrivals and the worst view arcs of section 6 are still those of run
 top-routed-3, and have not been read on the later layout.
 
@@ -217,10 +217,10 @@ measured drops are given below.
    ========== ======== ================= ==================== ================================
    level      share    measured          run                  note
    ========== ======== ================= ==================== ================================
-   partition  1.0%     0.37% (2.61 mV)   port-release-1       workload power 8.58 mW
-   top        2.0%     0.80% (5.6 mV)    top-eco-1            estimate, SRAMs at the assumed
+   partition  1.0%     0.37% (2.61 mV)   release-2            workload power 8.58 mW
+   top        2.0%     0.84% (5.9 mV)    release-2            estimate, SRAMs at the assumed
                                                               power
-   block      3.0%     1.17%             sum of the two       within the limit
+   block      3.0%     1.21%             sum of the two       within the limit
    ========== ======== ================= ==================== ================================
 
 The SRAMs are taken at 3 mW for each 256x128 macro and 1.5 mW for each
@@ -254,26 +254,28 @@ rising edge.
 The insertion delays below are the clock tree paths of the Liberty views
 written by ``make handoff``, at the rising edge, as the least and the
 greatest arrival over the sinks. The top's views were written from the final
-database of run top-routed-5, and the partition's views from its final
-database of run port-routed. make handoff has not been run on the layout of
-run top-eco-1, so the top's figures below are not yet those of that layout.
+database of run top-eco-3 (run handoff-2), and the partition's views are
+those that the top is built on, from its final database of run port-routed.
 
 .. table:: Insertion delay from the views in ps
 
    ============ ========== ================ ================ ================
    level        clock      SS               TT               FF
    ============ ========== ================ ================ ================
-   dirchk_top   core_clk   428.5 to 555.1   318.9 to 433.0   255.6 to 363.9
-   dirchk_top   fab_clk    520.6 to 541.2   392.3 to 408.3   316.5 to 330.6
-   dirchk_top   scan_clk   592.9 to 659.9   439.9 to 502.2   350.2 to 411.3
+   dirchk_top   core_clk   376.7 to 481.8   363.9 to 435.7   292.9 to 363.2
+   dirchk_top   fab_clk    522.7 to 544.6   393.7 to 411.1   317.8 to 333.2
+   dirchk_top   scan_clk   651.5 to 708.0   485.7 to 542.9   388.8 to 444.9
    dirchk_top   lnk_clkN   none             none             none
    dirchk_port  lnk_clk    275.4 to 316.0   200.6 to 232.4   158.9 to 185.6
    dirchk_port  core_clk   174.0 to 197.0   127.3 to 144.9   100.6 to 116.5
    dirchk_port  scan_clk   241.6 to 385.8   179.1 to 286.0   143.0 to 229.6
    ============ ========== ================ ================ ================
 
-The top's view reports scan_clk with its least insertion above its greatest
-at every corner, and the table gives the two values in order of size. The top
+The top's view reports scan_clk at every corner, and core_clk at SS, with
+its least insertion above its greatest, and the table gives the two values
+in order of size. The project's clock check reads the top's own core_clk
+sinks at 492.4 to 562.3 ps at SS and 298.3 to 360.1 ps at FF on the same
+layout (make check-clocks-top, run top-eco-3), the SRAM pins first. The top
 has no register of its own on a link clock, so its view gives lnk_clkN no
 tree (0.04 ps). The partitions' link trees, 275 to 316 ps at SS, lie inside
 the setup and hold arcs of the link inputs instead (section 6.3). A chip
@@ -288,9 +290,10 @@ them is timed in both directions. The constraints give both clocks zero
 source latency, so the block is closed for rising edges of fab_clk that
 coincide with every second rising edge of core_clk at the pins. Inside the
 block fab_clk is delayed at its root so that it reaches the crossing
-registers close to core_clk. The flow aims at 30 ps, and make
-check-clocks-top reads 88.3 ps at SS on run top-eco-1, over the limit
-(section 10). The chip's tree must therefore deliver the two pins with
+registers close to core_clk. The flow aims at 30 ps. On run top-eco-3
+make check-clocks-top reads 42.4 ps at SS, over the limit (section 10), on
+the AHB address registers into the log SRAM, whose clock pin leads by the
+SRAM lead; the registers of the two domains cross within 21.4 ps. The chip's tree must therefore deliver the two pins with
 aligned rising edges. An offset at the pins adds to the crossing paths in
 one direction and comes off them in the other. The two pins sit side by
 side on the east edge, 0.384 um apart.
@@ -507,9 +510,9 @@ characterize these before the figures that rest on them can be signed off.
 10 Open Items
 =============
 
-The partition passes its release run (run port-release-1, SIGNOFF PASS with
-the release bars). The top does not: its whole run gives SIGNOFF OPEN (run
-top-eco-1). Its open items stand in signoff/pending with their figures, as
+The partition passes its release run (run release-2, SIGNOFF PASS with the
+release bars). The top does not: its whole run gives SIGNOFF FAIL, failed on the check levels by the order of the runs in make signoff (a run of that check alone passes) and open on the link-input tool row (run
+release-2). Its open items stand in signoff/pending with their figures, as
 given below.
 
 .. table:: Pending items of the top
@@ -519,14 +522,15 @@ given below.
    ================================ ===================================================================
    dirchk_top:slack:hold/func/*     link inputs, -215.3 ps at SS, -156.9 ps at TT, -128.1 ps at FF,
                                     timed from the pin edge (section 6.3), a fault of the command;
-                                    without them +25.1 / +14.7 / +8.1 ps
-   dirchk_top:clocks:slew/\*/TT     two register clock pins of bank 3 at 82.7 ps against 60 ps, on
-                                    two long leaf nets of the bank's gated buffer tree
-   clock_tree                       core_clk skew 123.1 ps at SS against 100 ps; fab_clk against
-                                    core_clk 88.3 ps against 30 ps; SRAM leads 25.0 to 88.2 ps at SS
-                                    and from 10.1 ps at FF
-   flat_timing                      func setup -0.5 ps at SS; shift hold -4.9 ps at TT and -8.2 ps at
-                                    FF, one endpoint each; the clock figures of clock_tree
+                                    without them +25.3 / +14.1 / +7.1 ps
+   clock_tree                       fab_clk against core_clk 42.4 ps at SS against 30 ps, on the AHB
+                                    address registers into the log SRAM, whose clock pin leads by the
+                                    SRAM lead (registers cross within 21.4 ps); SRAM leads from
+                                    17.5 ps at FF against 28 ps; core_clk skew passes (69.9 ps at SS)
+   flat_timing                      func setup -18.5 ps at SS on the event path from one partition
+                                    through the merge to another partition's read pointer; shift
+                                    hold -7.0 ps at FF on one endpoint; the clock figures of
+                                    clock_tree
    ================================ ===================================================================
 
 Besides these, the following have not been checked on the handed-off

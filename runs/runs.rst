@@ -31,13 +31,21 @@ before global routing.
    port-release-1         c4a3072    partition PASS, release +13.6   0       +2.8 shift  0          0         4,985 (cells)
    release-1              c4a3072    top       GDS, sign-off -11.5   -11.5   -215        0          0         4,157 (cells)
    top-eco-1              f43775e    top       ECO, sign-off +5.0    0       -215        0          0         4,170 (cells)
+   top-eco-2              12ece08    top       ECO, timing   -9.1    -9.1    -215        0          \-        \-
+   port-rebuild-2         cab034f    partition views         \-      \-      \-          0          \-        \-
+   top-eco-3              04c72b9    top       ECO, timing   +5.5    0       -215        0          \-        4,276 (cells)
+   handoff-2              04c72b9    both      views         \-      \-      \-          \-         \-        \-
+   release-2              71be95e    both      release       +5.5    0       -215        0          0         4,276 (cells)
+   handoff-3              71be95e    both      views         \-      \-      \-          \-         \-        \-
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
 extracted parasitics; shift-mode output hold misses by 33.4 ps at FF. The
 top's setup is the sign-off command's at SS, its TNS the flow's final report,
 and its hold the link inputs' miss at SS (a tool row); from run release-1 on,
-the top's TNS is the sign-off command's too. Run handoff-1 wrote
+the top's TNS is the sign-off command's too. Run release-2 is the release
+procedure: the partition gave SIGNOFF PASS with the release bars and the top
+SIGNOFF FAIL on the check levels (the order of the runs), open on the tool row. Run handoff-1 wrote
 the hand-off views of the final databases and measured nothing of the
 layout. Each run has its record in this folder, named by its date and run.
 
@@ -56,4 +64,5 @@ environment) is given below.
    c80a9a1    14.3 min        10 passed, 0 failed
    57fecc8    13.5 min        10 passed, 0 failed
    103d2b3    12.2 min        10 passed, 0 failed
+   04c72b9    13.9 min        10 passed, 0 failed
    ========== =============== ==========================================

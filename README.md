@@ -10,9 +10,9 @@ window in eight 256x128 SRAMs, holds pending exclusive requests in four
 the east edge with its verdict, one per core cycle. An AHB-Lite slave on
 `fab_clk` sets the window and reads the log and the counters.
 
-![Top level after routing](runs/images/dirchk_top_eco1_small.png)
+![Top level after routing](runs/images/dirchk_top_eco3_small.png)
 
-The picture shows the routed top (run top-eco-1) with power, signal wires
+The picture shows the routed top (run top-eco-3, the layout of run release-2) with power, signal wires
 and fill hidden: the eight partitions stacked on the west edge, SRAM column
 A (directory s0 and pending-E) and column B (directory s1 and the log) on
 either side of the spine, the spine's cells and the clock nets.
@@ -20,23 +20,36 @@ either side of the spine, the spine's cells and the clock nets.
 ## Status
 
 The design is **not signed off** as a whole, and release 1.0 has not been
-made. The port partition signs off: its release run gives SIGNOFF PASS with
-the release bars (run port-release-1, `signoff run --release` at commit
-c4a3072, 28 checks). The top is laid out at full size and its whole sign-off
-run gives SIGNOFF OPEN (run top-eco-1, commit f43775e): 27 checks pass, and
-two stay open, each with its row in `signoff/pending`:
+made: closure goes on for the rows below. Run release-2 is the release
+procedure, `make signoff PORT_SIGNOFF_ARGS=--release` at commit 71be95e, in
+a clone whose build folder began empty; its stages were built there in three
+steps at commits with the same stage inputs (the record,
+runs/2026-12-24_clock_balance.rst, gives them). Every figure below comes
+from it unless another run is named.
 
-* slack: the link inputs' functional hold, a tool row (below);
-* clocks: two register clock pins of bank 3 at 82.7 ps of clock slew at TT,
-  against 60 ps.
+* The port partition signs off: SIGNOFF PASS with the release bars
+  (28 checks).
+* The top is laid out at full size and its whole sign-off run gives
+  SIGNOFF FAIL with 27 checks passed. It failed the check levels, which
+  reads the partition's report: `make signoff` started the top's run at the
+  same moment as the partition's, since the top's stages were already
+  built, and found no report. A run of that check alone once the
+  partition's run had ended passes, and `make signoff` now waits for the
+  partition. The one open item is the link inputs' functional hold, a tool
+  row (below); every other check passes, setup, shift hold, clock slew,
+  electrical, IR drop, DRC and LVS among them.
+* The project's own checks on that layout pass except two rows in
+  `signoff/pending`: clock_tree (fab_clk against core_clk 42.4 ps at SS
+  against 30 ps, on the AHB address registers into the log SRAM, whose clock
+  pin leads by the SRAM lead; SRAM leads from 17.5 ps at FF against 28 ps)
+  and flat_timing (setup -18.5 ps at SS on the event path from one partition
+  through the merge to another, shift hold -7.0 ps at FF on one endpoint).
 
-The project's own checks on that layout pass except the clock-tree figures
-(core_clk skew 123.1 ps at SS against 100 ps, fab_clk against core_clk
-88.3 ps against 30 ps, SRAM leads outside 28 to 60 ps) and flat timing
-(setup -0.5 ps at SS on one endpoint, shift hold -4.9 ps at TT and -8.2 ps
-at FF on one endpoint each). Closed since run top-routed-5: setup, slew, the
-IR drop (2.86 % to 0.80 %), shift hold and the top's functional hold without
-the link inputs (runs/2026-12-24_release.rst).
+Closed since run top-eco-1: the clock slew row (82.7 ps at TT, now under
+35.5 ps) and the core_clk skew (123.1 ps to 69.9 ps at SS), by a clock step in
+the ECO stage that balances the routed tree on its extracted arrivals, and a
+second ECO pass for the setup and hold that the rerouting left (Top
+Floorplan, section 8.1).
 
 The RTL was frozen at commit 95a63b4. One change came after the freeze, in
 commit cab4c3e, for the sign-off rtl check of the routed top: the merge's
@@ -53,11 +66,11 @@ against each partition view's own link-tree insertion (-215.3 ps at SS,
 -156.9 ps at TT, -128.1 ps at FF). Two checks of the project stand in. The
 flat timing check (`make check-flat-timing`) times the link inputs with
 their 400 ps and 20 ps budgets from the mean arrival at the partitions' link
-registers, and passes functional hold on run top-eco-1 (+21.2, +13.0 and
-+4.2 ps at SS, TT and FF). `make check-top-hold` reads the sign-off run's own
+registers, and passes functional hold on run release-2 (+21.2, +13.0 and
++3.6 ps at SS, TT and FF). `make check-top-hold` reads the sign-off run's own
 endpoint slacks and gives the worst functional hold of the top without the
-link inputs: +25.1 ps at SS, +14.7 ps at TT and +8.1 ps at FF on run
-top-eco-1, so every other endpoint passes.
+link inputs: +25.3 ps at SS, +14.1 ps at TT and +7.1 ps at FF on run
+release-2, so every other endpoint passes.
 
 ## Targets and results
 
@@ -68,35 +81,36 @@ are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition timing, func | slack not negative | setup +13.6 ps (SS), hold +4.2 ps (FF), +9.6 ps (TT) | sign-off, port-release-1 |
-| partition timing, shift | slack not negative | setup +484 ps, hold +2.8 ps (FF) | sign-off, port-release-1 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 28 checks | port-release-1 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass; open slack (tool row) and clocks | top-eco-1 |
-| top timing, func | slack not negative | setup +5.0 ps (SS), +212.7 ps (TT); hold without link inputs +25.1 / +14.7 / +8.1 ps (SS / TT / FF); link inputs -215.3 ps (SS, a tool row), -156.9 ps (TT) | sign-off and make check-top-hold, top-eco-1 |
-| top timing, shift | slack not negative | setup +587.5 ps (SS), hold +25.1 / +14.7 / +8.1 ps (SS / TT / FF) | sign-off, top-eco-1 |
-| flat timing, func | slack not negative | setup -0.5 ps (SS, one endpoint); hold +21.2 ps (SS), +13.0 ps (TT), +4.2 ps (FF) | make check-flat-timing, top-eco-1 |
-| flat timing, shift | slack not negative | hold +20.8 ps (SS), -4.9 ps (TT), -8.2 ps (FF), one endpoint each | make check-flat-timing, top-eco-1 |
-| top core_clk tree | 600 ps, 100 ps skew | 537.5 ps, 123.1 ps skew at SS (342.6 ps, 95.4 ps at FF) | make check-clocks-top, top-eco-1 |
-| fab_clk against core_clk | 30 ps | 88.3 ps (SS), 50.8 ps (FF) | make check-clocks-top, top-eco-1 |
-| clock slew, top | 60 ps at TT | 82.7 ps on two bank-3 register pins | sign-off, top-eco-1 |
-| hold buffers | under 8% / 10% of cell area | 1.91% partition (1,308), 4.51% top (2,578, 187.9 um2) | make check-hold-share, top-eco-1 |
-| sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload, sign-off top-eco-1 |
-| partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 | make check-latency, top-eco-1 |
-| merge choice to east pin | constant, at most 8 core cycles | 6, one value | make check-latency, top-eco-1 |
-| partition cells | about 24,000 | 24,438 synthesized, 27,164 placed | sign-off, port-release-1 |
-| top cells | about 16,000 | 24,532 synthesized, 31,117 placed; 206,433 over both levels | sign-off, top-eco-1 |
-| partition utilization | 58% | 63.2% after tree and repair | sign-off, port-release-1 |
-| partition outline | about 3:1 | 158.436 x 52.920 um (2.99:1), 8,384 um2 | port-release-1 |
-| top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | top-eco-1 |
-| SLVT cells | at most 28% | 9.95% partition, 11.69% top | make check-vt-share, top-eco-1 |
-| scan chains | at most 1,000 flops, every chain flushes | 912 to 913 (lnk_clk), 851 (core_clk); 9 and 79 chains flush | make check-scan-shift, top-eco-1 |
-| lnk_clk tree, partition | 350 ps, 80 ps skew | 314 ps, 28.5 ps at SS | make check-clocks-port, top-eco-1 |
-| core_clk tree, partition | about 150 ps, 80 ps skew | 196 ps, 12.2 ps at SS | make check-clocks-port, top-eco-1 |
-| static IR drop, partition | 1.0% per rail | 0.37% | sign-off, port-release-1 |
-| static IR drop, top | 2.0% per rail | 0.80% VDD (estimate: SRAM power as the specification assumes it) | sign-off, top-eco-1 |
-| mutants, top draw | 85% / 70% | 86.7% / 100% | sign-off, top-eco-1 |
-| mutants, partition draw | 85% / 70% | 28 of 30, 19 of 20 | sign-off, port-release-1 |
-| coverage | 90% lines and branches | 99.6% lines, 99.0% branches (top) | sign-off, top-eco-1 |
+| partition timing, func | slack not negative | setup +13.6 ps (SS), hold +4.2 ps (FF), +9.6 ps (TT) | sign-off, release-2 |
+| partition timing, shift | slack not negative | setup +484 ps, hold +2.8 ps (FF) | sign-off, release-2 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 28 checks | release-2 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; failed levels (the run order, above), open slack (tool row) | release-2 |
+| top timing, func | slack not negative | setup +5.5 ps (SS), +216.8 ps (TT), +326.0 ps (FF); hold without link inputs +25.3 / +14.1 / +7.1 ps (SS / TT / FF); link inputs -215.3 ps (SS, a tool row), -156.9 ps (TT) | sign-off and make check-top-hold, release-2 |
+| top timing, shift | slack not negative | setup +586.8 ps (SS), hold +23.9 / +14.1 / +7.1 ps (SS / TT / FF) | sign-off, release-2 |
+| flat timing, func | slack not negative | setup -18.5 ps (SS), +216.8 ps (TT); hold +21.2 ps (SS), +13.0 ps (TT), +3.6 ps (FF) | make check-flat-timing, release-2 |
+| flat timing, shift | slack not negative | hold +7.2 ps (SS), +5.1 ps (TT), -7.0 ps (FF, one endpoint) | make check-flat-timing, release-2 |
+| core_clk skew across the hierarchy | 100 ps | 78.4 ps (SS), 60.9 ps (TT), 61.8 ps (FF) | make check-flat-timing, release-2 |
+| top core_clk tree | 600 ps | 562.3 ps, 69.9 ps skew at SS (360.1 ps, 61.8 ps at FF) | make check-clocks-top, release-2 |
+| fab_clk against core_clk | 30 ps | 42.4 ps (SS, into the log SRAM; registers 21.4 ps), 25.3 ps (FF) | make check-clocks-top, release-2 |
+| clock slew, top | 60 ps at TT | 35.5 ps | sign-off, release-2 |
+| hold buffers | under 8% / 10% of cell area | 1.91% partition (1,308), 5.79% top (3,397, 247.6 um2) | make check-hold-share, release-2 |
+| sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload, sign-off release-2 |
+| partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 | make check-latency, release-2 |
+| merge choice to east pin | constant, at most 8 core cycles | 6, one value | make check-latency, release-2 |
+| partition cells | about 24,000 | 24,438 synthesized, 27,164 placed | sign-off, release-2 |
+| top cells | about 16,000 | 24,532 synthesized, 32,150 placed | sign-off, release-2 |
+| partition utilization | 58% | 63.2% after tree and repair | sign-off, release-2 |
+| partition outline | about 3:1 | 158.436 x 52.920 um (2.99:1), 8,384 um2 | release-2 |
+| top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | release-2 |
+| SLVT cells | at most 28% | 9.95% partition, 11.33% top | make check-vt-share, release-2 |
+| scan chains | at most 1,000 flops, every chain flushes | 912 to 913 (lnk_clk), 851 (core_clk); 9 and 79 chains flush | make check-scan-shift, release-2 |
+| lnk_clk tree, partition | 350 ps, 80 ps skew | 314 ps, 28.5 ps at SS | make check-clocks-port, release-2 |
+| core_clk tree, partition | about 150 ps, 80 ps skew | 196 ps, 12.2 ps at SS | make check-clocks-port, release-2 |
+| static IR drop, partition | 1.0% per rail | 0.37% | sign-off, release-2 |
+| static IR drop, top | 2.0% per rail | 0.84% VDD, 5.9 mV (estimate: SRAM power as the specification assumes it) | sign-off, release-2 |
+| mutants, top draw | 85% / 70% | 86.7% / 100% | sign-off, release-2 |
+| mutants, partition draw | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | sign-off, release-2 |
+| coverage | 90% lines and branches | 99.6% lines, 99.0% branches (top) | sign-off, release-2 |
 
 ## Using it
 
@@ -114,7 +128,8 @@ in the run table (runs/runs.rst).
 `make signoff` builds both levels from a clean checkout to GDS (port-gds,
 the partition's views in top-port-views, top-gds), runs the sign-off command
 whole on each and then `make checks`, the project's own checks on the final
-databases. The partition's sign-off run goes beside the top's flow, and both
+databases. The partition's sign-off run goes beside the top's flow, the
+top's run starts once it has ended, and both
 runs write their figures to runs/signoff.csv (`--record`). The release run is
 `make signoff PORT_SIGNOFF_ARGS=--release`, which applies the release bars to
 the partition, the level with no open row, against its recorded figures. It takes several
