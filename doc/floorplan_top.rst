@@ -372,6 +372,13 @@ no violation.
 8.1 Clock balance on the routed tree
 ------------------------------------
 
+The step described below is that of runs top-eco-2 and top-eco-3. It has
+since been changed to take both loaded corners, to leave the SRAM pins to
+their branches in the rounds, and to set each SRAM and partition clock pin
+in a fine step against a window at each corner; that version has been
+tried only in sessions of its own (trial clock-fine-1 in the run records),
+and no routed figure exists for it yet.
+
 The tree stage balances on placement estimates (section 7), and the routed
 tree does not follow them. Extracted, run top-eco-1 reached the top's
 registers over core_clk from 457.5 to 537.5 ps at SS: the registers beside

@@ -37,6 +37,8 @@ before global routing.
    handoff-2              04c72b9    both      views         \-      \-      \-          \-         \-        \-
    release-2              71be95e    both      release       +5.5    0       -215        0          0         4,276 (cells)
    handoff-3              71be95e    both      views         \-      \-      \-          \-         \-        \-
+   clock-fine-1           \-         top       clock step    \-      \-      \-          \-         \-        \-
+   rebuild-3              721dcec    both      top routing   \-      \-      \-          \-         \-        \-
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with

@@ -15,9 +15,14 @@
 # extraction drops the router's patches from the session's database).
 # Settings: ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), and for the clock
 # step in eco_clock.tcl ECO_CLOCK (0 to leave it out), ECO_CLOCK_SLEW (ps at
-# the slow corner), ECO_CLOCK_STEP
-# (the delay in ps that one tree buffer is taken to add) and ECO_SRAM_LEAD
-# (ps by which an SRAM's clock pin leads its bank's registers).
+# the slow corner), ECO_CLOCK_STEP (the delay in ps that one tree buffer is
+# taken to add), ECO_SRAM_LEAD_MIN and ECO_SRAM_LEAD_MAX (ps by which a bank
+# SRAM's clock pin leads its bank's registers at every corner; the project's
+# clock check wants 28 to 60), ECO_CROSS_WINDOW (ps within which the log
+# SRAM's clock pin comes to every fab_clk register; the check wants 30),
+# ECO_LOG_LEAD (its preferred lead over the register target) and
+# ECO_PORT_WINDOW (ps within which a partition's registers come to the
+# target).
 # Outputs: ECO_RESULTS/5_route.odb and 5_route.sdc.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -205,8 +210,12 @@ if { ![env_var_exists_and_non_empty ECO_CLOCK] || $::env(ECO_CLOCK) != 0 } {
   source [file join [file dirname [info script]] eco_clock.tcl]
   set clock_slew [expr { [env_var_exists_and_non_empty ECO_CLOCK_SLEW] ? $::env(ECO_CLOCK_SLEW) : 60 }]
   set clock_step [expr { [env_var_exists_and_non_empty ECO_CLOCK_STEP] ? $::env(ECO_CLOCK_STEP) : 22 }]
-  set sram_lead [expr { [env_var_exists_and_non_empty ECO_SRAM_LEAD] ? $::env(ECO_SRAM_LEAD) : 50 }]
-  eco_clock_balance $::env(ECO_SPEF) $clock_slew $clock_step $sram_lead
+  set clock_settings [dict create]
+  foreach {key name value} {lead_min ECO_SRAM_LEAD_MIN 32 lead_max ECO_SRAM_LEAD_MAX 56 cross_window ECO_CROSS_WINDOW 24
+                            log_lead ECO_LOG_LEAD 15 port_window ECO_PORT_WINDOW 8} {
+    dict set clock_settings $key [expr { [env_var_exists_and_non_empty $name] ? $::env($name) : $value }]
+  }
+  eco_clock_balance $::env(ECO_SPEF) $clock_slew $clock_step $clock_settings
   eco_report "after clock balance"
 }
 

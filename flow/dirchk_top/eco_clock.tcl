@@ -12,12 +12,16 @@
 #
 # 1. A leaf net whose clock pins have too much slew is split: the half of its
 #    registers farther from its buffer gets a buffer of its own.
-# 2. Every core_clk sink is given a target arrival at the slow corner: the
-#    latest mean arrival of one leaf net's registers for registers, less the
-#    view's insertion for a partition's core_clk pin, and less the planned
-#    lead for an SRAM's clock pin. Each tree buffer whose whole subtree is
-#    early gets a buffer after it, highest in the tree first, in rounds that
-#    measure again, so that one buffer serves a whole branch.
+# 2. Every register and partition core_clk pin is given a target arrival at
+#    each loaded corner: the latest mean arrival of one leaf net's
+#    registers, a partition's pin counted with its view's insertion. Each
+#    tree buffer whose whole subtree is early at every corner gets a buffer
+#    after it, highest in the tree first, in rounds that measure again, so
+#    that one buffer serves a whole branch. SRAM pins follow their branch.
+# 2b. A fine step then sets each SRAM and partition clock pin on its own,
+#    with a buffer chosen from every buffer cell by the arrival it gives:
+#    bank SRAMs a lead over their bank's registers at every corner, the log
+#    SRAM a place within the fab_clk registers' reach, partitions the target.
 # 3. Each partition's scan_clk pin is delayed as much as its core_clk pin
 #    was, which keeps the shift-mode relation that cts_post.tcl set.
 #
@@ -33,7 +37,8 @@
 
 # ---------------------------------------------------------------- arrivals
 # top_clock_arrival PIN CLOCK: the latest arrival in ps of a clock's rising
-# edge at a pin over the loaded corners (the slow corner's)
+# edge at a pin over the loaded corners (the slow corner's); top_clock_arrivals
+# PIN CLOCK: the arrival midway between early and late, at each corner
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
 proc eco_clock_mean { values } {
@@ -172,85 +177,192 @@ proc eco_clock_split { nets } {
 }
 
 # ---------------------------------------------------------------- 2. balance
-# The partition's own core_clk insertion, from its slow view
+# Arrivals are taken at every loaded scene (the slow and the fast corner),
+# midway between the early and the late path as the project's clock checks
+# take them, and a need (how much later a sink may come) is counted in the
+# slow corner's ps: the least, over the scenes, of the scene's need scaled by
+# the ratio of the slow corner's target to the scene's. A branch is delayed
+# only where it is early at every corner, since the tree's wires and cells
+# do not scale alike from slow to fast (run top-eco-3: SRAM leads of 38.8 ps
+# at the slow corner came to 17.5 ps at the fast one).
+
+proc eco_clock_scene_names { } {
+  set names {}
+  foreach scene [sta::scenes] {
+    if { [catch { $scene name } name] } {
+      set name $scene
+    }
+    lappend names $name
+  }
+  return $names
+}
+
+# The partition's own core_clk insertion at each scene, midway between the
+# minimum and maximum clock tree paths of that scene's view
 proc eco_clock_view_insertion { } {
-  foreach lib $::env(ADDITIONAL_LIBS) {
-    if { [string match *dirchk_port_slow.lib $lib] } {
+  set views [dict create]
+  foreach scene [eco_clock_scene_names] {
+    set var [string toupper $scene]_LIB_FILES
+    set files [expr { [info exists ::env($var)] ? $::env($var) : {} }]
+    foreach lib $files {
+      if { ![string match *dirchk_port_${scene}.lib $lib] } {
+        continue
+      }
       set file [open $lib]
       set text [read $file]
       close $file
-      if { [regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-              $text -> insertion] } {
-        return $insertion
+      set paths {}
+      foreach kind {min max} {
+        set pattern [format {pin\("core_clk"\).*?%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $kind]
+        if { [regexp $pattern $text -> insertion] } {
+          lappend paths $insertion
+        }
+      }
+      if { [llength $paths] == 2 } {
+        dict set views $scene [eco_clock_mean $paths]
       }
     }
+    if { ![dict exists $views $scene] } {
+      utl::error FLW 972 "No core_clk insertion found in the partition's $scene view ($var)."
+    }
   }
-  utl::error FLW 972 "No core_clk insertion found in the partition's slow view."
+  return $views
 }
 
-# Arrival of every sink in ps, a partition's core_clk pin counted with the
-# view's insertion (derated late, as the arrivals are)
+# The bank of a bank SRAM's clock pin, or "" for another SRAM (the log)
+proc eco_clock_bank { pin } {
+  if { [regexp {^u_(?:dir_b([0-3])_s[01]|pend_b([0-3]))\.} $pin -> a b] } {
+    return "$a$b"
+  }
+  return ""
+}
+
+# {pin {scene ps}} of every sink, a partition's core_clk pin counted with
+# its view's insertion
 proc eco_clock_sink_arrivals { sinks } {
   global eco_clock_view
   set arrivals [dict create]
   dict for {pin entry} $sinks {
-    set arrival [top_clock_arrival $pin core_clk]
-    if { $arrival eq "" } {
+    set times [top_clock_arrivals $pin core_clk]
+    if { ![dict size $times] } {
       continue
     }
     if { [lindex $entry 0] eq "partition" } {
-      set arrival [expr { $arrival + 1.05 * $eco_clock_view }]
+      set times [dict map {scene time} $times { expr { $time + [dict get $eco_clock_view $scene] } }]
     }
-    dict set arrivals $pin $arrival
+    dict set arrivals $pin $times
   }
   return $arrivals
 }
 
-# Extracted arrival plus the change of the estimated one
-proc eco_clock_predicted { sinks } {
+# Extracted arrival plus the change of the estimated one, at each scene
+proc eco_clock_predict { pin now } {
   global eco_clock_routed eco_clock_estimated
-  set now [eco_clock_sink_arrivals $sinks]
+  if { ![dict exists $eco_clock_routed $pin] || ![dict exists $eco_clock_estimated $pin] } {
+    return {}
+  }
+  set routed [dict get $eco_clock_routed $pin]
+  set estimated [dict get $eco_clock_estimated $pin]
   set predicted [dict create]
-  dict for {pin arrival} $now {
-    if { [dict exists $eco_clock_routed $pin] && [dict exists $eco_clock_estimated $pin] } {
-      dict set predicted $pin [expr { [dict get $eco_clock_routed $pin] + $arrival \
-                                       - [dict get $eco_clock_estimated $pin] }]
+  dict for {scene time} $now {
+    if { [dict exists $routed $scene] && [dict exists $estimated $scene] } {
+      dict set predicted $scene [expr { [dict get $routed $scene] + $time - [dict get $estimated $scene] }]
     }
   }
   return $predicted
 }
 
-# The latest mean of one leaf net's registers, and each sink's need: how
-# much later it may come
-proc eco_clock_targets { sinks arrivals lead {target ""} } {
+proc eco_clock_predicted { sinks } {
+  set predicted [dict create]
+  dict for {pin now} [eco_clock_sink_arrivals $sinks] {
+    set times [eco_clock_predict $pin $now]
+    if { [dict size $times] } {
+      dict set predicted $pin $times
+    }
+  }
+  return $predicted
+}
+
+# {target {scene ps} banks {bank {scene ps}}}: per scene the latest mean of
+# one leaf net's registers, and each bank's mean register arrival
+proc eco_clock_goals { sinks arrivals } {
   set leaves [dict create]
-  dict for {pin arrival} $arrivals {
+  set banks [dict create]
+  dict for {pin times} $arrivals {
     lassign [dict get $sinks $pin] kind net
-    if { $kind eq "register" } {
-      dict lappend leaves $net $arrival
+    if { $kind ne "register" } {
+      continue
+    }
+    dict for {scene time} $times {
+      dict lappend leaves $scene $net $time
+    }
+    if { [regexp {^u_engine\.g_bank\[([0-3])\]\.u_bank\.} [string map {\\ ""} $pin] -> bank] } {
+      dict for {scene time} $times {
+        dict lappend banks $bank $scene $time
+      }
     }
   }
-  set latest ""
-  set means {}
-  dict for {net values} $leaves {
-    set mean [eco_clock_mean $values]
-    lappend means [list [format %.1f $mean] $net [llength $values]]
-    if { $latest eq "" || $mean > $latest } {
-      set latest $mean
+  set target [dict create]
+  dict for {scene pairs} $leaves {
+    set by_net [dict create]
+    foreach {net time} $pairs {
+      dict lappend by_net $net $time
+    }
+    set means {}
+    dict for {net values} $by_net {
+      lappend means [list [format %.1f [eco_clock_mean $values]] $net [llength $values]]
+    }
+    set means [lsort -real -decreasing -index 0 $means]
+    utl::info FLW 981 "core_clk leaf nets at $scene: [llength $means], latest [lrange $means 0 2], earliest [lrange $means end-2 end]"
+    dict set target $scene [lindex $means 0 0]
+  }
+  set bank_means [dict create]
+  dict for {bank pairs} $banks {
+    set by_scene [dict create]
+    foreach {scene time} $pairs {
+      dict lappend by_scene $scene $time
+    }
+    dict for {scene values} $by_scene {
+      dict set bank_means $bank $scene [eco_clock_mean $values]
     }
   }
-  set means [lsort -real -decreasing -index 0 $means]
-  utl::info FLW 981 "core_clk leaf nets: [llength $means], latest [lrange $means 0 2], earliest [lrange $means end-2 end]"
-  if { $target eq "" } {
-    set target $latest
+  return [dict create target $target banks $bank_means]
+}
+
+# Scale of each scene's ps to the slow corner's, from the first targets
+proc eco_clock_set_scale { target } {
+  global eco_clock_scale eco_clock_reference
+  set eco_clock_reference ""
+  dict for {scene time} $target {
+    if { $eco_clock_reference eq "" || $time > [dict get $target $eco_clock_reference] } {
+      set eco_clock_reference $scene
+    }
   }
+  set eco_clock_scale [dict map {scene time} $target {
+    expr { [dict get $target $eco_clock_reference] / $time }
+  }]
+}
+
+# How much later a register or partition pin may come, in the slow corner's
+# ps, the least over the scenes. SRAM pins get no need here: they follow the
+# branch above them, and the fine step sets each one.
+proc eco_clock_needs { sinks arrivals target } {
+  global eco_clock_scale
   set needs [dict create]
-  dict for {pin arrival} $arrivals {
-    set kind [lindex [dict get $sinks $pin] 0]
-    set goal [expr { $kind eq "macro" ? $target - $lead : $target }]
-    dict set needs $pin [expr { $goal - $arrival }]
+  dict for {pin times} $arrivals {
+    if { [lindex [dict get $sinks $pin] 0] eq "macro" } {
+      continue
+    }
+    set need ""
+    dict for {scene time} $times {
+      set scaled [expr { ([dict get $target $scene] - $time) * [dict get $eco_clock_scale $scene] }]
+      if { $need eq "" || $scaled < $need } {
+        set need $scaled
+      }
+    }
+    dict set needs $pin $need
   }
-  return [list $latest $needs]
+  return $needs
 }
 
 # How much later every node's whole subtree may come: the least need of
@@ -314,15 +426,15 @@ proc eco_clock_node_needs { sinks nodes needs } {
 
 # One round: a buffer after each node whose subtree is at least a step
 # early, once the buffers above it are counted, from the roots down; then a
-# buffer at each partition and SRAM pin that is still early.
+# buffer at each partition pin that is still early.
 proc eco_clock_round { round step target } {
-  global eco_clock_view eco_clock_lead eco_clock_added
+  global eco_clock_added eco_clock_reference
   lassign [eco_clock_tree] sinks nodes
-  lassign [eco_clock_targets $sinks [eco_clock_predicted $sinks] $eco_clock_lead $target] latest needs
+  set needs [eco_clock_needs $sinks [eco_clock_predicted $sinks] $target]
   lassign [eco_clock_node_needs $sinks $nodes $needs] node_needs children net_driver
   set early [dict size [dict filter $needs script {pin need} {expr { $need >= $step }}]]
-  utl::info FLW 974 [format "core_clk balance, round %d: target %.1f ps, latest leaf mean %.1f ps, %d of %d sinks a step or more early" \
-    $round $target $latest $early [dict size $needs]]
+  utl::info FLW 974 [format "core_clk balance, round %d: target %s ps, %d of %d sinks a step or more early" \
+    $round [dict map {scene time} $target {format %.1f $time}] $early [dict size $needs]]
   set roots {}
   dict for {name entry} $nodes {
     if { ![dict exists $net_driver [lindex $entry 0]] } {
@@ -359,7 +471,10 @@ proc eco_clock_round { round step target } {
       if { $kind ne "partition" || $net ne $output || ![dict exists $needs $pin] } {
         continue
       }
-      if { [dict get $needs $pin] >= 0.6 * $step } {
+      # A partition pin takes a whole buffer's delay here and the rest in
+      # the fine step: at 0.6 steps, pins came up to 17 ps late (a trial of
+      # this step on the routed top of run release-1).
+      if { [dict get $needs $pin] >= 1.4 * $step } {
         set sta_pin [get_pins $pin]
         eco_clock_insert eco_clk_delay_$eco_clock_added -net [get_full_name [get_nets -of_objects $sta_pin]] \
           -load_pins $sta_pin -buffer_cell BUFx4_ASAP7_75t_L -location [eco_pin_xy $sta_pin]
@@ -369,6 +484,225 @@ proc eco_clock_round { round step target } {
     }
   }
   return $inserted
+}
+
+# ---------------------------------------------------------------- 2b. fine step
+# The SRAM and partition clock pins, one at a time, each with its window at
+# every scene {scene {low preferred high}}:
+# - a bank SRAM leads its bank's mean register arrival by ECO_SRAM_LEAD_MIN
+#   to ECO_SRAM_LEAD_MAX, preferably by their middle;
+# - the log SRAM, which the AHB slave's fab_clk registers write and address,
+#   comes within ECO_CROSS_WINDOW of every fab_clk register, preferably
+#   ECO_LOG_LEAD before the register target, so that its inputs keep some
+#   of the hold that a lead gives;
+# - a partition's core_clk pin brings the view's registers to the register
+#   target, within ECO_PORT_WINDOW.
+# The buffer that drives the pin alone is first tried in other cells; then
+# up to three buffers are put in front of the pin, one at a time, each tried
+# in twelve cells (four drives in each threshold voltage), and the cell that
+# leaves the sink nearest its preferred arrival, a window miss counted ten
+# times, is kept; none is kept if none improves the sink.
+proc eco_clock_windows { sinks arrivals goals settings } {
+  global eco_clock_fab eco_clock_reference
+  set target [dict get $goals target]
+  set banks [dict get $goals banks]
+  set windows [dict create]
+  dict for {pin entry} $sinks {
+    set kind [lindex $entry 0]
+    if { $kind eq "register" || ![dict exists $arrivals $pin] } {
+      continue
+    }
+    set window [dict create]
+    dict for {scene time} $target {
+      if { $kind eq "partition" } {
+        # The partitions share one view, so pins that agree at the slow
+        # corner agree at the fast one too; there the view scales apart
+        # from the top's tree, and only a wide window holds.
+        set spread [dict get $settings port_window]
+        if { $scene eq $eco_clock_reference } {
+          dict set window $scene [list [expr { $time - $spread }] $time [expr { $time + $spread }]]
+        } else {
+          dict set window $scene [list [expr { $time - 3 * $spread }] "" [expr { $time + 3 * $spread }]]
+        }
+        continue
+      }
+      set bank [eco_clock_bank $pin]
+      if { $bank ne "" } {
+        set mean [dict get $banks $bank $scene]
+        set low_lead [dict get $settings lead_min]
+        set high_lead [dict get $settings lead_max]
+        dict set window $scene [list [expr { $mean - $high_lead }] [expr { $mean - ($low_lead + $high_lead) / 2.0 }] \
+                                  [expr { $mean - $low_lead }]]
+        continue
+      }
+      set fab [dict get $eco_clock_fab $scene]
+      set cross [dict get $settings cross_window]
+      dict set window $scene [list [expr { [tcl::mathfunc::max {*}$fab] - $cross }] \
+                                [expr { $time - [dict get $settings log_lead] }] \
+                                [expr { [tcl::mathfunc::min {*}$fab] + $cross }]]
+    }
+    dict set windows $pin $window
+  }
+  return $windows
+}
+
+# Distance in the slow corner's ps of a sink's arrivals from its window
+proc eco_clock_cost { times window } {
+  global eco_clock_scale
+  set cost 0.0
+  dict for {scene time} $times {
+    lassign [dict get $window $scene] low preferred high
+    set scale [dict get $eco_clock_scale $scene]
+    set miss [expr { max(0.0, $low - $time, $time - $high) }]
+    set off [expr { $preferred eq "" ? 0.0 : abs($time - $preferred) }]
+    set cost [expr { $cost + $scale * ($off + 10.0 * $miss) }]
+  }
+  return $cost
+}
+
+# The arrivals at a pin as the session now gives them, by scene
+proc eco_clock_pin_now { pin } {
+  return [dict get [eco_clock_sink_arrivals [dict create $pin [list [eco_clock_pin_kind $pin] ""]]] $pin]
+}
+
+proc eco_clock_pin_cost { pin window } {
+  return [eco_clock_cost [eco_clock_predict $pin [eco_clock_pin_now $pin]] $window]
+}
+
+# {cell cost}: the best cell for the buffer that drives the pin, the buffer
+# left in its own cell. replace_cell drops the estimated wires of the
+# buffer's nets until the next estimate (a trial of this step on the routed
+# top of run release-1: 31 ps at SS and 24 to 26 ps at FF at an SRAM pin,
+# alike within 2 ps for each cell), and a new estimate and its full timing
+# update take some 10 s. Each cell is therefore timed without those wires
+# and corrected by the difference that the buffer's own cell shows.
+proc eco_clock_best_cell { inst_name pin window cells } {
+  set master [get_property [get_cells $inst_name] ref_name]
+  set valid [eco_clock_pin_now $pin]
+  set order [concat [lsearch -all -inline -not -exact $cells $master] [list $master]]
+  set bare [dict create]
+  foreach cell $order {
+    replace_cell $inst_name $cell
+    dict set bare $cell [eco_clock_pin_now $pin]
+  }
+  set best ""
+  set best_cost ""
+  dict for {cell times} $bare {
+    set now [dict map {scene time} $times {
+      expr { $time + [dict get $valid $scene] - [dict get $bare $master $scene] }
+    }]
+    set cost [eco_clock_cost [eco_clock_predict $pin $now] $window]
+    if { $best_cost eq "" || $cost < $best_cost } {
+      set best $cell
+      set best_cost $cost
+    }
+  }
+  return [list $best $best_cost]
+}
+
+proc eco_clock_pin_kind { pin } {
+  return [expr { [get_property [get_cells -of_objects [get_pins $pin]] ref_name] eq "dirchk_port" ? "partition" : "macro" }]
+}
+
+# The buffer cells tried: four drives in each threshold voltage that the
+# session may use (all 36 took over a minute a pin)
+proc eco_clock_buffer_cells { } {
+  set barred [expr { [info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : {} }]
+  set names {}
+  foreach drive {x2 x4 x6f x12} {
+    foreach cell [get_lib_cells -quiet */BUF${drive}_ASAP7_75t_*] {
+      set name [get_name $cell]
+      set used 1
+      foreach pattern $barred {
+        if { [string match $pattern $name] } {
+          set used 0
+        }
+      }
+      if { $used } {
+        lappend names $name
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Takes a trial buffer out again: its load pin back on its input net. The
+# resizer's remove_buffers stopped here with EST-0104.
+proc eco_clock_unbuffer { inst_name pin } {
+  set inst [get_cells $inst_name]
+  set input [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+  set output [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+  disconnect_pin $output [get_pins $pin]
+  connect_pin $input [get_pins $pin]
+  delete_instance $inst
+  delete_net $output
+}
+
+proc eco_clock_fine { windows } {
+  global eco_clock_fine_added
+  set cells [eco_clock_buffer_cells]
+  utl::info FLW 985 "fine step: [llength $cells] buffer cells to try at [dict size $windows] pins"
+  dict for {pin window} $windows {
+    set cost [eco_clock_pin_cost $pin $window]
+    set start $cost
+    set kept {}
+    # A buffer that drives this pin alone is first tried in the other
+    # cells, which can also make the pin earlier.
+    set net [get_nets -of_objects [get_pins $pin]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if { [llength $driver] == 1 && [llength $loads] == 1 } {
+      set inst_name [get_full_name [get_cells -of_objects $driver]]
+      set master [get_property [get_cells $inst_name] ref_name]
+      if { [lsearch -exact $cells $master] >= 0 } {
+        lassign [eco_clock_best_cell $inst_name $pin $window $cells] best best_cost
+        if { $best ne $master && $best_cost < $cost - 1.0 } {
+          replace_cell $inst_name $best
+          log_cmd estimate_parasitics -placement
+          set now [eco_clock_pin_cost $pin $window]
+          if { $now < $cost - 1.0 } {
+            lappend kept "$master resized to $best"
+            set cost $now
+          } else {
+            replace_cell $inst_name $master
+            log_cmd estimate_parasitics -placement
+          }
+        }
+      }
+    }
+    for { set count 0 } { $count < 3 && $cost > 1.0 } { incr count } {
+      set sta_pin [get_pins $pin]
+      set name eco_clk_fine_$eco_clock_fine_added
+      eco_clock_insert $name -net [get_full_name [get_nets -of_objects $sta_pin]] -load_pins $sta_pin \
+        -buffer_cell [lindex $cells 0] -location [eco_pin_xy $sta_pin]
+      incr eco_clock_fine_added
+      set inst [get_cells -quiet ${name}_*]
+      if { [llength $inst] != 1 } {
+        utl::error FLW 986 "fine step: the buffer $name at $pin was not found once."
+      }
+      set inst_name [get_full_name $inst]
+      log_cmd estimate_parasitics -placement
+      lassign [eco_clock_best_cell $inst_name $pin $window $cells] best best_cost
+      set now ""
+      if { $best_cost < $cost - 1.0 } {
+        replace_cell $inst_name $best
+        # The resizer takes the trials as changes that the estimates must
+        # see before the next edit (EST-0104 otherwise).
+        log_cmd estimate_parasitics -placement
+        set now [eco_clock_pin_cost $pin $window]
+      }
+      if { $now eq "" || $now >= $cost - 1.0 } {
+        eco_clock_unbuffer $inst_name $pin
+        log_cmd estimate_parasitics -placement
+        break
+      }
+      lappend kept $best
+      set cost $now
+    }
+    utl::info FLW 987 [format "fine step %s: cost %.1f -> %.1f ps with %s" $pin $start $cost \
+      [expr { [llength $kept] ? [join $kept ", "] : "no buffer" }]]
+  }
+  log_cmd estimate_parasitics -placement
 }
 
 # ---------------------------------------------------------------- run
@@ -383,23 +717,38 @@ proc eco_clock_partition_arrivals { } {
   return $arrivals
 }
 
-proc eco_clock_balance { spef slew_limit step lead } {
-  global eco_clock_view eco_clock_lead eco_clock_added eco_clock_routed eco_clock_estimated
+# {scene {ps ...}}: the AHB slave's fab_clk registers
+proc eco_clock_fab_arrivals { } {
+  set found [dict create]
+  foreach pin [get_pins -of_objects [get_cells u_ahb.*] -filter "is_clock"] {
+    dict for {scene time} [top_clock_arrivals [get_full_name $pin] fab_clk] {
+      dict lappend found $scene $time
+    }
+  }
+  return $found
+}
+
+proc eco_clock_balance { spef slew_limit step settings } {
+  global eco_clock_view eco_clock_added eco_clock_fine_added eco_clock_routed eco_clock_estimated eco_clock_fab
   set eco_clock_view [eco_clock_view_insertion]
-  set eco_clock_lead $lead
+  utl::info FLW 988 "partition core_clk insertion by scene: $eco_clock_view"
   set eco_clock_added 0
+  set eco_clock_fine_added 0
   # Extracted figures first, then the estimates that the edits are judged by
   lassign [eco_clock_tree] sinks nodes
   set slow_nets [eco_clock_slow_nets $slew_limit]
   set eco_clock_routed [eco_clock_sink_arrivals $sinks]
+  set eco_clock_fab [eco_clock_fab_arrivals]
   set routed_ports [eco_clock_partition_arrivals]
+  eco_clock_summary "routed" $eco_clock_routed
   log_cmd estimate_parasitics -placement
   set eco_clock_estimated [eco_clock_sink_arrivals $sinks]
   set estimated_ports [eco_clock_partition_arrivals]
 
   eco_clock_split $slow_nets
   lassign [eco_clock_tree] sinks nodes
-  set target [lindex [eco_clock_targets $sinks [eco_clock_predicted $sinks] $lead] 0]
+  set target [dict get [eco_clock_goals $sinks [eco_clock_predicted $sinks]] target]
+  eco_clock_set_scale $target
   for { set round 1 } { $round <= 12 } { incr round } {
     set inserted [eco_clock_round $round $step $target]
     utl::info FLW 975 "core_clk balance, round $round: $inserted buffers"
@@ -408,6 +757,13 @@ proc eco_clock_balance { spef slew_limit step lead } {
     }
     log_cmd estimate_parasitics -placement
   }
+
+  # 2b. SRAM and partition pins, each against the figures after the rounds
+  lassign [eco_clock_tree] sinks nodes
+  set predicted [eco_clock_predicted $sinks]
+  set goals [eco_clock_goals $sinks $predicted]
+  dict set goals target $target
+  eco_clock_fine [eco_clock_windows $sinks $predicted $goals $settings]
 
   # 3. scan_clk pins follow their core_clk pins, a buffer a pass
   set scan_added 0
@@ -438,8 +794,9 @@ proc eco_clock_balance { spef slew_limit step lead } {
     utl::info FLW 976 [format "%s: core_clk pin %.1f ps later, scan_clk pin %.1f ps later" $name $delta \
       [expr { [top_clock_arrival $name/scan_clk scan_clk] - [lindex [dict get $estimated_ports $name] 1] }]]
   }
-  utl::info FLW 977 "$eco_clock_added core_clk buffers and $scan_added scan_clk buffers inserted"
-  eco_clock_summary
+  utl::info FLW 977 "$eco_clock_added core_clk buffers, $eco_clock_fine_added fine-step trials and $scan_added scan_clk buffers inserted"
+  lassign [eco_clock_tree] sinks nodes
+  eco_clock_summary "predicted" [eco_clock_predicted $sinks]
 
   # Extracted parasitics again for the nets that kept their pins
   set changed [dict create]
@@ -492,28 +849,43 @@ proc eco_clock_filter_spef { from to nets } {
   utl::info FLW 984 "$dropped of [llength $nets] changed nets taken out of $from; the others are new"
 }
 
-# Spread of the core_clk sinks by kind, and fab_clk's registers
-proc eco_clock_summary { } {
-  global eco_clock_view eco_clock_lead
+# Spread of the core_clk sinks by kind, the SRAM leads and the fab_clk
+# registers, at each scene
+proc eco_clock_summary { label arrivals } {
+  global eco_clock_fab
   lassign [eco_clock_tree] sinks nodes
-  set arrivals [eco_clock_predicted $sinks]
+  set goals [eco_clock_goals $sinks $arrivals]
   set kinds [dict create]
-  dict for {pin arrival} $arrivals {
-    dict lappend kinds [lindex [dict get $sinks $pin] 0] $arrival
-  }
-  dict for {kind values} $kinds {
-    utl::info FLW 978 [format "core_clk %s sinks: %d from %.1f to %.1f ps, mean %.1f" $kind [llength $values] \
-      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [eco_clock_mean $values]]
-  }
-  set fab {}
-  foreach pin [get_pins -of_objects [get_cells u_ahb.*] -filter "is_clock"] {
-    set arrival [top_clock_arrival [get_full_name $pin] fab_clk]
-    if { $arrival ne "" } {
-      lappend fab $arrival
+  set leads [dict create]
+  dict for {pin times} $arrivals {
+    set kind [lindex [dict get $sinks $pin] 0]
+    dict for {scene time} $times {
+      dict lappend kinds $scene $kind $time
+    }
+    if { $kind eq "macro" } {
+      set bank [eco_clock_bank $pin]
+      dict for {scene time} $times {
+        if { $bank ne "" } {
+          dict lappend leads $scene [format "%s %.1f" [lindex [split $pin .] 0] \
+                                       [expr { [dict get $goals banks $bank $scene] - $time }]]
+        } else {
+          utl::info FLW 989 [format "%s, %s: %s at %.1f ps, fab_clk registers %.1f to %.1f ps" $label $scene $pin $time \
+            [tcl::mathfunc::min {*}[dict get $eco_clock_fab $scene]] [tcl::mathfunc::max {*}[dict get $eco_clock_fab $scene]]]
+        }
+      }
     }
   }
-  if { [llength $fab] } {
-    utl::info FLW 979 [format "fab_clk registers: %d from %.1f to %.1f ps" [llength $fab] \
-      [tcl::mathfunc::min {*}$fab] [tcl::mathfunc::max {*}$fab]]
+  dict for {scene pairs} $kinds {
+    set by_kind [dict create]
+    foreach {kind time} $pairs {
+      dict lappend by_kind $kind $time
+    }
+    dict for {kind values} $by_kind {
+      utl::info FLW 978 [format "%s, %s: core_clk %s sinks: %d from %.1f to %.1f ps, mean %.1f" $label $scene $kind \
+        [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [eco_clock_mean $values]]
+    }
+  }
+  dict for {scene values} $leads {
+    utl::info FLW 979 "$label, $scene: SRAM leads over their banks' registers in ps: [join $values {, }]"
   }
 }

@@ -25,7 +25,11 @@ procedure, `make signoff PORT_SIGNOFF_ARGS=--release` at commit 71be95e, in
 a clone whose build folder began empty; its stages were built there in three
 steps at commits with the same stage inputs (the record,
 runs/2026-12-24_clock_balance.rst, gives them). Every figure below comes
-from it unless another run is named.
+from it unless another run is named. The ECO stage's clock step has since
+been reworked (both corners, a fine step for SRAM and partition clock pins;
+runs/2026-12-24_clock_fine.rst) and tried only in sessions of its own, so
+`make top-gds` at the current commit builds a top layout that has not been
+judged yet; the figures below are those of the release-2 layout.
 
 * The port partition signs off: SIGNOFF PASS with the release bars
   (28 checks).
