@@ -12,9 +12,11 @@
 # the routed result: each bank SRAM whose lead lies outside ECO_SRAM_LEAD_MIN
 # to ECO_SRAM_LEAD_MAX at a loaded corner gets the buffers that drive its
 # clock pin alone (the fine step's and the tap buffer) tried in the fine
-# step's cells, nearest the pin first, by the arrival that each gives. No
-# cell is added. The resized cells are legalized with every other cell held,
-# and their nets routed again.
+# step's cells, nearest the pin first, by the arrival that each gives; a
+# pin still later than its window has its tap buffer moved one tree level
+# up (eco_touch_retap). No clock cell is added. The resized cells are
+# legalized with every other cell held, and their nets routed again. The scan_out ports' shift-mode hold is then
+# repaired against a stricter budget (below).
 #
 # Inputs: ECO_ODB, ECO_SDC and ECO_SPEF (the ECO stage's result and its
 # extraction). Outputs: ECO_RESULTS/5_route.odb and 5_route.sdc.
@@ -241,7 +243,47 @@ dict for {pin entry} $late {
     [expr { [llength $kept] ? [join $kept ", "] : "no change" }]]
 }
 
+# ---------------------------------------------------------------- scan_out hold
+# The flat timing check counts the shift-mode budget of scan_out from the
+# mean scan_clk arrival over the registers of both levels, which the
+# partitions' registers, behind their scan_clk delay chains, make later than
+# the top's own mean that the flow's SDC counts from: in runs top-eco-3 and
+# release-3 the flat check found -7.0 and -6.7 ps of hold at FF on
+# scan_out[72] where the flow found +7.0 ps. The scan_out ports' hold
+# requirement is made ECO_SCAN_OUT_HOLD ps stricter for this repair alone;
+# the stage's SDC stays the one that it read.
+set scan_out_hold [expr { [env_var_exists_and_non_empty ECO_SCAN_OUT_HOLD] ? $::env(ECO_SCAN_OUT_HOLD) : 20 }]
+set sdc_file [open $::env(ECO_SDC)]
+set stricter 0
+while { [gets $sdc_file line] >= 0 } {
+  if { [regexp {^set_output_delay (\S+) -clock \[get_clocks \{scan_clk\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{(scan_out\[[0-9]+\])\}\]$} \
+          $line -> delay reference port] } {
+    set_output_delay [expr { $delay - $scan_out_hold }] -clock [get_clocks scan_clk] -min -add_delay \
+      -reference_pin [get_pins $reference] [get_ports $port]
+    incr stricter
+  }
+}
+close $sdc_file
+if { !$stricter } {
+  utl::error FLW 996 "touch: no scan_clk hold budget of a scan_out port found in $::env(ECO_SDC)."
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+log_cmd repair_timing -hold -hold_margin 0 -allow_setup_violations
+set added {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    lappend added [$inst getName]
+  }
+}
+utl::info FLW 997 "touch: scan_out hold $scan_out_hold ps stricter on $stricter ports, [llength $added] hold buffers added"
+
 # ---------------------------------------------------------------- legalize
+foreach name $added {
+  dict set resized $name new
+}
 set locked {}
 foreach inst [$block getInsts] {
   if { [dict exists $resized [$inst getName]] || [$inst getPlacementStatus] ne "PLACED" } {
@@ -306,4 +348,4 @@ log_cmd check_placement
 global_connect
 
 write_db $eco_dir/5_route.odb
-write_sdc -no_timestamp $eco_dir/5_route.sdc
+file copy -force $::env(ECO_SDC) $eco_dir/5_route.sdc
