@@ -54,10 +54,10 @@ Models document.
                    violation among the first 256 is lost or   HREADYOUT low.                             256 entries and LOG_COUNT exact.
                    the verdict latency breaks.
    DR-8   medium   SRAM clock pins balanced with their launch The SRAM clock pins are clocked about      Partly met. make check-clocks-top on run
-                   flops leave every SRAM input about 28 ps   40 ps before their bank registers, inside  top-eco-3 reads SRAM leads of 38.8 to
-                   short of the macros' 50 ps hold at FF,     the 100 ps skew limit; the ECO stage sets  56.1 ps at SS and from 17.5 ps at FF
+                   flops leave every SRAM input about 28 ps   40 ps before their bank registers, inside  release-3 reads SRAM leads of 44.6 to
+                   short of the macros' 50 ps hold at FF,     the 100 ps skew limit; the ECO stage sets  61.2 ps at SS and from 24.7 ps at FF
                    and hold repair then costs 6 to 11% of     the lead on the extracted arrivals (Top    (28 to 60 ps wanted); hold buffers take
-                   the top's area.                            Floorplan, section 8.1).                   5.79% of the top's area (signoff/pending,
+                   the top's area.                            Floorplan, section 8.1).                   5.17% of the top's area (signoff/pending,
                                                                                                          clock_tree).
    R2-1   high     GRANT_S to host 1 and then GRANT_E to      The write buffer keeps its word after the  Model bank_planned fails and bank passes;
                    host 2 on one line, two or three cycles    write, and B2 forwards it whenever the     run directed (forward cases at root

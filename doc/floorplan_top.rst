@@ -372,12 +372,9 @@ no violation.
 8.1 Clock balance on the routed tree
 ------------------------------------
 
-The step described below is that of runs top-eco-2 and top-eco-3. It has
-since been changed to take both loaded corners, to leave the SRAM pins to
-their branches in the rounds, and to set each SRAM and partition clock pin
-in a fine step against a window at each corner; that version has been
-tried only in sessions of its own (trial clock-fine-1 in the run records),
-and no routed figure exists for it yet.
+The step is described first as in runs top-eco-2 and top-eco-3; the
+version of run release-3, at both loaded corners with a fine step for the
+SRAM and partition clock pins, follows the table below.
 
 The tree stage balances on placement estimates (section 7), and the routed
 tree does not follow them. Extracted, run top-eco-1 reached the top's
@@ -428,37 +425,60 @@ nets; the router ended each pass with no violation. The stage's own report
 of setup at SS went from -8.9 ps on the first pass's extraction to +5.5 ps
 after the second, and sign-off reads +5.5 ps.
 
-.. table:: The clock step in runs top-eco-2 and top-eco-3 (make check-clocks-top)
+.. table:: The clock step in runs top-eco-2, top-eco-3 and release-3 (make check-clocks-top)
 
-   ============================== ================ ================ ================
-   figure                         top-eco-1        top-eco-2        top-eco-3
-   ============================== ================ ================ ================
-   core_clk skew, SS / FF         123.1 / 95.4 ps  63.3 / 62.1 ps   69.9 / 61.8 ps
-   core_clk insertion, SS         537.5 ps         562.9 ps         562.3 ps
-   fab_clk against core_clk, SS   88.3 ps          22.8 ps          42.4 ps
-   SRAM leads, SS                 25.0 to 88.2 ps  32.9 to 48.9 ps  38.8 to 56.1 ps
-   SRAM leads, FF                 10.1 to 51.9 ps  12.7 to 41.9 ps  17.5 to 41.8 ps
-   flat core_clk skew, SS         123.1 ps         71.0 ps          78.4 ps
-   clock slew at TT (sign-off)    82.7 ps          not measured     under 60 ps
-   ============================== ================ ================ ================
+   ============================== ================ ================ ================ ================
+   figure                         top-eco-1        top-eco-2        top-eco-3        release-3
+   ============================== ================ ================ ================ ================
+   core_clk skew, SS / FF         123.1 / 95.4 ps  63.3 / 62.1 ps   69.9 / 61.8 ps   73.9 / 77.3 ps
+   core_clk insertion, SS         537.5 ps         562.9 ps         562.3 ps         561.8 ps
+   fab_clk against core_clk, SS   88.3 ps          22.8 ps          42.4 ps          21.8 ps
+   SRAM leads, SS                 25.0 to 88.2 ps  32.9 to 48.9 ps  38.8 to 56.1 ps  44.6 to 61.2 ps
+   SRAM leads, FF                 10.1 to 51.9 ps  12.7 to 41.9 ps  17.5 to 41.8 ps  24.7 to 51.5 ps
+   partition core_clk pins, SS    not measured     not measured     345.0 to 376.1   351.1 to 373.5
+   flat core_clk skew, SS         123.1 ps         71.0 ps          78.4 ps          79.0 ps
+   clock slew at TT (sign-off)    82.7 ps          not measured     under 60 ps      35.4 ps
+   ============================== ================ ================ ================ ================
 
 Trial top-eco-2 placed the SRAM pins 42 ps before the registers' target at
-SS, and their lead at FF came 5 to 21 ps smaller than at SS, so the target is
-now 50 ps (run top-eco-3, two passes). The clock slew row of the top's
-sign-off closed with the split of bank 3's leaf net. Three misses of the project's own
-clock checks remain on run top-eco-3:
+SS, and their lead at FF came 5 to 21 ps smaller than at SS, so run
+top-eco-3 set a 50 ps target. Run top-eco-3 then left three misses of the
+project's own clock checks: fab_clk against core_clk 42.4 ps at SS, from
+the AHB address registers into the log SRAM, which had taken the banks'
+lead; SRAM leads of 17.5 ps at FF, since the lead was set at the slow corner
+only; and the partitions' core_clk pins spread over 31.1 ps at SS, since they
+were delayed in BUFx4 steps of about 25 ps, which left the flat timing
+check 18.5 ps of setup short on the event path from one partition through
+the merge to another.
 
-* fab_clk against core_clk, 42.4 ps at SS, is the AHB address registers
-  into the log SRAM, whose clock pin leads the registers' target by the SRAM
-  lead like the banks' SRAMs; fab_clk and core_clk registers cross within
-  21.4 ps. The log SRAM needs a lead of its own, under 30 ps less the
-  registers' spread.
-* The lead is set at the slow corner. At FF it comes 19 to 30 ps smaller in
-  banks 0 to 2 (17.5 to 29.6 ps) and 5 to 8 ps smaller in bank 3, whose
-  registers sit on longer wires. A target at both corners needs the fast
-  corner's arrivals in the clock step.
-* The partitions' core_clk pins are delayed in steps of a BUFx4, about 25 ps,
-  and spread from 345.0 to 376.1 ps at SS. The flat timing check then finds
-  the event path from one partition's head register through the merge to
-  another partition's read pointer 18.5 ps short at SS, while the top's
-  sign-off, which reads the partitions through their views, passes it.
+The step of run release-3 therefore
+
+1. takes each sink's arrival at both loaded corners, midway between the
+   early and the late path, and delays a branch only where it is early at
+   both, each corner's need scaled to slow-corner ps by the ratio of the
+   targets;
+2. leaves the SRAM pins out of the rounds and gives a partition pin a BUFx4
+   in the rounds only when it is at least 1.4 steps early;
+3. ends with a fine step for each SRAM and partition clock pin: the buffer
+   that drives the pin alone is tried in twelve buffer cells, then up to
+   three buffers are put in front of the pin, each tried in the same cells,
+   against a window at each corner: a bank SRAM's lead over its bank's
+   registers 32 to 56 ps, the log SRAM within 24 ps of every fab_clk
+   register, a partition's registers within 8 ps of the target at SS.
+
+In run release-3 the first pass added 157 core_clk buffers, 24 scan_clk
+buffers and changed 18 of the 21 pins in the fine step, 583 cells in all,
+and rerouted 1,175 nets; the second pass added 222 cells and rerouted 448
+nets. The fab-to-core miss and the flat setup miss closed (21.8 ps and
++3.8 ps at SS). The SRAM leads came out wider than the step predicted:
+predicted 36.1 to 53.4 ps at SS and 24.6 to 42.7 ps at FF, routed 44.6 to
+61.2 ps and 24.7 to 51.5 ps. The fine step judges a pin's new buffers and
+cells on placement estimates of the nets that they change, and the routed
+wire of a resized tap buffer differs from its estimate: u_dir_b3_s0, whose
+tap went from BUFx12 to BUFx4 with a BUFx6f added at the pin, leads by
+61.2 ps at SS where 37.5 ps was predicted. u_dir_b1_s0 leads by 24.7 ps at
+FF, and in a trial session none of the twelve cells in its tap made it
+earlier; only a tap one tree level up did (predicted). Those two pins are the
+open rows clock_tree and flat_timing (signoff/pending). A stage that sets
+them on the routed, extracted result was tried and taken out again (run
+record of release-3, section 4).

@@ -19,7 +19,7 @@ on M7 straps over the whole block.
 
 The block is not signed off. The partition passes its own sign-off run, and
 the top's open items are listed in section 10. Every figure below names the
-run it comes from. Figures of runs release-2 and top-eco-3, the same layout, are the latest. The mean
+run it comes from. Figures of run release-3 are the latest. The mean
 arrivals and the worst view arcs of section 6 are still those of run
 top-routed-3, and have not been read on the later layout.
 
@@ -217,8 +217,8 @@ measured drops are given below.
    ========== ======== ================= ==================== ================================
    level      share    measured          run                  note
    ========== ======== ================= ==================== ================================
-   partition  1.0%     0.37% (2.61 mV)   release-2            workload power 8.58 mW
-   top        2.0%     0.84% (5.9 mV)    release-2            estimate, SRAMs at the assumed
+   partition  1.0%     0.37% (2.61 mV)   release-3            workload power 8.58 mW
+   top        2.0%     0.85% (5.9 mV)    release-3            estimate, SRAMs at the assumed
                                                               power
    block      3.0%     1.21%             sum of the two       within the limit
    ========== ======== ================= ==================== ================================
@@ -256,6 +256,8 @@ written by ``make handoff``, at the rising edge, as the least and the
 greatest arrival over the sinks. The top's views were written from the final
 database of run top-eco-3 (run handoff-2), and the partition's views are
 those that the top is built on, from its final database of run port-routed.
+The views of run release-3 were written too (make handoff at commit
+3505345), but their insertion figures have not been read into this table.
 
 .. table:: Insertion delay from the views in ps
 
@@ -275,7 +277,9 @@ The top's view reports scan_clk at every corner, and core_clk at SS, with
 its least insertion above its greatest, and the table gives the two values
 in order of size. The project's clock check reads the top's own core_clk
 sinks at 492.4 to 562.3 ps at SS and 298.3 to 360.1 ps at FF on the same
-layout (make check-clocks-top, run top-eco-3), the SRAM pins first. The top
+layout (make check-clocks-top, run top-eco-3), the SRAM pins first; on run
+release-3 the registers reach it at up to 561.8 ps at SS and 361.0 ps at
+FF. The top
 has no register of its own on a link clock, so its view gives lnk_clkN no
 tree (0.04 ps). The partitions' link trees, 275 to 316 ps at SS, lie inside
 the setup and hold arcs of the link inputs instead (section 6.3). A chip
@@ -290,10 +294,9 @@ them is timed in both directions. The constraints give both clocks zero
 source latency, so the block is closed for rising edges of fab_clk that
 coincide with every second rising edge of core_clk at the pins. Inside the
 block fab_clk is delayed at its root so that it reaches the crossing
-registers close to core_clk. The flow aims at 30 ps. On run top-eco-3
-make check-clocks-top reads 42.4 ps at SS, over the limit (section 10), on
-the AHB address registers into the log SRAM, whose clock pin leads by the
-SRAM lead; the registers of the two domains cross within 21.4 ps. The chip's tree must therefore deliver the two pins with
+registers close to core_clk. The flow aims at 30 ps. On run release-3
+make check-clocks-top reads 21.8 ps at SS and 21.7 ps at FF, the log SRAM's
+clock pin included. The chip's tree must therefore deliver the two pins with
 aligned rising edges. An offset at the pins adds to the crossing paths in
 one direction and comes off them in the other. The two pins sit side by
 side on the east edge, 0.384 um apart.
@@ -510,10 +513,10 @@ characterize these before the figures that rest on them can be signed off.
 10 Open Items
 =============
 
-The partition passes its release run (run release-2, SIGNOFF PASS with the
-release bars). The top does not: its whole run gives SIGNOFF FAIL, failed on the check levels by the order of the runs in make signoff (a run of that check alone passes) and open on the link-input tool row (run
-release-2). Its open items stand in signoff/pending with their figures, as
-given below.
+The partition passes its release run (run release-3, SIGNOFF PASS with the
+release bars). The top does not: its whole run gives SIGNOFF OPEN with 28
+checks passed, open only on the link-input tool row (run release-3). Its
+open items stand in signoff/pending with their figures, as given below.
 
 .. table:: Pending items of the top
 
@@ -522,15 +525,12 @@ given below.
    ================================ ===================================================================
    dirchk_top:slack:hold/func/*     link inputs, -215.3 ps at SS, -156.9 ps at TT, -128.1 ps at FF,
                                     timed from the pin edge (section 6.3), a fault of the command;
-                                    without them +25.3 / +14.1 / +7.1 ps
-   clock_tree                       fab_clk against core_clk 42.4 ps at SS against 30 ps, on the AHB
-                                    address registers into the log SRAM, whose clock pin leads by the
-                                    SRAM lead (registers cross within 21.4 ps); SRAM leads from
-                                    17.5 ps at FF against 28 ps; core_clk skew passes (69.9 ps at SS)
-   flat_timing                      func setup -18.5 ps at SS on the event path from one partition
-                                    through the merge to another partition's read pointer; shift
-                                    hold -7.0 ps at FF on one endpoint; the clock figures of
-                                    clock_tree
+                                    without them +25.3 / +14.1 / +7.0 ps
+   clock_tree                       SRAM lead 61.2 ps at SS on u_dir_b3_s0 (at most 60) and 24.7 ps
+                                    at FF on u_dir_b1_s0 (at least 28); core_clk skew (73.9 ps at
+                                    SS) and fab_clk against core_clk (21.8 ps) pass
+   flat_timing                      shift hold -6.7 ps at FF on one endpoint; the SRAM leads of
+                                    clock_tree; func setup (+3.8 ps at SS) and hold pass
    ================================ ===================================================================
 
 Besides these, the following have not been checked on the handed-off

@@ -39,13 +39,18 @@ before global routing.
    handoff-3              71be95e    both      views         \-      \-      \-          \-         \-        \-
    clock-fine-1           \-         top       clock step    \-      \-      \-          \-         \-        \-
    rebuild-3              721dcec    both      top routing   \-      \-      \-          \-         \-        \-
+   release-3              afb54d1    both      release       +3.8    0       -215        0          0         4,240 (cells)
+   touch-1                0ef4f3b    top       touch trial   \-      \-      \-          \-         \-        \-
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
 extracted parasitics; shift-mode output hold misses by 33.4 ps at FF. The
 top's setup is the sign-off command's at SS, its TNS the flow's final report,
 and its hold the link inputs' miss at SS (a tool row); from run release-1 on,
-the top's TNS is the sign-off command's too. Run release-2 is the release
+the top's TNS is the sign-off command's too. Run release-3 is the latest
+release procedure: the partition gave SIGNOFF PASS with the release bars,
+the top SIGNOFF OPEN with 28 checks passed and only the tool row open; its
+record is runs/2026-12-24_release3.rst. Run release-2 was the release
 procedure: the partition gave SIGNOFF PASS with the release bars and the top
 SIGNOFF FAIL on the check levels (the order of the runs), open on the tool row. Run handoff-1 wrote
 the hand-off views of the final databases and measured nothing of the
@@ -67,4 +72,5 @@ environment) is given below.
    57fecc8    13.5 min        10 passed, 0 failed
    103d2b3    12.2 min        10 passed, 0 failed
    04c72b9    13.9 min        10 passed, 0 failed
+   afb54d1    11.2 min        10 passed, 0 failed
    ========== =============== ==========================================

@@ -14,17 +14,17 @@ dirchk_port,synth_cells,24438
 dirchk_port,timed_endpoints,41202
 dirchk_port,wire_length_um,177752
 dirchk_top,bench_verdicts_per_kcycle,1000
-dirchk_top,cell_area_um2,4276.2
+dirchk_top,cell_area_um2,4240.24
 dirchk_top,core_area_um2,114218
 dirchk_top,die_area_um2,114732
 dirchk_top,excepted_endpoints,136
 dirchk_top,exceptions,12
-dirchk_top,hold_slack_ns,-0.215323
+dirchk_top,hold_slack_ns,-0.215349
 dirchk_top,max_delays_ns,1
 dirchk_top,multicycles,5
 dirchk_top,period_ns,1
-dirchk_top,power_mw,80.4989
-dirchk_top,setup_slack_ns,0.005469
+dirchk_top,power_mw,148.943
+dirchk_top,setup_slack_ns,0.003757
 dirchk_top,synth_cells,24532
 dirchk_top,timed_endpoints,25410
-dirchk_top,wire_length_um,395631
+dirchk_top,wire_length_um,395409

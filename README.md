@@ -10,9 +10,9 @@ window in eight 256x128 SRAMs, holds pending exclusive requests in four
 the east edge with its verdict, one per core cycle. An AHB-Lite slave on
 `fab_clk` sets the window and reads the log and the counters.
 
-![Top level after routing](runs/images/dirchk_top_eco3_small.png)
+![Top level after routing](runs/images/dirchk_top_release3_small.png)
 
-The picture shows the routed top (run top-eco-3, the layout of run release-2) with power, signal wires
+The picture shows the routed top (run release-3) with power, signal wires
 and fill hidden: the eight partitions stacked on the west edge, SRAM column
 A (directory s0 and pending-E) and column B (directory s1 and the log) on
 either side of the spine, the spine's cells and the clock nets.
@@ -20,40 +20,33 @@ either side of the spine, the spine's cells and the clock nets.
 ## Status
 
 The design is **not signed off** as a whole, and release 1.0 has not been
-made: closure goes on for the rows below. Run release-2 is the release
-procedure, `make signoff PORT_SIGNOFF_ARGS=--release` at commit 71be95e, in
-a clone whose build folder began empty; its stages were built there in three
-steps at commits with the same stage inputs (the record,
-runs/2026-12-24_clock_balance.rst, gives them). Every figure below comes
-from it unless another run is named. The ECO stage's clock step has since
-been reworked (both corners, a fine step for SRAM and partition clock pins;
-runs/2026-12-24_clock_fine.rst) and tried only in sessions of its own, so
-`make top-gds` at the current commit builds a top layout that has not been
-judged yet; the figures below are those of the release-2 layout.
+named: the top has one open item of the sign-off command (a tool row) and
+two rows of the project's own checks. Run release-3 is the latest release
+procedure, `make signoff PORT_SIGNOFF_ARGS=--release` at commit afb54d1, in
+a clone whose build folder began empty at commit 721dcec (run rebuild-3):
+the partition and the top up to routing were built there at 721dcec, whose
+stage inputs are the same as afb54d1's, and `make signoff` rebuilt the top
+from its ECO stage on. Its record is runs/2026-12-24_release3.rst. Every
+figure below comes from it unless another run is named. `make top-gds` at
+the current commit builds the same flow.
 
 * The port partition signs off: SIGNOFF PASS with the release bars
   (28 checks).
 * The top is laid out at full size and its whole sign-off run gives
-  SIGNOFF FAIL with 27 checks passed. It failed the check levels, which
-  reads the partition's report: `make signoff` started the top's run at the
-  same moment as the partition's, since the top's stages were already
-  built, and found no report. A run of that check alone once the
-  partition's run had ended passes, and `make signoff` now waits for the
-  partition. The one open item is the link inputs' functional hold, a tool
-  row (below); every other check passes, setup, shift hold, clock slew,
-  electrical, IR drop, DRC and LVS among them.
-* The project's own checks on that layout pass except two rows in
-  `signoff/pending`: clock_tree (fab_clk against core_clk 42.4 ps at SS
-  against 30 ps, on the AHB address registers into the log SRAM, whose clock
-  pin leads by the SRAM lead; SRAM leads from 17.5 ps at FF against 28 ps)
-  and flat_timing (setup -18.5 ps at SS on the event path from one partition
-  through the merge to another, shift hold -7.0 ps at FF on one endpoint).
+  SIGNOFF OPEN with 28 checks passed: the only open item is the link
+  inputs' functional hold, a tool row (below). Setup, shift hold, clock
+  slew and port skew, electrical, IR drop, DRC, LVS and the check levels
+  pass.
+* The project's own checks pass except two rows in `signoff/pending`:
+  clock_tree (SRAM lead 61.2 ps at SS on u_dir_b3_s0, over 60 ps, and
+  24.7 ps at FF on u_dir_b1_s0, under 28 ps) and flat_timing (the same
+  SRAM leads, and shift hold -6.7 ps at FF on one endpoint).
 
-Closed since run top-eco-1: the clock slew row (82.7 ps at TT, now under
-35.5 ps) and the core_clk skew (123.1 ps to 69.9 ps at SS), by a clock step in
-the ECO stage that balances the routed tree on its extracted arrivals, and a
-second ECO pass for the setup and hold that the rerouting left (Top
-Floorplan, section 8.1).
+Closed by run release-3: fab_clk against core_clk (42.4 ps to 21.8 ps at
+SS) and the flat functional setup miss (-18.5 ps to +3.8 ps at SS), by the
+ECO stage's clock step at both corners with a fine step for the SRAM and
+partition clock pins (Top Floorplan, section 8.1). Earlier, run top-eco-3
+closed the clock slew row and the core_clk skew.
 
 The RTL was frozen at commit 95a63b4. One change came after the freeze, in
 commit cab4c3e, for the sign-off rtl check of the routed top: the merge's
@@ -70,11 +63,12 @@ against each partition view's own link-tree insertion (-215.3 ps at SS,
 -156.9 ps at TT, -128.1 ps at FF). Two checks of the project stand in. The
 flat timing check (`make check-flat-timing`) times the link inputs with
 their 400 ps and 20 ps budgets from the mean arrival at the partitions' link
-registers, and passes functional hold on run release-2 (+21.2, +13.0 and
-+3.6 ps at SS, TT and FF). `make check-top-hold` reads the sign-off run's own
+registers, and passes functional hold on run release-3 (+21.2, +13.0 and
++2.3 ps at SS, TT and FF). `make check-top-hold` reads the sign-off run's own
 endpoint slacks and gives the worst functional hold of the top without the
-link inputs: +25.3 ps at SS, +14.1 ps at TT and +7.1 ps at FF on run
-release-2, so every other endpoint passes.
+link inputs: +25.3 ps at SS, +14.1 ps at TT and +7.0 ps at FF on run
+release-3, so every other endpoint passes. The row was tried again in run
+release-3 with signoff 1.6d and stays open.
 
 ## Targets and results
 
@@ -85,36 +79,36 @@ are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition timing, func | slack not negative | setup +13.6 ps (SS), hold +4.2 ps (FF), +9.6 ps (TT) | sign-off, release-2 |
-| partition timing, shift | slack not negative | setup +484 ps, hold +2.8 ps (FF) | sign-off, release-2 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 28 checks | release-2 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; failed levels (the run order, above), open slack (tool row) | release-2 |
-| top timing, func | slack not negative | setup +5.5 ps (SS), +216.8 ps (TT), +326.0 ps (FF); hold without link inputs +25.3 / +14.1 / +7.1 ps (SS / TT / FF); link inputs -215.3 ps (SS, a tool row), -156.9 ps (TT) | sign-off and make check-top-hold, release-2 |
-| top timing, shift | slack not negative | setup +586.8 ps (SS), hold +23.9 / +14.1 / +7.1 ps (SS / TT / FF) | sign-off, release-2 |
-| flat timing, func | slack not negative | setup -18.5 ps (SS), +216.8 ps (TT); hold +21.2 ps (SS), +13.0 ps (TT), +3.6 ps (FF) | make check-flat-timing, release-2 |
-| flat timing, shift | slack not negative | hold +7.2 ps (SS), +5.1 ps (TT), -7.0 ps (FF, one endpoint) | make check-flat-timing, release-2 |
-| core_clk skew across the hierarchy | 100 ps | 78.4 ps (SS), 60.9 ps (TT), 61.8 ps (FF) | make check-flat-timing, release-2 |
-| top core_clk tree | 600 ps | 562.3 ps, 69.9 ps skew at SS (360.1 ps, 61.8 ps at FF) | make check-clocks-top, release-2 |
-| fab_clk against core_clk | 30 ps | 42.4 ps (SS, into the log SRAM; registers 21.4 ps), 25.3 ps (FF) | make check-clocks-top, release-2 |
-| clock slew, top | 60 ps at TT | 35.5 ps | sign-off, release-2 |
-| hold buffers | under 8% / 10% of cell area | 1.91% partition (1,308), 5.79% top (3,397, 247.6 um2) | make check-hold-share, release-2 |
-| sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload, sign-off release-2 |
-| partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 | make check-latency, release-2 |
-| merge choice to east pin | constant, at most 8 core cycles | 6, one value | make check-latency, release-2 |
-| partition cells | about 24,000 | 24,438 synthesized, 27,164 placed | sign-off, release-2 |
-| top cells | about 16,000 | 24,532 synthesized, 32,150 placed | sign-off, release-2 |
-| partition utilization | 58% | 63.2% after tree and repair | sign-off, release-2 |
-| partition outline | about 3:1 | 158.436 x 52.920 um (2.99:1), 8,384 um2 | release-2 |
-| top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | release-2 |
-| SLVT cells | at most 28% | 9.95% partition, 11.33% top | make check-vt-share, release-2 |
-| scan chains | at most 1,000 flops, every chain flushes | 912 to 913 (lnk_clk), 851 (core_clk); 9 and 79 chains flush | make check-scan-shift, release-2 |
-| lnk_clk tree, partition | 350 ps, 80 ps skew | 314 ps, 28.5 ps at SS | make check-clocks-port, release-2 |
-| core_clk tree, partition | about 150 ps, 80 ps skew | 196 ps, 12.2 ps at SS | make check-clocks-port, release-2 |
-| static IR drop, partition | 1.0% per rail | 0.37% | sign-off, release-2 |
-| static IR drop, top | 2.0% per rail | 0.84% VDD, 5.9 mV (estimate: SRAM power as the specification assumes it) | sign-off, release-2 |
-| mutants, top draw | 85% / 70% | 86.7% / 100% | sign-off, release-2 |
-| mutants, partition draw | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | sign-off, release-2 |
-| coverage | 90% lines and branches | 99.6% lines, 99.0% branches (top) | sign-off, release-2 |
+| partition timing, func | slack not negative | setup +13.6 ps (SS), hold +4.2 ps (FF), +9.6 ps (TT) | sign-off, release-3 |
+| partition timing, shift | slack not negative | setup +484 ps, hold +2.8 ps (FF) | sign-off, release-3 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 28 checks | release-3 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; open slack (tool row only) | release-3 |
+| top timing, func | slack not negative | setup +3.8 ps (SS), +213.9 ps (TT), +323.0 ps (FF); hold without link inputs +25.3 / +14.1 / +7.0 ps (SS / TT / FF); link inputs -215.3 ps (SS, a tool row), -156.9 ps (TT) | sign-off and make check-top-hold, release-3 |
+| top timing, shift | slack not negative | setup +586.7 ps (SS), hold +24.4 / +14.1 / +7.0 ps (SS / TT / FF) | sign-off, release-3 |
+| flat timing, func | slack not negative | setup +3.8 ps (SS), +213.9 ps (TT); hold +21.2 ps (SS), +13.0 ps (TT), +2.3 ps (FF) | make check-flat-timing, release-3 |
+| flat timing, shift | slack not negative | hold +7.8 ps (SS), +5.5 ps (TT), -6.7 ps (FF, one endpoint) | make check-flat-timing, release-3 |
+| core_clk skew across the hierarchy | 100 ps | 79.0 ps (SS), 72.1 ps (TT), 77.3 ps (FF) | make check-flat-timing, release-3 |
+| top core_clk tree | 600 ps | 561.8 ps, 73.9 ps skew at SS (361.0 ps, 77.3 ps at FF) | make check-clocks-top, release-3 |
+| fab_clk against core_clk | 30 ps | 21.8 ps (SS), 18.7 ps (TT, flat), 21.7 ps (FF) | make check-clocks-top, release-3 |
+| clock slew, top | 60 ps at TT | 35.4 ps | sign-off, release-3 |
+| hold buffers | under 8% / 10% of cell area | 1.91% partition (1,308, 95.4 um2), 5.17% top (3,006, 219.1 um2) | make check-hold-share, release-3 |
+| sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload, sign-off release-3 |
+| partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 | make check-latency, release-3 |
+| merge choice to east pin | constant, at most 8 core cycles | 6, one value | make check-latency, release-3 |
+| partition cells | about 24,000 | 24,438 synthesized, 27,164 placed | sign-off, release-3 |
+| top cells | about 16,000 | 24,532 synthesized, 31,739 placed | sign-off and make check-vt-share, release-3 |
+| partition utilization | 58% | 63.2% after tree and repair | sign-off, release-3 |
+| partition outline | about 3:1 | 158.436 x 52.920 um (2.99:1), 8,384 um2 | release-3 |
+| top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | release-3 |
+| SLVT cells | at most 28% | 9.95% partition, 11.52% top | make check-vt-share, release-3 |
+| scan chains | at most 1,000 flops, every chain flushes | 912 to 913 (lnk_clk), 851 (core_clk); 9 and 79 chains flush | make check-scan-shift, release-3 |
+| lnk_clk tree, partition | 350 ps, 80 ps skew | 314 ps, 28.5 ps at SS | make check-clocks-port, release-3 |
+| core_clk tree, partition | about 150 ps, 80 ps skew | 196 ps, 12.2 ps at SS | make check-clocks-port, release-3 |
+| static IR drop, partition | 1.0% per rail | 0.37% | sign-off, release-3 |
+| static IR drop, top | 2.0% per rail | 0.60% VDD, 0.85% VSS (5.9 mV; estimate: SRAM power as the specification assumes it) | sign-off, release-3 |
+| mutants, top draw | 85% / 70% | 86.7% / 100% | sign-off, release-3 |
+| mutants, partition draw | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | sign-off, release-3 |
+| coverage | 90% lines and branches | 99.6% lines, 99.0% branches (top) | sign-off, release-3 |
 
 ## Using it
 
