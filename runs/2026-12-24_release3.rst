@@ -197,10 +197,23 @@ Findings, from sessions on run release-3's ECO result and from the stage:
   found none to destroy, and skipped it, which would have left the changed
   nets without routes. The stage was stopped in its repair pass and taken
   out of the flow (commit 3505345).
-* What a next version needs: the scan_out hold repair on the extracted
-  parasitics before any tap moves, the detailed route whenever a cell
-  changed, and time for a routed result (the detailed route alone may take
-  most of an hour).
+* A later session by hand ran the script of commit 0ef4f3b with two
+  changes, not committed: the scan_out hold repair on the extracted
+  parasitics, before the tap moves, and the detailed route whenever a cell
+  changed. Its resizes and tap moves were those of the table above; the
+  repair found no hold miss (``RSZ-0033 No hold violations found``) with
+  the scan_out budgets 20 ps stricter, since the flow's SDC gives that
+  output +67 ps of shift hold at FF, as sign-off does (output hold in shift,
+  FF, +67.3 ps on scan_out[72]). The flat check's -6.7 ps therefore comes
+  from a budget reference some 74 ps apart from the flow's, and a repair
+  against the flow's SDC does not reach it. The session destroyed the wires
+  of only 3 of the changed nets (the others had none left) and had not
+  ended its detailed route when this record was written, so no routed
+  figure exists for it.
+* What a next version needs: the stricter budget taken from the flat
+  check's own reference, the detailed route whenever a cell changed, and
+  time for a routed result (the detailed route alone may take most of an
+  hour).
 
 5 Not done
 ==========
