@@ -479,6 +479,8 @@ tap went from BUFx12 to BUFx4 with a BUFx6f added at the pin, leads by
 61.2 ps at SS where 37.5 ps was predicted. u_dir_b1_s0 leads by 24.7 ps at
 FF, and in a trial session none of the twelve cells in its tap made it
 earlier; only a tap one tree level up did (predicted). Those two pins are the
-open rows clock_tree and flat_timing (signoff/pending). A stage that sets
-them on the routed, extracted result was tried and taken out again (run
-record of release-3, section 4).
+open rows clock_tree and flat_timing (signoff/pending). A touch-up on the
+routed, extracted result (flow/dirchk_top/eco_touch.tcl, not yet a stage:
+resizing the buffers that drive an SRAM pin alone, and moving a late tap
+one tree level up) brought the leads to 35.0 to 58.8 ps at SS and 30.8 to
+47.1 ps at FF in trial touch-2 (run record of release-3, section 4).

@@ -2,9 +2,9 @@
 .. 2026-12-24_release3.rst   Release run at both corners' clock step
 .. ============================================================================
 
-=====================================================================
-Run release-3 and trial touch-1
-=====================================================================
+=========================================
+Run release-3, trials touch-1 and touch-2
+=========================================
 
 1 What was run
 ==============
@@ -197,27 +197,47 @@ Findings, from sessions on run release-3's ECO result and from the stage:
   found none to destroy, and skipped it, which would have left the changed
   nets without routes. The stage was stopped in its repair pass and taken
   out of the flow (commit 3505345).
-* A later session by hand ran the script of commit 0ef4f3b with two
-  changes, not committed: the scan_out hold repair on the extracted
-  parasitics, before the tap moves, and the detailed route whenever a cell
-  changed. Its resizes and tap moves were those of the table above; the
-  repair found no hold miss (``RSZ-0033 No hold violations found``) with
-  the scan_out budgets 20 ps stricter, since the flow's SDC gives that
-  output +67 ps of shift hold at FF, as sign-off does (output hold in shift,
-  FF, +67.3 ps on scan_out[72]). The flat check's -6.7 ps therefore comes
-  from a budget reference some 74 ps apart from the flow's, and a repair
-  against the flow's SDC does not reach it. The session destroyed the wires
-  of only 3 of the changed nets (the others had none left) and had not
-  ended its detailed route when this record was written, so no routed
-  figure exists for it.
-* What a next version needs: the stricter budget taken from the flat
-  check's own reference, the detailed route whenever a cell changed, and
-  time for a routed result (the detailed route alone may take most of an
-  hour).
+* Trial touch-2: flow/dirchk_top/eco_touch.tcl as committed with this
+  record (the script of commit 0ef4f3b with two changes: the scan_out hold
+  repair on the extracted parasitics, before the tap moves, and the
+  detailed route whenever a cell changed), not a stage of the flow, run by
+  hand in the flow's run target at 8 threads, as the ECO stage calls it,
+  with ECO_ODB and ECO_SDC from run release-3's eco variant and ECO_SPEF
+  its extraction by eco_extract.tcl. Its resizes and tap moves were those
+  of the table above (8 buffers resized, 3 taps moved). The repair found no
+  hold miss (``RSZ-0033 No hold violations found``) with the scan_out
+  budgets 20 ps stricter, since the flow's SDC gives that output +67 ps of
+  shift hold at FF, as sign-off does (output hold in shift, FF, +67.3 ps on
+  scan_out[72]): the flat check's -6.7 ps comes from a budget reference
+  some 74 ps apart from the flow's, and a repair against the flow's SDC
+  does not reach it. The detailed route took 1,514 s and ended with 0
+  violations. The result, extracted by eco_extract.tcl and measured by
+  ``make check-clocks-top`` (CHECK_TOP_DIR set to the trial's folder) and
+  by a session of the flow's worst slacks, gave:
+
+  .. table:: Trial touch-2, routed and extracted
+
+     ============================== ================= =================
+     figure                         release-3         touch-2
+     ============================== ================= =================
+     SRAM leads SS                  44.6 to 61.2 ps   35.0 to 58.8 ps
+     SRAM leads FF                  24.7 to 51.5 ps   30.8 to 47.1 ps
+     core_clk skew SS / FF          73.9 / 77.3 ps    71.7 / 77.2 ps
+     fab_clk against core_clk SS/FF 21.8 / 21.7 ps    20.2 / 22.0 ps
+     flow setup SS, hold FF         +3.8 / +7.0 ps    +3.8 / +6.3 ps
+     ============================== ================= =================
+
+  Every check of make check-clocks-top passes on it. It was not signed
+  off, nor timed flat, nor through the final stage, so it is not a layout
+  of the project; the ECO stage's second repair pass was not run after it.
+* What a stage needs next: touch-2's script as a stage between the ECO and
+  the final stage, the repair pass after it, and for the flat shift hold a
+  budget taken from the flat check's own reference.
 
 5 Not done
 ==========
 
-The SRAM leads and the flat shift hold stay open (signoff/pending rows
-clock_tree and flat_timing). The top is not signed off: its one open item
+The SRAM leads and the flat shift hold stay open on the project's layout
+(signoff/pending rows clock_tree and flat_timing); trial touch-2 closed the
+SRAM leads on a copy that is not the project's layout. The top is not signed off: its one open item
 is the tool row on the link inputs' functional hold.

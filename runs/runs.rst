@@ -41,6 +41,7 @@ before global routing.
    rebuild-3              721dcec    both      top routing   \-      \-      \-          \-         \-        \-
    release-3              afb54d1    both      release       +3.8    0       -215        0          0         4,240 (cells)
    touch-1                0ef4f3b    top       touch trial   \-      \-      \-          \-         \-        \-
+   touch-2                \-         top       touch trial   +3.8    \-      +6.3 (flow) \-         \-        \-
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with

@@ -1,0 +1,357 @@
+# ============================================================================
+# eco_touch.tcl            SRAM clock leads set on the routed ECO result
+# ============================================================================
+
+# The ECO stage's fine step (eco_clock.tcl) sets each SRAM's clock pin from
+# placement estimates of the nets that it changes, and the routed wires then
+# differ: in run release-3 its predicted leads were 36.1 to 53.4 ps at SS
+# and 24.6 to 42.7 ps at FF, the routed ones 44.6 to 61.2 ps and 24.7 to
+# 51.5 ps, so u_dir_b3_s0 led its bank by 61.2 ps at SS (23.7 ps more than
+# predicted) and u_dir_b1_s0 by 24.7 ps at FF, against the 28 to 60 ps of the
+# project's clock check. This stage works on the extracted parasitics of
+# the routed result: each bank SRAM whose lead lies outside ECO_SRAM_LEAD_MIN
+# to ECO_SRAM_LEAD_MAX at a loaded corner gets the buffers that drive its
+# clock pin alone (the fine step's and the tap buffer) tried in the fine
+# step's cells, nearest the pin first, by the arrival that each gives; a
+# pin still later than its window has its tap buffer moved one tree level
+# up (eco_touch_retap). No clock cell is added. The resized cells are
+# legalized with every other cell held, and their nets routed again. The scan_out ports' shift-mode hold is then
+# repaired against a stricter budget (below).
+#
+# Not yet a stage of the flow: trial touch-2 ran it by hand on run
+# release-3's ECO result (run record of release-3, section 4), with the
+# flow's run target as the ECO stage calls it. The scan_out repair there
+# found no hold miss, since the flow's SDC counts the budget from a
+# reference some 74 ps apart from the flat check's.
+#
+# Inputs: ECO_ODB, ECO_SDC and ECO_SPEF (the ECO stage's result and its
+# extraction). Outputs: ECO_RESULTS/5_route.odb and 5_route.sdc.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_ODB)
+log_cmd read_sdc $::env(ECO_SDC)
+if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+source [file join [file dirname [info script]] eco_clock.tcl]
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set eco_dir $::env(ECO_RESULTS)
+file mkdir $eco_dir
+set lead_min [expr { [env_var_exists_and_non_empty ECO_SRAM_LEAD_MIN] ? $::env(ECO_SRAM_LEAD_MIN) : 32 }]
+set lead_max [expr { [env_var_exists_and_non_empty ECO_SRAM_LEAD_MAX] ? $::env(ECO_SRAM_LEAD_MAX) : 56 }]
+
+# As in eco.tcl: the router's incremental mode holds the routes while the
+# resizer changes cells, and the estimates come before the extracted
+# parasitics, which then replace them on every routed net.
+log_cmd remove_fillers
+log_cmd global_route -start_incremental
+log_cmd estimate_parasitics -placement
+log_cmd read_spef $::env(ECO_SPEF)
+
+# ---------------------------------------------------------------- leads
+set eco_clock_view [eco_clock_view_insertion]
+lassign [eco_clock_tree] sinks nodes
+set arrivals [eco_clock_sink_arrivals $sinks]
+set goals [eco_clock_goals $sinks $arrivals]
+eco_clock_set_scale [dict get $goals target]
+# The fine step's cell trials judge a cell by its arrival now, corrected
+# for the wires that replace_cell drops; with routed and estimated figures
+# the same, its prediction is that arrival.
+set eco_clock_routed $arrivals
+set eco_clock_estimated $arrivals
+
+# {scene {low preferred high}} of a bank SRAM pin's arrival
+proc eco_touch_window { bank } {
+  global goals lead_min lead_max
+  set window [dict create]
+  dict for {scene mean} [dict get $goals banks $bank] {
+    dict set window $scene [list [expr { $mean - $lead_max }] [expr { $mean - ($lead_min + $lead_max) / 2.0 }] \
+                              [expr { $mean - $lead_min }]]
+  }
+  return $window
+}
+
+proc eco_touch_leads { pin bank times } {
+  global goals
+  set text {}
+  dict for {scene time} $times {
+    lappend text [format "%s %.1f" $scene [expr { [dict get $goals banks $bank $scene] - $time }]]
+  }
+  return [join $text ", "]
+}
+
+# The buffers that drive the pin alone, nearest first: each drives one load,
+# the next one up or the pin.
+proc eco_touch_chain { pin cells } {
+  set chain {}
+  set load [get_pins $pin]
+  while { [llength $chain] < 4 } {
+    set net [get_nets -of_objects $load]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if { [llength $driver] != 1 || [llength $loads] != 1 } {
+      break
+    }
+    set inst [get_cells -of_objects $driver]
+    if { [lsearch -exact $cells [get_property $inst ref_name]] < 0 } {
+      break
+    }
+    lappend chain [get_full_name $inst]
+    set load [get_pins -of_objects $inst -filter "direction == input"]
+  }
+  return $chain
+}
+
+# Moves the top of a pin's chain (the tap buffer) from the net that it
+# shares with a leaf buffer to that buffer's input net, one tree level up,
+# and tries the chain's cells again. Judged on placement estimates: a pin's
+# arrival is its extracted one plus the change of its estimate. A clock
+# gate is never passed, so the SRAM keeps its gated clock. Returns the cost
+# and appends to kept; the move is undone unless the cost falls.
+proc eco_touch_retap { pin window cells cost kept_var } {
+  global eco_clock_estimated resized retapped
+  upvar $kept_var kept
+  set chain [eco_touch_chain $pin $cells]
+  if { ![llength $chain] } {
+    return $cost
+  }
+  set tap [lindex $chain end]
+  set tap_in [get_pins -of_objects [get_cells $tap] -filter "direction == input"]
+  set net [get_full_name [get_nets -of_objects $tap_in]]
+  set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+  if { [llength $driver] != 1 } {
+    return $cost
+  }
+  set leaf [get_cells -of_objects $driver]
+  if { ![string match BUF* [get_property $leaf ref_name]] } {
+    return $cost
+  }
+  set up [get_full_name [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == input"]]]
+  set masters [dict create]
+  foreach inst_name $chain {
+    dict set masters $inst_name [get_property [get_cells $inst_name] ref_name]
+  }
+  log_cmd estimate_parasitics -placement
+  dict set eco_clock_estimated $pin [eco_clock_pin_now $pin]
+  disconnect_pin $net $tap_in
+  connect_pin $up $tap_in
+  log_cmd estimate_parasitics -placement
+  set now [eco_clock_cost [eco_clock_predict $pin [eco_clock_pin_now $pin]] $window]
+  set changes {}
+  foreach inst_name [lreverse $chain] {
+    lassign [eco_clock_best_cell $inst_name $pin $window $cells] best best_cost
+    set master [dict get $masters $inst_name]
+    replace_cell $inst_name [expr { $best_cost < $now - 1.0 ? $best : $master }]
+    log_cmd estimate_parasitics -placement
+    if { $best_cost < $now - 1.0 } {
+      lappend changes $inst_name $best
+      set now [eco_clock_cost [eco_clock_predict $pin [eco_clock_pin_now $pin]] $window]
+    }
+  }
+  if { $now >= $cost - 1.0 } {
+    disconnect_pin $up $tap_in
+    connect_pin $net $tap_in
+    dict for {inst_name master} $masters {
+      replace_cell $inst_name $master
+    }
+    log_cmd estimate_parasitics -placement
+    return $cost
+  }
+  lappend kept "$tap moved from $net to $up"
+  lappend retapped $tap $net $up
+  foreach {inst_name best} $changes {
+    lappend kept "$inst_name [dict get $masters $inst_name] -> $best"
+    dict set resized $inst_name $best
+  }
+  return $now
+}
+
+set cells [eco_clock_buffer_cells]
+set resized [dict create]
+set retapped {}
+set late [dict create]
+dict for {pin entry} $sinks {
+  set bank [eco_clock_bank $pin]
+  if { [lindex $entry 0] ne "macro" || $bank eq "" } {
+    continue
+  }
+  set window [eco_touch_window $bank]
+  set times [dict get $arrivals $pin]
+  set cost [eco_clock_cost $times $window]
+  set outside 0
+  dict for {scene time} $times {
+    lassign [dict get $window $scene] low preferred high
+    if { $time < $low || $time > $high } {
+      set outside 1
+    }
+  }
+  if { !$outside } {
+    utl::info FLW 990 "touch $pin: leads [eco_touch_leads $pin $bank $times] ps, left as it is"
+    continue
+  }
+  set start $cost
+  set kept {}
+  foreach inst_name [eco_touch_chain $pin $cells] {
+    set master [get_property [get_cells $inst_name] ref_name]
+    lassign [eco_clock_best_cell $inst_name $pin $window $cells] best best_cost
+    replace_cell $inst_name [expr { $best_cost < $cost - 1.0 ? $best : $master }]
+    if { $best_cost < $cost - 1.0 } {
+      lappend kept "$inst_name $master -> $best"
+      dict set resized $inst_name $best
+      set cost $best_cost
+    }
+    # The trials dropped the buffer's wires; the estimate brings them back
+    # before the next buffer is tried.
+    log_cmd estimate_parasitics -placement
+    log_cmd read_spef $::env(ECO_SPEF)
+    if { $cost < 1.0 } {
+      break
+    }
+  }
+  utl::info FLW 991 [format "touch %s: leads %s ps, cost %.1f -> %.1f with %s" $pin \
+    [eco_touch_leads $pin $bank $times] $start $cost [expr { [llength $kept] ? [join $kept ", "] : "no change" }]]
+  dict set late $pin $window
+}
+
+# ---------------------------------------------------------------- scan_out hold
+# The flat timing check counts the shift-mode budget of scan_out from the
+# mean scan_clk arrival over the registers of both levels, which the
+# partitions' registers, behind their scan_clk delay chains, make later than
+# the top's own mean that the flow's SDC counts from: in runs top-eco-3 and
+# release-3 the flat check found -7.0 and -6.7 ps of hold at FF on
+# scan_out[72] where the flow found +7.0 ps. The scan_out ports' hold
+# requirement is made ECO_SCAN_OUT_HOLD ps stricter for this repair alone;
+# the stage's SDC stays the one that it read.
+set scan_out_hold [expr { [env_var_exists_and_non_empty ECO_SCAN_OUT_HOLD] ? $::env(ECO_SCAN_OUT_HOLD) : 20 }]
+set sdc_file [open $::env(ECO_SDC)]
+set stricter 0
+while { [gets $sdc_file line] >= 0 } {
+  if { [regexp {^set_output_delay (\S+) -clock \[get_clocks \{scan_clk\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{(scan_out\[[0-9]+\])\}\]$} \
+          $line -> delay reference port] } {
+    set_output_delay [expr { $delay - $scan_out_hold }] -clock [get_clocks scan_clk] -min -add_delay \
+      -reference_pin [get_pins $reference] [get_ports $port]
+    incr stricter
+  }
+}
+close $sdc_file
+if { !$stricter } {
+  utl::error FLW 996 "touch: no scan_clk hold budget of a scan_out port found in $::env(ECO_SDC)."
+}
+log_cmd repair_timing -hold -hold_margin 0 -allow_setup_violations
+set added {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] } {
+    lappend added [$inst getName]
+  }
+}
+utl::info FLW 997 "touch: scan_out hold $scan_out_hold ps stricter on $stricter ports, [llength $added] hold buffers added"
+
+# A pin still later than its window at a corner, on the extracted
+# parasitics after the resizes, needs an earlier tap. Its routed arrival is
+# taken now, before the estimates replace the extracted parasitics.
+dict for {pin window} $late {
+  set times [eco_clock_pin_now $pin]
+  dict set eco_clock_routed $pin $times
+  set still 0
+  dict for {scene time} $times {
+    if { $time > [lindex [dict get $window $scene] 2] } {
+      set still 1
+    }
+  }
+  if { $still } {
+    dict set late $pin [list $window [eco_clock_cost $times $window]]
+  } else {
+    dict unset late $pin
+  }
+}
+
+# Taps moved up after every resize, on placement estimates from here on
+dict for {pin entry} $late {
+  lassign $entry window cost
+  set kept {}
+  set now [eco_touch_retap $pin $window $cells $cost kept]
+  utl::info FLW 994 [format "touch %s: tap moved up, cost %.1f -> %.1f (predicted) with %s" $pin $cost $now \
+    [expr { [llength $kept] ? [join $kept ", "] : "no change" }]]
+}
+
+# ---------------------------------------------------------------- legalize
+foreach name $added {
+  dict set resized $name new
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $resized [$inst getName]] || [$inst getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+if { [dict size $resized] } {
+  log_cmd detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+log_cmd check_placement
+
+# ---------------------------------------------------------------- reroute
+set rerouted 0
+set nets [dict create]
+dict for {name cell} $resized {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach {tap from to} $retapped {
+  foreach name [list $from $to] {
+    set net [$block findNet [string map {\\ ""} $name]]
+    if { $net eq "NULL" } {
+      utl::error FLW 995 "touch: net $name not found in the database."
+    }
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::info FLW 992 "touch: [dict size $resized] buffers resized, [expr { [llength $retapped] / 3 }] taps moved, $rerouted nets routed again"
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_touch.rpt
+if { [dict size $resized] || [llength $retapped] } {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/touch_route_drc.rpt -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  log_cmd detailed_route {*}$route_args
+  if { ![design_is_routed] } {
+    utl::error FLW 993 "The touch left unrouted nets."
+  }
+}
+log_cmd filler_placement $::env(FILL_CELLS)
+log_cmd check_placement
+global_connect
+
+write_db $eco_dir/5_route.odb
+file copy -force $::env(ECO_SDC) $eco_dir/5_route.sdc

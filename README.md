@@ -40,7 +40,9 @@ the current commit builds the same flow.
 * The project's own checks pass except two rows in `signoff/pending`:
   clock_tree (SRAM lead 61.2 ps at SS on u_dir_b3_s0, over 60 ps, and
   24.7 ps at FF on u_dir_b1_s0, under 28 ps) and flat_timing (the same
-  SRAM leads, and shift hold -6.7 ps at FF on one endpoint).
+  SRAM leads, and shift hold -6.7 ps at FF on one endpoint). A touch-up
+  script run by hand on a copy of the routed top (trial touch-2, not yet a
+  stage of the flow) brought every SRAM lead within 28 to 60 ps.
 
 Closed by run release-3: fab_clk against core_clk (42.4 ps to 21.8 ps at
 SS) and the flat functional setup miss (-18.5 ps to +3.8 ps at SS), by the
