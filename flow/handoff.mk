@@ -62,7 +62,7 @@ TOP_VIEW_ORFS     = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)
                       'SLOW_LIB_FILES=$$(WC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(PORT_VIEWS)/dirchk_port_slow.lib' \
                       'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(PORT_VIEWS)/dirchk_port_typ.lib' \
                       'FAST_LIB_FILES=$$(BC_NLDM_LIB_FILES) $$(SRAM_LIBS) $(PORT_VIEWS)/dirchk_port_fast.lib'
-TOP_VIEW_FILES   := $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef
+TOP_VIEW_FILES   := $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.spef
 
 handoff-top-views:
 	@$(TOP_STAGE) $(TOP_STAMPS)/handoff_views $(TOP_VIEW_RESULTS)/dirchk_top.lef \
@@ -87,9 +87,9 @@ handoff-top-views-build:
 handoff-top: handoff-top-views
 	rm -rf $(HANDOFF_TOP)
 	mkdir -p $(HANDOFF_TOP)
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF_TOP)/dirchk_top.gds
-	cp $(TOP_ECO_RESULTS)/6_final.v $(HANDOFF_TOP)/dirchk_top.v
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF_TOP)/dirchk_top.spef
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(HANDOFF_TOP)/dirchk_top.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(HANDOFF_TOP)/dirchk_top.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF_TOP)/dirchk_top.spef
 	cp $(TOP_VIEW_RESULTS)/dirchk_top.lef $(HANDOFF_TOP)/
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(TOP_VIEW_RESULTS)/dirchk_top_$$corner.lib $(HANDOFF_TOP)/ || exit 1; \

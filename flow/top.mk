@@ -13,6 +13,10 @@ TOP_RESULTS      := $(TOP_WORK)/results/asap7/dirchk_top/base
 # The routed database goes through an ECO stage, whose result is the eco
 # variant; the final report and the GDS are written there.
 TOP_ECO_RESULTS  := $(TOP_WORK)/results/asap7/dirchk_top/eco
+# A touch-up stage then sets the SRAM clock leads on the routed result; its
+# variant, touch, holds the final report, the GDS and the hand-off views.
+TOP_TOUCH_RESULTS := $(TOP_WORK)/results/asap7/dirchk_top/touch
+TOP_FINAL_RESULTS := $(TOP_TOUCH_RESULTS)
 TOP_STAMPS       := $(TOP_WORK)/stamps
 TOP_STAGE        := flow/common/stage.sh
 PORT_VIEWS       ?= $(TOP_WORK)/port_views
@@ -42,9 +46,10 @@ TOP_PLACE_IN     := $(TOP_DESIGN)/place_resize.tcl flow/common/scan_stitch.tcl \
 TOP_CTS_IN       := $(TOP_SDC_IN) $(TOP_DESIGN)/cts_pre.tcl $(TOP_DESIGN)/cts_post.tcl \
                     flow/common/pre_cts.tcl flow/common/post_cts.tcl
 TOP_ROUTE_IN     := $(TOP_DESIGN)/config.mk
+TOP_TOUCH_IN     := $(TOP_DESIGN)/eco_touch.tcl
 TOP_ECO_IN       := $(TOP_DESIGN)/eco.tcl $(TOP_DESIGN)/eco_clock.tcl $(TOP_DESIGN)/clock_arrival.tcl $(TOP_DESIGN)/eco_extract.tcl
 
-.PHONY: top-port-views top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds
+.PHONY: top-port-views top-synth top-floorplan top-place top-cts top-route top-eco top-touch top-final top-gds
 .PHONY: top-report top-check top-image
 
 # ---------------------------------------------------------------- partition views
@@ -132,14 +137,36 @@ top-eco: top-route
 	      $(TOP_ECO_RUN2) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_repair && \
 	      test -f $(TOP_ECO_RESULTS)/5_route.odb'
 
-top-final: top-eco
-	@$(TOP_STAGE) $(TOP_STAMPS)/final $(TOP_ECO_RESULTS)/6_final.odb $(TOP_STAMPS)/eco \
-	  -- '$(TOP_ORFS) FLOW_VARIANT=eco do-finish'
+# SRAM clock leads set on the ECO stage's routed result by resizing, and if
+# need be moving up, the buffers that drive each SRAM clock pin alone
+# (eco_touch.tcl), on an extraction of its own; then the ECO stage's repair
+# pass, without its clock step, on the touched database's extraction.
+TOP_TOUCH_PASS1   := $(TOP_TOUCH_RESULTS)/pass1
+TOP_TOUCH_RUN1    = $(TOP_ORFS) run ECO_ODB=$(TOP_ECO_RESULTS)/5_route.odb ECO_SDC=$(TOP_ECO_RESULTS)/5_route.sdc \
+                      ECO_SPEF=$(TOP_TOUCH_PASS1)/5_route_in.spef ECO_RESULTS=$(TOP_TOUCH_PASS1)
+TOP_TOUCH_RUN2    = $(TOP_ORFS) run ECO_ODB=$(TOP_TOUCH_PASS1)/5_route.odb ECO_SDC=$(TOP_TOUCH_PASS1)/5_route.sdc \
+                      ECO_SPEF=$(TOP_TOUCH_RESULTS)/5_route_in.spef ECO_RESULTS=$(TOP_TOUCH_RESULTS) ECO_CLOCK=0
+
+top-touch: top-eco
+	@$(TOP_STAGE) $(TOP_STAMPS)/touch $(TOP_TOUCH_RESULTS)/5_route.odb $(TOP_STAMPS)/eco $(TOP_TOUCH_IN) \
+	  -- 'rm -rf $(TOP_TOUCH_RESULTS) && mkdir -p $(TOP_TOUCH_PASS1) && \
+	      $(TOP_TOUCH_RUN1) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_touch_extract && \
+	      test -s $(TOP_TOUCH_PASS1)/5_route_in.spef && \
+	      $(TOP_TOUCH_RUN1) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_touch.tcl RUN_LOG_NAME_STEM=5_9_touch && \
+	      test -f $(TOP_TOUCH_PASS1)/5_route.odb && \
+	      $(TOP_TOUCH_RUN2) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_10_touch_extract && \
+	      test -s $(TOP_TOUCH_RESULTS)/5_route_in.spef && \
+	      $(TOP_TOUCH_RUN2) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_11_touch_repair && \
+	      test -f $(TOP_TOUCH_RESULTS)/5_route.odb'
+
+top-final: top-touch
+	@$(TOP_STAGE) $(TOP_STAMPS)/final $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_STAMPS)/touch \
+	  -- '$(TOP_ORFS) FLOW_VARIANT=touch do-finish'
 
 # The merged layout takes the partition's own.
 top-gds: top-final
-	@$(TOP_STAGE) $(TOP_STAMPS)/gds $(TOP_ECO_RESULTS)/6_final.gds $(TOP_STAMPS)/final \
-	  $(PORT_RESULTS)/6_final.gds -- '$(TOP_ORFS) FLOW_VARIANT=eco do-gds'
+	@$(TOP_STAGE) $(TOP_STAMPS)/gds $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_STAMPS)/final \
+	  $(PORT_RESULTS)/6_final.gds -- '$(TOP_ORFS) FLOW_VARIANT=touch do-gds'
 
 # ---------------------------------------------------------------- placed checks
 top-report: top-place
@@ -165,4 +192,4 @@ TOP_IMAGE_STAGE  ?= 6_final
 
 top-image:
 	@QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_image.tcl RUN_LOG_NAME_STEM=image \
-	  CHECK_ODB=$(TOP_ECO_RESULTS)/$(TOP_IMAGE_STAGE).odb IMAGE_FILE=$(TOP_WORK)/dirchk_top_$(TOP_IMAGE_STAGE).png
+	  CHECK_ODB=$(TOP_FINAL_RESULTS)/$(TOP_IMAGE_STAGE).odb IMAGE_FILE=$(TOP_WORK)/dirchk_top_$(TOP_IMAGE_STAGE).png

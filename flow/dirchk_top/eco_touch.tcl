@@ -18,11 +18,12 @@
 # legalized with every other cell held, and their nets routed again. The scan_out ports' shift-mode hold is then
 # repaired against a stricter budget (below).
 #
-# Not yet a stage of the flow: trial touch-2 ran it by hand on run
-# release-3's ECO result (run record of release-3, section 4), with the
-# flow's run target as the ECO stage calls it. The scan_out repair there
-# found no hold miss, since the flow's SDC counts the budget from a
-# reference some 74 ps apart from the flat check's.
+# Stage top-touch (flow/top.mk) runs it on the ECO stage's result and its
+# extraction, then the ECO stage's repair pass without the clock step on the
+# touched database's own extraction. Trial touch-2 ran this script by hand
+# on run release-3's ECO result (run record of release-3, section 4): its
+# scan_out repair found no hold miss, since the flow's SDC counts the budget
+# from a reference some 74 ps apart from the flat check's.
 #
 # Inputs: ECO_ODB, ECO_SDC and ECO_SPEF (the ECO stage's result and its
 # extraction). Outputs: ECO_RESULTS/5_route.odb and 5_route.sdc.
