@@ -228,14 +228,19 @@ dict for {pin entry} $sinks {
 
 # ---------------------------------------------------------------- scan_out hold
 # The flat timing check counts the shift-mode budget of scan_out from the
-# mean scan_clk arrival over the registers of both levels, which the
-# partitions' registers, behind their scan_clk delay chains, make later than
-# the top's own mean that the flow's SDC counts from: in runs top-eco-3 and
-# release-3 the flat check found -7.0 and -6.7 ps of hold at FF on
-# scan_out[72] where the flow found +7.0 ps. The scan_out ports' hold
-# requirement is made ECO_SCAN_OUT_HOLD ps stricter for this repair alone;
-# the stage's SDC stays the one that it read.
-set scan_out_hold [expr { [env_var_exists_and_non_empty ECO_SCAN_OUT_HOLD] ? $::env(ECO_SCAN_OUT_HOLD) : 20 }]
+# scan_clk register nearest the mean arrival over the registers of both
+# levels, which the partitions' registers, behind their scan_clk delay
+# chains, make later than the top's own mean that the flow's SDC counts
+# from: on run release-3's ECO result the flow's SDC gave scan_out[72]
+# +67 ps of hold at FF, and the flat check -6.7 ps, or -14.7 ps once it
+# timed the registers behind clock gates in shift mode (reference pin
+# u_port6/g_counter[7].u_counter.gray[27]/CLK against the flow's
+# u_engine.g_bank[1].u_bank.b2_pend_pick_buffer[9]/CLK), some 82 ps apart.
+# The scan_out ports' hold requirement is made ECO_SCAN_OUT_HOLD ps
+# stricter (100: that gap and 18 ps for the changes of this stage) for this
+# repair alone; shift setup keeps over 580 ps, and the stage's SDC stays the
+# one that it read.
+set scan_out_hold [expr { [env_var_exists_and_non_empty ECO_SCAN_OUT_HOLD] ? $::env(ECO_SCAN_OUT_HOLD) : 100 }]
 set sdc_file [open $::env(ECO_SDC)]
 set stricter 0
 while { [gets $sdc_file line] >= 0 } {
