@@ -281,6 +281,20 @@ partition's constraints bound these paths without clock latency, so the
 bound is the same as at the partition's own sign-off. The flat run therefore
 takes each link clock as asynchronous to the other clocks.
 
+The kit's clock gates (ICG cells) give their falling output arc the
+condition (ENA) + (!ENA * SE), which OpenSTA then also applies to the rising
+edge: with SE held at 1 in shift mode a gate passes no rising edge and every
+register behind it is left untimed. The script therefore reads a copy of
+each SEQ Liberty, written into FLAT_WORK (build/checks/flat), without that
+condition, and fails if a copy drops none. It then counts the mode's
+unconstrained endpoints (OpenSTA's check_setup), which must be none; a line
+that it cannot parse fails the run. On run release-3's layout the kit's
+views as they stand left 49,204 endpoints unconstrained in shift mode, and
+the flat shift hold read -6.7 ps at FF; with the copies, none was left and
+the same layout read -8.3 / -14.1 / -14.7 ps at SS / TT / FF, on scan_out[72]
+alone. For each check the script names the worst endpoint, and prints a
+missed path in full with its clock paths.
+
 The figures are given below. Setup and hold are reported at every corner,
 which includes hold at TT. The clock figures come from the functional mode.
 
@@ -289,6 +303,7 @@ which includes hold at TT. The clock figures come from the functional mode.
    ================================================ =========== =============================================
    figure                                           limit (ps)  measured over
    ================================================ =========== =============================================
+   flat_unconstrained_endpoints_MODE_CORNER         <=0         every endpoint of the mode (a count)
    flat_setup_wns_MODE_CORNER_ps, _tns_             >=0         all paths of the mode
    flat_hold_wns_MODE_CORNER_ps, _tns_              >=0         all paths of the mode
    flat_clock_core_clk_insertion_CORNER_ps          <=600       every core_clk sink of both levels
@@ -424,6 +439,8 @@ below.
    clock_tree.tcl    top 3_place, whose SRAM pins and registers have no tree      clock_sram_lead_max_ss_ps 7,337.9, FAIL,
                                                                                   exit 1
    flat_timing.tcl   top 3_place and partition 5_1_grt, partition SPEF missing    flat_parasitics FAIL, exit 1
+   flat_timing.tcl   release-3's final views, shift FF, SEQ Liberty read as the   flat_unconstrained_endpoints_shift_ff 49,204,
+                     kit ships it (the clock-gate condition kept)                 FAIL, exit 1
    ================= ============================================================ ==============================================
 
 The routed and final databases, the top's own tree and the extracted SPEFs

@@ -114,7 +114,7 @@ check-flat-timing:
 	  for name in ss tt ff; do \
 	    tag=$$(echo $$name | tr a-z A-Z); \
 	    echo "== $$mode $$name"; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$name FLAT_SDC=constraints/dirchk_top.$$mode.sdc \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$name FLAT_SDC=constraints/dirchk_top.$$mode.sdc FLAT_WORK=$(CHECK_WORK)/flat \
 	      FLAT_TOP_NETLIST=$(CHECK_TOP_NET) FLAT_PORT_NETLIST=$(CHECK_PORT_NET) \
 	      FLAT_TOP_SPEF="$(subst CORNER,$$tag,$(CHECK_TOP_SPEF))" \
 	      FLAT_PORT_SPEF="$(subst CORNER,$$tag,$(CHECK_PORT_SPEF))" \

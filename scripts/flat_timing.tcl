@@ -15,11 +15,35 @@ set mode    $::env(FLAT_MODE)
 set corner  $::env(FLAT_CORNER)
 set kit_tag [dict get {ss SS tt TT ff FF} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# The kit's clock gates (ICG*) give their falling output arc the condition
+# (ENA) + (!ENA * SE), which OpenSTA also applies to the arc's rising edge:
+# with SE held at 1 in shift mode the gate then passes no rising edge, and
+# every register behind it is left unclocked and untimed. A copy of each
+# SEQ Liberty in FLAT_WORK drops that condition; a copy that drops none
+# fails the run.
+set work $::env(FLAT_WORK)
+file mkdir $work
 foreach flavor {LVT RVT SLVT} {
   foreach name {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+                SIMPLE_%s_%s_nldm_211120.lib.gz} {
     read_liberty $lib_dir/asap7sc7p5t_[format $name $flavor $kit_tag]
   }
+  set seq asap7sc7p5t_SEQ_${flavor}_${kit_tag}_nldm_220123.lib
+  set file [open $lib_dir/$seq]
+  set text [read $file]
+  close $file
+  set mended [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+                $text {\1} text]
+  if {!$mended} {
+    puts "note: no clock-gate arc condition found in $seq"
+    puts "CHECK flat_clock_gate_arcs 0 >0 FAIL"
+    exit 1
+  }
+  set file [open $work/$seq w]
+  puts -nonewline $file $text
+  close $file
+  puts "note: $seq read with $mended clock-gate arc conditions dropped"
+  read_liberty $work/$seq
 }
 foreach sram {fakeram_256x128 fakeram7_128x64 fakeram_256x64} {
   read_liberty $lib_dir/$sram.lib
@@ -94,8 +118,22 @@ if {$mode eq "func"} {
   }
 }
 
+# ---------------------------------------------------------------- unconstrained endpoints
+# Every register input and every output port has a check in both modes, so
+# an unconstrained endpoint is one that this session cannot time (with the
+# kit's clock-gate views as they stand, 49,204 in shift mode on run
+# release-3's layout). Output other than OpenSTA's count fails the run.
+with_output_to_variable text { check_setup -unconstrained_endpoints }
+set text [string trim $text]
+if {$text eq ""} {
+  set unconstrained 0
+} elseif {![regexp {^Warning: There (?:are|is) ([0-9]+) unconstrained endpoints?\.$} $text -> unconstrained]} {
+  puts "note: check_setup printed an unparsed line: [lindex [split $text \n] 0]"
+  set unconstrained ""
+}
+set pass [expr {[report_figure flat_unconstrained_endpoints_${mode}_${corner} $unconstrained <= 0] && $judged}]
+
 # ---------------------------------------------------------------- slack
-set pass $judged
 foreach {side check} {max setup min hold} {
   set worst [worst_slack -$side]
   set total [total_negative_slack -$side]
@@ -105,6 +143,21 @@ foreach {side check} {max setup min hold} {
   }
   set pass [expr {[report_figure flat_${check}_wns_${mode}_${corner}_ps $worst >= 0 $judged] && $pass}]
   set pass [expr {[report_figure flat_${check}_tns_${mode}_${corner}_ps $total >= 0 $judged] && $pass}]
+  # The worst endpoint is named, and a miss is printed in full with its
+  # clock paths, so that its cause can be read from this log.
+  if {$worst ne ""} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {[llength $ends]} {
+      set end [lindex $ends 0]
+      puts [format "note: worst %s endpoint %s (%s from %s)" $check \
+              [get_full_name [get_property $end endpoint]] \
+              [get_full_name [get_property $end endpoint_clock]] \
+              [get_full_name [get_property $end startpoint]]]
+    }
+    if {$worst < 0} {
+      report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    }
+  }
 }
 
 if {$mode ne "func"} {
