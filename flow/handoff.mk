@@ -103,3 +103,4 @@ handoff-top: handoff-top-views
 handoff: handoff-port handoff-top
 	@$(call handoff_list,$(HANDOFF_PORT_FILES) $(HANDOFF_TOP_FILES))
 	cd $(HANDOFF) && sha256sum dirchk_port/* dirchk_top/* > SHA256SUMS
+	python3 scripts/view_insertion.py $(HANDOFF) > $(HANDOFF)/insertion.rst
