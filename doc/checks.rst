@@ -713,3 +713,46 @@ The fab_clk figure at SS is the AHB address registers into the log SRAM,
 whose clock pin leads by the SRAM lead; registers of the two domains cross
 within 21.4 ps. The flat setup miss is the event path from u_port5's head
 register through the merge to u_port4's read pointer.
+
+11.5 Run release-4
+------------------
+
+The checks were run by ``make signoff`` of run release-4 (``make -k
+checks``, the scripts of commit 5f1939c) on the final views of the top's
+touch variant (Top Floorplan, section 8.1) and the partition's final views.
+check-top-hold read that run's own sign-off (build/signoff/dirchk_top).
+Every one of the 132 CHECK lines reads PASS; the top's figures are given
+below (run record of release-4).
+
+.. table:: Results on run release-4
+
+   ===================================== ================ ======== ======
+   figure                                measured         limit    result
+   ===================================== ================ ======== ======
+   hold-buffer share, top                5.20 %           < 10 %   PASS
+   SLVT share, top                       11.51 %          <= 28 %  PASS
+   core_clk insertion, top, SS / FF      561.8 / 361.0 ps <= 600   PASS
+   core_clk skew, top, SS / FF           71.7 / 77.3 ps   <= 100   PASS
+   fab_clk against core_clk, SS / FF     20.1 / 21.9 ps   <= 30    PASS
+   SRAM lead, SS (least, most)           35.2, 59.0 ps    28 to 60 PASS
+   SRAM lead, FF (least, most)           31.0, 47.2 ps    28 to 60 PASS
+   flat unconstrained endpoints, both    0                0        PASS
+   modes, SS / TT / FF
+   flat func setup, SS / TT / FF         +4.1 / +214.3 /  >= 0     PASS
+                                         +323.4 ps
+   flat func hold, SS / TT / FF          +21.2 / +13.0 /  >= 0     PASS
+                                         +2.3 ps
+   flat shift hold, SS / TT / FF         +7.8 / +5.6 /    >= 0     PASS
+                                         +4.2 ps
+   flat core_clk skew, SS / TT / FF      76.7 / 72.1 /    <= 100   PASS
+                                         77.3 ps
+   top hold without link inputs,         +25.3 / +14.1 /  >= 0     PASS
+   SS / TT / FF (check-top-hold)         +7.0 ps
+   counter-read proof (check-ahb-hold)   proved, bad case \-       PASS
+                                         fails
+   scan chains failing, both levels      0                0        PASS
+   outline, four-state reset, latency    as above         \-       PASS
+   ===================================== ================ ======== ======
+
+The flat shift figures are the first with the registers behind clock gates
+timed (section 8); the SRAM lead at SS, 59.0 ps, is 1.0 ps inside its bound.

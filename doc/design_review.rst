@@ -20,8 +20,8 @@ Models document.
    ====== ======== ========================================== ========================================== ==========================================
    id     severity failing case                               fix                                        covered by
    ====== ======== ========================================== ========================================== ==========================================
-   DR-1   high     One link sends an event every cycle while  The front end sends Idle on M2S in every    Run busy: 1,200 events from link 0 beside
-                   seven links send Idle only now and then.   idle cycle, the partition writes a marker   seven idle links, every verdict checked,
+   DR-1   high     One link sends an event every cycle while  The front end sends Idle on M2S in every   Run busy: 1,200 events from link 0 beside
+                   seven links send Idle only now and then.   idle cycle, the partition writes a marker  seven idle links, every verdict checked,
                    The busy link's events wait for the idle   whenever its FIFO is empty and time has    all DROPPED counters zero.
                    links' markers and its FIFO overflows,     advanced, and each merge node keeps a
                    losing about half of the events.           standing bound per input, so markers take
@@ -53,12 +53,12 @@ Models document.
                    violation per cycle fill the queue, so a   log SRAM, and a log read waits with        during 512 back-to-back log reads; all
                    violation among the first 256 is lost or   HREADYOUT low.                             256 entries and LOG_COUNT exact.
                    the verdict latency breaks.
-   DR-8   medium   SRAM clock pins balanced with their launch The SRAM clock pins are clocked about      Partly met. make check-clocks-top on run
-                   flops leave every SRAM input about 28 ps   40 ps before their bank registers, inside  release-3 reads SRAM leads of 44.6 to
-                   short of the macros' 50 ps hold at FF,     the 100 ps skew limit; the ECO stage sets  61.2 ps at SS and from 24.7 ps at FF
-                   and hold repair then costs 6 to 11% of     the lead on the extracted arrivals (Top    (28 to 60 ps wanted); hold buffers take
-                   the top's area.                            Floorplan, section 8.1).                   5.17% of the top's area (signoff/pending,
-                                                                                                         clock_tree).
+   DR-8   medium   SRAM clock pins balanced with their launch The SRAM clock pins are clocked about      Met. make check-clocks-top on run
+                   flops leave every SRAM input about 28 ps   40 ps before their bank registers, inside  release-4 reads SRAM leads of 35.2 to
+                   short of the macros' 50 ps hold at FF,     the 100 ps skew limit; the ECO stage sets  59.0 ps at SS and 31.0 to 47.2 ps at FF
+                   and hold repair then costs 6 to 11% of     the lead on the extracted arrivals, and    (28 to 60 ps wanted); hold buffers take
+                   the top's area.                            the touch-up stage on the routed result    5.20% of the top's area.
+                                                              (Top Floorplan, section 8.1).
    R2-1   high     GRANT_S to host 1 and then GRANT_E to      The write buffer keeps its word after the  Model bank_planned fails and bank passes;
                    host 2 on one line, two or three cycles    write, and B2 forwards it whenever the     run directed (forward cases at root
                    apart in one bank. The second event reads  bank's previous event used the same word,  spacings 2 to 7) and run models (T1 to T5)

@@ -478,9 +478,27 @@ wire of a resized tap buffer differs from its estimate: u_dir_b3_s0, whose
 tap went from BUFx12 to BUFx4 with a BUFx6f added at the pin, leads by
 61.2 ps at SS where 37.5 ps was predicted. u_dir_b1_s0 leads by 24.7 ps at
 FF, and in a trial session none of the twelve cells in its tap made it
-earlier; only a tap one tree level up did (predicted). Those two pins are the
-open rows clock_tree and flat_timing (signoff/pending). A touch-up on the
-routed, extracted result (flow/dirchk_top/eco_touch.tcl, not yet a stage:
-resizing the buffers that drive an SRAM pin alone, and moving a late tap
-one tree level up) brought the leads to 35.0 to 58.8 ps at SS and 30.8 to
-47.1 ps at FF in trial touch-2 (run record of release-3, section 4).
+earlier; only a tap one tree level up did (predicted). In run release-3
+those two pins were open rows of the project's clock and flat checks. A touch-up on the
+routed, extracted result (flow/dirchk_top/eco_touch.tcl: resizing the
+buffers that drive an SRAM pin alone, and moving a late tap one tree level
+up) brought the leads to 35.0 to 58.8 ps at SS and 30.8 to 47.1 ps at FF in
+trial touch-2 (run record of release-3, section 4).
+
+The touch-up is now the stage top-touch, between top-eco and top-final
+(flow/top.mk): an extraction of the ECO result in a session of its own;
+eco_touch.tcl on it, which also repairs the scan_out ports' shift-mode hold
+against a budget ECO_SCAN_OUT_HOLD (100 ps) stricter than the flow's SDC,
+since the flat check counts that budget from a register some 82 ps later at
+FF (run record of release-4); then, on the touched result's own extraction,
+the ECO stage's repair pass without the clock step. Its result is the touch
+variant, which the final stage, the GDS, sign-off, the project's checks and
+the hand-off read.
+
+In run release-4 the stage resized 12 buffers, moved the taps of
+u_dir_b1_s0, u_dir_b1_s1 and u_pend_b1 one level up and added 4 scan_out
+hold buffers; its repair pass added 14 hold buffers and resized 2 cells.
+Both detailed routes ended with 0 violations. make check-clocks-top then
+reads SRAM leads of 35.2 to 59.0 ps at SS and 31.0 to 47.2 ps at FF, and
+the flat check's shift hold +4.2 ps at FF; the flow's worst setup at SS
+came out +6.0 ps (+3.8 ps before).

@@ -19,7 +19,7 @@ on M7 straps over the whole block.
 
 The block is not signed off. The partition passes its own sign-off run, and
 the top's open items are listed in section 10. Every figure below names the
-run it comes from. Figures of run release-3 are the latest. The mean
+run it comes from. Figures of run release-4 are the latest. The mean
 arrivals and the worst view arcs of section 6 are still those of run
 top-routed-3, and have not been read on the later layout.
 
@@ -33,7 +33,8 @@ top-routed-3, and have not been read on the later layout.
 folder per level. It reads each level's final database as it stands and runs
 no flow stage, so it follows ``make signoff`` or the stages up to top-gds.
 It fails when any listed file is missing or empty, lists the files, and
-writes their checksums to build/handoff/SHA256SUMS. On the final databases
+writes their checksums to build/handoff/SHA256SUMS and the insertion table
+of section 5.2 to build/handoff/insertion.rst. On the final databases
 of runs top-routed-3 and port-routed it took 1.5 minutes with two threads,
 nearly all of it in the top's three view sessions (run handoff-1). The files
 of one level are given below, with LEVEL standing for dirchk_top or
@@ -217,8 +218,8 @@ measured drops are given below.
    ========== ======== ================= ==================== ================================
    level      share    measured          run                  note
    ========== ======== ================= ==================== ================================
-   partition  1.0%     0.37% (2.61 mV)   release-3            workload power 8.58 mW
-   top        2.0%     0.85% (5.9 mV)    release-3            estimate, SRAMs at the assumed
+   partition  1.0%     0.37% (2.61 mV)   release-4            workload power 8.58 mW
+   top        2.0%     0.85% (5.9 mV)    release-4            estimate, SRAMs at the assumed
                                                               power
    block      3.0%     1.21%             sum of the two       within the limit
    ========== ======== ================= ==================== ================================
@@ -253,35 +254,42 @@ rising edge.
 
 The insertion delays below are the clock tree paths of the Liberty views
 written by ``make handoff``, at the rising edge, as the least and the
-greatest arrival over the sinks. The top's views were written from the final
-database of run top-eco-3 (run handoff-2), and the partition's views are
-those that the top is built on, from its final database of run port-routed.
-The views of run release-3 were written too (make handoff at commit
-3505345), but their insertion figures have not been read into this table.
+greatest arrival over the sinks. The views were written at commit 5f1939c
+from the final databases of run release-4; the partition's views are those
+that the top is built on, from its final database of run port-routed. The
+table is generated: scripts/view_insertion.py printed it from those views
+(``python3 scripts/view_insertion.py build/handoff``), and it fails on a
+missing view or a clock pin without both arcs.
 
-.. table:: Insertion delay from the views in ps
+.. table:: Rising-edge insertion from the views in ps (scripts/view_insertion.py)
 
-   ============ ========== ================ ================ ================
-   level        clock      SS               TT               FF
-   ============ ========== ================ ================ ================
-   dirchk_top   core_clk   376.7 to 481.8   363.9 to 435.7   292.9 to 363.2
-   dirchk_top   fab_clk    522.7 to 544.6   393.7 to 411.1   317.8 to 333.2
-   dirchk_top   scan_clk   651.5 to 708.0   485.7 to 542.9   388.8 to 444.9
-   dirchk_top   lnk_clkN   none             none             none
-   dirchk_port  lnk_clk    275.4 to 316.0   200.6 to 232.4   158.9 to 185.6
-   dirchk_port  core_clk   174.0 to 197.0   127.3 to 144.9   100.6 to 116.5
-   dirchk_port  scan_clk   241.6 to 385.8   179.1 to 286.0   143.0 to 229.6
-   ============ ========== ================ ================ ================
+   ============ ============ ================ ================ ================
+   level        clock        SS               TT               FF
+   ============ ============ ================ ================ ================
+   dirchk_top   core_clk     374.1 to 480.0   353.7 to 436.6   278.8 to 364.2
+   dirchk_top   fab_clk      523.4 to 545.3   394.1 to 411.6   318.2 to 333.6
+   dirchk_top   lnk_clk0     0.0 to 0.0       0.0 to 0.0       0.0 to 0.0
+   dirchk_top   lnk_clk1     0.0 to 0.0       0.0 to 0.0       0.0 to 0.0
+   dirchk_top   lnk_clk2     0.0 to 0.0       0.0 to 0.0       0.0 to 0.0
+   dirchk_top   lnk_clk3     0.0 to 0.0       0.0 to 0.0       0.0 to 0.0
+   dirchk_top   lnk_clk4     0.0 to 0.0       0.0 to 0.0       0.0 to 0.0
+   dirchk_top   lnk_clk5     0.0 to 0.0       0.0 to 0.0       0.0 to 0.0
+   dirchk_top   lnk_clk6     0.0 to 0.0       0.0 to 0.0       0.0 to 0.0
+   dirchk_top   lnk_clk7     0.0 to 0.0       0.0 to 0.0       0.0 to 0.0
+   dirchk_top   scan_clk     657.5 to 706.6   487.2 to 533.1   387.1 to 431.0
+   dirchk_port  core_clk     174.0 to 197.0   127.3 to 144.9   100.6 to 116.5
+   dirchk_port  lnk_clk      275.4 to 316.0   200.6 to 232.4   158.9 to 185.6
+   dirchk_port  scan_clk     241.6 to 385.8   179.1 to 286.0   143.0 to 229.6
+   ============ ============ ================ ================ ================
 
-The top's view reports scan_clk at every corner, and core_clk at SS, with
-its least insertion above its greatest, and the table gives the two values
-in order of size. The project's clock check reads the top's own core_clk
-sinks at 492.4 to 562.3 ps at SS and 298.3 to 360.1 ps at FF on the same
-layout (make check-clocks-top, run top-eco-3), the SRAM pins first; on run
-release-3 the registers reach it at up to 561.8 ps at SS and 361.0 ps at
-FF. The top
-has no register of its own on a link clock, so its view gives lnk_clkN no
-tree (0.04 ps). The partitions' link trees, 275 to 316 ps at SS, lie inside
+The top's view gives core_clk at SS and scan_clk at every corner a least
+insertion above the greatest; the table gives the two values in order of
+size. On the same layout the project's clock check (make
+check-clocks-top, run release-4) reads the top's own core_clk sinks at 490.1
+to 561.8 ps at SS and 283.7 to 361.0 ps at FF, the SRAM pins first, and the
+SRAM pins lead their bank registers by 35.2 to 59.0 ps at SS and 31.0 to
+47.2 ps at FF. The top has no register of its own on a link clock, so its
+view gives lnk_clkN no tree (0.0 ps). The partitions' link trees, 275 to 316 ps at SS, lie inside
 the setup and hold arcs of the link inputs instead (section 6.3). A chip
 tree that balances the link clocks by the view alone must therefore add the
 partition figure.
@@ -294,8 +302,8 @@ them is timed in both directions. The constraints give both clocks zero
 source latency, so the block is closed for rising edges of fab_clk that
 coincide with every second rising edge of core_clk at the pins. Inside the
 block fab_clk is delayed at its root so that it reaches the crossing
-registers close to core_clk. The flow aims at 30 ps. On run release-3
-make check-clocks-top reads 21.8 ps at SS and 21.7 ps at FF, the log SRAM's
+registers close to core_clk. The flow aims at 30 ps. On run release-4
+make check-clocks-top reads 20.1 ps at SS and 21.9 ps at FF, the log SRAM's
 clock pin included. The chip's tree must therefore deliver the two pins with
 aligned rising edges. An offset at the pins adds to the crossing paths in
 one direction and comes off them in the other. The two pins sit side by
@@ -513,10 +521,11 @@ characterize these before the figures that rest on them can be signed off.
 10 Open Items
 =============
 
-The partition passes its release run (run release-3, SIGNOFF PASS with the
+The partition passes its release run (run release-4, SIGNOFF PASS with the
 release bars). The top does not: its whole run gives SIGNOFF OPEN with 28
-checks passed, open only on the link-input tool row (run release-3). Its
-open items stand in signoff/pending with their figures, as given below.
+checks passed, open only on the link-input tool row (run release-4), and
+every project check passes. Its open item stands in signoff/pending with
+its figures, as given below.
 
 .. table:: Pending items of the top
 
@@ -526,11 +535,6 @@ open items stand in signoff/pending with their figures, as given below.
    dirchk_top:slack:hold/func/*     link inputs, -215.3 ps at SS, -156.9 ps at TT, -128.1 ps at FF,
                                     timed from the pin edge (section 6.3), a fault of the command;
                                     without them +25.3 / +14.1 / +7.0 ps
-   clock_tree                       SRAM lead 61.2 ps at SS on u_dir_b3_s0 (at most 60) and 24.7 ps
-                                    at FF on u_dir_b1_s0 (at least 28); core_clk skew (73.9 ps at
-                                    SS) and fab_clk against core_clk (21.8 ps) pass
-   flat_timing                      shift hold -6.7 ps at FF on one endpoint; the SRAM leads of
-                                    clock_tree; func setup (+3.8 ps at SS) and hold pass
    ================================ ===================================================================
 
 Besides these, the following have not been checked on the handed-off

@@ -42,16 +42,20 @@ before global routing.
    release-3              afb54d1    both      release       +3.8    0       -215        0          0         4,240 (cells)
    touch-1                0ef4f3b    top       touch trial   \-      \-      \-          \-         \-        \-
    touch-2                \-         top       touch trial   +3.8    \-      +6.3 (flow) \-         \-        \-
+   release-4              5f1939c    both      release       +6.0    0       -215        0          0         4,241 (cells)
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
 extracted parasitics; shift-mode output hold misses by 33.4 ps at FF. The
 top's setup is the sign-off command's at SS, its TNS the flow's final report,
 and its hold the link inputs' miss at SS (a tool row); from run release-1 on,
-the top's TNS is the sign-off command's too. Run release-3 is the latest
+the top's TNS is the sign-off command's too. Run release-4 is the latest
 release procedure: the partition gave SIGNOFF PASS with the release bars,
-the top SIGNOFF OPEN with 28 checks passed and only the tool row open; its
-record is runs/2026-12-24_release3.rst. Run release-2 was the release
+the top SIGNOFF OPEN with 28 checks passed and only the tool row open, and
+every project check passed; its record is runs/2026-12-24_release4.rst.
+Run release-3 was the release procedure before the touch-up stage, with
+the same verdicts and two rows of the project's checks open; its record is
+runs/2026-12-24_release3.rst. Run release-2 was the release
 procedure: the partition gave SIGNOFF PASS with the release bars and the top
 SIGNOFF FAIL on the check levels (the order of the runs), open on the tool row. Run handoff-1 wrote
 the hand-off views of the final databases and measured nothing of the
