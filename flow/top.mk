@@ -119,45 +119,36 @@ top-route: top-cts
 # it repaired on, so a second pass repairs again on the first pass's own
 # extraction, without the clock step. The run target of the flow does not
 # pass on a failure, so the stage checks for each result.
-TOP_ECO_PASS1     := $(TOP_ECO_RESULTS)/pass1
-TOP_ECO_RUN1      = $(TOP_ORFS) run ECO_ODB=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_RESULTS)/5_route.sdc \
-                      ECO_SPEF=$(TOP_ECO_PASS1)/5_route_in.spef ECO_RESULTS=$(TOP_ECO_PASS1)
-TOP_ECO_RUN2      = $(TOP_ORFS) run ECO_ODB=$(TOP_ECO_PASS1)/5_route.odb ECO_SDC=$(TOP_ECO_PASS1)/5_route.sdc \
-                      ECO_SPEF=$(TOP_ECO_RESULTS)/5_route_in.spef ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_CLOCK=0
+#
+# top_pass gives the run command of one pass: $(1) the folder of the
+# database and SDC that it reads, $(2) the folder of its extraction and
+# result. top_two_pass gives a stage's command: $(1) the folder that it reads,
+# $(2) its results folder (the first pass writes into pass1 there), $(3) the
+# first pass's script, $(4) to $(7) the log stems of its four steps; the
+# second pass is eco.tcl's repair without the clock step.
+top_pass     = $(TOP_ORFS) run ECO_ODB=$(1)/5_route.odb ECO_SDC=$(1)/5_route.sdc \
+                 ECO_SPEF=$(2)/5_route_in.spef ECO_RESULTS=$(2)
+top_two_pass = rm -rf $(2) && mkdir -p $(2)/pass1 && \
+	      $(call top_pass,$(1),$(2)/pass1) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_extract.tcl RUN_LOG_NAME_STEM=$(4) && \
+	      test -s $(2)/pass1/5_route_in.spef && \
+	      $(call top_pass,$(1),$(2)/pass1) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/$(3) RUN_LOG_NAME_STEM=$(5) && \
+	      test -f $(2)/pass1/5_route.odb && \
+	      $(call top_pass,$(2)/pass1,$(2)) ECO_CLOCK=0 RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_extract.tcl RUN_LOG_NAME_STEM=$(6) && \
+	      test -s $(2)/5_route_in.spef && \
+	      $(call top_pass,$(2)/pass1,$(2)) ECO_CLOCK=0 RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco.tcl RUN_LOG_NAME_STEM=$(7) && \
+	      test -f $(2)/5_route.odb
 
 top-eco: top-route
 	@$(TOP_STAGE) $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/5_route.odb $(TOP_STAMPS)/route $(TOP_ECO_IN) \
-	  -- 'rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_PASS1) && \
-	      $(TOP_ECO_RUN1) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	      test -s $(TOP_ECO_PASS1)/5_route_in.spef && \
-	      $(TOP_ECO_RUN1) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco && \
-	      test -f $(TOP_ECO_PASS1)/5_route.odb && \
-	      $(TOP_ECO_RUN2) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract && \
-	      test -s $(TOP_ECO_RESULTS)/5_route_in.spef && \
-	      $(TOP_ECO_RUN2) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_repair && \
-	      test -f $(TOP_ECO_RESULTS)/5_route.odb'
+	  -- '$(call top_two_pass,$(TOP_RESULTS),$(TOP_ECO_RESULTS),eco.tcl,5_4_eco_extract,5_5_eco,5_6_eco_extract,5_7_eco_repair)'
 
 # SRAM clock leads set on the ECO stage's routed result by resizing, and if
 # need be moving up, the buffers that drive each SRAM clock pin alone
 # (eco_touch.tcl), on an extraction of its own; then the ECO stage's repair
 # pass, without its clock step, on the touched database's extraction.
-TOP_TOUCH_PASS1   := $(TOP_TOUCH_RESULTS)/pass1
-TOP_TOUCH_RUN1    = $(TOP_ORFS) run ECO_ODB=$(TOP_ECO_RESULTS)/5_route.odb ECO_SDC=$(TOP_ECO_RESULTS)/5_route.sdc \
-                      ECO_SPEF=$(TOP_TOUCH_PASS1)/5_route_in.spef ECO_RESULTS=$(TOP_TOUCH_PASS1)
-TOP_TOUCH_RUN2    = $(TOP_ORFS) run ECO_ODB=$(TOP_TOUCH_PASS1)/5_route.odb ECO_SDC=$(TOP_TOUCH_PASS1)/5_route.sdc \
-                      ECO_SPEF=$(TOP_TOUCH_RESULTS)/5_route_in.spef ECO_RESULTS=$(TOP_TOUCH_RESULTS) ECO_CLOCK=0
-
 top-touch: top-eco
 	@$(TOP_STAGE) $(TOP_STAMPS)/touch $(TOP_TOUCH_RESULTS)/5_route.odb $(TOP_STAMPS)/eco $(TOP_TOUCH_IN) \
-	  -- 'rm -rf $(TOP_TOUCH_RESULTS) && mkdir -p $(TOP_TOUCH_PASS1) && \
-	      $(TOP_TOUCH_RUN1) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_touch_extract && \
-	      test -s $(TOP_TOUCH_PASS1)/5_route_in.spef && \
-	      $(TOP_TOUCH_RUN1) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_touch.tcl RUN_LOG_NAME_STEM=5_9_touch && \
-	      test -f $(TOP_TOUCH_PASS1)/5_route.odb && \
-	      $(TOP_TOUCH_RUN2) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_10_touch_extract && \
-	      test -s $(TOP_TOUCH_RESULTS)/5_route_in.spef && \
-	      $(TOP_TOUCH_RUN2) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco.tcl RUN_LOG_NAME_STEM=5_11_touch_repair && \
-	      test -f $(TOP_TOUCH_RESULTS)/5_route.odb'
+	  -- '$(call top_two_pass,$(TOP_ECO_RESULTS),$(TOP_TOUCH_RESULTS),eco_touch.tcl,5_8_touch_extract,5_9_touch,5_10_touch_extract,5_11_touch_repair)'
 
 top-final: top-touch
 	@$(TOP_STAGE) $(TOP_STAMPS)/final $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_STAMPS)/touch \
