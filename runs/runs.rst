@@ -79,4 +79,5 @@ environment) is given below.
    04c72b9    13.9 min        10 passed, 0 failed
    afb54d1    11.2 min        10 passed, 0 failed
    3cf6201    14.7 min        10 passed, 0 failed (beside an 8-thread trial session)
+   593cc8e    14.3 min        10 passed, 0 failed
    ========== =============== ==========================================
