@@ -38,6 +38,7 @@ set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+source [file join [file dirname [info script]] eco_route.tcl]
 
 set block [ord::get_db_block]
 set eco_dir $::env(ECO_RESULTS)
@@ -297,23 +298,9 @@ utl::info FLW 963 "$rerouted nets lose their wires and are routed again"
 # changed. The detailed router keeps the wires that the nets still have.
 if { $rerouted > 0 } {
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var route_args OR_SEED -or_seed 1
-  append_env_var route_args OR_K -or_k 1
-  log_cmd detailed_route {*}$route_args
-  if { ![design_is_routed] } {
-    utl::error FLW 964 "The ECO left unrouted nets."
-  }
+  eco_detailed_route eco 964 "The ECO left unrouted nets."
 }
-log_cmd filler_placement $::env(FILL_CELLS)
-log_cmd check_placement
-global_connect
+eco_fill
 
 # ---------------------------------------------------------------- result
 write_db $eco_dir/5_route.odb

@@ -42,6 +42,7 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 source [file join [file dirname [info script]] eco_clock.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 set block [ord::get_db_block]
 set before [dict create]
@@ -342,22 +343,9 @@ dict for {name net} $nets {
 utl::info FLW 992 "touch: [dict size $resized] buffers resized, [expr { [llength $retapped] / 3 }] taps moved, $rerouted nets routed again"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_touch.rpt
 if { [dict size $resized] || [llength $retapped] } {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/touch_route_drc.rpt -verbose 1]
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var route_args OR_SEED -or_seed 1
-  append_env_var route_args OR_K -or_k 1
-  log_cmd detailed_route {*}$route_args
-  if { ![design_is_routed] } {
-    utl::error FLW 993 "The touch left unrouted nets."
-  }
+  eco_detailed_route touch 993 "The touch left unrouted nets."
 }
-log_cmd filler_placement $::env(FILL_CELLS)
-log_cmd check_placement
-global_connect
+eco_fill
 
 write_db $eco_dir/5_route.odb
 file copy -force $::env(ECO_SDC) $eco_dir/5_route.sdc
