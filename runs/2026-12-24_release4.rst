@@ -215,7 +215,19 @@ partitions.
                          which lnk_clk0-7 do not reach  check stand in
    ===================== ============================== ============================== =====================
 
-6 Not done
+6 After the run
+===============
+
+Commit ba034ae moved the detailed route and fill that eco.tcl and
+eco_touch.tcl each wrote into shared procedures (flow/dirchk_top/
+eco_route.tcl). Both steps of the touch stage were then run by hand with the
+new scripts, in the flow's run target at 8 threads on run release-4's ECO
+result and extractions: the touch step's database and the repair pass's
+database are byte for byte those of the stage (SHA-256 085b8b5c31e8 and
+4f0b6139132c), so the refactor changes no result. The ECO stage itself was
+not rerun with it.
+
+7 Not done
 ==========
 
 * The top is not signed off: its one open item is the tool row on the link

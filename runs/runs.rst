@@ -80,4 +80,6 @@ environment) is given below.
    afb54d1    11.2 min        10 passed, 0 failed
    3cf6201    14.7 min        10 passed, 0 failed (beside an 8-thread trial session)
    593cc8e    14.3 min        10 passed, 0 failed
+   1a60d02    13.9 min        10 passed, 0 failed
+   ba034ae    17.2 min        10 passed, 0 failed (beside an 8-thread trial session)
    ========== =============== ==========================================
