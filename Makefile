@@ -36,8 +36,11 @@ ci:
 # build/signoff_dirchk_port.log. The top's run starts once the partition's
 # has ended, since its check levels reads the partition's report: in run
 # release-2 the top's stages were already built, both runs started at once,
-# and levels found no report. Every step runs even after a miss, and any
-# miss fails the target.
+# and levels found no report. The project's checks on the final databases
+# (checks-layout) run beside the top's sign-off run, their output in
+# build/checks.log, since none of them reads it; check-top-hold reads the
+# run's timing tables and comes after it. Every step runs even after a miss,
+# and any miss fails the target.
 # The runs write their figures to runs/signoff.csv (--record). The release
 # run gives a level with no open row --release in place of --record, since
 # the command compares a release with the record and refuses to write it in
@@ -57,8 +60,12 @@ signoff:
 	$(MAKE) --no-print-directory top-gds || { built=1; status=1; }; \
 	wait $$port || status=1; \
 	tail -n 5 $(BUILD)/signoff_dirchk_port.log; \
+	$(MAKE) --no-print-directory -k checks-layout > $(BUILD)/checks.log 2>&1 & \
+	checks=$$!; \
 	if [ $$built = 0 ]; then $(SIGNOFF) run signoff/dirchk_top.toml -j $(SIGNOFF_JOBS) $(TOP_SIGNOFF_ARGS) || status=1; fi; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/checks.log; \
+	$(MAKE) --no-print-directory check-top-hold || status=1; \
 	exit $$status
 
 clean:

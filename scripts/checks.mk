@@ -28,13 +28,17 @@ CHECK_SRAM_LIBS   ?= $(foreach sram,fakeram_256x128 fakeram7_128x64 fakeram_256x
 CHECK_OPENROAD     = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_STA          = sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: checks check-xprop check-outline check-outline-port check-outline-top check-hold-share \
+.PHONY: checks checks-layout check-xprop check-outline check-outline-port check-outline-top check-hold-share \
         check-vt-share check-clocks check-clocks-port check-clocks-top check-flat-timing \
         check-scan-shift check-scan-shift-port check-scan-shift-top check-latency \
         check-ahb-hold check-top-hold
 
-checks: check-xprop check-outline check-hold-share check-vt-share check-clocks check-flat-timing \
-        check-scan-shift check-latency check-ahb-hold check-top-hold
+# checks-layout holds every check that does not read the top's sign-off run;
+# check-top-hold reads it.
+checks: checks-layout check-top-hold
+
+checks-layout: check-xprop check-outline check-hold-share check-vt-share check-clocks \
+        check-flat-timing check-scan-shift check-latency check-ahb-hold
 
 # ---------------------------------------------------------------- four-state reset
 check-xprop:

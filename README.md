@@ -130,9 +130,11 @@ in the run table (runs/runs.rst).
 
 `make signoff` builds both levels from a clean checkout to GDS (port-gds,
 the partition's views in top-port-views, top-gds), runs the sign-off command
-whole on each and then `make checks`, the project's own checks on the final
+whole on each, and `make checks`, the project's own checks on the final
 databases. The partition's sign-off run goes beside the top's flow, the
-top's run starts once it has ended, and both
+top's run starts once it has ended, the checks run beside the top's run
+(all but check-top-hold, which reads the run's timing tables and follows
+it; output in build/checks.log), and both
 runs write their figures to runs/signoff.csv (`--record`). The release run is
 `make signoff PORT_SIGNOFF_ARGS=--release`, which applies the release bars to
 the partition, the level with no open row, against its recorded figures. It takes several
