@@ -6,15 +6,15 @@
 Atrium-DIRCHK
 =============
 
-.. toctree::
-   :maxdepth: 2
+The design documents, in reading order; each is a reStructuredText file of
+its own in this folder.
 
-   spec
-   interface
-   models
-   verification
-   flow
-   floorplan_top
-   integration
-   checks
-   design_review
+* Design Specification (spec.rst)
+* Interface Specification (interface.rst)
+* Protocol Models (models.rst)
+* Verification (verification.rst)
+* Port Partition Physical Flow (flow.rst)
+* Top Floorplan (floorplan_top.rst)
+* Integration Notes (integration.rst)
+* Project Checks (checks.rst)
+* Design Review (design_review.rst)

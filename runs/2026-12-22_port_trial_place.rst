@@ -2,9 +2,9 @@
 .. 2026-12-22_port_trial_place.rst   Partition placed on the trial netlist
 .. ============================================================================
 
-===============================================
+===================================================
 Run port-trial-place: dirchk_port through placement
-===============================================
+===================================================
 
 1 Setup
 =======

@@ -2,9 +2,9 @@
 .. 2026-12-22_top_trial_place.rst    Top placed on the trial netlist
 .. ============================================================================
 
-==============================================
+=================================================
 Run top-trial-place: dirchk_top through placement
-==============================================
+=================================================
 
 1 Setup
 =======
