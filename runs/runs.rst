@@ -43,6 +43,7 @@ before global routing.
    touch-1                0ef4f3b    top       touch trial   \-      \-      \-          \-         \-        \-
    touch-2                \-         top       touch trial   +3.8    \-      +6.3 (flow) \-         \-        \-
    release-4              5f1939c    both      release       +6.0    0       -215        0          0         4,241 (cells)
+   release-5 (part)       be75bed    partition PASS, release +13.6   0       +2.8 shift  0          0         4,985 (cells)
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
@@ -53,6 +54,11 @@ the top's TNS is the sign-off command's too. Run release-4 is the latest
 release procedure: the partition gave SIGNOFF PASS with the release bars,
 the top SIGNOFF OPEN with 28 checks passed and only the tool row open, and
 every project check passed; its record is runs/2026-12-24_release4.rst.
+Run release-5 is the release run from an empty build at commit be75bed,
+made in two starts of ``make signoff`` in one clone and build folder: the
+first built both levels' stages through the top's GDS and gave
+the partition SIGNOFF PASS with the release bars (its row gives the
+partition's sign-off figures); its record is runs/2026-12-25_release5.rst.
 Run release-3 was the release procedure before the touch-up stage, with
 the same verdicts and two rows of the project's checks open; its record is
 runs/2026-12-24_release3.rst. Run release-2 was the release
@@ -82,4 +88,6 @@ environment) is given below.
    593cc8e    14.3 min        10 passed, 0 failed
    1a60d02    13.9 min        10 passed, 0 failed
    ba034ae    17.2 min        10 passed, 0 failed (beside an 8-thread trial session)
+   be75bed    13.6 min        10 passed, 0 failed
+   b38ec8a    16.6 min        10 passed, 0 failed (at nice 19 beside the 8-thread release run)
    ========== =============== ==========================================

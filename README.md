@@ -29,8 +29,13 @@ to routing were built there at 721dcec and the top's ECO stage at afb54d1
 the top from its touch-up stage on; every file that it read is that of
 commit 5f1939c. Its record is runs/2026-12-24_release4.rst. Every figure
 below comes from it unless another run is named. `make top-gds` at the
-current commit builds the same flow. A `make signoff` from an empty build
-at the current commit has not been run.
+current commit builds the same flow. Run release-5, the release run from
+an empty build at commit be75bed (record runs/2026-12-25_release5.rst), is
+under way in two starts of `make signoff` in one clone and build folder:
+the first gave the partition SIGNOFF PASS with the release bars (28 checks,
+the same figures as release-4) and built the top's stages through top-gds; the
+top's sign-off run and the project's checks of release-5 have not been run
+yet, so release 1.0 is not named.
 
 * The port partition signs off: SIGNOFF PASS with the release bars
   (28 checks).
