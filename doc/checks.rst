@@ -756,3 +756,12 @@ below (run record of release-4).
 
 The flat shift figures are the first with the registers behind clock gates
 timed (section 8); the SRAM lead at SS, 59.0 ps, is 1.0 ps inside its bound.
+
+11.6 Run release-5
+------------------
+
+The checks were run again by ``make signoff`` of run release-5, the release
+run of release 1.0 (commit de067ec, on databases that the run built from an
+empty build folder): checks-layout beside the top's sign-off run and
+check-top-hold after it. The 132 CHECK lines are line for line those of run
+release-4 in section 11.5, all PASS (run record of release-5).

@@ -19,7 +19,8 @@ on M7 straps over the whole block.
 
 The block is not signed off. The partition passes its own sign-off run, and
 the top's open items are listed in section 10. Every figure below names the
-run it comes from. Figures of run release-4 are the latest. The mean
+run it comes from. Figures of run release-5, the release run of release
+1.0 (commit de067ec), are the latest; each equals run release-4's. The mean
 arrivals and the worst view arcs of section 6 are still those of run
 top-routed-3, and have not been read on the later layout.
 
@@ -36,7 +37,9 @@ It fails when any listed file is missing or empty, lists the files, and
 writes their checksums to build/handoff/SHA256SUMS and the insertion table
 of section 5.2 to build/handoff/insertion.rst. On the final databases
 of runs top-routed-3 and port-routed it took 1.5 minutes with two threads,
-nearly all of it in the top's three view sessions (run handoff-1). The files
+nearly all of it in the top's three view sessions (run handoff-1); on the
+final databases of run release-5 it took 3 minutes, beside that run's
+partition sign-off run. The files
 of one level are given below, with LEVEL standing for dirchk_top or
 dirchk_port.
 
@@ -218,8 +221,8 @@ measured drops are given below.
    ========== ======== ================= ==================== ================================
    level      share    measured          run                  note
    ========== ======== ================= ==================== ================================
-   partition  1.0%     0.37% (2.61 mV)   release-4            workload power 8.58 mW
-   top        2.0%     0.85% (5.9 mV)    release-4            estimate, SRAMs at the assumed
+   partition  1.0%     0.37% (2.61 mV)   release-5            workload power 8.58 mW
+   top        2.0%     0.85% (5.9 mV)    release-5            estimate, SRAMs at the assumed
                                                               power
    block      3.0%     1.21%             sum of the two       within the limit
    ========== ======== ================= ==================== ================================
@@ -254,9 +257,10 @@ rising edge.
 
 The insertion delays below are the clock tree paths of the Liberty views
 written by ``make handoff``, at the rising edge, as the least and the
-greatest arrival over the sinks. The views were written at commit 5f1939c
-from the final databases of run release-4; the partition's views are those
-that the top is built on, from its final database of run port-routed. The
+greatest arrival over the sinks. The views were written at commit de067ec
+from the final databases of run release-5 (release 1.0); the partition's
+views are those that the top is built on, from the partition's final
+database of the same run. The
 table is generated: scripts/view_insertion.py printed it from those views
 (``python3 scripts/view_insertion.py build/handoff``), and it fails on a
 missing view or a clock pin without both arcs.
@@ -285,7 +289,7 @@ missing view or a clock pin without both arcs.
 The top's view gives core_clk at SS and scan_clk at every corner a least
 insertion above the greatest; the table gives the two values in order of
 size. On the same layout the project's clock check (make
-check-clocks-top, run release-4) reads the top's own core_clk sinks at 490.1
+check-clocks-top, run release-5) reads the top's own core_clk sinks at 490.1
 to 561.8 ps at SS and 283.7 to 361.0 ps at FF, the SRAM pins first, and the
 SRAM pins lead their bank registers by 35.2 to 59.0 ps at SS and 31.0 to
 47.2 ps at FF. The top has no register of its own on a link clock, so its
@@ -302,7 +306,7 @@ them is timed in both directions. The constraints give both clocks zero
 source latency, so the block is closed for rising edges of fab_clk that
 coincide with every second rising edge of core_clk at the pins. Inside the
 block fab_clk is delayed at its root so that it reaches the crossing
-registers close to core_clk. The flow aims at 30 ps. On run release-4
+registers close to core_clk. The flow aims at 30 ps. On run release-5
 make check-clocks-top reads 20.1 ps at SS and 21.9 ps at FF, the log SRAM's
 clock pin included. The chip's tree must therefore deliver the two pins with
 aligned rising edges. An offset at the pins adds to the crossing paths in
@@ -521,9 +525,9 @@ characterize these before the figures that rest on them can be signed off.
 10 Open Items
 =============
 
-The partition passes its release run (run release-4, SIGNOFF PASS with the
+The partition passes its release run (run release-5, SIGNOFF PASS with the
 release bars). The top does not: its whole run gives SIGNOFF OPEN with 28
-checks passed, open only on the link-input tool row (run release-4), and
+checks passed, open only on the link-input tool row (run release-5), and
 every project check passes. Its open item stands in signoff/pending with
 its figures, as given below.
 

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. 2026-12-25_release5.rst   Release run from an empty build (first part)
+.. 2026-12-25_release5.rst   Release run from an empty build (release 1.0)
 .. ============================================================================
 
 ===============
@@ -9,27 +9,39 @@ Run release-5
 1 What was run
 ==============
 
-* Run release-5: ``make signoff PORT_SIGNOFF_ARGS=--release`` at commit
-  be75bed, in a fresh clone of the repository whose build folder was empty
-  when the run started (01:52). Every stage was built by the run itself.
-* The run was stopped at 07:37, 1.5 minutes into the top's sign-off run,
-  after top-gds had ended, since the whole command takes longer than the
-  working window in which it was started (section 3).
-  Each finished stage left its stamp, so ``make signoff`` in the same clone
-  and build folder goes on from the first stage that is not built; the
-  sign-off runs and the project's checks run again in full. The release
-  run is completed by that second start, recorded here once made.
-* At commit dc6eebc, after the run had started, ``make signoff`` runs the
-  project's checks beside the top's sign-off run (section 4); the running
-  make still holds be75bed's recipe.
+Run release-5 is the release run of release 1.0: ``make signoff
+PORT_SIGNOFF_ARGS=--release`` in a fresh clone of the repository whose build
+folder was empty when the run began, made in two starts in the same clone
+and build folder.
 
-2 Results so far
-================
+* First start, commit be75bed, 01:52 to 07:37: every stage of both levels
+  from synthesis to GDS, the partition's views and the partition's sign-off
+  run with the release bars. It was stopped by its process group 1.5
+  minutes into the top's sign-off run, after top-gds had ended, since the
+  whole command takes longer than the working window in which it was
+  started (section 4).
+* Second start, commit de067ec, 07:59 to 08:43: the same command. Every
+  stage printed "up to date" (each stage's stamp is the hash of its inputs,
+  and no stage input differs between be75bed and de067ec: the commits
+  between them change the Makefile's signoff recipe, the checks' make file,
+  runs/, doc/ and the README). It then ran the partition's sign-off with
+  the release bars again, the top's whole sign-off run with ``--record``,
+  the project's checks on the final databases beside it (target
+  checks-layout) and check-top-hold after it.
+* After the run, in the same clone: ``make handoff`` (08:00 to 08:03, two
+  threads, beside the partition's sign-off run), ``make top-image``,
+  ``make top-image IMAGE_RESOLUTION=0.55`` and ``make port-image``.
 
-.. table:: Stages of run release-5 (wall clock, 8 threads)
+Every result below comes from that clone's build folder; no file was carried
+over from an earlier run.
+
+2 Stages and verdicts
+=====================
+
+.. table:: Run release-5 (wall clock, 8 threads per stage)
 
    ================================ ============= ============================
-   stage                            time          result
+   step                             time          result
    ================================ ============= ============================
    partition synthesis to GDS       01:52 - 03:42 detailed route 90 min, 0
                                                   violations
@@ -44,43 +56,115 @@ Run release-5
                                                   as release-4
    top-final, top-gds               07:30 - 07:37 6_final.v byte for byte
                                                   release-4's
-   top sign-off run                 07:36 - 07:37 stopped (section 1)
+   first top sign-off run           07:36 - 07:37 stopped (section 1)
+   second start: stages             07:59         all "up to date"
+   partition sign-off, --release    07:59 - 08:14 SIGNOFF PASS, 28 passed
+   top sign-off run, --record       08:14 - 08:43 SIGNOFF OPEN, 28 passed, open:
+                                                  slack (the tool row only)
+   checks-layout (beside it)        08:14 - 08:39 every CHECK line PASS
+   check-top-hold                   08:43         PASS (3 CHECK lines)
    ================================ ============= ============================
 
-The partition's databases are byte for byte those of runs rebuild-3 to
-release-4 (6_final.odb SHA-256 5c700a21099c, 5_route.odb 5d00a8784939),
-and its sign-off report gives the same slack, hold-buffer, electrical and
-IR items as run release-4's: setup +13.6 ps at SS, functional hold +8.6 /
-+9.6 / +4.2 ps and shift hold +6.5 / +6.5 / +2.8 ps at SS / TT / FF.
+The verdict lines of the second start, as the command printed them:
 
-The top's databases up to the tree (1_synth.odb, 3_place.odb, 4_cts.odb)
-are byte for byte release-4's. From global routing on, the ODB files differ
-in a few hundred bytes that the DEF does not carry: the routed DEF written
-from 5_route.odb is byte for byte release-3's, the route guides are equal,
-and the logs of global and detailed routing and of the ECO stage's first
-pass print the same lines (FLW and DRT counts, slacks, violations) as
-release-3's, paths and run times aside. The SDC that the flow writes lists
-the SRAM derates in another order. The touch stage's two passes print
-release-4's lines too (after the repair pass: setup +6.0 ps slow, +343.1 ps
-fast; hold +17.9 ps slow, +7.9 ps fast, on the flow's estimates), and the
-final netlist (touch/6_final.v) is byte for byte release-4's; its SPEF
-differs in the date line.
+.. code-block:: text
 
-3 Why the run does not fit one working window
-=============================================
+   SIGNOFF PASS dirchk_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   OPEN  slack        33 of 36 items passed, 224 s
+           fail hold/func/SS: -0.21535 ns (at least 0), lnk7_m2s_rec[16] to u_port7/m2s_rec[16]; 2008 of 12503 endpoints miss [open: tool: ...]
+           fail hold/func/TT: -0.15692 ns (at least 0), lnk7_m2s_rec[14] to u_port7/m2s_rec[14]; 2008 of 12503 endpoints miss [open: tool: ...]
+           fail hold/func/FF: -0.12808 ns (at least 0), lnk7_m2s_rec[14] to u_port7/m2s_rec[14]; 2008 of 12503 endpoints miss [open: tool: ...]
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_verdicts_per_kcycle=1000 synth_cells=24532 die_area_um2=1.1473e+05 core_area_um2=1.1422e+05 cell_area_um2=4241.4 wire_length_um=3.9533e+05 power_mw=148.93 period_ns=1 setup_slack_ns=0.006023 hold_slack_ns=-0.21535 timed_endpoints=25410 exceptions=12 excepted_endpoints=136 max_delays_ns=1 multicycles=5
+   SIGNOFF OPEN dirchk_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+   CHECK hold_share_pct 1.91 <8.0 PASS
+   CHECK hold_share_pct 5.20 <10.0 PASS
+   CHECK top_hold_without_links_SS_ps 25.3 >=0 PASS
+   CHECK top_hold_without_links_TT_ps 14.1 >=0 PASS
+   CHECK top_hold_without_links_FF_ps 7.0 >=0 PASS
+
+The bracketed reason is the pending row of signoff/pending, shortened here.
+The tool row (``dirchk_top:slack:hold/func/*``) was tried again by this run,
+with signoff 1.6d, and stays open: the link inputs are timed from the port
+edge against each partition view's own link-tree insertion, by the same
+figures as in release-4. Both sign-off runs wrote their figures with
+``--record`` (the partition's through the release bars); runs/signoff.csv
+came out byte for byte as committed, so the recorded figures of both levels
+are those of release-4.
+
+3 Figures
+=========
+
+Every figure of the second start equals run release-4's. The partition's
+sign-off items and the top's (the slack, electrical, clock, IR, power, DRC,
+LVS, mutant and coverage lines, times aside) print the same text, and the
+132 CHECK lines of ``make signoff`` are line for line release-4's 132, all
+PASS. The main ones:
+
+.. table:: Release 1.0 figures (run release-5)
+
+   ===================================== =================================
+   figure                                measured
+   ===================================== =================================
+   partition sign-off                    SIGNOFF PASS, --release, 28 checks
+   partition setup, SS                   +13.6 ps
+   partition func hold, SS / TT / FF     +8.6 / +9.6 / +4.2 ps
+   partition shift hold, SS / TT / FF    +6.5 / +6.5 / +2.8 ps
+   top sign-off                          SIGNOFF OPEN, 28 checks; open:
+                                         the tool row
+   top func setup, SS                    +6.0 ps
+   top func hold without link inputs,    +25.3 / +14.1 / +7.0 ps
+   SS / TT / FF (check-top-hold)
+   top link inputs, func hold (tool      -215.3 / -156.9 / -128.1 ps,
+   row), SS / TT / FF                    2,008 endpoints
+   flat func setup, SS / TT / FF         +4.1 / +214.3 / +323.4 ps
+   flat func hold, SS / TT / FF          +21.2 / +13.0 / +2.3 ps
+   flat shift setup, SS / TT / FF        +390.0 / +535.2 / +610.6 ps
+   flat shift hold, SS / TT / FF         +7.8 / +5.6 / +4.2 ps
+   flat core_clk skew, SS / TT / FF      76.7 / 72.1 / 77.3 ps
+   fab_clk against core_clk, flat,       25.3 / 18.9 / 21.9 ps
+   SS / TT / FF
+   SRAM lead, flat, SS / TT / FF         35.2-59.0 / 33.5-47.5 / 31.0-47.2
+                                         ps
+   hold buffers, partition               1,308, 95.4 um2, 1.91 %
+   hold buffers, top                     3,024, 220.5 um2, 5.20 %
+   SLVT share, partition / top           9.95 % / 11.51 %
+   top power (workload)                  148.9 mW
+   top cells, synthesized                24,532
+   ===================================== =================================
+
+Hand-off views (``make handoff``): the LEF, the Liberty files of SS, TT
+and FF, the netlist and the SDC files of both levels are byte for byte
+those that release-4's build folder holds; the GDS files differ only in
+their write dates (BGNLIB and BGNSTR records, every other record equal,
+read with a record-by-record comparison) and the SPEF files only in their
+``*DATE`` line. The insertion table that the views give
+(scripts/view_insertion.py) is release-4's.
+
+The layout pictures of both levels (runs/images/dirchk_top_release5.png,
+its small copy, and runs/images/dirchk_port_release5.png) were drawn from
+this run's final databases; the top's are byte for byte release-4's.
+
+4 Why the run spans two starts
+==============================
 
 From an empty build the command takes about 6.5 hours at 8 threads: the
 partition 110 minutes (90 of them detailed route), the top to routing 66,
-the ECO stage 98, the touch stage 63 to 77, final and GDS 7, the
-top's sign-off run 35 and, before commit dc6eebc, the project's checks 25
-after it. The partition's sign-off run goes beside the top's flow. Every
+the ECO stage 98, the touch stage 63 to 77, final and GDS 7, the top's
+sign-off run 29 to 35 and the project's checks 25 beside it (since commit
+dc6eebc). The partition's sign-off run goes beside the top's flow. Every
 stage is pinned at 8 threads, since the results repeat only at a fixed
-thread count and both levels' margins were closed at it.
+thread count and both levels' margins were closed at it. The second start
+rebuilt nothing: the stamps make a stopped release run go on from its first
+unbuilt stage, and the sign-off runs and checks ran again in full.
 
-4 Change during the run
+5 Not run or not closed
 =======================
 
-Commit dc6eebc: ``make signoff`` starts the project's checks that read only
-the final databases (target checks-layout) beside the top's sign-off run,
-and check-top-hold, which reads that run's timing tables, after it. It
-changes no stage input.
+* The top is not signed off: SIGNOFF OPEN on the tool row
+  ``dirchk_top:slack:hold/func/*`` (signoff/pending). make check-flat-timing
+  and make check-top-hold stand in for it and pass (section 3).
+* ``signoff run --release`` was run on the partition only, since the top
+  has an open row.
+* The exit status of ``make signoff`` in the second start was not kept; the
+  log ends with check-top-hold's three PASS lines and holds no make error.

@@ -43,22 +43,27 @@ before global routing.
    touch-1                0ef4f3b    top       touch trial   \-      \-      \-          \-         \-        \-
    touch-2                \-         top       touch trial   +3.8    \-      +6.3 (flow) \-         \-        \-
    release-4              5f1939c    both      release       +6.0    0       -215        0          0         4,241 (cells)
-   release-5 (part)       be75bed    partition PASS, release +13.6   0       +2.8 shift  0          0         4,985 (cells)
+   release-5 (partition)  be75bed    partition PASS, release +13.6   0       +2.8 shift  0          0         4,985 (cells)
+   release-5              de067ec    both      release       +6.0    0       -215        0          0         4,241 (cells)
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
 extracted parasitics; shift-mode output hold misses by 33.4 ps at FF. The
 top's setup is the sign-off command's at SS, its TNS the flow's final report,
 and its hold the link inputs' miss at SS (a tool row); from run release-1 on,
-the top's TNS is the sign-off command's too. Run release-4 is the latest
-release procedure: the partition gave SIGNOFF PASS with the release bars,
-the top SIGNOFF OPEN with 28 checks passed and only the tool row open, and
-every project check passed; its record is runs/2026-12-24_release4.rst.
-Run release-5 is the release run from an empty build at commit be75bed,
-made in two starts of ``make signoff`` in one clone and build folder: the
-first built both levels' stages through the top's GDS and gave
-the partition SIGNOFF PASS with the release bars (its row gives the
-partition's sign-off figures); its record is runs/2026-12-25_release5.rst.
+the top's TNS is the sign-off command's too. Run release-5 is the release
+run of release 1.0: ``make signoff PORT_SIGNOFF_ARGS=--release`` from an
+empty build folder, in two starts in one clone and build folder. The first,
+at commit be75bed, built every stage of both levels to GDS and gave the
+partition SIGNOFF PASS with the release bars (the row release-5
+(partition)); the second, at commit de067ec, whose stage inputs are
+be75bed's, found every stage up to date and ran both levels' sign-off and
+every project check: the partition SIGNOFF PASS with the release bars
+again, the top SIGNOFF OPEN with 28 checks passed and only the tool row
+open, and all 132 CHECK lines PASS, every figure equal to release-4's; its
+record is runs/2026-12-25_release5.rst. Run release-4 was the release
+procedure before it, on a build folder carried over from earlier runs, with
+the same verdicts; its record is runs/2026-12-24_release4.rst.
 Run release-3 was the release procedure before the touch-up stage, with
 the same verdicts and two rows of the project's checks open; its record is
 runs/2026-12-24_release3.rst. Run release-2 was the release

@@ -10,46 +10,40 @@ window in eight 256x128 SRAMs, holds pending exclusive requests in four
 the east edge with its verdict, one per core cycle. An AHB-Lite slave on
 `fab_clk` sets the window and reads the log and the counters.
 
-![Top level after routing](runs/images/dirchk_top_release4_small.png)
+![Top level after routing](runs/images/dirchk_top_release5_small.png)
 
-The picture shows the routed top (run release-4) with power, signal wires
-and fill hidden: the eight partitions stacked on the west edge, SRAM column
+The picture shows the routed top of release 1.0 (run release-5) with
+power, signal wires and fill hidden: the eight partitions stacked on the west edge, SRAM column
 A (directory s0 and pending-E) and column B (directory s1 and the log) on
 either side of the spine, the spine's cells and the clock nets.
 
 ## Status
 
-The design is **not signed off** as a whole, and release 1.0 has not been
-named: the top has one open item of the sign-off command, a tool row
-(below). Run release-4 is the latest release procedure,
-`make signoff PORT_SIGNOFF_ARGS=--release` in a clone whose build folder
-began empty at commit 721dcec (run rebuild-3): the partition and the top up
-to routing were built there at 721dcec and the top's ECO stage at afb54d1
-(run release-3), whose stage inputs are the same as now, and the run built
-the top from its touch-up stage on; every file that it read is that of
-commit 5f1939c. Its record is runs/2026-12-24_release4.rst. Every figure
-below comes from it unless another run is named. `make top-gds` at the
-current commit builds the same flow. Run release-5, the release run from
-an empty build at commit be75bed (record runs/2026-12-25_release5.rst), is
-under way in two starts of `make signoff` in one clone and build folder:
-the first gave the partition SIGNOFF PASS with the release bars (28 checks,
-the same figures as release-4) and built the top's stages through top-gds; the
-top's sign-off run and the project's checks of release-5 have not been run
-yet, so release 1.0 is not named.
+**Release 1.0** is commit de067ec, by run release-5 (record
+runs/2026-12-25_release5.rst): `make signoff PORT_SIGNOFF_ARGS=--release`
+in a clone whose build folder was empty when the run began, made in two
+starts in that clone and build folder. The first, at commit be75bed, built
+every stage of both levels to GDS; the second, at de067ec, whose stage
+inputs are be75bed's, found every stage up to date and ran both levels'
+sign-off runs whole and every project check. Every figure below comes from
+that run unless another run is named.
+
+The design is **not signed off as a whole**: the partition signs off, and
+the top has one open item of the sign-off command, a tool row (below).
 
 * The port partition signs off: SIGNOFF PASS with the release bars
-  (28 checks).
+  (`signoff run --release`, 28 checks).
 * The top is laid out at full size and its whole sign-off run gives
   SIGNOFF OPEN with 28 checks passed: the only open item is the link
   inputs' functional hold, a tool row (below). Setup, shift hold, clock
   slew and port skew, electrical, IR drop, DRC, LVS and the check levels
   pass.
-* Every project check of `make checks` passes (132 figures), among them
+* Every project check of `make checks` passes (132 CHECK lines), among them
   the SRAM clock leads (35.2 to 59.0 ps at SS, 31.0 to 47.2 ps at FF,
   within 28 to 60 ps) and flat timing in both modes.
 
-Closed by run release-4: the SRAM clock leads (61.2 ps at SS and 24.7 ps at
-FF in run release-3), by the touch-up stage top-touch on the routed,
+Closed by run release-4, and so in release 1.0: the SRAM clock leads
+(61.2 ps at SS and 24.7 ps at FF in run release-3), by the touch-up stage top-touch on the routed,
 extracted result (Top Floorplan, section 8.1), and the flat shift hold
 (-14.7 ps at FF on scan_out[72] once the flat check timed the registers
 behind clock gates, now +4.2 ps), by a scan_out hold repair against the
@@ -72,12 +66,12 @@ against each partition view's own link-tree insertion (-215.3 ps at SS,
 -156.9 ps at TT, -128.1 ps at FF). Two checks of the project stand in. The
 flat timing check (`make check-flat-timing`) times the link inputs with
 their 400 ps and 20 ps budgets from the mean arrival at the partitions' link
-registers, and passes functional hold on run release-4 (+21.2, +13.0 and
-+2.3 ps at SS, TT and FF). `make check-top-hold` reads the sign-off run's own
+registers, and passes functional hold (+21.2, +13.0 and +2.3 ps at SS, TT
+and FF, run release-5). `make check-top-hold` reads the sign-off run's own
 endpoint slacks and gives the worst functional hold of the top without the
 link inputs: +25.3 ps at SS, +14.1 ps at TT and +7.0 ps at FF on run
-release-4, so every other endpoint passes. The row was tried again in run
-release-4 with signoff 1.6d and stays open.
+release-5, so every other endpoint passes. The row was tried again in run
+release-5 with signoff 1.6d and stays open.
 
 ## Targets and results
 
@@ -88,37 +82,37 @@ are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition timing, func | slack not negative | setup +13.6 ps (SS), hold +4.2 ps (FF), +9.6 ps (TT) | sign-off, release-4 |
-| partition timing, shift | slack not negative | setup +484 ps, hold +2.8 ps (FF) | sign-off, release-4 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 28 checks | release-4 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; open slack (tool row only) | release-4 |
-| top timing, func | slack not negative | setup +6.0 ps (SS), +214.3 ps (TT), +323.4 ps (FF); hold without link inputs +25.3 / +14.1 / +7.0 ps (SS / TT / FF); link inputs -215.3 ps (SS, a tool row), -156.9 ps (TT) | sign-off and make check-top-hold, release-4 |
-| top timing, shift | slack not negative | setup +586.7 ps (SS), hold +24.5 / +14.1 / +7.0 ps (SS / TT / FF) | sign-off, release-4 |
-| flat timing, func | slack not negative | setup +4.1 ps (SS), +214.3 ps (TT); hold +21.2 ps (SS), +13.0 ps (TT), +2.3 ps (FF) | make check-flat-timing, release-4 |
-| flat timing, shift | slack not negative | hold +7.8 ps (SS), +5.6 ps (TT), +4.2 ps (FF); no endpoint unconstrained | make check-flat-timing, release-4 |
-| core_clk skew across the hierarchy | 100 ps | 76.7 ps (SS), 72.1 ps (TT), 77.3 ps (FF) | make check-flat-timing, release-4 |
-| top core_clk tree | 600 ps | 561.8 ps, 71.7 ps skew at SS (361.0 ps, 77.3 ps at FF) | make check-clocks-top, release-4 |
-| fab_clk against core_clk | 30 ps | 20.1 ps (SS), 18.9 ps (TT, flat), 21.9 ps (FF) | make check-clocks-top, release-4 |
-| SRAM clock lead ahead of its bank | 28 to 60 ps (the project's clock check; planned about 40) | 35.2 to 59.0 ps (SS), 33.5 to 47.5 ps (TT, flat), 31.0 to 47.2 ps (FF) | make check-clocks-top, release-4 |
-| clock slew, top | 60 ps at TT | 35.4 ps | sign-off, release-4 |
-| hold buffers | under 8% / 10% of cell area | 1.91% partition (1,308, 95.4 um2), 5.20% top (3,024, 220.5 um2) | make check-hold-share, release-4 |
-| sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload, sign-off release-4 |
-| partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 | make check-latency, release-4 |
-| merge choice to east pin | constant, at most 8 core cycles | 6, one value | make check-latency, release-4 |
-| partition cells | about 24,000 | 24,438 synthesized, 27,164 placed | sign-off, release-4 |
-| top cells | about 16,000 | 24,532 synthesized, 31,757 placed | sign-off and make check-vt-share, release-4 |
-| partition utilization | 58% | 63.2% after tree and repair | sign-off, release-4 |
-| partition outline | about 3:1 | 158.436 x 52.920 um (2.99:1), 8,384 um2 | release-4 |
-| top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | release-4 |
-| SLVT cells | at most 28% | 9.95% partition, 11.51% top | make check-vt-share, release-4 |
-| scan chains | at most 1,000 flops, every chain flushes | 912 to 913 (lnk_clk), 851 (core_clk); 9 and 79 chains flush | make check-scan-shift, release-4 |
-| lnk_clk tree, partition | 350 ps, 80 ps skew | 314 ps, 28.5 ps at SS | make check-clocks-port, release-4 |
-| core_clk tree, partition | about 150 ps, 80 ps skew | 196 ps, 12.2 ps at SS | make check-clocks-port, release-4 |
-| static IR drop, partition | 1.0% per rail | 0.37% | sign-off, release-4 |
-| static IR drop, top | 2.0% per rail | 0.60% VDD, 0.85% VSS (5.9 mV; estimate: SRAM power as the specification assumes it) | sign-off, release-4 |
-| mutants, top draw | 85% / 70% | 86.7% / 100% | sign-off, release-4 |
-| mutants, partition draw | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | sign-off, release-4 |
-| coverage | 90% lines and branches | 99.6% lines, 99.0% branches (top) | sign-off, release-4 |
+| partition timing, func | slack not negative | setup +13.6 ps (SS), hold +4.2 ps (FF), +9.6 ps (TT) | sign-off, release-5 |
+| partition timing, shift | slack not negative | setup +484 ps, hold +2.8 ps (FF) | sign-off, release-5 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 28 checks | release-5 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; open slack (tool row only) | release-5 |
+| top timing, func | slack not negative | setup +6.0 ps (SS), +214.3 ps (TT), +323.4 ps (FF); hold without link inputs +25.3 / +14.1 / +7.0 ps (SS / TT / FF); link inputs -215.3 ps (SS, a tool row), -156.9 ps (TT) | sign-off and make check-top-hold, release-5 |
+| top timing, shift | slack not negative | setup +586.7 ps (SS), hold +24.5 / +14.1 / +7.0 ps (SS / TT / FF) | sign-off, release-5 |
+| flat timing, func | slack not negative | setup +4.1 ps (SS), +214.3 ps (TT); hold +21.2 ps (SS), +13.0 ps (TT), +2.3 ps (FF) | make check-flat-timing, release-5 |
+| flat timing, shift | slack not negative | hold +7.8 ps (SS), +5.6 ps (TT), +4.2 ps (FF); no endpoint unconstrained | make check-flat-timing, release-5 |
+| core_clk skew across the hierarchy | 100 ps | 76.7 ps (SS), 72.1 ps (TT), 77.3 ps (FF) | make check-flat-timing, release-5 |
+| top core_clk tree | 600 ps | 561.8 ps, 71.7 ps skew at SS (361.0 ps, 77.3 ps at FF) | make check-clocks-top, release-5 |
+| fab_clk against core_clk | 30 ps | 20.1 ps (SS), 18.9 ps (TT, flat), 21.9 ps (FF) | make check-clocks-top, release-5 |
+| SRAM clock lead ahead of its bank | 28 to 60 ps (the project's clock check; planned about 40) | 35.2 to 59.0 ps (SS), 33.5 to 47.5 ps (TT, flat), 31.0 to 47.2 ps (FF) | make check-clocks-top, release-5 |
+| clock slew, top | 60 ps at TT | 35.4 ps | sign-off, release-5 |
+| hold buffers | under 8% / 10% of cell area | 1.91% partition (1,308, 95.4 um2), 5.20% top (3,024, 220.5 um2) | make check-hold-share, release-5 |
+| sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload, sign-off release-5 |
+| partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 | make check-latency, release-5 |
+| merge choice to east pin | constant, at most 8 core cycles | 6, one value | make check-latency, release-5 |
+| partition cells | about 24,000 | 24,438 synthesized, 27,164 placed | sign-off, release-5 |
+| top cells | about 16,000 | 24,532 synthesized, 31,757 placed | sign-off and make check-vt-share, release-5 |
+| partition utilization | 58% | 63.2% after tree and repair | sign-off, release-5 |
+| partition outline | about 3:1 | 158.436 x 52.920 um (2.99:1), 8,384 um2 | release-5 |
+| top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | release-5 |
+| SLVT cells | at most 28% | 9.95% partition, 11.51% top | make check-vt-share, release-5 |
+| scan chains | at most 1,000 flops, every chain flushes | 912 to 913 (lnk_clk), 851 (core_clk); 9 and 79 chains flush | make check-scan-shift, release-5 |
+| lnk_clk tree, partition | 350 ps, 80 ps skew | 314 ps, 28.5 ps at SS | make check-clocks-port, release-5 |
+| core_clk tree, partition | about 150 ps, 80 ps skew | 196 ps, 12.2 ps at SS | make check-clocks-port, release-5 |
+| static IR drop, partition | 1.0% per rail | 0.37% | sign-off, release-5 |
+| static IR drop, top | 2.0% per rail | 0.60% VDD, 0.85% VSS (5.9 mV; estimate: SRAM power as the specification assumes it) | sign-off, release-5 |
+| mutants, top draw | 85% / 70% | 86.7% / 100% | sign-off, release-5 |
+| mutants, partition draw | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | sign-off, release-5 |
+| coverage | 90% lines and branches | 99.6% lines, 99.0% branches (top) | sign-off, release-5 |
 
 ## Using it
 
@@ -142,9 +136,11 @@ top's run starts once it has ended, the checks run beside the top's run
 it; output in build/checks.log), and both
 runs write their figures to runs/signoff.csv (`--record`). The release run is
 `make signoff PORT_SIGNOFF_ARGS=--release`, which applies the release bars to
-the partition, the level with no open row, against its recorded figures. It takes several
-hours. Other targets are `make model` (Murphi
-protocol models, outside CI, needs the Debian package rumur), the stage
+the partition, the level with no open row, against its recorded figures.
+From an empty build folder it takes about 6.5 hours at 8 threads (run
+release-5); each stage keeps a stamp of its inputs' hash, so a stopped run
+goes on from its first unbuilt stage. Other targets are `make model`
+(Murphi protocol models, outside CI, needs the Debian package rumur), the stage
 targets port-place to port-gds and top-synth to top-gds (top-eco, the ECO on
 the routed database, and top-touch, which sets the SRAM clock leads on the
 ECO's extracted result, lie between top-route and top-final), port-image and
