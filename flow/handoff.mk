@@ -9,7 +9,7 @@ HANDOFF          := $(CURDIR)/build/handoff
 HANDOFF_THREADS  ?= 2
 HANDOFF_CORNERS  := slow typ fast
 
-.PHONY: handoff handoff-port handoff-top handoff-top-views handoff-top-views-build
+.PHONY: handoff handoff-port handoff-top handoff-top-views handoff-top-views-build handoff-arrival
 
 # ---------------------------------------------------------------- file lists
 HANDOFF_PORT     := $(HANDOFF)/dirchk_port
@@ -104,3 +104,37 @@ handoff: handoff-port handoff-top
 	@$(call handoff_list,$(HANDOFF_PORT_FILES) $(HANDOFF_TOP_FILES))
 	cd $(HANDOFF) && sha256sum dirchk_port/* dirchk_top/* > SHA256SUMS
 	python3 scripts/view_insertion.py $(HANDOFF) > $(HANDOFF)/insertion.rst
+	python3 scripts/view_arcs.py $(HANDOFF) > $(HANDOFF)/arcs.rst
+	@$(MAKE) --no-print-directory handoff-arrival
+
+# ---------------------------------------------------------------- mean arrival
+# The mean clock arrival that each level's port budgets count from, read on
+# the final database and SPEF, one session a level, mode and corner, with
+# the kit's cells of that corner (and at the top the SRAMs' views and the
+# partition's view of that corner). A report for the Integration Notes.
+ARRIVAL_LINK_CLOCKS := $(foreach n,0 1 2 3 4 5 6 7,lnk_clk$(n))
+ARRIVAL_ROWS := dirchk_top:core_clk dirchk_top:fab_clk $(addprefix dirchk_top:,$(ARRIVAL_LINK_CLOCKS)) \
+                dirchk_top:scan_clk dirchk_port:lnk_clk dirchk_port:core_clk dirchk_port:scan_clk
+
+handoff-arrival:
+	@rm -f $(HANDOFF)/arrival.txt
+	@for corner in ss tt ff; do \
+	  view=$$(case $$corner in ss) echo slow;; tt) echo typ;; ff) echo fast;; esac); \
+	  for mode in func shift; do \
+	    clocks=$$(test $$mode = func && echo "core_clk fab_clk $(ARRIVAL_LINK_CLOCKS)" || echo scan_clk); \
+	    CHECK_CORNER=$$corner CHECK_ODB=$(TOP_FINAL_RESULTS)/6_final.odb CHECK_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
+	      CHECK_SDC=constraints/dirchk_top.$$mode.sdc ARRIVAL_CLOCKS="$$clocks" \
+	      CHECK_LIBS="$(strip $(CHECK_SRAM_LIBS)) $(PORT_VIEWS)/dirchk_port_$$view.lib" \
+	      openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/mean_arrival.tcl \
+	      > $(HANDOFF)/arrival_top_$${mode}_$${corner}.log 2>&1 || { tail -n 5 $(HANDOFF)/arrival_top_$${mode}_$${corner}.log; exit 1; }; \
+	    grep '^ARRIVAL' $(HANDOFF)/arrival_top_$${mode}_$${corner}.log >> $(HANDOFF)/arrival.txt; \
+	    clocks=$$(test $$mode = func && echo "lnk_clk core_clk" || echo scan_clk); \
+	    CHECK_CORNER=$$corner CHECK_ODB=$(PORT_RESULTS)/6_final.odb CHECK_SPEF=$(PORT_RESULTS)/6_final.spef \
+	      CHECK_SDC=constraints/dirchk_port.$$mode.sdc ARRIVAL_CLOCKS="$$clocks" \
+	      openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/mean_arrival.tcl \
+	      > $(HANDOFF)/arrival_port_$${mode}_$${corner}.log 2>&1 || { tail -n 5 $(HANDOFF)/arrival_port_$${mode}_$${corner}.log; exit 1; }; \
+	    grep '^ARRIVAL' $(HANDOFF)/arrival_port_$${mode}_$${corner}.log >> $(HANDOFF)/arrival.txt; \
+	  done; \
+	done
+	python3 scripts/arrival_table.py $(ARRIVAL_ROWS) < $(HANDOFF)/arrival.txt > $(HANDOFF)/arrival.rst
+	@cat $(HANDOFF)/arrival.rst

@@ -1,0 +1,50 @@
+# ============================================================================
+# mean_arrival.tcl         Mean clock arrival that the port budgets count from
+# ============================================================================
+
+# Prints, for each clock named in ARRIVAL_CLOCKS, the mean arrival at its
+# registers that the constraints' port budgets count from, as the sign-off
+# command's constraint library computes it (mean_clock_arrival of the file
+# that the level's SDC sources), in one session for one corner:
+#
+#   ARRIVAL <level> <clock> <SS|TT|FF> <ps>
+#
+# A clock that reaches no register prints 0, as the library gives it. A
+# missing clock, an unreadable SPEF or a value that is not a number ends the
+# session with exit 1. It is a report for the Integration Notes, not a check.
+
+suppress_message STA 1212
+
+set corner   $::env(CHECK_CORNER)
+set kit_tag  [dict get {ss SS tt TT ff FF} $corner]
+set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach flavor {LVT RVT SLVT} {
+  foreach name {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $name $flavor $kit_tag]
+  }
+}
+foreach file [expr {[info exists ::env(CHECK_LIBS)] ? $::env(CHECK_LIBS) : {}}] {
+  read_liberty $file
+}
+
+read_db $::env(CHECK_ODB)
+set design [[ord::get_db_block] getName]
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+if {![file readable $::env(CHECK_SPEF)]} {
+  puts stderr "mean_arrival: $::env(CHECK_SPEF) cannot be read"
+  exit 1
+}
+read_spef $::env(CHECK_SPEF)
+
+set failed 0
+foreach clock $::env(ARRIVAL_CLOCKS) {
+  if {[catch {mean_clock_arrival $clock} value] || ![string is double -strict $value]} {
+    puts stderr "mean_arrival: $design $clock: $value"
+    set failed 1
+    continue
+  }
+  puts [format "ARRIVAL %s %s %s %.1f" $design $clock $kit_tag $value]
+}
+exit $failed
