@@ -21,8 +21,8 @@ The block is not signed off. The partition passes its own sign-off run, and
 the top's open items are listed in section 10. Every figure below names the
 run it comes from. Figures of run release-5, the release run of release
 1.0 (commit de067ec), are the latest; each equals run release-4's. The mean
-arrivals and the worst view arcs of section 6 are still those of run
-top-routed-3, and have not been read on the later layout.
+arrivals and the worst view arcs of section 6 were read on run release-5's
+final databases and views by ``make handoff`` at commit 1932693.
 
 2 Hand-Off Views
 ================
@@ -34,12 +34,15 @@ top-routed-3, and have not been read on the later layout.
 folder per level. It reads each level's final database as it stands and runs
 no flow stage, so it follows ``make signoff`` or the stages up to top-gds.
 It fails when any listed file is missing or empty, lists the files, and
-writes their checksums to build/handoff/SHA256SUMS and the insertion table
-of section 5.2 to build/handoff/insertion.rst. On the final databases
-of runs top-routed-3 and port-routed it took 1.5 minutes with two threads,
-nearly all of it in the top's three view sessions (run handoff-1); on the
-final databases of run release-5 it took 3 minutes, beside that run's
-partition sign-off run. The files
+writes their checksums to build/handoff/SHA256SUMS, the insertion table of
+section 5.2 to build/handoff/insertion.rst, and the mean arrival and worst
+arc tables of section 6 to build/handoff/arrival.rst and arcs.rst. On the
+final databases of runs top-routed-3 and port-routed it took 1.5 minutes
+with two threads, nearly all of it in the top's three view sessions (run
+handoff-1). On those of run release-5 it took 3 minutes at commit de067ec,
+beside that run's partition sign-off run, and 5 minutes at commit 1932693,
+which adds the twelve mean arrival sessions (the top's views being already
+written). The files
 of one level are given below, with LEVEL standing for dirchk_top or
 dirchk_port.
 
@@ -349,24 +352,32 @@ In shift mode every scan port and every functional data input and output takes
 6.2 Mean arrival
 ----------------
 
-The mean arrivals that the budgets count from are given below. The top's were
-read with mean_clock_arrival of /opt/signoff/sdc.tcl on the final database
-and SPEF of run top-routed-3, one session per corner, and the partition's
-are the sign-off command's figures of run port-signoff-5.
+The mean arrivals that the budgets count from are given below. They were
+read by ``make handoff`` (target handoff-arrival, commit 1932693) on the
+final databases and SPEF of run release-5, one session a level, mode and
+corner, with mean_clock_arrival of the constraint library that the SDC
+sources, the procedure that places the budgets' reference register. The
+table is generated: scripts/arrival_table.py printed it from the sessions'
+lines, and it fails on a clock or corner without a figure. The partition's
+figures equal the sign-off command's of run port-signoff-5, whose layout
+is the same. The top's sign-off run of release-5 prints the same means for
+core_clk and fab_clk in its clock items; for scan_clk it prints 781.6,
+593.0 and 486.6 ps, 1.4 to 1.9 ps above the table, a difference whose cause
+was not looked into.
 
-.. table:: Mean clock arrival at the registers in ps
+.. table:: Mean clock arrival at the registers in ps (scripts/mean_arrival.tcl)
 
-   ============ ========= ======= ======= ======= ===============
-   level        clock     SS      TT      FF      run
-   ============ ========= ======= ======= ======= ===============
-   dirchk_top   core_clk  483.5   360.3   291.0   top-routed-3
-   dirchk_top   fab_clk   516.5   382.2   302.6   top-routed-3
-   dirchk_top   scan_clk  713.5   536.2   436.3   top-routed-3
-   dirchk_top   lnk_clkN  0       0       0       top-routed-3
-   dirchk_port  lnk_clk   298.9   218.6   174.0   port-signoff-5
-   dirchk_port  core_clk  189.9   138.5   109.8   port-signoff-5
-   dirchk_port  scan_clk  376.1   274.7   217.9   port-signoff-5
-   ============ ========= ======= ======= ======= ===============
+   ============ =========== ======== ======== ========
+   level        clock       SS       TT       FF
+   ============ =========== ======== ======== ========
+   dirchk_top   core_clk    545.6    407.3    329.5
+   dirchk_top   fab_clk     538.5    405.9    328.4
+   dirchk_top   lnk_clk0-7  0.0      0.0      0.0
+   dirchk_top   scan_clk    779.7    591.4    485.2
+   dirchk_port  lnk_clk     298.9    218.6    174.0
+   dirchk_port  core_clk    189.9    138.5    109.8
+   dirchk_port  scan_clk    376.1    274.7    217.9
+   ============ =========== ======== ======== ========
 
 A chip tree that balances core_clk and fab_clk by the views' insertion puts
 the chip's own registers near these arrivals, and the budgets then hold at
@@ -383,30 +394,39 @@ it (section 10). The partition's own budget of 20 ps counts from its
 registers' mean arrival and is met there. The view arcs below give what the
 link inputs and the other port groups need at the top's pins.
 
-.. table:: Worst arcs of the top's views in ps
+.. table:: Worst arcs of the top's views in ps (scripts/view_arcs.py)
 
    ============================ ========= ===================== ======== ======== ========
    ports                        clock     arc                   SS       TT       FF
    ============================ ========= ===================== ======== ======== ========
-   lnkN_m2s_*, lnkN_s2m_*       lnk_clkN  hold                  224.3    166.2    137.6
-   lnkN_m2s_*, lnkN_s2m_*       lnk_clkN  setup                 -112.8   -95.7    -84.8
-   ahb_* inputs                 fab_clk   hold                  429.9    318.5    257.9
-   ahb_* inputs                 fab_clk   setup                 411.8    247.2    163.3
-   ahb_* outputs                fab_clk   clock to output       792.4    566.7    438.4
-   vrd_*                        core_clk  clock to output       848.7    607.7    469.2
+   lnkN_m2s_*, lnkN_s2m_*       lnk_clkN  hold                  224.5    166.2    137.6
+   lnkN_m2s_*, lnkN_s2m_*       lnk_clkN  setup                 -112.9   -95.7    -84.8
+   ahb_* inputs                 fab_clk   hold                  442.9    332.7    276.1
+   ahb_* inputs                 fab_clk   setup                 32.3     -17.8    -43.1
+   ahb_* outputs                fab_clk   clock to output       800.3    582.8    460.2
+   vrd_*                        core_clk  clock to output       867.0    615.6    476.4
    ============================ ========= ===================== ======== ======== ========
 
-Clock to output is given at 11.52 fF, the table point nearest the 10 fF load
-of the constraints. The views come from run top-routed-3 on the partition
-views of run port-routed. A front end that launches link records on the
-same lnk_clkN edge must therefore hold them for at least the hold arc after
+Each figure is the greatest over the group's pins and both edges. Clock to
+output is given at 11.52 fF, the table point nearest the 10 fF load of the
+constraints. The table is generated: scripts/view_arcs.py printed it from
+the views of run release-5 (``make handoff``, commit 1932693, file
+build/handoff/arcs.rst); it fails on a missing view, a group without an
+arc, a table without the 11.52 fF point, or a link input timed against
+another link's clock. Against run top-routed-3's views, the AHB input
+setup arc fell from 411.8 to 32.3 ps at SS, and the other arcs moved by
+0 to 21.8 ps.
+
+A front end that launches link records on the same lnk_clkN edge as the
+block must hold them for at least the hold arc after
 that edge reaches the block's pin, or clock its own registers from a point
 of the link tree that lies that much later.
 
 The pins below have no timing arc in the top's views, because no path from
 them reaches a register: lnkN_s2m_rec[53:47] (56 pins, the snoop and meta
 fields that the partition does not read from S2M records), ahb_haddr[31:12],
-ahb_htrans[0], ahb_hburst, ahb_hprot, ahb_hmastlock and test_mode.
+ahb_htrans[0], ahb_hburst, ahb_hprot, ahb_hmastlock and test_mode, 86 pins
+at every corner in run release-5's views (the same script lists them).
 
 7 Resets
 ========
@@ -485,7 +505,7 @@ Checks, section 9).
 Chains stay within one clock domain and one level and hold at most 1,000
 flops. The chains are given below. Their lengths are read from the chain
 lists that the flow writes beside each routed database, those of run
-top-routed-3 for the top and of the partition's routed database.
+release-5 at both levels (the same lengths as in run top-routed-3).
 
 .. table:: Scan chains
 

@@ -30,7 +30,11 @@ and build folder.
   checks-layout) and check-top-hold after it.
 * After the run, in the same clone: ``make handoff`` (08:00 to 08:03, two
   threads, beside the partition's sign-off run), ``make top-image``,
-  ``make top-image IMAGE_RESOLUTION=0.55`` and ``make port-image``.
+  ``make top-image IMAGE_RESOLUTION=0.55`` and ``make port-image``; at
+  09:21 to 09:27, after a ``git pull`` to commit 1932693 (which changes no
+  stage input), ``make handoff`` again, which now also writes the worst
+  port arcs of the top's views and the mean clock arrivals of both levels
+  for the Integration Notes, section 6.
 
 Every result below comes from that clone's build folder; no file was carried
 over from an earlier run.

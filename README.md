@@ -120,7 +120,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design,
+It runs the reference model's tests, the tests of the hand-off report
+scripts, the sign-off command's lock, design,
 bench, mutants and coverage checks on the top and coverage on the partition,
 the partition's flow through placement with its constraint and floorplan
 checks, the early sign-off of both levels, and the top's synthesis. The
@@ -149,7 +150,9 @@ top-image.
 `make handoff` collects the views that chip integration receives, for each
 level, into build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
 and the SDC of both modes. It reads the final databases that `make signoff`
-leaves and fails on any missing or empty file. The Integration Notes
+leaves and fails on any missing or empty file. It also writes the tables
+that the Integration Notes give for the views: clock insertion, worst port
+arcs and the mean clock arrival that the port budgets count from. The Integration Notes
 describe the views and what the chip must provide.
 
 Tools the project needs: the machine's sign-off command `signoff`, which is
