@@ -14,6 +14,8 @@ clocks lnk_clk0 to lnk_clk7 share one row when their figures are equal.
 import re
 import sys
 
+from rst_table import table
+
 CORNERS = ("SS", "TT", "FF")
 LINE = re.compile(r"ARRIVAL (\S+) (\S+) (SS|TT|FF) (-?[0-9]+\.[0-9])$")
 
@@ -44,20 +46,9 @@ def main():
         first = rows.index(links[0])
         rows = [row for row in rows if row not in links]
         rows.insert(first, (links[0][0], f"lnk_clk0-{len(links) - 1}", links[0][2]))
-    widths = (12, 11, 8, 8, 8)
-    rule = " ".join("=" * width for width in widths)
-
-    def line(cells):
-        return "   " + " ".join(f"{text:<{width}}" for text, width in zip(cells, widths)).rstrip()
-
-    print(".. table:: Mean clock arrival at the registers in ps (scripts/mean_arrival.tcl)")
-    print()
-    print("   " + rule)
-    print(line(("level", "clock") + CORNERS))
-    print("   " + rule)
-    for level, clock, values in rows:
-        print(line((level, clock) + values))
-    print("   " + rule)
+    print("\n".join(table("Mean clock arrival at the registers in ps (scripts/mean_arrival.tcl)",
+                          ("level", "clock") + CORNERS, (12, 11, 8, 8, 8),
+                          [(level, clock) + values for level, clock, values in rows])))
     return 0
 
 

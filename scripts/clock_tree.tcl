@@ -6,21 +6,9 @@ source [file join [file dirname [info script]] clock_sinks.tcl]
 suppress_message STA 1212
 
 # ---------------------------------------------------------------- libraries
-# One corner per session, so that no figure mixes corners.
-set corner   $::env(CHECK_CORNER)
-set kit_tag  [dict get {ss SS tt TT ff FF} $corner]
-set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach flavor {LVT RVT SLVT} {
-  foreach name {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $name $flavor $kit_tag]
-  }
-}
-if {[info exists ::env(CHECK_LIBS)]} {
-  foreach file $::env(CHECK_LIBS) {
-    read_liberty $file
-  }
-}
+source [file join [file dirname [info script]] corner_libs.tcl]
+set corner $::env(CHECK_CORNER)
+read_corner_libs
 
 # ---------------------------------------------------------------- design
 read_db $::env(CHECK_ODB)

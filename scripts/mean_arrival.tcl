@@ -14,19 +14,8 @@
 # session with exit 1. It is a report for the Integration Notes, not a check.
 
 suppress_message STA 1212
-
-set corner   $::env(CHECK_CORNER)
-set kit_tag  [dict get {ss SS tt TT ff FF} $corner]
-set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach flavor {LVT RVT SLVT} {
-  foreach name {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $name $flavor $kit_tag]
-  }
-}
-foreach file [expr {[info exists ::env(CHECK_LIBS)] ? $::env(CHECK_LIBS) : {}}] {
-  read_liberty $file
-}
+source [file join [file dirname [info script]] corner_libs.tcl]
+read_corner_libs
 
 read_db $::env(CHECK_ODB)
 set design [[ord::get_db_block] getName]
@@ -45,6 +34,6 @@ foreach clock $::env(ARRIVAL_CLOCKS) {
     set failed 1
     continue
   }
-  puts [format "ARRIVAL %s %s %s %.1f" $design $clock $kit_tag $value]
+  puts [format "ARRIVAL %s %s %s %.1f" $design $clock $::kit_tag $value]
 }
 exit $failed

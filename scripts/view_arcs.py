@@ -19,6 +19,8 @@ import re
 import sys
 from pathlib import Path
 
+from rst_table import table
+
 CORNERS = (("SS", "slow"), ("TT", "typ"), ("FF", "fast"))
 LOAD_FF = 11.52
 
@@ -156,21 +158,12 @@ def main():
         bare = {name for name, (direction, arcs) in pins.items()
                 if direction == "input" and not arcs and name not in ("VDD", "VSS")}
         unarced = bare if unarced is None else unarced & bare
-    widths = (28, 9, 21, 8, 8, 8)
-    rule = " ".join("=" * width for width in widths)
-
-    def line(cells):
-        return "   " + " ".join(f"{text:<{width}}" for text, width in zip(cells, widths)).rstrip()
-
-    print(".. table:: Worst arcs of the top's views in ps (scripts/view_arcs.py)")
-    print()
-    print("   " + rule)
-    print(line(("ports", "clock", "arc", "SS", "TT", "FF")))
-    print("   " + rule)
+    rows = []
     for number, (label, _, _, clock, _, arc) in enumerate(GROUPS):
         clock = "lnk_clkN" if clock.startswith("lnk") else clock
-        print(line((label, clock, arc) + tuple(f"{figures[number][tag]:.1f}" for tag, _ in CORNERS)))
-    print("   " + rule)
+        rows.append((label, clock, arc) + tuple(f"{figures[number][tag]:.1f}" for tag, _ in CORNERS))
+    print("\n".join(table("Worst arcs of the top's views in ps (scripts/view_arcs.py)",
+                          ("ports", "clock", "arc", "SS", "TT", "FF"), (28, 9, 21, 8, 8, 8), rows)))
     print()
     print(f"Input pins without a timing arc at any corner ({len(unarced)}):")
     print()

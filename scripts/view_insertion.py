@@ -16,6 +16,8 @@ import re
 import sys
 from pathlib import Path
 
+from rst_table import table
+
 LEVELS = ("dirchk_top", "dirchk_port")
 CORNERS = (("SS", "slow"), ("TT", "typ"), ("FF", "fast"))
 
@@ -62,17 +64,11 @@ def main():
             for pin, (low, high) in pins.items():
                 low, high = sorted((low, high))
                 rows.setdefault((level, pin), {})[tag] = f"{low:.1f} to {high:.1f}"
-    widths = (12, 12, 16, 16, 16)
-    rule = " ".join("=" * width for width in widths)
-    print(".. table:: Rising-edge insertion from the views in ps (scripts/view_insertion.py)")
-    print()
-    print("   " + rule)
-    print("   " + " ".join(f"{text:<{width}}" for text, width in zip(("level", "clock", "SS", "TT", "FF"), widths)).rstrip())
-    print("   " + rule)
-    for (level, pin), corners in rows.items():
-        cells = (level, pin) + tuple(corners.get(tag, "none") for tag, _ in CORNERS)
-        print("   " + " ".join(f"{text:<{width}}" for text, width in zip(cells, widths)).rstrip())
-    print("   " + rule)
+    lines = table("Rising-edge insertion from the views in ps (scripts/view_insertion.py)",
+                  ("level", "clock", "SS", "TT", "FF"), (12, 12, 16, 16, 16),
+                  [(level, pin) + tuple(corners.get(tag, "none") for tag, _ in CORNERS)
+                   for (level, pin), corners in rows.items()])
+    print("\n".join(lines))
     return 0
 
 
