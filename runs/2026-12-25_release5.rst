@@ -149,6 +149,42 @@ The layout pictures of both levels (runs/images/dirchk_top_release5.png,
 its small copy, and runs/images/dirchk_port_release5.png) were drawn from
 this run's final databases; the top's are byte for byte release-4's.
 
+3.1 Cells by kind
+-----------------
+
+The placed cells of each level's final database of this run were counted by
+kind with ``CHECK_ODB=<6_final.odb> openroad -no_init -exit
+scripts/cell_kinds.tcl``, committed with this section, which names each instance
+by its prefix and fails on one of no known kind (seen on a copy of the
+partition's database with one added instance named oddcell1: exit 1). Its
+placed count equals the sign-off command's at both levels.
+
+.. table:: Placed cells by kind, run release-5
+
+   ================================================ =========== ===========
+   kind                                             top         partition
+   ================================================ =========== ===========
+   synthesized                                      24,532      24,438
+   buffers removed at floorplan (RSZ-0026)          -1,914      -1,460
+   cells named by synthesis in the final database   22,620      22,977
+   hold buffers                                     3,024       1,308
+   port buffers (input, output)                     2,286       382
+   repair buffers (place, wire, rebuffer, others)   2,630       821
+   clock cells (tree, loads, root and ECO delays)   1,159       1,658
+   scan buffers                                     38          18
+   placed cells                                     31,757      27,164
+   ================================================ =========== ===========
+
+Synthesized less removed gives 22,618 and 22,978; the difference of +2 and
+-1 to the names counted in the final database was not traced (the flow
+also inserts 10 and 9 tie cells). At the top the repair buffers are 2,238
+of the placement step's repair, 327 wire buffers, 32 rebuffers, 19 slew
+buffers, 12 clones and two of the ECO; its clock cells are 471 tree
+buffers, 322 dummy loads, 170 of the ECO's clock step, 139 scan_clk, 14
+fab_clk and 7 core_clk root delays, 23 delay buffers and 13 SRAM clock
+buffers. Against run top-routed-3's 35,617 placed cells, the hold buffers
+fell from 7,453 to 3,024.
+
 4 Why the run spans two starts
 ==============================
 
