@@ -362,8 +362,9 @@ lines, and it fails on a clock or corner without a figure. The partition's
 figures equal the sign-off command's of run port-signoff-5, whose layout
 is the same. The top's sign-off run of release-5 prints the same means for
 core_clk and fab_clk in its clock items; for scan_clk it prints 781.6,
-593.0 and 486.6 ps, 1.4 to 1.9 ps above the table, a difference whose cause
-was not looked into.
+593.0 and 486.6 ps, 1.4 to 1.9 ps above the table. The sign-off run reads
+its own extraction of each corner and the report the flow's SPEF; whether
+that is the whole cause was not checked.
 
 .. table:: Mean clock arrival at the registers in ps (scripts/mean_arrival.tcl)
 
