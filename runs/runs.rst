@@ -73,7 +73,13 @@ the hand-off views of the final databases and measured nothing of the
 layout. Each run has its record in this folder, named by its date and run.
 
 A dry run of CI (.ci/run on a clean clone, empty HOME, no other
-environment) is given below.
+environment) is given below. Up to b38ec8a the dry runs kept the session's
+PATH, in which python3 is a Python with pytest; from aa07cab on they give
+.ci/run only the system's PATH (/usr/local/bin and /usr/bin), where python3
+is the system's own without pytest and its pip refuses to install
+(externally managed environment). The dry run of aa07cab stopped there;
+f61e1fb installs Debian's python3-pytest in that case, and the dry run of
+f61e1fb did so. Later dry runs find it installed.
 
 .. table:: CI dry runs
 
@@ -95,4 +101,7 @@ environment) is given below.
    ba034ae    17.2 min        10 passed, 0 failed (beside an 8-thread trial session)
    be75bed    13.6 min        10 passed, 0 failed
    b38ec8a    16.6 min        10 passed, 0 failed (at nice 19 beside the 8-thread release run)
+   aa07cab    0.1 min         stopped at .ci/run's pip step, 0 steps run (system PATH only)
+   f61e1fb    14.0 min        10 passed, 0 failed (system PATH only; pytest from Debian)
+   6028050    13.4 min        11 passed, 0 failed (system PATH only)
    ========== =============== ==========================================
