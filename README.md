@@ -76,7 +76,9 @@ release-5 with signoff 1.6d and stays open.
 ## Targets and results
 
 The table gives each target of the specification with the latest measured
-figure and the run that produced it. Sign-off figures use extracted
+figure and the run that produced it. Every run named is release-5, the
+release run of release 1.0 at commit de067ec (its stages built at be75bed,
+whose stage inputs are the same). Sign-off figures use extracted
 parasitics and 5% OCV. Figures that rest on the SRAMs' typical-only model
 are estimates.
 
