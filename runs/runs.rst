@@ -104,4 +104,5 @@ f61e1fb did so. Later dry runs find it installed.
    aa07cab    0.1 min         stopped at .ci/run's pip step, 0 steps run (system PATH only)
    f61e1fb    14.0 min        10 passed, 0 failed (system PATH only; pytest from Debian)
    6028050    13.4 min        11 passed, 0 failed (system PATH only)
+   f2d86a3    14.2 min        11 passed, 0 failed (system PATH only; make model beside it for 3 min)
    ========== =============== ==========================================
