@@ -13,9 +13,10 @@ the east edge with its verdict, one per core cycle. An AHB-Lite slave on
 ![Top level after routing](runs/images/dirchk_top_release5_small.png)
 
 The picture shows the routed top of release 1.0 (run release-5) with
-power, signal wires and fill hidden: the eight partitions stacked on the west edge, SRAM column
-A (directory s0 and pending-E) and column B (directory s1 and the log) on
-either side of the spine, the spine's cells and the clock nets.
+power, signal wires and fill hidden: the eight partitions stacked on the
+west edge, SRAM column A (directory s0 and pending-E) and column B
+(directory s1 and the log) on either side of the spine, the spine's cells
+and the clock nets.
 
 ## Status
 
@@ -43,8 +44,8 @@ the top has one open item of the sign-off command, a tool row (below).
   within 28 to 60 ps) and flat timing in both modes.
 
 Closed by run release-4, and so in release 1.0: the SRAM clock leads
-(61.2 ps at SS and 24.7 ps at FF in run release-3), by the touch-up stage top-touch on the routed,
-extracted result (Top Floorplan, section 8.1), and the flat shift hold
+(61.2 ps at SS and 24.7 ps at FF in run release-3), by the touch-up stage
+top-touch on the routed, extracted result (Top Floorplan, section 8.1), and the flat shift hold
 (-14.7 ps at FF on scan_out[72] once the flat check timed the registers
 behind clock gates, now +4.2 ps), by a scan_out hold repair against the
 flat check's budget reference. Run release-3 closed fab_clk against
@@ -54,8 +55,8 @@ and the core_clk skew.
 The RTL was frozen at commit 95a63b4. One change came after the freeze, in
 commit cab4c3e, for the sign-off rtl check of the routed top: the merge's
 parents rebuild the constant upper bits of a child's link number. The
-partition's layout predates it and is unaffected, since the change lies in
-the top's merge. An RTL change needs a reason from a report, a review or a
+change lies in the top's merge (rtl/top), which the partition's synthesis
+does not read, so the partition is unaffected. An RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
 One item of the top's sign-off is open for a fault of the command: its port
