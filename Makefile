@@ -19,6 +19,9 @@ include flow/handoff.mk
 # ---------------------------------------------------------------- own checks
 include scripts/checks.mk
 
+# ---------------------------------------------------------------- power estimates
+include scripts/power_estimate/estimate.mk
+
 # ---------------------------------------------------------------- model check
 include model/murphi/model.mk
 
