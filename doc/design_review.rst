@@ -91,3 +91,31 @@ answered in the Interface Specification.
                    pending-E word but not a directory word    pending-E word as well.
                    could be applied out of order.
    ====== ======== ========================================== ========================================== ==========================================
+
+3 Findings of the Power Review
+==============================
+
+The power changes of release 1.1 (clock gates on the SRAMs and on the
+partition's record registers) were reviewed the same way before their
+layout. The table below gives the faults that were shown.
+
+.. table:: Power review findings
+
+   ====== ======== ========================================== ========================================== ==========================================
+   id     severity failing case                               fix                                        covered by
+   ====== ======== ========================================== ========================================== ==========================================
+   P-1    low      M2S carries an Idle record in every empty  The M2S timestamp and class load with      Enable duty of each record gate in the
+                   cycle, so m2s_valid is high in 99.99 % of  every record. The other M2S fields load    workload's activity, and the partition's
+                   the workload's cycles. Gates enabled by    only with a record that is not Idle, and   power at the workload in the run record
+                   m2s_valid never close, and their 319 flops the L3 line only with an event record.     of release 1.1.
+                   per partition stay clocked every cycle.
+   P-2    medium   The change edits the RTL and the top's     Release 1.1 is a new build from its RTL,   make signoff from a clean checkout of
+                   tree script after the release. The new     not an ECO. Its RTL and scripts change in  each release commit, and the run record
+                   cts_pre.tcl stops (FLW-910) on release     one commit, so each commit builds its own  of release 1.1.
+                   1.0's RTL, whose SRAMs have no clock gate. release, and release 1.0 stays buildable
+                                                              from its own commit.
+   P-3    low      The plan still said that the SRAMs run on  The plan's clock sections and the flow     Document review.
+                   the free core_clk and listed neither the   document name the new gates and their
+                   SRAMs nor the record registers among the   counts.
+                   gated registers.
+   ====== ======== ========================================== ========================================== ==========================================

@@ -282,17 +282,19 @@ flow's placement estimate at the slow corner.
    Against the routed third top the estimate put the gated branches 26 ps
    later, relative to the free tree, than the routed database did, so a gate
    is aligned 25 ps later than the free tree in the estimate.
-3. The SRAMs' clock pins leave the net before the tree is built. Each SRAM
-   then gets a BUFx12 of its own, fed from the input net of the leaf buffer
-   nearest to it, and the buffer's input moves up the tree, a stage at a
-   time, until the SRAM leads the mean clock arrival of the registers that
-   launch its inputs by at least 50 ps. Those registers sit on the gated
-   branches, and the SRAMs' 50 ps hold at the fast corner needs the lead.
+3. Each SRAM is clocked through a clock gate of its own, enabled by its chip
+   enable, and the gates' clock pins leave the net before the tree is built.
+   Each gate is then fed from the input net of the leaf buffer nearest to
+   it, and drives a BUFx12 in front of its SRAM. The gate's clock pin moves
+   up the tree, a stage at a time, until the SRAM leads the mean clock
+   arrival of the registers that launch its inputs by at least 50 ps. Those
+   registers sit on the gated branches, and the SRAMs' 50 ps hold at the
+   fast corner needs the lead.
 
-The SRAMs run on the free core_clk, so no SRAM joins a gated net. A trial
-that took the banks' clock-gate nets on the partitions' branch instead
-loaded one of them with six SRAMs across 300 um, which gave 207 ps of slew
-there and held that bank's gate 170 ps late.
+The SRAMs' gates hang on the free core_clk, so no SRAM joins a bank's gated
+net. A trial that took the banks' clock-gate nets on the partitions' branch
+instead loaded one of them with six SRAMs across 300 um, which gave 207 ps
+of slew there and held that bank's gate 170 ps late.
 
 fab_clk enters beside core_clk and gets its own tree behind u_fab_clk_mux,
 which is fixed beside the pin. BUFx4 cells at its root delay it until it

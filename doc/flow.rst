@@ -31,15 +31,17 @@ uncertainties in ps.
    ========= =========== ====== ====== ====== ===============
 
 The main figures of the placed partition are listed below. They come from the
-flow through placement of the RTL with TRACKER_ENTRIES = 32.
+flow through placement of the RTL with TRACKER_ENTRIES = 32. The synthesis
+figures are those of release 1.1's RTL, with the record registers' clock
+gates (run power-1).
 
 .. table:: Placed partition
 
    ============================ ===================================
    figure                       value
    ============================ ===================================
-   cells after synthesis        24,437 (8,148 flops, 66 clock gates)
-   cell area after synthesis    3,995.2 um2
+   cells after synthesis        24,866 (8,148 flops, 73 clock gates)
+   cell area after synthesis    4,025.2 um2
    die                          158.436 x 52.920 um (aspect 2.99)
    core                         156.276 x 50.760 um
    utilization at placement     57.9 %
@@ -74,12 +76,12 @@ then maps to DFFHQNx1. The synthesized netlist is summarized below.
    ============== ======== =====================================
    group          cells    note
    ============== ======== =====================================
-   all            24,437   3,995.2 um2
+   all            24,866   4,025.2 um2
    flops          8,148    DFFHQNx1, LVT
-   clock gates    66       ICGx1, LVT
-   LVT            8,502    34.8 %
-   RVT            12,936   52.9 %
-   SLVT           2,999    12.3 %, limit 28 %
+   clock gates    73       ICGx1, LVT
+   LVT            8,497    34.2 %
+   RVT            14,004   56.3 %
+   SLVT           2,365    9.5 %, limit 28 %
    ============== ======== =====================================
 
 3 Floorplan

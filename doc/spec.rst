@@ -776,8 +776,14 @@ Interface Specification, section 2.
 
 No chain ends on a synchronizer's first stage. Clock gates are the kit's ICG
 cell behind the wrapper dirchk_clk_gate, with scan_en on the test enable. They
-gate the FIFO rows, the tracker and BI table entries, and the banks' wide
-registers (the SRAM read registers and the write buffers).
+gate the FIFO rows, the tracker and BI table entries, the banks' wide
+registers (the SRAM read registers and the write buffers), the partition's
+record registers from L1 to L4 and the SRAMs' own clocks. A record register
+loads only in a cycle whose record uses it: the M2S fields other than the
+timestamp and class only with a record that is not Idle, and the M2S line at
+L3 only with an event record, since M2S carries an Idle record in every empty
+cycle. An SRAM's clock is enabled by its chip enable, because the macro's
+clock pin draws its full energy on every edge whether or not it is enabled.
 
 8 Verification and Sign-Off
 ===========================

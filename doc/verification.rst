@@ -978,6 +978,12 @@ The survivors and the reason each is left are given below.
                                                              still in reset. A link reset of the 11 ns
                                                              minimum holds the synchronized reset for ten
                                                              lnk_clk edges or more, so nothing reaches L4
+   dirchk_port  default  L1's M2S valid stuck at 1 in the    a clock gate's enable only: with L1 not valid
+                         enable of the M2S L2 record gate    the L2 line, tag and BIRsp-I fields load from
+                         (release 1.1)                       L1's held fields, and every reader of them (the
+                                                             tracker's allocation and the L3 events) is
+                                                             qualified by an L2 flag that is cleared when L1
+                                                             is not valid, so only the power changes
    dirchk_port  seed 2   the link's FIFO reset request ends  the core answers within seven edges of the pin
                          with the link reset instead of at   falling (two synchronizers and the hold
                          the core's answer                   register), and a link reset of the 11 ns

@@ -139,3 +139,10 @@ what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "only HTRANS[1] tells a transfer (NONSEQ or SEQ) from IDLE and BUSY, which the slave answers alike with a zero-wait OKAY"
 
+
+# ---------------------------------------------------------------- goals
+# Release 1.1 brings the workload's power at least 10 % below release 1.0's
+# 148.9 mW (run release-5).
+[[goal]]
+figure = "power_mw"
+max    = 134

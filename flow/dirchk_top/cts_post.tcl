@@ -193,20 +193,20 @@ for { set round 0 } { $round < 4 } { incr round } {
 utl::info FLW 936 "$delays buffers delay clock gates and partition pins."
 
 # ---------------------------------------------------------------- SRAM clock pins
-# Each SRAM joins the free register tree one stage above the leaf buffer
-# nearest to its clock pin, so that it is clocked about one buffer delay
-# (near 40 ps) ahead of the registers around it, on a short wire. The first
-# routed top hung 12 SRAMs on the banks' gated read trees, which the sign-off
-# equivalence check found. Its next trial took the clock gates' own nets on
-# the partitions' branch, and one of those, loaded with six SRAMs across
-# 300 um, reached 207 ps of slew and held its bank's gate 170 ps late.
+# Each SRAM's clock gate joins the free register tree one stage above the
+# leaf buffer nearest to it, so that the SRAM is clocked about one buffer
+# delay (near 40 ps) ahead of the registers around it, on a short wire. The
+# first routed top hung 12 SRAMs on the banks' gated read trees, which the
+# sign-off equivalence check found. Its next trial took the clock gates' own
+# nets on the partitions' branch, and one of those, loaded with six SRAMs
+# across 300 um, reached 207 ps of slew and held its bank's gate 170 ps late.
 set block [ord::get_db_block]
 set leaves [get_cells clkbuf_leaf_*_core_clk_root_regs]
 if { [llength $leaves] == 0 } {
   utl::error FLW 916 "No leaf buffer of the register tree found."
 }
 dict for {name root_net} $::sram_clock_nets {
-  set pin [[$block findInst $name] findITerm clk]
+  set pin [[$block findInst [dict get $::sram_clock_gates $name]] findITerm CLK]
   set box [$pin getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
@@ -228,7 +228,7 @@ estimate_parasitics -placement
 
 # An SRAM's clock pin takes 25 fF, as much as fifty flops, and three of them
 # on one tap net gave 529 ps of slew at its leaf buffers in the second routed
-# top. Each SRAM therefore gets a buffer of its own.
+# top. Each SRAM therefore gets a buffer of its own, after its clock gate.
 foreach name [dict keys $::sram_clock_nets] {
   set sram_pin [get_pins $name/clk]
   insert_buffer -net [get_full_name [get_nets -of_objects $sram_pin]] -load_pins $sram_pin \
@@ -241,10 +241,10 @@ estimate_parasitics -placement
 # the SRAMs 21 to 71 ps after their registers in the third routed top. The
 # registers that launch an SRAM's inputs sit on gated branches, up to 15 ps
 # before the SRAM at the fast corner, where its 50 ps hold then took two or
-# three hold buffers an input. Each SRAM's buffer therefore takes its input
-# one stage up the tree, a stage of 15 to 35 ps at a time, until the SRAM
-# leads the mean of its launching registers by at least 50 ps at the slow
-# corner.
+# three hold buffers an input. Each SRAM's clock gate therefore takes its
+# clock one stage up the tree, a stage of 15 to 35 ps at a time, until the
+# SRAM leads the mean of its launching registers by at least 50 ps at the
+# slow corner.
 proc top_launch_arrival { name } {
   set inputs {}
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
@@ -276,9 +276,8 @@ for { set round 0 } { $round < 4 } { incr round } {
   set moved 0
   foreach name [dict keys $::sram_clock_nets] {
     set sram_pin [get_pins $name/clk]
-    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $sram_pin] \
-                  -filter "direction == output"]]
-    set buffer_in [get_pins -of_objects $buffer -filter "direction == input"]
+    set buffer [get_cells [dict get $::sram_clock_gates $name]]
+    set buffer_in [get_pins [dict get $::sram_clock_gates $name]/CLK]
     set tap [get_nets -of_objects $buffer_in]
     set launch [dict get $sram_launch $name]
     set sram_arrival [top_clock_arrival [get_full_name $sram_pin] core_clk]

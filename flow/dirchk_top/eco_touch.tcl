@@ -116,12 +116,13 @@ proc eco_touch_chain { pin cells } {
   return $chain
 }
 
-# Moves the top of a pin's chain (the tap buffer) from the net that it
-# shares with a leaf buffer to that buffer's input net, one tree level up,
-# and tries the chain's cells again. Judged on placement estimates: a pin's
-# arrival is its extracted one plus the change of its estimate. A clock
-# gate is never passed, so the SRAM keeps its gated clock. Returns the cost
-# and appends to kept; the move is undone unless the cost falls.
+# Moves the top of a pin's chain from the net that it shares with a leaf
+# buffer to that buffer's input net, one tree level up, and tries the
+# chain's cells again. The top is the tap buffer, or the SRAM's own clock
+# gate where that drives the chain, so that the gate moves with it and the
+# SRAM keeps its gated clock. Judged on placement estimates: a pin's arrival
+# is its extracted one plus the change of its estimate. Returns the cost and
+# appends to kept; the move is undone unless the cost falls.
 proc eco_touch_retap { pin window cells cost kept_var } {
   global eco_clock_estimated resized retapped
   upvar $kept_var kept
@@ -137,6 +138,16 @@ proc eco_touch_retap { pin window cells cost kept_var } {
     return $cost
   }
   set leaf [get_cells -of_objects $driver]
+  if { [string match ICG* [get_property $leaf ref_name]] } {
+    set tap [get_full_name $leaf]
+    set tap_in [get_pins -of_objects $leaf -filter "direction == input && is_clock"]
+    set net [get_full_name [get_nets -of_objects $tap_in]]
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      return $cost
+    }
+    set leaf [get_cells -of_objects $driver]
+  }
   if { ![string match BUF* [get_property $leaf ref_name]] } {
     return $cost
   }

@@ -119,6 +119,7 @@ module dirchk_port
   dirchk_port_input u_input (
     .clk            (lnk_root_clk),
     .rst            (lnk_rst),
+    .test_enable    (scan_en),
     .m2s_valid      (m2s_valid),
     .m2s_rec        (m2s_rec),
     .s2m_valid      (s2m_valid),
@@ -222,6 +223,7 @@ module dirchk_port
   dirchk_port_events u_events (
     .clk              (lnk_root_clk),
     .rst              (lnk_rst),
+    .test_enable      (scan_en),
     .m2s_valid_l2     (m2s_valid_l2),
     .m2s_ts_l2        (m2s_ts_l2),
     .m2s_line_l2      (m2s_line_l2),

@@ -7,6 +7,7 @@ module dirchk_port_events
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               test_enable,
 
   // L2 M2S record
   input  logic               m2s_valid_l2,
@@ -86,12 +87,39 @@ module dirchk_port_events
   end
 
   // The two directions are compared one stage early to keep the 40-bit
-  // subtraction out of the slot multiplexers.
+  // subtraction out of the slot multiplexers. The M2S timestamp loads with
+  // every record, Idle included, since it moves the newest timestamp. The
+  // M2S line loads only with an event record, and the S2M fields only with a
+  // valid record. Each older flag matters only when both directions are
+  // valid, and then both load.
+  logic m2s_l3_clk;
+  logic s2m_l3_clk;
+
   always_ff @(posedge clk) begin
-    m2s_ts_l3      <= m2s_ts_l2;
+    m2s_ts_l3    <= m2s_ts_l2;
+    m2s_older_l3 <= ts_older(m2s_ts_l2, s2m_ts_l2);
+  end
+
+  dirchk_clk_gate u_m2s_l3_gate (
+    .clk         (clk),
+    .enable      (m2s_req_e_l2 || m2s_evict_l2 || m2s_birsp_l2),
+    .test_enable (test_enable),
+    .gated_clk   (m2s_l3_clk)
+  );
+
+  dirchk_clk_gate u_s2m_l3_gate (
+    .clk         (clk),
+    .enable      (s2m_valid_l2),
+    .test_enable (test_enable),
+    .gated_clk   (s2m_l3_clk)
+  );
+
+  always_ff @(posedge m2s_l3_clk) begin
     m2s_line_l3    <= m2s_line_l2;
     m2s_birsp_i_l3 <= m2s_birsp_i_l2;
-    m2s_older_l3   <= ts_older(m2s_ts_l2, s2m_ts_l2);
+  end
+
+  always_ff @(posedge s2m_l3_clk) begin
     s2m_ts_l3      <= s2m_ts_l2;
     s2m_line_l3    <= s2m_line_l2;
     s2m_grant_e_l3 <= s2m_grant_e_l2;
@@ -148,7 +176,16 @@ module dirchk_port_events
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic entry_clk;
+
+  dirchk_clk_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (m2s_event || s2m_event),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     entry_first  <= swap ? s2m_evt : m2s_evt;
     entry_second <= swap ? m2s_evt : s2m_evt;
   end

@@ -7,6 +7,7 @@ module dirchk_port_input
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                test_enable,
 
   // west pins
   input  logic                m2s_valid,
@@ -73,11 +74,34 @@ module dirchk_port_input
     end
   end
 
-  // The S2M snoop and meta fields carry nothing that the partition uses,
-  // so they have no register.
+  // M2S sends an Idle record in every empty cycle, so only its timestamp and
+  // class load on every record. The other fields load only with a record
+  // that carries them, and the S2M fields only with a valid record. The S2M
+  // snoop and meta fields carry nothing that the partition uses, so they
+  // have no register.
+  logic m2s_l1_clk;
+  logic s2m_l1_clk;
+
   always_ff @(posedge clk) begin
-    m2s_ts_l1     <= m2s_rec[REC_TS_LO    +: TS_W];
-    m2s_class_l1  <= m2s_rec[REC_CLASS_LO +: 3];
+    m2s_ts_l1    <= m2s_rec[REC_TS_LO    +: TS_W];
+    m2s_class_l1 <= m2s_rec[REC_CLASS_LO +: 3];
+  end
+
+  dirchk_clk_gate u_m2s_l1_gate (
+    .clk         (clk),
+    .enable      (m2s_valid && m2s_rec[REC_CLASS_LO +: 3] != CLASS_IDLE),
+    .test_enable (test_enable),
+    .gated_clk   (m2s_l1_clk)
+  );
+
+  dirchk_clk_gate u_s2m_l1_gate (
+    .clk         (clk),
+    .enable      (s2m_valid),
+    .test_enable (test_enable),
+    .gated_clk   (s2m_l1_clk)
+  );
+
+  always_ff @(posedge m2s_l1_clk) begin
     m2s_opcode_l1 <= m2s_rec[REC_OPCODE_LO +: 4];
     m2s_snoop_l1  <= m2s_rec[REC_SNOOP_LO +: 3];
     m2s_metaf_l1  <= m2s_rec[REC_METAF_LO +: 2];
@@ -85,7 +109,9 @@ module dirchk_port_input
     m2s_tag_l1    <= m2s_rec[REC_TAG_LO   +: TAG_W];
     m2s_bitag_l1  <= m2s_rec[REC_BITAG_LO +: BITAG_W];
     m2s_line_l1   <= m2s_rec[REC_LINE_LO  +: LINE_W];
+  end
 
+  always_ff @(posedge s2m_l1_clk) begin
     s2m_ts_l1     <= s2m_rec[REC_TS_LO    +: TS_W];
     s2m_class_l1  <= s2m_rec[REC_CLASS_LO +: 3];
     s2m_opcode_l1 <= s2m_rec[REC_OPCODE_LO +: 4];
@@ -175,11 +201,34 @@ module dirchk_port_input
     end
   end
 
+  logic m2s_l2_clk;
+  logic s2m_l2_clk;
+
   always_ff @(posedge clk) begin
-    m2s_ts_l2      <= m2s_ts_l1;
+    m2s_ts_l2 <= m2s_ts_l1;
+  end
+
+  dirchk_clk_gate u_m2s_l2_gate (
+    .clk         (clk),
+    .enable      (m2s_valid_l1 && m2s_class_l1 != CLASS_IDLE),
+    .test_enable (test_enable),
+    .gated_clk   (m2s_l2_clk)
+  );
+
+  dirchk_clk_gate u_s2m_l2_gate (
+    .clk         (clk),
+    .enable      (s2m_valid_l1),
+    .test_enable (test_enable),
+    .gated_clk   (s2m_l2_clk)
+  );
+
+  always_ff @(posedge m2s_l2_clk) begin
     m2s_line_l2    <= m2s_line_l1;
     m2s_tag_l2     <= m2s_tag_l1;
     m2s_birsp_i_l2 <= m2s_opcode_l1 == OP_BIRSP_I || m2s_opcode_l1 == OP_BIRSP_I_BLK;
+  end
+
+  always_ff @(posedge s2m_l2_clk) begin
     s2m_ts_l2      <= s2m_ts_l1;
     s2m_line_l2    <= s2m_line_l1;
     s2m_bitag_l2   <= s2m_bitag_l1;

@@ -395,111 +395,123 @@ module dirchk_top
 
   // ---------------------------------------------------------------- directory and pending-E SRAMs
   dirchk_sram_dir u_dir_b0_s0 (
-    .clk   (core_clk_root),
-    .ce    (dir_ce[0]),
-    .we    (dir_we[0]),
-    .addr  (dir_addr[0]),
-    .wdata (dir_wdata[0]),
-    .rdata (dir_rdata[0])
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .ce          (dir_ce[0]),
+    .we          (dir_we[0]),
+    .addr        (dir_addr[0]),
+    .wdata       (dir_wdata[0]),
+    .rdata       (dir_rdata[0])
   );
 
   dirchk_sram_dir u_dir_b0_s1 (
-    .clk   (core_clk_root),
-    .ce    (dir_ce[1]),
-    .we    (dir_we[1]),
-    .addr  (dir_addr[1]),
-    .wdata (dir_wdata[1]),
-    .rdata (dir_rdata[1])
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .ce          (dir_ce[1]),
+    .we          (dir_we[1]),
+    .addr        (dir_addr[1]),
+    .wdata       (dir_wdata[1]),
+    .rdata       (dir_rdata[1])
   );
 
   dirchk_sram_dir u_dir_b1_s0 (
-    .clk   (core_clk_root),
-    .ce    (dir_ce[2]),
-    .we    (dir_we[2]),
-    .addr  (dir_addr[2]),
-    .wdata (dir_wdata[2]),
-    .rdata (dir_rdata[2])
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .ce          (dir_ce[2]),
+    .we          (dir_we[2]),
+    .addr        (dir_addr[2]),
+    .wdata       (dir_wdata[2]),
+    .rdata       (dir_rdata[2])
   );
 
   dirchk_sram_dir u_dir_b1_s1 (
-    .clk   (core_clk_root),
-    .ce    (dir_ce[3]),
-    .we    (dir_we[3]),
-    .addr  (dir_addr[3]),
-    .wdata (dir_wdata[3]),
-    .rdata (dir_rdata[3])
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .ce          (dir_ce[3]),
+    .we          (dir_we[3]),
+    .addr        (dir_addr[3]),
+    .wdata       (dir_wdata[3]),
+    .rdata       (dir_rdata[3])
   );
 
   dirchk_sram_dir u_dir_b2_s0 (
-    .clk   (core_clk_root),
-    .ce    (dir_ce[4]),
-    .we    (dir_we[4]),
-    .addr  (dir_addr[4]),
-    .wdata (dir_wdata[4]),
-    .rdata (dir_rdata[4])
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .ce          (dir_ce[4]),
+    .we          (dir_we[4]),
+    .addr        (dir_addr[4]),
+    .wdata       (dir_wdata[4]),
+    .rdata       (dir_rdata[4])
   );
 
   dirchk_sram_dir u_dir_b2_s1 (
-    .clk   (core_clk_root),
-    .ce    (dir_ce[5]),
-    .we    (dir_we[5]),
-    .addr  (dir_addr[5]),
-    .wdata (dir_wdata[5]),
-    .rdata (dir_rdata[5])
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .ce          (dir_ce[5]),
+    .we          (dir_we[5]),
+    .addr        (dir_addr[5]),
+    .wdata       (dir_wdata[5]),
+    .rdata       (dir_rdata[5])
   );
 
   dirchk_sram_dir u_dir_b3_s0 (
-    .clk   (core_clk_root),
-    .ce    (dir_ce[6]),
-    .we    (dir_we[6]),
-    .addr  (dir_addr[6]),
-    .wdata (dir_wdata[6]),
-    .rdata (dir_rdata[6])
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .ce          (dir_ce[6]),
+    .we          (dir_we[6]),
+    .addr        (dir_addr[6]),
+    .wdata       (dir_wdata[6]),
+    .rdata       (dir_rdata[6])
   );
 
   dirchk_sram_dir u_dir_b3_s1 (
-    .clk   (core_clk_root),
-    .ce    (dir_ce[7]),
-    .we    (dir_we[7]),
-    .addr  (dir_addr[7]),
-    .wdata (dir_wdata[7]),
-    .rdata (dir_rdata[7])
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .ce          (dir_ce[7]),
+    .we          (dir_we[7]),
+    .addr        (dir_addr[7]),
+    .wdata       (dir_wdata[7]),
+    .rdata       (dir_rdata[7])
   );
 
   dirchk_sram_pend u_pend_b0 (
-    .clk   (core_clk_root),
-    .ce    (pend_ce[0]),
-    .we    (pend_we[0]),
-    .addr  (pend_addr[0]),
-    .wdata (pend_wdata[0]),
-    .rdata (pend_rdata[0])
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .ce          (pend_ce[0]),
+    .we          (pend_we[0]),
+    .addr        (pend_addr[0]),
+    .wdata       (pend_wdata[0]),
+    .rdata       (pend_rdata[0])
   );
 
   dirchk_sram_pend u_pend_b1 (
-    .clk   (core_clk_root),
-    .ce    (pend_ce[1]),
-    .we    (pend_we[1]),
-    .addr  (pend_addr[1]),
-    .wdata (pend_wdata[1]),
-    .rdata (pend_rdata[1])
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .ce          (pend_ce[1]),
+    .we          (pend_we[1]),
+    .addr        (pend_addr[1]),
+    .wdata       (pend_wdata[1]),
+    .rdata       (pend_rdata[1])
   );
 
   dirchk_sram_pend u_pend_b2 (
-    .clk   (core_clk_root),
-    .ce    (pend_ce[2]),
-    .we    (pend_we[2]),
-    .addr  (pend_addr[2]),
-    .wdata (pend_wdata[2]),
-    .rdata (pend_rdata[2])
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .ce          (pend_ce[2]),
+    .we          (pend_we[2]),
+    .addr        (pend_addr[2]),
+    .wdata       (pend_wdata[2]),
+    .rdata       (pend_rdata[2])
   );
 
   dirchk_sram_pend u_pend_b3 (
-    .clk   (core_clk_root),
-    .ce    (pend_ce[3]),
-    .we    (pend_we[3]),
-    .addr  (pend_addr[3]),
-    .wdata (pend_wdata[3]),
-    .rdata (pend_rdata[3])
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .ce          (pend_ce[3]),
+    .we          (pend_we[3]),
+    .addr        (pend_addr[3]),
+    .wdata       (pend_wdata[3]),
+    .rdata       (pend_rdata[3])
   );
 
   // ---------------------------------------------------------------- violation log
@@ -523,12 +535,13 @@ module dirchk_top
   );
 
   dirchk_sram_log u_log (
-    .clk   (core_clk_root),
-    .ce    (log_ce),
-    .we    (log_we),
-    .addr  (log_addr),
-    .wdata (log_wdata),
-    .rdata (log_rdata)
+    .clk         (core_clk_root),
+    .test_enable (scan_en),
+    .ce          (log_ce),
+    .we          (log_we),
+    .addr        (log_addr),
+    .wdata       (log_wdata),
+    .rdata       (log_rdata)
   );
 
   // ---------------------------------------------------------------- register slave
