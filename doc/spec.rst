@@ -29,15 +29,30 @@ and their cell estimates are given below.
 
 .. table:: Levels
 
-   ========== ============ ===================== ===================== =================================
-   level      module       instances             cells (estimate)      macros inside
-   ========== ============ ===================== ===================== =================================
-   partition  dirchk_port  u_port0 to u_port7    24,000 each           none
-   top        dirchk_top   one                   16,000 of its own     13 SRAMs and the 8 partitions
-   ========== ============ ===================== ===================== =================================
+   ========== ============ ===================== ================= ================= =================================
+   level      module       instances             cells (planned)   cells (placed)    macros inside
+   ========== ============ ===================== ================= ================= =================================
+   partition  dirchk_port  u_port0 to u_port7    24,000 each       27,164 each       none
+   top        dirchk_top   one                   16,000 of its own 31,757 of its own 13 SRAMs and the 8 partitions
+   ========== ============ ===================== ================= ================= =================================
 
-The whole block is therefore about 8 x 24,000 + 16,000 = 208,000 placed
-cells.
+The plan gave the block 8 x 24,000 + 16,000 = 208,000 placed cells. Release
+1.0 (run release-5) places 8 x 27,164 + 31,757 = 249,069, for two causes. The
+plan counted synthesized cells only, while the flow adds buffers after
+synthesis. The partition synthesizes to 24,438 cells, and its placed 27,164
+are 22,977 of synthesis (1,461 of synthesis's buffers are removed at the
+floorplan), 1,308 hold, 821 repair, 382 port, 1,658 clock (587 of them dummy
+loads) and 18 scan buffers. The top synthesizes to 24,532 cells, and its
+placed 31,757 are 22,620 of synthesis (1,914 of synthesis's buffers are
+removed at the floorplan), 3,024 hold, 2,286 port, 2,630 repair, 1,159 clock
+and 38 scan buffers. The top's own logic was also underestimated. Its 4,455
+flops are 1,903 in the four bank pipelines (the 128-bit directory words read,
+picked and buffered for the write), 1,770 in the merge tree (89-bit events in
+two registers a node and 40-bit bounds), 389 in the dispatch, 137 in the log,
+170 in the AHB slave and 86 in the verdict, sweep and reset synchronizers, and
+the flattened logic that feeds the SRAMs' 128-bit data ports and the merge
+tree's timestamp compares adds about 20,000 cells. Neither level was padded or
+cut to meet the plan.
 
 The parameter that moves the partition's size most is TRACKER_ENTRIES, the
 number of request-tracker entries per link. The planned value is 24, and any
@@ -528,7 +543,9 @@ channel, SRAM column A at x 172.44 to 189.16, the spine to x 221.20 and SRAM
 column B flush with the east edge. The top floorplan document gives every
 macro's place.
 
-The top's own cells take about 16,000 x 0.23 = 3,700 um2. The spine, the
+The top's own cells were planned at about 16,000 x 0.23 = 3,700 um2, and
+release 1.0 placed 31,757 cells of 4,241 um2 (section 1.1 gives the cause).
+The spine, the
 channel and the west strip offer about 13,400 + 2,900 + 2,000 = 18,300 um2, so
 the top's cell area is placed at about 20%, which leaves room for the buffers
 of the wide SRAM buses and for hold buffers. The partitions' event and
