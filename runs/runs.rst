@@ -45,6 +45,8 @@ before global routing.
    release-4              5f1939c    both      release       +6.0    0       -215        0          0         4,241 (cells)
    release-5 (partition)  be75bed    partition PASS, release +13.6   0       +2.8 shift  0          0         4,985 (cells)
    release-5              de067ec    both      release       +6.0    0       -215        0          0         4,241 (cells)
+   power-0                de067ec    both      power report  \-      \-      \-          \-         \-        \-
+   power-1                19dae9f    both      clock tree    \-      \-      \-          \-         \-        \-
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
@@ -66,7 +68,11 @@ procedure before it, on a build folder carried over from earlier runs, with
 the same verdicts; its record is runs/2026-12-24_release4.rst.
 Run release-3 was the release procedure before the touch-up stage, with
 the same verdicts and two rows of the project's checks open; its record is
-runs/2026-12-24_release3.rst. Run release-2 was the release
+runs/2026-12-24_release3.rst. Runs power-0 and power-1 measured release
+1.0's power by kind from run release-5's sign-off tables, checked the
+project's power estimate against them, and estimated the power changes of
+release 1.1 at the clock tree stage (147.9 to 96.9 mW at the top); their
+record is runs/2026-12-25_power.rst. Run release-2 was the release
 procedure: the partition gave SIGNOFF PASS with the release bars and the top
 SIGNOFF FAIL on the check levels (the order of the runs), open on the tool row. Run handoff-1 wrote
 the hand-off views of the final databases and measured nothing of the
