@@ -20,6 +20,14 @@ and the clock nets.
 
 ## Status
 
+**Release 1.1** (power) is in progress on main. Its changes are clock gates
+on the 13 SRAMs, enabled by each macro's chip enable, and on the
+partition's record registers, which now load only when their record is used
+(commits 19dae9f and after, reasons in runs/2026-12-25_power.rst). At the
+clock tree stage they are estimated to bring the workload's power from
+147.9 to 96.9 mW at the top (run power-1), against a goal of at most 134 mW
+in signoff/dirchk_top.toml. The figures below are still release 1.0's.
+
 **Release 1.0** is commit de067ec, by run release-5 (record
 runs/2026-12-25_release5.rst): `make signoff PORT_SIGNOFF_ARGS=--release`
 in a clone whose build folder was empty when the run began, made in two
@@ -148,7 +156,13 @@ goes on from its first unbuilt stage. Other targets are `make model`
 targets port-place to port-gds and top-synth to top-gds (top-eco, the ECO on
 the routed database, and top-touch, which sets the SRAM clock leads on the
 ECO's extracted result, lie between top-route and top-final), port-image and
-top-image.
+top-image. `make power-estimate-port` and then `make power-estimate-top`
+estimate each level's power at the workload from its clock tree database,
+before routing: a gate-level run of the bench's workload gives every net's
+activity, and OpenROAD reports typical power with placement parasitics
+(within 0.7 % of the sign-off figure on release 1.0, runs/2026-12-25_power.rst).
+`python3 scripts/power_table.py` splits a sign-off run's power by kind, by
+unit and by instance.
 
 `make handoff` collects the views that chip integration receives, for each
 level, into build/handoff: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
