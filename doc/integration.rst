@@ -230,8 +230,11 @@ measured drops are given below.
    block      3.0%     1.21%             sum of the two       within the limit
    ========== ======== ================= ==================== ================================
 
-The SRAMs are taken at 3 mW for each 256x128 macro and 1.5 mW for each
-smaller one, 31.5 mW in all, because their views carry no power data.
+Each SRAM counts with the power of its Liberty view (1.345 pJ on each edge
+of its clock pin, and leakage) and, on top of it, the power that the
+specification assumes: 3 mW for each 256x128 macro and 1.5 mW for each
+smaller one, 31.5 mW in all. The sign-off command adds the assumed figure to
+each instance, and the kit gives no other power data for the macros.
 
 5 Clocks
 ========
