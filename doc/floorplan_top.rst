@@ -289,7 +289,11 @@ flow's placement estimate at the slow corner.
    up the tree, a stage at a time, until the SRAM leads the mean clock
    arrival of the registers that launch its inputs by at least 50 ps. Those
    registers sit on the gated branches, and the SRAMs' 50 ps hold at the
-   fast corner needs the lead.
+   fast corner needs the lead. The log SRAM's gate stays at its leaf's tap,
+   since the AHB slave's fab_clk registers also drive the log SRAM, and the
+   ECO stage sets its clock against them (section 8.1). Moved up like the
+   banks' gates, it left the routed log SRAM 160 ps ahead of the fab_clk
+   registers in the top trial of run power-1.
 
 The SRAMs' gates hang on the free core_clk, so no SRAM joins a bank's gated
 net. A trial that took the banks' clock-gate nets on the partitions' branch

@@ -267,14 +267,21 @@ proc top_launch_arrival { name } {
   return [top_mean $arrivals]
 }
 
+# The log SRAM stays at its leaf's tap. The AHB slave's fab_clk registers
+# drive its inputs too, which this estimate does not count, and the ECO
+# stage sets it against them. Moved up with the banks' SRAMs, its gate went
+# three levels up in the top trial of run power-1 and left the routed log
+# SRAM 160 ps ahead of the fab_clk registers, more than the ECO's fine step
+# can delay.
 set block [ord::get_db_block]
+set bank_srams [lsearch -all -inline -regexp [dict keys $::sram_clock_nets] {^u_(dir|pend)_b[0-9]}]
 set sram_launch [dict create]
-foreach name [dict keys $::sram_clock_nets] {
+foreach name $bank_srams {
   dict set sram_launch $name [top_launch_arrival $name]
 }
 for { set round 0 } { $round < 4 } { incr round } {
   set moved 0
-  foreach name [dict keys $::sram_clock_nets] {
+  foreach name $bank_srams {
     set sram_pin [get_pins $name/clk]
     set buffer [get_cells [dict get $::sram_clock_gates $name]]
     set buffer_in [get_pins [dict get $::sram_clock_gates $name]/CLK]
