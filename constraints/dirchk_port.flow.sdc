@@ -27,3 +27,11 @@ set_input_delay  {*}$scan_outside -max 4000 -add_delay [get_ports {scan_in[*] sc
 set_input_delay  {*}$scan_outside -min 20   -add_delay [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$scan_outside -max 4000 -add_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min -20  -add_delay [get_ports {scan_out[*]}]
+
+# Sign-off's shift mode times every other data input 20 ps after scan_clk's
+# mean arrival as well. The record registers behind their clock gates take
+# scan_clk late, and without these budgets the flow left their link inputs
+# 8.3 ps short of hold at FF (run release-6).
+set shift_data_inputs [get_ports {m2s_valid m2s_rec[*] s2m_valid s2m_rec[*] evt_pop cnt_sel[*]}]
+set_input_delay  {*}$scan_outside -max 4000 -add_delay $shift_data_inputs
+set_input_delay  {*}$scan_outside -min 20   -add_delay $shift_data_inputs

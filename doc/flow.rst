@@ -116,6 +116,13 @@ The margin of 1.08 um is four rows and twenty sites. It holds the pins and
 their access off the rows and keeps the end caps clear of the die edge. The
 core holds 188 rows of 2,894 sites.
 
+The outline was then frozen with the top's floorplan, and floorplan.mk gives
+it as FLOORPLAN_DIE, which core_size.tcl takes in place of the derived die.
+Release 1.1's clock gates raised the synthesized area to 4,025.2 um2, for
+which the derivation gives a die of 8,453 um2, over the 8,400 um2 goal of the
+outline (run release-6). With the frozen die the utilization at the
+floorplan is 58.2 %.
+
 3.2 Pins
 --------
 
@@ -412,12 +419,20 @@ targets are listed below.
    port-place     place.mk, clock roots, stitch, repair   5.4 min
    port-cts       cts.mk, SDCs, tree hooks                3.2 min
    port-route     router rounds (20)                      97 min
+   port-repair    route_repair.tcl, eco_route.tcl         not yet timed
    port-final     none                                    3 min
    port-gds       none                                    0.1 min
    port-abstract  none                                    not used
    port-check     placed database                         2 min
    port-image     final database (PORT_IMAGE_STAGE)       under 0.1 min
    ============== ====================================== ================
+
+port-repair clears router markers that port-route leaves after its 20
+rounds: it rips up the nets that the router's marker report names, routes
+them again in both routers' incremental modes with every other wire held,
+and fails if a marker is left. Its result replaces 5_route.odb. In run
+release-6 the router left two markers on one gated clock net of the tracker
+from round 13 on.
 
 port-check is the CI part of the flow. It reads the placed database with each
 mode's SDC in flow/common/check_placed.tcl and fails on an SDC object that

@@ -37,7 +37,7 @@ PORT_PLACE_IN    := $(PORT_DESIGN)/place.mk flow/common/clock_roots.tcl \
 PORT_CTS_IN      := $(PORT_DESIGN)/cts.mk $(PORT_SDC_IN) \
                     flow/common/pre_cts.tcl flow/common/post_cts.tcl
 
-.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-gds port-abstract
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-repair port-final port-gds port-abstract
 .PHONY: port-check port-image
 
 # ---------------------------------------------------------------- stages
@@ -68,8 +68,22 @@ port-route: port-cts
 	  "text:rounds=$(PORT_ROUTE_ROUNDS)" \
 	  -- '$(PORT_ORFS) DETAILED_ROUTE_END_ITERATION=$(PORT_ROUTE_ROUNDS) do-route'
 
-port-final: port-route
-	@$(STAGE) $(PORT_STAMPS)/final $(PORT_RESULTS)/6_final.odb $(PORT_STAMPS)/route \
+# Markers that the router leaves after its rounds are cleared on the routed
+# database by routing their nets and their neighbours' again
+# (route_repair.tcl). Its result replaces 5_route.odb, the copy of the
+# filled result that the finish stage reads. The run target of the flow does
+# not pass on a failure, so the stage checks for the result.
+PORT_REPAIR_IN   := flow/common/route_repair.tcl flow/common/eco_route.tcl
+
+port-repair: port-route
+	@$(STAGE) $(PORT_STAMPS)/repair $(PORT_RESULTS)/5_4_route_repair.odb $(PORT_STAMPS)/route $(PORT_REPAIR_IN) \
+	  -- 'rm -f $(PORT_RESULTS)/5_4_route_repair.odb && \
+	      $(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair && \
+	      test -f $(PORT_RESULTS)/5_4_route_repair.odb && \
+	      cp $(PORT_RESULTS)/5_4_route_repair.odb $(PORT_RESULTS)/5_route.odb'
+
+port-final: port-repair
+	@$(STAGE) $(PORT_STAMPS)/final $(PORT_RESULTS)/6_final.odb $(PORT_STAMPS)/repair \
 	  -- '$(PORT_ORFS) do-finish'
 
 port-gds: port-final

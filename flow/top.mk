@@ -46,9 +46,9 @@ TOP_PLACE_IN     := $(TOP_DESIGN)/place_resize.tcl flow/common/scan_stitch.tcl \
 TOP_CTS_IN       := $(TOP_SDC_IN) $(TOP_DESIGN)/cts_pre.tcl $(TOP_DESIGN)/cts_post.tcl \
                     flow/common/pre_cts.tcl flow/common/post_cts.tcl
 TOP_ROUTE_IN     := $(TOP_DESIGN)/config.mk
-TOP_TOUCH_IN     := $(TOP_DESIGN)/eco_touch.tcl $(TOP_DESIGN)/eco_route.tcl
+TOP_TOUCH_IN     := $(TOP_DESIGN)/eco_touch.tcl flow/common/eco_route.tcl
 TOP_ECO_IN       := $(TOP_DESIGN)/eco.tcl $(TOP_DESIGN)/eco_clock.tcl $(TOP_DESIGN)/clock_arrival.tcl $(TOP_DESIGN)/eco_extract.tcl \
-                    $(TOP_DESIGN)/eco_route.tcl
+                    flow/common/eco_route.tcl
 
 .PHONY: top-port-views top-synth top-floorplan top-place top-cts top-route top-eco top-touch top-final top-gds
 .PHONY: top-report top-check top-image

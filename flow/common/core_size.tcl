@@ -54,6 +54,11 @@ set c [expr {4.0 * $margin * $margin - $core_need}]
 set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 set die_width  [expr {$aspect * $die_height}]
 
+# A frozen outline replaces the derived one, and the utilization follows.
+if {[info exists ::env(FLOORPLAN_DIE)] && $::env(FLOORPLAN_DIE) ne ""} {
+  lassign $::env(FLOORPLAN_DIE) die_width die_height
+}
+
 set core_height [expr {ceil(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
 set core_width  [expr {ceil(($die_width - 2.0 * $margin) / $site_width) * $site_width}]
 set die_height  [expr {$core_height + 2.0 * $margin}]

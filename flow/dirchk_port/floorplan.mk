@@ -7,6 +7,12 @@ export PRE_FLOORPLAN_TCL        = $(COMMON_DIR)/core_size.tcl
 export FLOORPLAN_UTILIZATION    = 0.58
 export FLOORPLAN_ASPECT         = 3.0
 export FLOORPLAN_MARGIN         = 1.08
+
+# The outline was frozen with the top's floorplan, which stacks the
+# partitions at their height. Release 1.1's clock gates added 30 um2 of cells,
+# and the derived die grew to 8,453 um2 (run release-6), over the 8,400 um2
+# outline goal.
+export FLOORPLAN_DIE            = 158.436 52.920
 export MAX_ROUTING_LAYER        = M5
 
 # ---------------------------------------------------------------- pins

@@ -4,6 +4,11 @@
 
 export PLACE_DENSITY            = 0.66
 
+# Repair aims 20 % inside the slew limit. With the stock margin a repair
+# buffer drove 31 loads at 0.362 ns of routed slew against 0.32 ns
+# (run release-6).
+export SLEW_MARGIN              = 20
+
 # ---------------------------------------------------------------- clock roots
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/clock_roots.tcl
 export CLOCK_ROOTS              = u_lnk_clk_mux.u_mux:lnk_clk u_core_clk_mux.u_mux:core_clk

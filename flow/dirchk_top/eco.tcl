@@ -38,7 +38,7 @@ set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] .. common eco_route.tcl]
 
 set block [ord::get_db_block]
 set eco_dir $::env(ECO_RESULTS)

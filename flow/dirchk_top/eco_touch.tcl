@@ -42,7 +42,7 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 source [file join [file dirname [info script]] eco_clock.tcl]
-source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] .. common eco_route.tcl]
 
 set block [ord::get_db_block]
 set before [dict create]

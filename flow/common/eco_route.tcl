@@ -2,9 +2,10 @@
 # eco_route.tcl            Detailed route and fill after an ECO's edits
 # ============================================================================
 
-# Shared by eco.tcl and eco_touch.tcl, which source it. Both call
-# eco_detailed_route once the global router has routed the changed nets
-# (global_route -end_incremental), and eco_fill before they write the result.
+# Shared by the top's eco.tcl and eco_touch.tcl and by route_repair.tcl,
+# which source it. Each calls eco_detailed_route once the global router has
+# routed the changed nets (global_route -end_incremental), and eco_fill
+# before it writes the result.
 
 # The detailed router with the flow's own options, on a database whose
 # unchanged nets keep their wires. TAG names the marker report

@@ -1,0 +1,81 @@
+# ============================================================================
+# route_repair.tcl         Router markers cleared on the routed database
+# ============================================================================
+
+# The detailed router stops after a fixed number of rounds. In run
+# release-6 it left two markers on the partition (M4 spacing and V4 cut
+# spacing) on one gated clock net of the tracker from round 13 to round 20.
+# This step takes the router's marker report of the routed database, rips
+# up each net that a marker names, and routes them again in both routers'
+# incremental modes while every other wire stays. It fails if the router
+# still reports a marker. A trial that also ripped up the 195 nets of the
+# cells within 2 um of the markers stopped with DRT-1231 (a scan input pin
+# without an access point).
+#
+# Reads RESULTS_DIR/5_3_fillcell.odb, the routed and filled database that
+# the flow copies to 5_route.odb, and REPORTS_DIR/5_route_drc.rpt; writes
+# RESULTS_DIR/5_4_route_repair.odb.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+source [file join [file dirname [info script]] eco_route.tcl]
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- markers
+proc repair_markers { report } {
+  set markers {}
+  set file [open $report]
+  set nets {}
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+    } elseif { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1] } {
+      lappend markers [list $x0 $y0 $x1 $y1 $nets]
+      set nets {}
+    }
+  }
+  close $file
+  return $markers
+}
+
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+if { ![file exists $report] } {
+  utl::error FLW 960 "No marker report $report."
+}
+set markers [repair_markers $report]
+utl::info FLW 961 "[llength $markers] router markers in $report."
+
+set nets [dict create]
+foreach marker $markers {
+  lassign $marker x0 y0 x1 y1 named
+  foreach name $named {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      utl::error FLW 962 "Net $name of a marker is not in the database."
+    }
+    dict set nets [$net getName] $net
+  }
+}
+
+# ---------------------------------------------------------------- reroute
+if { [dict size $nets] } {
+  log_cmd remove_fillers
+  log_cmd global_route -start_incremental
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 963 "[dict size $nets] nets ripped up: [lrange [dict keys $nets] 0 9]"
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+  eco_detailed_route repair 964 "The route repair left unrouted nets."
+  set left [repair_markers $::env(REPORTS_DIR)/repair_route_drc.rpt]
+  if { [llength $left] } {
+    utl::error FLW 965 "[llength $left] router markers left after the repair."
+  }
+  eco_fill
+}
+utl::info FLW 966 "No router marker left."
+
+write_db $::env(RESULTS_DIR)/5_4_route_repair.odb
