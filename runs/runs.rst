@@ -47,6 +47,7 @@ before global routing.
    release-5              de067ec    both      release       +6.0    0       -215        0          0         4,241 (cells)
    power-0                de067ec    both      power report  \-      \-      \-          \-         \-        \-
    power-1                19dae9f    both      clock tree    \-      \-      \-          \-         \-        \-
+   release-6 (first)      19dae9f    partition sign-off      +8.9    0       -8.3 shift  0          0         5,019 (cells)
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
@@ -72,7 +73,11 @@ runs/2026-12-24_release3.rst. Runs power-0 and power-1 measured release
 1.0's power by kind from run release-5's sign-off tables, checked the
 project's power estimate against them, and estimated the power changes of
 release 1.1 at the clock tree stage (147.9 to 96.9 mW at the top); their
-record is runs/2026-12-25_power.rst. Run release-2 was the release
+record is runs/2026-12-25_power.rst. The first start of run release-6, the
+release run of release 1.1, gave the partition SIGNOFF FAIL on routing (a
+marker the router left), shift hold, slew and the die goal; the flow's
+answers followed in commit 7431540, and the top did not get past its tree
+stage. Its record is runs/2026-12-25_release6.rst. Run release-2 was the release
 procedure: the partition gave SIGNOFF PASS with the release bars and the top
 SIGNOFF FAIL on the check levels (the order of the runs), open on the tool row. Run handoff-1 wrote
 the hand-off views of the final databases and measured nothing of the

@@ -26,7 +26,12 @@ partition's record registers, which now load only when their record is used
 (commits 19dae9f and after, reasons in runs/2026-12-25_power.rst). At the
 clock tree stage they are estimated to bring the workload's power from
 147.9 to 96.9 mW at the top (run power-1), against a goal of at most 134 mW
-in signoff/dirchk_top.toml. The figures below are still release 1.0's.
+in signoff/dirchk_top.toml. The first start of its release run (run
+release-6, runs/2026-12-25_release6.rst) measured the partition at 5.36 mW
+(release 1.0: 8.58 mW) but failed its sign-off on four checks (a router
+marker, shift hold of the record registers, slew and the die goal), which
+commit 7431540 answers in the flow; the top was not yet built. The figures
+below are still release 1.0's.
 
 **Release 1.0** is commit de067ec, by run release-5 (record
 runs/2026-12-25_release5.rst): `make signoff PORT_SIGNOFF_ARGS=--release`
