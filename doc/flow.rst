@@ -432,7 +432,9 @@ rounds: it rips up the nets that the router's marker report names, routes
 them again in both routers' incremental modes with every other wire held,
 and fails if a marker is left. Its result replaces 5_route.odb. In run
 release-6 the router left two markers on one gated clock net of the tracker
-from round 13 on.
+from round 13 on. On that database the repair itself stopped with DRT-1231
+(a scan input pin without an access point), so it does not yet clear a
+marker; a database without markers passes through it unchanged.
 
 port-check is the CI part of the flow. It reads the placed database with each
 mode's SDC in flow/common/check_placed.tcl and fails on an SDC object that

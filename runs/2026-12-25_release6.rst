@@ -71,7 +71,11 @@ Each failure is answered in the flow (commit after fcd4ab8).
   them again incrementally, and fails if a marker is left. A first version
   that also ripped up the 195 nets of the cells within 2 um of the markers
   stopped with DRT-1231 (no access point on u_read.next_data[35]'s SI pin)
-  on release-6's routed partition.
+  on release-6's routed partition. The committed version, which rips up the
+  marker's net alone, stopped with the same error after two router rounds,
+  so the stage does not yet clear a marker. It passes the database on
+  unchanged when the router leaves none, and the fixes above change the
+  partition's placement, so the next run shows whether a marker remains.
 
 Not yet run: the whole partition flow with these fixes, and so its sign-off;
 the top's flow and sign-off; the release bars.

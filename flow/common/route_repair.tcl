@@ -8,9 +8,11 @@
 # This step takes the router's marker report of the routed database, rips
 # up each net that a marker names, and routes them again in both routers'
 # incremental modes while every other wire stays. It fails if the router
-# still reports a marker. A trial that also ripped up the 195 nets of the
-# cells within 2 um of the markers stopped with DRT-1231 (a scan input pin
-# without an access point).
+# still reports a marker. On run release-6's partition both this and a
+# version that also ripped up the 195 nets of the cells within 2 um of the
+# markers stopped with DRT-1231 (a scan input pin without an access point),
+# so the step clears no marker yet; it passes a database without markers
+# on unchanged.
 #
 # Reads RESULTS_DIR/5_3_fillcell.odb, the routed and filled database that
 # the flow copies to 5_route.odb, and REPORTS_DIR/5_route_drc.rpt; writes
