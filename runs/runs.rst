@@ -117,4 +117,5 @@ f61e1fb did so. Later dry runs find it installed.
    6028050    13.4 min        11 passed, 0 failed (system PATH only)
    f2d86a3    14.2 min        11 passed, 0 failed (system PATH only; make model beside it for 3 min)
    19dae9f    12.3 min        11 passed, 0 failed (system PATH only; beside the release run's partition flow)
+   7431540    14.2 min        11 passed, 0 failed (system PATH only; beside a route repair trial)
    ========== =============== ==========================================
