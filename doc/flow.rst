@@ -419,7 +419,7 @@ targets are listed below.
    port-place     place.mk, clock roots, stitch, repair   5.4 min
    port-cts       cts.mk, SDCs, tree hooks                3.2 min
    port-route     router rounds (20)                      97 min
-   port-repair    route_repair.tcl, eco_route.tcl         not yet timed
+   port-repair    route_repair.sh, .tcl, eco_route.tcl    0.2 min, no marker
    port-final     none                                    3 min
    port-gds       none                                    0.1 min
    port-abstract  none                                    not used
@@ -430,11 +430,20 @@ targets are listed below.
 port-repair clears router markers that port-route leaves after its 20
 rounds: it rips up the nets that the router's marker report names, routes
 them again in both routers' incremental modes with every other wire held,
-and fails if a marker is left. Its result replaces 5_route.odb. In run
-release-6 the router left two markers on one gated clock net of the tracker
-from round 13 on. On that database the repair itself stopped with DRT-1231
-(a scan input pin without an access point), so it does not yet clear a
-marker; a database without markers passes through it unchanged.
+and fails if a marker is left. Its result replaces 5_route.odb. An attempt
+that stops with DRT-1231 (a pin without an access point) on a net that it
+did not touch is run again with that pin's net ripped up too, up to four
+attempts (flow/common/route_repair.sh, tested with a stand-in for the flow
+in scripts/test_flow_scripts.py, CI step flow_scripts). In run release-6 the
+router left two markers on one gated clock net of the tracker from round 13
+on. On that database the first attempt stopped with DRT-1231 on
+u_read.next_data[35]'s scan input; a second attempt with that pin's net
+ripped up ran without the error, but still held two markers after six
+router rounds (685, 639, 636, 16, 2 and 2 markers; 70 minutes at 4 threads)
+and was stopped in its seventh
+(trial rt-2, runs/2026-12-26_release7.rst). So the stage does not yet clear
+those markers. In run release-7 the router left none, and the stage passed
+the database on unchanged.
 
 port-check is the CI part of the flow. It reads the placed database with each
 mode's SDC in flow/common/check_placed.tcl and fails on an SDC object that

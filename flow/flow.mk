@@ -69,17 +69,19 @@ port-route: port-cts
 	  -- '$(PORT_ORFS) DETAILED_ROUTE_END_ITERATION=$(PORT_ROUTE_ROUNDS) do-route'
 
 # Markers that the router leaves after its rounds are cleared on the routed
-# database by routing their nets and their neighbours' again
-# (route_repair.tcl). Its result replaces 5_route.odb, the copy of the
-# filled result that the finish stage reads. The run target of the flow does
-# not pass on a failure, so the stage checks for the result.
-PORT_REPAIR_IN   := flow/common/route_repair.tcl flow/common/eco_route.tcl
+# database by routing their nets again (route_repair.tcl). An attempt that
+# stops with DRT-1231 on an untouched pin is run again with that pin's net
+# ripped up as well, up to PORT_REPAIR_ATTEMPTS attempts
+# (route_repair.sh). Its result replaces 5_route.odb, the copy of the
+# filled result that the finish stage reads.
+PORT_REPAIR_ATTEMPTS := 4
+PORT_REPAIR_IN   := flow/common/route_repair.sh flow/common/route_repair.tcl flow/common/eco_route.tcl
 
 port-repair: port-route
 	@$(STAGE) $(PORT_STAMPS)/repair $(PORT_RESULTS)/5_4_route_repair.odb $(PORT_STAMPS)/route $(PORT_REPAIR_IN) \
-	  -- 'rm -f $(PORT_RESULTS)/5_4_route_repair.odb && \
-	      $(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair && \
-	      test -f $(PORT_RESULTS)/5_4_route_repair.odb && \
+	  "text:attempts=$(PORT_REPAIR_ATTEMPTS)" \
+	  -- 'flow/common/route_repair.sh $(PORT_REPAIR_ATTEMPTS) $(PORT_RESULTS) \
+	        $(PORT_WORK)/logs/asap7/dirchk_port/base $(PORT_WORK)/reports/asap7/dirchk_port/base $(PORT_ORFS) && \
 	      cp $(PORT_RESULTS)/5_4_route_repair.odb $(PORT_RESULTS)/5_route.odb'
 
 port-final: port-repair

@@ -31,6 +31,9 @@ step reference_model python3 -m pytest -q model
 # ---------------------------------------------------------------- hand-off report scripts
 step report_scripts python3 -m pytest -q scripts/test_reports.py
 
+# ---------------------------------------------------------------- flow shell steps
+step flow_scripts python3 -m pytest -q scripts/test_flow_scripts.py
+
 # ---------------------------------------------------------------- bench and mutants
 # The bench and its mutants run beside the flow, six threads against eight.
 signoff run signoff/dirchk_top.toml --only lock,design,bench,mutants,coverage -j 6 \

@@ -8,15 +8,15 @@
 # This step takes the router's marker report of the routed database, rips
 # up each net that a marker names, and routes them again in both routers'
 # incremental modes while every other wire stays. It fails if the router
-# still reports a marker. On run release-6's partition both this and a
-# version that also ripped up the 195 nets of the cells within 2 um of the
-# markers stopped with DRT-1231 (a scan input pin without an access point),
-# so the step clears no marker yet; it passes a database without markers
-# on unchanged.
+# still reports a marker. On run release-6's partition this stopped with
+# DRT-1231 (a scan input pin without an access point, on a net it had not
+# touched), so route_repair.sh runs it again with the nets of the pins in
+# REPAIR_PINS_FILE ripped up too. A database without markers passes
+# through unchanged.
 #
 # Reads RESULTS_DIR/5_3_fillcell.odb, the routed and filled database that
-# the flow copies to 5_route.odb, and REPORTS_DIR/5_route_drc.rpt; writes
-# RESULTS_DIR/5_4_route_repair.odb.
+# the flow copies to 5_route.odb, REPORTS_DIR/5_route_drc.rpt and
+# REPAIR_PINS_FILE; writes RESULTS_DIR/5_4_route_repair.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -57,6 +57,28 @@ foreach marker $markers {
     }
     dict set nets [$net getName] $net
   }
+}
+
+# Pins that an earlier attempt's router found without an access point
+# (DRT-1231), one a line in REPAIR_PINS_FILE, as the router names them.
+# Their nets are ripped up with the markers' nets.
+if { [info exists ::env(REPAIR_PINS_FILE)] && [file exists $::env(REPAIR_PINS_FILE)] } {
+  set file [open $::env(REPAIR_PINS_FILE)]
+  while { [gets $file name] >= 0 } {
+    if { $name eq "" } {
+      continue
+    }
+    set iterm [$block findITerm $name]
+    if { $iterm eq "NULL" } {
+      utl::error FLW 967 "Pin $name of an earlier attempt is not in the database."
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      utl::error FLW 968 "Pin $name of an earlier attempt has no net."
+    }
+    dict set nets [$net getName] $net
+  }
+  close $file
 }
 
 # ---------------------------------------------------------------- reroute

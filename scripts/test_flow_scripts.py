@@ -1,0 +1,101 @@
+# ============================================================================
+# test_flow_scripts.py     Tests of the flow's own shell steps
+# ============================================================================
+"""Runs flow/common/route_repair.sh with a stand-in for the flow's make
+command, which writes the attempt's log and, when told to, its result: the
+step passes when an attempt writes the result, runs again with the pin that
+a DRT-1231 names, and fails on every other ending."""
+import subprocess
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+REPAIR = ROOT / "flow" / "common" / "route_repair.sh"
+
+# The stand-in: attempt N's log holds the Nth line of PLAN. "ok" writes the
+# result, "pin NAME" ends with DRT-1231 on NAME, "fail" ends with another
+# error, and "written" writes the result but ends with an error. Each failing
+# attempt exits non-zero, as the flow's make does. Each attempt also copies
+# the pin file it was given to pins_N.txt.
+STUB = r"""#!/usr/bin/env bash
+set -euo pipefail
+for arg in "$@"; do
+  case $arg in
+    RUN_LOG_NAME_STEM=*) stem=${arg#*=} ;;
+    REPAIR_PINS_FILE=*) pins=${arg#*=} ;;
+  esac
+done
+attempt=${stem##*_}
+cp "$pins" "$STUB_DIR/pins_$attempt.txt"
+line=$(sed -n "${attempt}p" "$STUB_DIR/plan")
+log=$STUB_DIR/logs/$stem.log
+case $line in
+  ok) echo "[INFO FLW-0966] No router marker left." > "$log"
+      echo odb > "$STUB_DIR/results/5_4_route_repair.odb" ;;
+  pin\ *) printf '[ERROR DRT-1231] Pin %s does not have access point\n' "${line#pin }" > "$log"
+      echo "Error: route_repair.tcl, 78 DRT-1231" >> "$log"
+      exit 1 ;;
+  written) echo odb > "$STUB_DIR/results/5_4_route_repair.odb"
+      echo "[ERROR FLW-0965] 1 router markers left after the repair." > "$log"
+      exit 2 ;;
+  *) echo "[ERROR FLW-0965] 1 router markers left after the repair." > "$log"
+      exit 1 ;;
+esac
+"""
+
+
+def run(tmp_path, plan, attempts=4):
+    for folder in ("results", "logs", "reports"):
+        (tmp_path / folder).mkdir(exist_ok=True)
+    (tmp_path / "plan").write_text("".join(line + "\n" for line in plan))
+    stub = tmp_path / "orfs"
+    stub.write_text(STUB)
+    stub.chmod(0o755)
+    # A result of an earlier stage run must not count.
+    (tmp_path / "results" / "5_4_route_repair.odb").write_text("old")
+    return subprocess.run(
+        ["bash", str(REPAIR), str(attempts), str(tmp_path / "results"),
+         str(tmp_path / "logs"), str(tmp_path / "reports"), str(stub)],
+        capture_output=True, text=True,
+        env={"PATH": "/usr/bin:/bin", "STUB_DIR": str(tmp_path)})
+
+
+def test_route_repair_first_attempt(tmp_path):
+    result = run(tmp_path, ["ok"])
+    assert result.returncode == 0, result.stderr
+    assert (tmp_path / "results" / "5_4_route_repair.odb").read_text() == "odb\n"
+    assert (tmp_path / "pins_1.txt").read_text() == ""
+
+
+def test_route_repair_pin_then_ok(tmp_path):
+    pin = r"u_read.next_data\[35\]$_DFF_P_/SI"
+    result = run(tmp_path, [f"pin {pin}", "ok"])
+    assert result.returncode == 0, result.stderr
+    assert (tmp_path / "pins_2.txt").read_text() == pin + "\n"
+    assert "attempt 2 wrote" in result.stdout
+
+
+def test_route_repair_other_error(tmp_path):
+    result = run(tmp_path, ["fail"])
+    assert result.returncode != 0
+    assert "without DRT-1231" in result.stderr
+    assert not (tmp_path / "results" / "5_4_route_repair.odb").exists()
+
+
+def test_route_repair_same_pin_twice(tmp_path):
+    result = run(tmp_path, ["pin a/SI", "pin a/SI", "ok"])
+    assert result.returncode != 0
+    assert "again" in result.stderr
+    assert not (tmp_path / "pins_3.txt").exists()
+
+
+def test_route_repair_attempts_run_out(tmp_path):
+    result = run(tmp_path, ["pin a/SI", "pin b/SI"], attempts=2)
+    assert result.returncode != 0
+    assert "2 attempts ended" in result.stderr
+    assert not (tmp_path / "results" / "5_4_route_repair.odb").exists()
+
+
+def test_route_repair_result_with_error(tmp_path):
+    result = run(tmp_path, ["written"])
+    assert result.returncode != 0
+    assert "status 2" in result.stderr
