@@ -48,6 +48,8 @@ before global routing.
    power-0                de067ec    both      power report  \-      \-      \-          \-         \-        \-
    power-1                19dae9f    both      clock tree    \-      \-      \-          \-         \-        \-
    release-6 (first)      19dae9f    partition sign-off      +8.9    0       -8.3 shift  0          0         5,019 (cells)
+   rt-2                   48290ef    partition route repair  \-      \-      \-          \-         2 markers \-
+   release-7 (partition)  c4ee19b    partition PASS, release +5.2    0       +3.6        0          0         5,049 (cells)
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
@@ -77,7 +79,14 @@ record is runs/2026-12-25_power.rst. The first start of run release-6, the
 release run of release 1.1, gave the partition SIGNOFF FAIL on routing (a
 marker the router left), shift hold, slew and the die goal; the flow's
 answers followed in commit 7431540, and the top did not get past its tree
-stage. Its record is runs/2026-12-25_release6.rst. Run release-2 was the release
+stage. Its record is runs/2026-12-25_release6.rst. Run release-7 is the
+release run of release 1.1 at commit c4ee19b from an empty build folder:
+the partition routed with no marker and gave SIGNOFF PASS, then SIGNOFF
+PASS with the release bars, at 5.446 mW; the top follows in the same clone
+and build folder. Trial rt-2 ran the route repair of commit 48290ef on
+release-6's partition: its second attempt got past DRT-1231 but kept two
+markers after six router rounds. Both are recorded in
+runs/2026-12-26_release7.rst. Run release-2 was the release
 procedure: the partition gave SIGNOFF PASS with the release bars and the top
 SIGNOFF FAIL on the check levels (the order of the runs), open on the tool row. Run handoff-1 wrote
 the hand-off views of the final databases and measured nothing of the

@@ -1,0 +1,170 @@
+.. ============================================================================
+.. 2026-12-26_release7.rst   Release run of release 1.1
+.. ============================================================================
+
+===============
+Run release-7
+===============
+
+1 What was run
+==============
+
+Run release-7 is the release run of release 1.1: ``make signoff`` (the
+partition's sign-off with ``--record``) in a fresh clone of the repository at
+commit c4ee19b, whose build folder was empty when the run began (2026-12-25,
+21:50). The partition's flow carries the fixes of commit 7431540 for the
+four failures of run release-6 (runs/2026-12-25_release6.rst): the frozen
+die, the slew margin, the shift budgets of the data inputs and the route
+repair stage. After the partition's sign-off run, in the same clone and
+build folder, ``signoff run signoff/dirchk_port.toml --release -j 4`` ran
+the release bars (00:09 to 00:29), and the project's partition checks were
+run by make (check-outline-port, check-clocks-port, check-scan-shift-port,
+check-hold-share and check-vt-share on the partition alone).
+
+Every result below comes from that clone's build folder. The top's flow runs
+on from the same command; its part of this record follows once it has
+ended.
+
+2 Stages and verdicts
+=====================
+
+.. table:: Run release-7, partition (wall clock, 8 threads per stage)
+
+   ================================ ============= ============================
+   step                             time          result
+   ================================ ============= ============================
+   partition synthesis to tree      21:50 - 21:59 hold repair at the tree: 779
+                                                  endpoints, 1,335 buffers
+   partition global route and       21:59 - 23:48 global route 0 overflow;
+   detailed route                                 detailed route 102 min, 0
+                                                  markers from round 10 of 20
+   port-repair                      23:48 - 23:49 0 markers read, database
+                                                  passed on unchanged
+   partition finish and GDS         23:49 - 23:51
+   partition views (3 corners)      23:51 - 23:52 one ORFS session a corner
+   partition sign-off, --record     23:52 - 00:08 SIGNOFF PASS, 27 passed
+                                                  (record not compared)
+   partition sign-off, --release    00:09 - 00:29 SIGNOFF PASS, 28 passed;
+                                                  record 16 of 16 items
+   top synthesis to tree            23:52 - 00:12 13 SRAM clock gates taken
+                                                  off the tree and hung on it
+   ================================ ============= ============================
+
+3 Partition Figures
+===================
+
+.. table:: Partition figures, release 1.0 (run release-5) and release 1.1 (run release-7)
+
+   ===================================== ==================== ====================
+   figure                                release-5            release-7
+   ===================================== ==================== ====================
+   sign-off, release bars                SIGNOFF PASS, 28     SIGNOFF PASS, 28
+   power at the workload (TT)            8.584 mW             5.446 mW
+   func setup, SS / TT / FF              +13.6 / - / - ps     +5.2 / +84.8 /
+                                                              +124.2 ps
+   func hold, SS / TT / FF               +8.6 / +9.6 / +4.2   +10.8 / +11.2 /
+                                         ps                   +3.6 ps
+   shift setup, SS                       +484 ps              +452.5 ps
+   shift hold, SS / TT / FF              +6.5 / +6.5 / +2.8   +7.8 / +9.2 / +3.6
+                                         ps                   ps
+   IR drop, VDD / VSS                    0.37 %               0.371 % / 0.363 %
+   clock slew, TT                        \-                   27.6 ps (60)
+   lnk_clk insertion / skew, SS          314 / 28.5 ps        329.7 / 52.9 ps
+   lnk_clk insertion / skew, FF          \-                   191.1 / 32.9 ps
+   core_clk insertion / skew, SS         196 / 12.2 ps        195.5 / 11.0 ps
+   hold buffers                          1,308, 95.4 um2,     1,617, 117.9 um2,
+                                         1.91 %               2.33 %
+   SLVT share                            9.95 %               7.89 %
+   cells synthesized                     24,438               24,866
+   utilization with tree and hold        63.2 %               63.65 %
+   buffers
+   die                                   158.436 x 52.920 um  158.436 x 52.920 um
+                                         (8,384.4 um2)        (8,384.4 um2)
+   mutants, all / control                28 of 30 / 19 of 20  27 of 30 / 19 of 20
+   coverage, lines / branches            \-                   99.39 % / 99.12 %
+   scan chains flushed                   9                    9 (963 shift cycles)
+   ===================================== ==================== ====================
+
+A dash marks a figure that release-5's record does not give. The "func
+setup" of release-5 is the SS figure of its record; the sign-off run's other
+corners were not copied into it.
+
+Not spent: the partition's shift hold at FF, +2.8 ps in release 1.0, is
++3.6 ps. Spent: functional setup at SS fell from +13.6 to +5.2 ps, on
+cnt_sel[1] to u_readout.block_suffix_q[0], a counter-select input path that
+the power change does not touch; functional hold at FF fell from +4.2 to
++3.6 ps, on u_tracker.alloc_held_l3 to the scan input of
+u_events.s2m_valid_l3. Both stay positive. The lnk_clk skew at SS rose from
+28.5 to 52.9 ps (bound 80 ps), because the seven new record gates put their
+registers behind a gate whose branch the tree builder balances coarsely;
+the insertion is 329.7 ps against the 350 ps plan.
+
+4 Partition Power
+=================
+
+The power tables below come from scripts/power_table.py on each run's
+power/instances.tsv with its final netlist; each total equals the run's
+power_mw.
+
+.. table:: Partition power by kind (mW, sign-off command, TT, workload)
+
+   ================================================ ========= =========
+   kind                                             release-5 release-7
+   ================================================ ========= =========
+   registers lnk_clk, free-running clock            2.41      1.08
+   clock tree lnk_clk                               1.94      1.45
+   combinational logic                              0.97      0.33
+   registers core_clk, free-running clock           0.86      0.85
+   clock tree core_clk                              0.72      0.72
+   registers lnk_clk, gated clock                   0.65      0.29
+   repair buffers                                   0.56      0.23
+   hold buffers                                     0.16      0.20
+   registers core_clk, gated clock                  0.12      0.12
+   dummy loads, gates, port and scan buffers        0.19      0.18
+   total                                            8.58      5.45
+   ================================================ ========= =========
+
+The free-running lnk_clk registers fell from 1,521 to 839 cells and
+the lnk_clk tree by a quarter, because the record registers of L1 to L4
+now load only with a valid or event record (section 3 of
+runs/2026-12-25_power.rst). Combinational power fell by two thirds, since the
+table searches and compares no longer see new data in every cycle. The hold
+buffers rose from 1,308 to 1,617 with the shift budgets of the data inputs.
+By unit, u_input fell from 0.87 to 0.20 mW and u_events from 0.70 to 0.17
+mW; u_readout's counter-readout synchronizer (0.80 mW) is unchanged.
+
+5 Estimate before Routing
+=========================
+
+.. table:: Estimates at the clock tree stage against sign-off (mW)
+
+   ============ ==================== ===================== ==============
+   level        estimate at 4_cts    sign-off (release-7)  difference
+   ============ ==================== ===================== ==============
+   dirchk_port  5.397                5.446                 -0.9 %
+   dirchk_top   97.25                not yet run
+   ============ ==================== ===================== ==============
+
+Both estimates are ``make power-estimate-port`` and ``power-estimate-top``
+(2 threads) on this run's 4_cts databases; the top's counts each partition
+at the partition's estimate, 5.397 mW, against the goal of at most 134 mW.
+
+6 Route Repair Trial (rt-2)
+===========================
+
+Release-6's partition left two router markers, and its repair stage stopped
+with DRT-1231 (u_read.next_data[35]'s scan input without an access point).
+Commit 48290ef runs the stage again with that pin's net ripped up. On
+release-6's routed database at 4 threads, the first attempt stopped with
+the same DRT-1231 after two router rounds; a second attempt with the pin's
+net (_01372_) ripped up beside the marker's net ran past it, with 685, 639,
+636, 16, 2 and 2 markers after rounds 0 to 5, and was stopped in round 6
+after 70 minutes. So the stage does not yet clear those two markers; on
+release-7's partition the router left none, and the stage passed it on.
+
+7 Not yet run
+=============
+
+At the time of this part: the top's routing, ECO and touch stages, its
+sign-off run with the power goal, the flat and clock checks across the
+hierarchy, and the hand-off views of release 1.1.

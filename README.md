@@ -23,15 +23,15 @@ and the clock nets.
 **Release 1.1** (power) is in progress on main. Its changes are clock gates
 on the 13 SRAMs, enabled by each macro's chip enable, and on the
 partition's record registers, which now load only when their record is used
-(commits 19dae9f and after, reasons in runs/2026-12-25_power.rst). At the
-clock tree stage they are estimated to bring the workload's power from
-147.9 to 96.9 mW at the top (run power-1), against a goal of at most 134 mW
-in signoff/dirchk_top.toml. The first start of its release run (run
-release-6, runs/2026-12-25_release6.rst) measured the partition at 5.36 mW
-(release 1.0: 8.58 mW) but failed its sign-off on four checks (a router
-marker, shift hold of the record registers, slew and the die goal), which
-commit 7431540 answers in the flow; the top was not yet built. The figures
-below are still release 1.0's.
+(commits 19dae9f and after, reasons in runs/2026-12-25_power.rst). Its
+release run, run release-7 (runs/2026-12-26_release7.rst), is `make
+signoff` at commit c4ee19b from an empty build folder. Its partition gives
+SIGNOFF PASS, also with the release bars (`signoff run --release`, 28
+checks), at 5.446 mW at the workload (release 1.0: 8.584 mW). The top's
+flow and sign-off, with the goal of at most 134 mW in
+signoff/dirchk_top.toml, are not yet done; estimated at its clock tree
+stage, the top draws 97.25 mW (release 1.0: 148.9 mW). The figures below
+are still release 1.0's.
 
 **Release 1.0** is commit de067ec, by run release-5 (record
 runs/2026-12-25_release5.rst): `make signoff PORT_SIGNOFF_ARGS=--release`
