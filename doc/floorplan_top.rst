@@ -508,3 +508,28 @@ Both detailed routes ended with 0 violations. make check-clocks-top then
 reads SRAM leads of 35.2 to 59.0 ps at SS and 31.0 to 47.2 ps at FF, and
 the flat check's shift hold +4.2 ps at FF; the flow's worst setup at SS
 came out +6.0 ps (+3.8 ps before).
+
+With the SRAMs' clock gates of release 1.1, the ECO stage of run release-7
+left fab_clk and the log SRAM outside the 30 ps of the crossing check. The
+tree stage had stopped delaying fab_clk with the u_ahb registers 11.2 ps
+before u_ahb_core on placement estimates; the ECO stage's balance then
+moved the core_clk registers to its target, a mean of about 537 ps at SS,
+and left the fab_clk registers at 495.5 to 503.9 ps; and the log SRAM,
+clocked through its gate at its leaf's tap, came at 572.7 ps (predicted
+after the balance). The touch-up therefore also:
+
+* adds up to ECO_FAB_BUFFERS (3) buffers at the fab_clk root, after the
+  tree stage's delay chain, each in the one of the fine step's cells that
+  brings the u_ahb registers' mean fab_clk arrival nearest the u_ahb_core
+  registers' mean core_clk arrival over both corners, while that lag
+  exceeds ECO_FAB_LAG (8 ps) at SS, and takes a buffer out again that does
+  not lessen it;
+* then sets the log SRAM's window from the fab_clk registers as the fine
+  step does (within ECO_CROSS_WINDOW of each, preferably ECO_LOG_LEAD
+  ahead of their mean) and, where the pin is later than the window, moves
+  its clock gate's clock input one tree level up, and a second level, as
+  long as each move lowers the pin's predicted cost.
+
+A smoke run of these steps on run release-5's ECO result (with the lag
+bound forced below zero, since release-5 needed no buffer, and with no gate
+in front of its log SRAM) is recorded in runs/2026-12-26_release7.rst.

@@ -238,6 +238,162 @@ dict for {pin entry} $sinks {
   dict set late $pin $window
 }
 
+# ---------------------------------------------------------------- fab_clk against core_clk
+# The tree stage delays fab_clk at its root until the AHB slave's fab_clk
+# registers come within 15 ps of the AHB core registers on placement
+# estimates (cts_post.tcl), and the ECO stage's balance then moves the
+# core_clk registers to its target but leaves fab_clk as it is. In run
+# release-7 that left the fab_clk registers at 495.5 to 503.9 ps at SS
+# against core_clk registers balanced to a mean of about 537 ps, and the
+# log SRAM, clocked through its clock gate at its leaf's tap, at 572.7 ps:
+# over the 30 ps of the project's crossing check (scripts/clock_tree.tcl).
+# fab_clk therefore gets up to ECO_FAB_BUFFERS buffers more at its root,
+# after the tree stage's delay chain, each in the buffer cell that brings
+# the AHB slave's mean fab_clk arrival nearest the AHB core registers' mean
+# core_clk arrival over the loaded scenes, while that lag exceeds
+# ECO_FAB_LAG ps at the reference scene. A buffer that does not lessen the
+# lag is taken out again. Judged on the extracted parasitics, with
+# placement estimates for the nets that the buffers split.
+set fab_limit [expr { [env_var_exists_and_non_empty ECO_FAB_BUFFERS] ? $::env(ECO_FAB_BUFFERS) : 3 }]
+set fab_lag_max [expr { [env_var_exists_and_non_empty ECO_FAB_LAG] ? $::env(ECO_FAB_LAG) : 8 }]
+
+# {scene ps}: mean arrival of a clock at the clock pins of the registers
+# under a pattern
+proc eco_touch_mean_arrivals { pattern clock_name } {
+  set found [dict create]
+  foreach pin [get_pins -of_objects [get_cells $pattern] -filter "is_clock"] {
+    dict for {scene time} [top_clock_arrivals [get_full_name $pin] $clock_name] {
+      dict lappend found $scene $time
+    }
+  }
+  if { ![dict size $found] } {
+    utl::error FLW 1001 "touch: no $clock_name arrival at the registers $pattern."
+  }
+  return [dict map {scene times} $found { eco_clock_mean $times }]
+}
+
+# {scene ps}: how much later the AHB core registers are clocked than the
+# AHB slave's fab_clk registers
+proc eco_touch_fab_lag { } {
+  set core [eco_touch_mean_arrivals u_ahb_core.* core_clk]
+  set fab [eco_touch_mean_arrivals u_ahb.* fab_clk]
+  return [dict map {scene time} $core { expr { $time - [dict get $fab $scene] } }]
+}
+
+proc eco_touch_lag_cost { lags } {
+  global eco_clock_scale
+  set cost 0.0
+  dict for {scene lag} $lags {
+    set cost [expr { $cost + [dict get $eco_clock_scale $scene] * abs($lag) }]
+  }
+  return $cost
+}
+
+proc eco_touch_lag_text { lags } {
+  return [join [lmap {scene lag} $lags { format "%s %.1f" $scene $lag }] ", "]
+}
+
+# The net after the fab_clk mux and the tree stage's delay chain
+proc eco_touch_fab_root { } {
+  set net [get_nets -of_objects [get_pins u_fab_clk_mux.u_mux/Y]]
+  while { 1 } {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if { [llength $loads] != 1 } {
+      break
+    }
+    set cell [get_cells -of_objects $loads]
+    if { ![regexp {^fab_clk_(delay|touch)_} [get_full_name $cell]] } {
+      break
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+  return [get_full_name $net]
+}
+
+set fab_lag [eco_touch_fab_lag]
+utl::info FLW 1002 "touch: fab_clk lag behind the AHB core registers [eco_touch_lag_text $fab_lag] ps"
+set fab_added {}
+for { set fab_round 0 } { $fab_round < $fab_limit } { incr fab_round } {
+  if { [dict get $fab_lag $eco_clock_reference] <= $fab_lag_max } {
+    break
+  }
+  set cost [eco_touch_lag_cost $fab_lag]
+  set root [eco_touch_fab_root]
+  insert_buffer -net $root -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name fab_clk_touch_$fab_round -net_name fab_clk_touch_$fab_round
+  set buffer [get_full_name [lindex [get_cells fab_clk_touch_$fab_round*] 0]]
+  set trials [dict create]
+  foreach cell $cells {
+    replace_cell $buffer $cell
+    log_cmd estimate_parasitics -placement
+    log_cmd read_spef $::env(ECO_SPEF)
+    dict set trials $cell [eco_touch_fab_lag]
+  }
+  set best ""
+  set best_cost ""
+  dict for {cell lags} $trials {
+    set trial_cost [eco_touch_lag_cost $lags]
+    if { $best_cost eq "" || $trial_cost < $best_cost } {
+      set best $cell
+      set best_cost $trial_cost
+    }
+  }
+  if { $best_cost >= $cost - 1.0 } {
+    set load [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $buffer] -filter "direction == output"]] \
+                -filter "direction == input"]
+    eco_clock_unbuffer $buffer [get_full_name $load]
+    log_cmd estimate_parasitics -placement
+    log_cmd read_spef $::env(ECO_SPEF)
+    utl::info FLW 1003 [format "touch: a fab_clk buffer would not lessen the lag (cost %.1f -> %.1f), none kept" $cost $best_cost]
+    break
+  }
+  replace_cell $buffer $best
+  log_cmd estimate_parasitics -placement
+  log_cmd read_spef $::env(ECO_SPEF)
+  set fab_lag [eco_touch_fab_lag]
+  lappend fab_added $buffer
+  utl::info FLW 1004 "touch: fab_clk buffer $buffer ($best) after $root, lag [eco_touch_lag_text $fab_lag] ps"
+}
+utl::info FLW 1005 "touch: [llength $fab_added] fab_clk buffers added"
+
+# The log SRAM, written and addressed by the AHB slave's fab_clk registers,
+# comes within ECO_CROSS_WINDOW of each of them, preferably ECO_LOG_LEAD
+# ahead of their mean, as in the ECO stage's fine step. A log SRAM later
+# than that gets a stronger clock gate or a tap up the tree below.
+set cross [expr { [env_var_exists_and_non_empty ECO_CROSS_WINDOW] ? $::env(ECO_CROSS_WINDOW) : 24 }]
+set log_lead [expr { [env_var_exists_and_non_empty ECO_LOG_LEAD] ? $::env(ECO_LOG_LEAD) : 15 }]
+set eco_clock_fab [eco_clock_fab_arrivals]
+set log_late [dict create]
+dict for {pin entry} $sinks {
+  if { [lindex $entry 0] ne "macro" || [eco_clock_bank $pin] ne "" } {
+    continue
+  }
+  set window [dict create]
+  dict for {scene fab} $eco_clock_fab {
+    set low [expr { [tcl::mathfunc::max {*}$fab] - $cross }]
+    set high [expr { [tcl::mathfunc::min {*}$fab] + $cross }]
+    set preferred [expr { max($low, [eco_clock_mean $fab] - $log_lead) }]
+    dict set window $scene [list $low $preferred $high]
+  }
+  set times [eco_clock_pin_now $pin]
+  set text [join [lmap {scene time} $times {
+    lassign [dict get $window $scene] low preferred high
+    format "%s %.1f (%.1f to %.1f)" $scene $time $low $high
+  }] ", "]
+  set late_here 0
+  dict for {scene time} $times {
+    if { $time > [lindex [dict get $window $scene] 2] } {
+      set late_here 1
+    }
+  }
+  if { $late_here } {
+    dict set log_late $pin $window
+    utl::info FLW 1006 "touch $pin: $text ps, late"
+  } else {
+    utl::info FLW 1007 "touch $pin: $text ps, left as it is"
+  }
+}
+
 # ---------------------------------------------------------------- scan_out hold
 # The flat timing check counts the shift-mode budget of scan_out from the
 # scan_clk register nearest the mean arrival over the registers of both
@@ -274,7 +430,7 @@ foreach inst [$block getInsts] {
     lappend added [$inst getName]
   }
 }
-utl::info FLW 997 "touch: scan_out hold $scan_out_hold ps stricter on $stricter ports, [llength $added] hold buffers added"
+utl::info FLW 997 "touch: scan_out hold $scan_out_hold ps stricter on $stricter ports, [expr { [llength $added] - [llength $fab_added] }] hold buffers added"
 
 # A pin still later than its window at a corner, on the extracted
 # parasitics after the resizes, needs an earlier tap. Its routed arrival is
@@ -295,12 +451,109 @@ dict for {pin window} $late {
   }
 }
 
+# The log SRAM's routed arrival, taken at the same point
+dict for {pin window} $log_late {
+  dict set eco_clock_routed $pin [eco_clock_pin_now $pin]
+}
+
 # Taps moved up after every resize, on placement estimates from here on
 dict for {pin entry} $late {
   lassign $entry window cost
   set kept {}
   set now [eco_touch_retap $pin $window $cells $cost kept]
   utl::info FLW 994 [format "touch %s: tap moved up, cost %.1f -> %.1f (predicted) with %s" $pin $cost $now \
+    [expr { [llength $kept] ? [join $kept ", "] : "no change" }]]
+}
+
+# A log SRAM pin still later than its window: its clock gate, which drives
+# the pin through a buffer (cts_post.tcl), is first tried in the other
+# drives of its cell (a weak gate in front of that buffer is slow), and if
+# the pin is still late, the gate moves one tree level up with its chain
+# (eco_touch_retap), and once more while that lowers the pin's cost.
+# Judged on placement estimates, as the banks' taps are.
+proc eco_touch_gate_cells { } {
+  set barred [expr { [info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : {} }]
+  set names {}
+  foreach cell [get_lib_cells -quiet */ICGx*_ASAP7_75t_*] {
+    set name [get_name $cell]
+    if { ![regexp {^ICGx[1-5]_ASAP7_75t_} $name] } {
+      continue
+    }
+    set used 1
+    foreach pattern $barred {
+      if { [string match $pattern $name] } {
+        set used 0
+      }
+    }
+    if { $used } {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# The clock gate in front of a pin, through single-load buffers, or ""
+proc eco_touch_gate { pin } {
+  set load [get_pins $pin]
+  for { set step 0 } { $step < 5 } { incr step } {
+    set net [get_nets -of_objects $load]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if { [string match ICG* $master] } {
+      return [get_full_name $cell]
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if { ![string match BUF* $master] || [llength $loads] != 1 } {
+      return ""
+    }
+    set load [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return ""
+}
+
+set gate_cells [eco_touch_gate_cells]
+dict for {pin window} $log_late {
+  set cost [eco_clock_cost [dict get $eco_clock_routed $pin] $window]
+  set start $cost
+  set kept {}
+  log_cmd estimate_parasitics -placement
+  dict set eco_clock_estimated $pin [eco_clock_pin_now $pin]
+  set gate [eco_touch_gate $pin]
+  if { $gate ne "" && [llength $gate_cells] } {
+    set master [get_property [get_cells $gate] ref_name]
+    lassign [eco_clock_best_cell $gate $pin $window $gate_cells] best best_cost
+    replace_cell $gate [expr { $best_cost < $cost - 1.0 ? $best : $master }]
+    log_cmd estimate_parasitics -placement
+    if { $best_cost < $cost - 1.0 } {
+      lappend kept "$gate $master -> $best"
+      dict set resized $gate $best
+      set cost $best_cost
+    }
+  }
+  for { set level 0 } { $level < 2 } { incr level } {
+    set late_here 0
+    dict for {scene time} [eco_clock_predict $pin [eco_clock_pin_now $pin]] {
+      if { $time > [lindex [dict get $window $scene] 2] } {
+        set late_here 1
+      }
+    }
+    if { !$late_here } {
+      break
+    }
+    # eco_touch_retap counts from the estimate that it takes first, so the
+    # prediction so far becomes its routed arrival.
+    dict set eco_clock_routed $pin [eco_clock_predict $pin [eco_clock_pin_now $pin]]
+    set now [eco_touch_retap $pin $window $cells $cost kept]
+    if { $now >= $cost - 1.0 } {
+      break
+    }
+    set cost $now
+  }
+  utl::info FLW 1008 [format "touch %s: cost %.1f -> %.1f (predicted) with %s" $pin $start $cost \
     [expr { [llength $kept] ? [join $kept ", "] : "no change" }]]
 }
 
