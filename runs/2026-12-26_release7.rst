@@ -162,7 +162,53 @@ net (_01372_) ripped up beside the marker's net ran past it, with 685, 639,
 after 70 minutes. So the stage does not yet clear those two markers; on
 release-7's partition the router left none, and the stage passed it on.
 
-7 Not yet run
+7 Top Clocks after the ECO Stage's Balance
+==========================================
+
+The ECO stage's first pass (log 5_5_eco) printed, for the routed top before
+its balance and as predicted after it (slow corner):
+
+.. table:: fab_clk and the log SRAM in the ECO stage, run release-7 (ps, SS)
+
+   ============================== ================ ===========================
+   sinks                          routed           predicted after the balance
+   ============================== ================ ===========================
+   core_clk registers             454.0 to 542.8,  522.3 to 550.3, mean 536.9
+                                  mean 490.4
+   fab_clk registers (u_ahb)      495.5 to 503.9   495.5 to 503.9
+   log SRAM clock pin             560.8            572.7
+   ============================== ================ ===========================
+
+The project's crossing check wants the pairs between fab_clk and core_clk
+within 30 ps. The balance leaves fab_clk as it is, and the log SRAM's
+clock, through its gate (an ICGx1) and a BUFx12 at its leaf's tap, comes
+late. Release-5's ECO stage had the fab_clk registers at 533.1 to 540.7 ps
+and the log SRAM at 449.3 ps routed. Commit 19483bc adds two steps to the
+touch-up (doc/floorplan_top.rst, section 8): fab_clk root buffers against
+the u_ahb_core registers, and a stronger gate and a tap up the tree for a
+late log SRAM.
+
+Two smoke runs of the touch-up's script up to its legalization, at 4
+threads beside the release run, tried the new steps:
+
+* On run release-5's ECO result, with ECO_FAB_LAG forced to -100 ps and
+  ECO_FAB_BUFFERS = 2: the lag was 6.4 ps at SS and 5.0 ps at FF; the
+  first buffer (kept as BUFx4_ASAP7_75t_R) gave -0.3 and 4.4 ps, and the
+  second would have raised the cost from 7.3 to 15.9 and was taken out
+  again. That log SRAM, without a gate, was inside its window (534.6 ps
+  against 524.6 to 564.8 ps at SS).
+* On run release-7's routed top before its ECO stage, with that stage's
+  extraction and the banks' resizes left out: the lag was 0.3 ps at SS,
+  so no buffer was added; the log SRAM, at 560.8 ps against 479.9 to
+  519.5 ps at SS and 332.3 against 278.0 to 317.8 ps at FF, got
+  ICGx4_ASAP7_75t_SL for its ICGx1_ASAP7_75t_L, its gate one tree level up
+  (from clknet_4_11__leaf to clknet_3_5_1 of the core_clk tree) and a
+  BUFx4_ASAP7_75t_SL for its BUFx12_ASAP7_75t_L; its cost fell from 794.3
+  to 9.0 (predicted on placement estimates).
+
+Neither smoke run legalized, routed or wrote its result.
+
+8 Not yet run
 =============
 
 At the time of this part: the top's routing, ECO and touch stages, its
