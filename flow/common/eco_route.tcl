@@ -11,6 +11,15 @@
 # unchanged nets keep their wires. TAG names the marker report
 # (REPORTS_DIR/TAG_route_drc.rpt); ID and MESSAGE are the error raised when
 # a net is left unrouted.
+#
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# net that the ECO did not touch: run release-7's top ECO stopped so on the
+# scan enable of u_engine.u_merge.g_leaf[2].u_node.q1_event[77], 20 % into
+# its first round, as the partition's route repair had on release-6. The
+# router's output is then read for the pin, its net's wire is ripped up and
+# routed again by the global router's incremental mode, and the detailed
+# router runs again, up to ECO_ROUTE_ATTEMPTS (4) runs. Any other error,
+# the same pin twice, or the last attempt's stop is an error.
 proc eco_detailed_route { tag id message } {
   set route_args [list -output_drc $::env(REPORTS_DIR)/${tag}_route_drc.rpt -verbose 1]
   append_env_var route_args dbProcessNode -db_process_node 1
@@ -20,7 +29,39 @@ proc eco_detailed_route { tag id message } {
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var route_args OR_SEED -or_seed 1
   append_env_var route_args OR_K -or_k 1
-  log_cmd detailed_route {*}$route_args
+  set attempts [expr { [env_var_exists_and_non_empty ECO_ROUTE_ATTEMPTS] ? $::env(ECO_ROUTE_ATTEMPTS) : 4 }]
+  set block [ord::get_db_block]
+  set pins {}
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { log_cmd detailed_route {*}$route_args } error]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    if { ![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $output -> pin] } {
+      error $error
+    }
+    if { [lsearch -exact $pins $pin] >= 0 } {
+      utl::error FLW 1010 "$tag route: pin $pin has no access point again after its net was routed again."
+    }
+    if { $attempt >= $attempts } {
+      utl::error FLW 1011 "$tag route: $attempts attempts stopped with DRT-1231, the last on $pin."
+    }
+    lappend pins $pin
+    set iterm [$block findITerm $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      utl::error FLW 1012 "$tag route: pin $pin of DRT-1231 has no net in the database."
+    }
+    set net [$iterm getNet]
+    utl::warn FLW 1013 "$tag route: attempt $attempt stopped with DRT-1231 on $pin; net [$net getName] is routed again first."
+    log_cmd global_route -start_incremental
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    log_cmd global_route -end_incremental
+  }
   if { ![design_is_routed] } {
     utl::error FLW $id $message
   }
