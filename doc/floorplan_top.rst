@@ -364,7 +364,15 @@ what is left on the routed database (flow/dirchk_top/eco.tcl):
    legalizer places the new and resized cells. Each net whose pins, masters
    or places changed loses its wires, the global router routes those nets
    incrementally, and the detailed router routes them and repairs what it
-   finds. Fill cells go back in.
+   finds. Fill cells go back in. The detailed router can stop with
+   DRT-1231 (a pin without an access point) on a net that the ECO did not
+   touch, as run release-7's first ECO pass did on the scan enable of a
+   merge register (u_engine.u_merge.g_leaf[2].u_node.q1_event[77]), 20 %
+   into its first round. flow/common/eco_route.tcl then reads the pin from
+   the router's output, routes that pin's net again in the global router's
+   incremental mode with its wire ripped up, and runs the detailed router
+   again, up to four runs in the session; another error, or the same pin
+   twice, stops the stage.
 4. The result is the eco variant, on which the flow's final report, the GDS
    and sign-off run.
 

@@ -430,11 +430,14 @@ targets are listed below.
 port-repair clears router markers that port-route leaves after its 20
 rounds: it rips up the nets that the router's marker report names, routes
 them again in both routers' incremental modes with every other wire held,
-and fails if a marker is left. Its result replaces 5_route.odb. An attempt
-that stops with DRT-1231 (a pin without an access point) on a net that it
-did not touch is run again with that pin's net ripped up too, up to four
-attempts (flow/common/route_repair.sh, tested with a stand-in for the flow
-in scripts/test_flow_scripts.py, CI step flow_scripts). In run release-6 the
+and fails if a marker is left. Its result replaces 5_route.odb. A detailed
+route that stops with DRT-1231 (a pin without an access point) on a net
+that it did not touch runs again in the same session with that pin's net
+routed again first (eco_route.tcl, shared with the top's ECO stages), and
+an attempt that still ends so is run again with that pin's net ripped up
+from the start, up to four attempts (flow/common/route_repair.sh, tested
+with a stand-in for the flow in scripts/test_flow_scripts.py, CI step
+flow_scripts). In run release-6 the
 router left two markers on one gated clock net of the tracker from round 13
 on. On that database the first attempt stopped with DRT-1231 on
 u_read.next_data[35]'s scan input; a second attempt with that pin's net

@@ -21,9 +21,9 @@ the release bars (00:09 to 00:29), and the project's partition checks were
 run by make (check-outline-port, check-clocks-port, check-scan-shift-port,
 check-hold-share and check-vt-share on the partition alone).
 
-Every result below comes from that clone's build folder. The top's flow runs
-on from the same command; its part of this record follows once it has
-ended.
+Every result below comes from that clone's build folder. The top's flow
+stopped in its ECO stage (section 8); its part of this record follows once
+it has ended.
 
 2 Stages and verdicts
 =====================
@@ -208,7 +208,31 @@ threads beside the release run, tried the new steps:
 
 Neither smoke run legalized, routed or wrote its result.
 
-8 Not yet run
+8 The Top's ECO Stop
+====================
+
+The first start of ``make signoff`` ended at 01:20 with exit status 1: the
+top's ECO stage stopped in its first pass, 20 % into the detailed router's
+first round, with DRT-1231 (no access point) on the scan enable of
+u_engine.u_merge.g_leaf[2].u_node.q1_event[77], a net that the ECO had not
+touched. The ECO pass had added 451 cells, resized 32 and ripped up 942
+nets (predicted after its repair: setup +5.1 ps, hold +9.3 ps at SS). The
+recipe then ran the project's checks: those that read the top's final
+databases failed for want of them (outline, scan inputs, and the clock,
+flat, hold-share and share checks of the top; check-top-hold found no top
+sign-off run), as they must; the rest passed, among them the RTL checks:
+fifo_latency_cycles 5, verdict_latency_cycles 6 with one value, xprop and
+the counter-read proof.
+
+Commit 6ffcb34 answers the stop in flow/common/eco_route.tcl: the router's
+output is read for the pin, the pin's net is routed again by the global
+router's incremental mode with its wire ripped up, and the detailed router
+runs again in the same session, up to four runs. At 02:15 the clone was
+moved to 6ffcb34 and ``make top-gds`` started again (second start); every
+top stage up to the route was up to date, and the ECO stage began again
+from its extraction.
+
+9 Not yet run
 =============
 
 At the time of this part: the top's routing, ECO and touch stages, its

@@ -50,6 +50,7 @@ before global routing.
    release-6 (first)      19dae9f    partition sign-off      +8.9    0       -8.3 shift  0          0         5,019 (cells)
    rt-2                   48290ef    partition route repair  \-      \-      \-          \-         2 markers \-
    release-7 (partition)  c4ee19b    partition PASS, release +5.2    0       +3.6        0          0         5,049 (cells)
+   release-7 (top, first) c4ee19b    top       ECO stopped   +5.1    \-      +9.3 (flow) 0          \-        \-
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
@@ -82,8 +83,10 @@ answers followed in commit 7431540, and the top did not get past its tree
 stage. Its record is runs/2026-12-25_release6.rst. Run release-7 is the
 release run of release 1.1 at commit c4ee19b from an empty build folder:
 the partition routed with no marker and gave SIGNOFF PASS, then SIGNOFF
-PASS with the release bars, at 5.446 mW; the top follows in the same clone
-and build folder. Trial rt-2 ran the route repair of commit 48290ef on
+PASS with the release bars, at 5.446 mW; the top's ECO stage then stopped
+with DRT-1231 on an untouched net (its row gives the flow's figures
+predicted after that stage's repair), and it goes on from there in the same
+clone and build folder at commit 6ffcb34. Trial rt-2 ran the route repair of commit 48290ef on
 release-6's partition: its second attempt got past DRT-1231 but kept two
 markers after six router rounds. Both are recorded in
 runs/2026-12-26_release7.rst. Run release-2 was the release
@@ -127,4 +130,5 @@ f61e1fb did so. Later dry runs find it installed.
    f2d86a3    14.2 min        11 passed, 0 failed (system PATH only; make model beside it for 3 min)
    19dae9f    12.3 min        11 passed, 0 failed (system PATH only; beside the release run's partition flow)
    7431540    14.2 min        11 passed, 0 failed (system PATH only; beside a route repair trial)
+   6f0d7eb    11.9 min        12 passed, 0 failed (system PATH only, at nice 19)
    ========== =============== ==========================================

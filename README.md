@@ -28,8 +28,11 @@ release run, run release-7 (runs/2026-12-26_release7.rst), is `make
 signoff` at commit c4ee19b from an empty build folder. Its partition gives
 SIGNOFF PASS, also with the release bars (`signoff run --release`, 28
 checks), at 5.446 mW at the workload (release 1.0: 8.584 mW). The top's
-flow and sign-off, with the goal of at most 134 mW in
-signoff/dirchk_top.toml, are not yet done; estimated at its clock tree
+ECO stage stopped on a router error (DRT-1231) on a net that it had not
+touched; commit 6ffcb34 routes such a net again and reruns the router, and
+the top's flow goes on from its ECO stage in the same clone and build
+folder. Its sign-off, with the goal of at most 134 mW in
+signoff/dirchk_top.toml, is not yet done; estimated at its clock tree
 stage, the top draws 97.25 mW (release 1.0: 148.9 mW). The figures below
 are still release 1.0's.
 
