@@ -232,9 +232,27 @@ moved to 6ffcb34 and ``make top-gds`` started again (second start); every
 top stage up to the route was up to date, and the ECO stage began again
 from its extraction.
 
+The second start's ECO pass stopped with the same DRT-1231; the retry of
+6ffcb34 routed net9890 again and ran the router again in the same
+session. That run did not start where the stopped one had: its first
+round ended with 8,129 violations, its second was at 3,548 at 70 %, and it
+stopped after 64 rounds (2,055 s) with 25 shorts between eight pairs of
+nets (reports/eco_route_drc.rpt). The first pass then wrote its result
+(setup -21.1 ps at SS on the flow's estimates, hold +2.1 / -15.8 ps), and
+the second pass's repair brought the flow's figures to setup +5.0 ps and
+hold +22.4 / +8.0 ps before its own route, which was still running at
+03:40, when the run was stopped by its process group so that the session
+could land. Trial rt-3 ran the same retry on release-6's partition: its
+rerun's first round ended with 15,109 violations, against 685 when the
+repair starts afresh (rt-2), and 3,093 after the second round; it was
+stopped at the same time. The rerun in the same session therefore amounts
+to routing the block again from its guides, and it did not converge on the
+top; a rerun from the database as it stood before the router, in a
+session of its own, is the next answer.
+
 9 Not yet run
 =============
 
-At the time of this part: the top's routing, ECO and touch stages, its
+At the time of this part: the end of the top's ECO stage, its touch stage, its
 sign-off run with the power goal, the flat and clock checks across the
 hierarchy, and the hand-off views of release 1.1.

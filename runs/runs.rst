@@ -51,6 +51,8 @@ before global routing.
    rt-2                   48290ef    partition route repair  \-      \-      \-          \-         2 markers \-
    release-7 (partition)  c4ee19b    partition PASS, release +5.2    0       +3.6        0          0         5,049 (cells)
    release-7 (top, first) c4ee19b    top       ECO stopped   +5.1    \-      +9.3 (flow) 0          \-        \-
+   rt-3                   6ffcb34    partition route repair  \-      \-      \-          \-         3,093     \-
+   release-7 (top, 2nd)   6ffcb34    top       ECO pass 2    +5.0    \-      +8.0 (flow) 0          25 shorts \-
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
@@ -86,7 +88,11 @@ the partition routed with no marker and gave SIGNOFF PASS, then SIGNOFF
 PASS with the release bars, at 5.446 mW; the top's ECO stage then stopped
 with DRT-1231 on an untouched net (its row gives the flow's figures
 predicted after that stage's repair), and it goes on from there in the same
-clone and build folder at commit 6ffcb34. Trial rt-2 ran the route repair of commit 48290ef on
+clone and build folder at commit 6ffcb34. There the router's rerun in the
+same session (rows release-7 (top, 2nd) and rt-3, whose DRC column is the
+markers after the pass's own route) routed the block again from its
+guides and left 25 shorts after 64 rounds, and the second pass was stopped
+in its route so that the session could land. Trial rt-2 ran the route repair of commit 48290ef on
 release-6's partition: its second attempt got past DRT-1231 but kept two
 markers after six router rounds. Both are recorded in
 runs/2026-12-26_release7.rst. Run release-2 was the release

@@ -20,6 +20,12 @@
 # routed again by the global router's incremental mode, and the detailed
 # router runs again, up to ECO_ROUTE_ATTEMPTS (4) runs. Any other error,
 # the same pin twice, or the last attempt's stop is an error.
+# The rerun does not start where the stopped run did: on run release-7's
+# top its first round ended with 8,129 violations (release-5's first round
+# ended near 424), and it stopped after 64 rounds with 25 shorts; on
+# release-6's partition (trial rt-3) the rerun's first round ended with
+# 15,109 against 685. A rerun from the database as it stood before the
+# router, in a session of its own, started from 685 in trial rt-2.
 proc eco_detailed_route { tag id message } {
   set route_args [list -output_drc $::env(REPORTS_DIR)/${tag}_route_drc.rpt -verbose 1]
   append_env_var route_args dbProcessNode -db_process_node 1

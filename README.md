@@ -29,9 +29,10 @@ signoff` at commit c4ee19b from an empty build folder. Its partition gives
 SIGNOFF PASS, also with the release bars (`signoff run --release`, 28
 checks), at 5.446 mW at the workload (release 1.0: 8.584 mW). The top's
 ECO stage stopped on a router error (DRT-1231) on a net that it had not
-touched; commit 6ffcb34 routes such a net again and reruns the router, and
-the top's flow goes on from its ECO stage in the same clone and build
-folder. Its sign-off, with the goal of at most 134 mW in
+touched. Commit 6ffcb34 routes such a net again and reruns the router in
+the same session, but that rerun routed the top again from its guides and
+left 25 shorts, so the top's ECO stage is not yet closed (record, section
+8). Its sign-off, with the goal of at most 134 mW in
 signoff/dirchk_top.toml, is not yet done; estimated at its clock tree
 stage, the top draws 97.25 mW (release 1.0: 148.9 mW). The figures below
 are still release 1.0's.
