@@ -240,12 +240,16 @@ stopped after 64 rounds (2,055 s) with 25 shorts between eight pairs of
 nets (reports/eco_route_drc.rpt). The first pass then wrote its result
 (setup -21.1 ps at SS on the flow's estimates, hold +2.1 / -15.8 ps), and
 the second pass's repair brought the flow's figures to setup +5.0 ps and
-hold +22.4 / +8.0 ps before its own route, which was still running at
-03:40, when the run was stopped by its process group so that the session
-could land. Trial rt-3 ran the same retry on release-6's partition: its
+hold +22.4 / +8.0 ps before its own route. That route stopped with
+DRT-1231 on the same pin again, although pass 1 had routed its net anew,
+and its rerun in the same session was still running when the run was
+stopped by its process group so that the session could land. A pin that
+loses its access point in every ECO route points at the cell's place
+beside its neighbours' wires rather than at its net; this was not traced
+further. Trial rt-3 ran the same retry on release-6's partition: its
 rerun's first round ended with 15,109 violations, against 685 when the
 repair starts afresh (rt-2), and 3,093 after the second round; it was
-stopped at the same time. The rerun in the same session therefore amounts
+stopped there at 03:21 by its process group. The rerun in the same session therefore amounts
 to routing the block again from its guides, and it did not converge on the
 top; a rerun from the database as it stood before the router, in a
 session of its own, is the next answer.

@@ -137,4 +137,5 @@ f61e1fb did so. Later dry runs find it installed.
    19dae9f    12.3 min        11 passed, 0 failed (system PATH only; beside the release run's partition flow)
    7431540    14.2 min        11 passed, 0 failed (system PATH only; beside a route repair trial)
    6f0d7eb    11.9 min        12 passed, 0 failed (system PATH only, at nice 19)
+   cb0c056    13.6 min        12 passed, 0 failed (system PATH only, at nice 19 beside the top's ECO stage)
    ========== =============== ==========================================
