@@ -432,12 +432,15 @@ rounds: it rips up the nets that the router's marker report names, routes
 them again in both routers' incremental modes with every other wire held,
 and fails if a marker is left. Its result replaces 5_route.odb. A detailed
 route that stops with DRT-1231 (a pin without an access point) on a net
-that it did not touch runs again in the same session with that pin's net
-routed again first (eco_route.tcl, shared with the top's ECO stages), and
-an attempt that still ends so is run again with that pin's net ripped up
-from the start, up to four attempts (flow/common/route_repair.sh, tested
-with a stand-in for the flow in scripts/test_flow_scripts.py, CI step
-flow_scripts). In run release-6 the
+that it did not touch is run again in a session of its own with that pin's
+net ripped up from the start, up to four attempts (flow/common/drt_retry.sh,
+called by route_repair.sh and by each routing pass of the top's ECO and
+touch stages; tested with a stand-in for the flow in
+scripts/test_flow_scripts.py, CI step flow_scripts). On the top the pins
+found so are kept in the stage's rip_pins.txt, which the next stage starts
+from, so that every later route rips up their nets too (eco_route.tcl's
+eco_rip_listed_pins). A rerun of the router in the stopped session (commit
+6ffcb34) started from the stopped router's state and was taken out. In run release-6 the
 router left two markers on one gated clock net of the tracker from round 13
 on. On that database the first attempt stopped with DRT-1231 on
 u_read.next_data[35]'s scan input; a second attempt with that pin's net

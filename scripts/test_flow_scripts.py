@@ -1,15 +1,17 @@
 # ============================================================================
 # test_flow_scripts.py     Tests of the flow's own shell steps
 # ============================================================================
-"""Runs flow/common/route_repair.sh with a stand-in for the flow's make
-command, which writes the attempt's log and, when told to, its result: the
-step passes when an attempt writes the result, runs again with the pin that
-a DRT-1231 names, and fails on every other ending."""
+"""Runs flow/common/route_repair.sh, and flow/common/drt_retry.sh as the
+top's ECO passes call it, with a stand-in for the flow's make command, which
+writes the attempt's log and, when told to, its result: the step passes
+when an attempt writes the result, runs again with the pin that a DRT-1231
+names, and fails on every other ending."""
 import subprocess
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 REPAIR = ROOT / "flow" / "common" / "route_repair.sh"
+RETRY = ROOT / "flow" / "common" / "drt_retry.sh"
 
 # The stand-in: attempt N's log holds the Nth line of PLAN. "ok" writes the
 # result, "pin NAME" ends with DRT-1231 on NAME, "fail" ends with another
@@ -21,7 +23,7 @@ set -euo pipefail
 for arg in "$@"; do
   case $arg in
     RUN_LOG_NAME_STEM=*) stem=${arg#*=} ;;
-    REPAIR_PINS_FILE=*) pins=${arg#*=} ;;
+    REPAIR_PINS_FILE=*|ECO_RIP_PINS_FILE=*) pins=${arg#*=} ;;
   esac
 done
 attempt=${stem##*_}
@@ -99,3 +101,52 @@ def test_route_repair_result_with_error(tmp_path):
     result = run(tmp_path, ["written"])
     assert result.returncode != 0
     assert "status 2" in result.stderr
+
+
+# drt_retry.sh as a top ECO pass calls it: the stage's pin file is given
+# with what earlier routes of the stage listed, and the result is the pass's
+# 5_route.odb.
+def run_retry(tmp_path, plan, listed="", attempts=4, separator="--"):
+    for folder in ("results", "logs"):
+        (tmp_path / folder).mkdir(exist_ok=True)
+    (tmp_path / "plan").write_text("".join(line + "\n" for line in plan))
+    stub = tmp_path / "orfs"
+    stub.write_text(STUB.replace("5_4_route_repair.odb", "5_route.odb"))
+    stub.chmod(0o755)
+    pins = tmp_path / "rip_pins.txt"
+    pins.write_text(listed)
+    (tmp_path / "results" / "5_route.odb").write_text("old")
+    return subprocess.run(
+        ["bash", str(RETRY), str(attempts), str(pins), str(tmp_path / "results" / "5_route.odb"),
+         str(tmp_path / "logs"), "5_5_eco", separator, str(stub), "run", f"ECO_RIP_PINS_FILE={pins}"],
+        capture_output=True, text=True,
+        env={"PATH": "/usr/bin:/bin", "STUB_DIR": str(tmp_path)})
+
+
+def test_retry_keeps_listed_pins(tmp_path):
+    result = run_retry(tmp_path, ["pin b/SE", "ok"], listed="a/SE\n")
+    assert result.returncode == 0, result.stderr
+    assert (tmp_path / "pins_1.txt").read_text() == "a/SE\n"
+    assert (tmp_path / "pins_2.txt").read_text() == "a/SE\nb/SE\n"
+    assert (tmp_path / "logs" / "5_5_eco_2.log").exists()
+    assert (tmp_path / "results" / "5_route.odb").read_text() == "odb\n"
+
+
+def test_retry_listed_pin_again(tmp_path):
+    result = run_retry(tmp_path, ["pin a/SE", "ok"], listed="a/SE\n")
+    assert result.returncode != 0
+    assert "again" in result.stderr
+    assert not (tmp_path / "pins_2.txt").exists()
+
+
+def test_retry_old_result_does_not_count(tmp_path):
+    result = run_retry(tmp_path, ["fail"])
+    assert result.returncode != 0
+    assert not (tmp_path / "results" / "5_route.odb").exists()
+
+
+def test_retry_usage(tmp_path):
+    result = run_retry(tmp_path, ["ok"], separator="++")
+    assert result.returncode == 2
+    assert "usage" in result.stderr
+    assert (tmp_path / "results" / "5_route.odb").read_text() == "old"

@@ -294,6 +294,8 @@ dict for {name pins} $after {
   incr rerouted
 }
 utl::info FLW 963 "$rerouted nets lose their wires and are routed again"
+# Nets of pins on which an earlier attempt's router stopped (drt_retry.sh).
+incr rerouted [eco_rip_listed_pins eco]
 # The global router routes the nets that the edits and the legalizer
 # changed. The detailed router keeps the wires that the nets still have.
 if { $rerouted > 0 } {

@@ -605,8 +605,10 @@ dict for {name net} $nets {
   }
 }
 utl::info FLW 992 "touch: [dict size $resized] buffers resized, [expr { [llength $retapped] / 3 }] taps moved, $rerouted nets routed again"
+# Nets of pins on which an earlier route of the stage stopped (drt_retry.sh).
+set ripped [eco_rip_listed_pins touch]
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_touch.rpt
-if { [dict size $resized] || [llength $retapped] } {
+if { [dict size $resized] || [llength $retapped] || $ripped > 0 } {
   eco_detailed_route touch 993 "The touch left unrouted nets."
 }
 eco_fill
