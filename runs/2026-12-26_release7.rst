@@ -254,6 +254,67 @@ to routing the block again from its guides, and it did not converge on the
 top; a rerun from the database as it stood before the router, in a
 session of its own, is the next answer.
 
+Third start (2026-12-26, 03:52): the clone was moved to commit fa302fd and
+``make signoff`` started again in the same build folder. That commit takes
+out the rerun in the same session: flow/common/drt_retry.sh runs a routing
+pass again in a session of its own when it stops with DRT-1231, with the
+pin listed in the stage's rip_pins.txt, whose nets every later route of the
+stage rips up before the global router ends its incremental mode
+(eco_route.tcl, eco_rip_listed_pins). The partition's repair and finish
+stages ran again, since their scripts had changed: 6_final.odb, .sdc and .v
+came out byte for byte as in the first start (the SPEF differs only in its
+date line), and the three views written from them were equal to the first
+start's, so every top stage up to the route stayed up to date. The
+partition's sign-off run with --record gave SIGNOFF PASS, 27 passed, with
+the first start's figures.
+
+.. table:: Top ECO and touch passes, third start (8 threads)
+
+   ============================ ============= ===========================================
+   pass (log stem)              time          result
+   ============================ ============= ===========================================
+   ECO pass 1, attempt 1        03:58 - 04:26 451 cells added, 32 resized, 942 nets
+   (5_5_eco_1)                                ripped up; stopped with DRT-1231 on the
+                                              merge register's scan enable, 20 % into
+                                              the router's first round
+   ECO pass 1, attempt 2        04:26 - 05:16 net9890 ripped up as well; 1,521, 171,
+   (5_5_eco_2)                                148 and 0 violations after rounds 0 to 3
+   ECO pass 2                   05:16 - 05:43 150 cells added, 75 resized, 472 nets;
+   (5_7_eco_repair_1)
+                                              738, 110, 106, 0 violations; flow
+                                              figures setup +5.3 ps, hold +8.2 / +4.1
+                                              ps (SS / FF)
+   touch pass 1 (5_9_touch_1)   05:43 - 06:20 2 fab_clk root buffers, log SRAM gate
+                                              ICGx1 -> ICGx4 one tree level up, 16
+                                              buffers resized; 115, 78, 71, 4, 4, 0
+                                              violations
+   touch pass 2, attempt 1      06:21 - 06:45 126 cells added, 10 resized, 268 nets;
+   (5_11_touch_repair_1)                      stopped with DRT-1231 on the scan input
+                                              of u_engine.g_bank[2].u_bank.read_pend[42]
+                                              in the router's third round
+   touch pass 2, attempt 2      06:45 -       both listed nets ripped up
+   (5_11_touch_repair_2)
+   ============================ ============= ===========================================
+
+The first stop of the third start shows that the DRT-1231 of this design
+is the router's and not the ECO's: the same pin lost its access point in
+every ECO route, and in touch pass 2 a register that no pass had touched
+lost it in a repair round, after two rounds had passed. The pins are
+written down by the stage; no cell was moved to avoid them.
+
+The touch-up's new steps ran on the ECO's result for the first time
+(log 5_9_touch_1, predicted on placement estimates):
+
+* fab_clk lag behind the u_ahb_core registers: 38.6 ps at SS and 23.8 ps
+  at FF; the first root buffer (BUFx4_ASAP7_75t_R) gave 30.8 / 22.3 ps and
+  the second -0.4 / 6.2 ps, and both were kept.
+* log SRAM clock pin at 576.7 ps against a window of 519.2 to 558.8 ps at SS
+  (344.5 against 295.9 to 335.6 ps at FF), late: its gate went from
+  ICGx1_ASAP7_75t_L to ICGx4_ASAP7_75t_SL, one tree level up (from
+  clknet_4_11__leaf to clknet_3_5_1 of the core_clk tree), and its tap
+  buffer from BUFx12_ASAP7_75t_SL to BUFx2_ASAP7_75t_SL; predicted cost
+  447.1 -> 5.8.
+
 9 Not yet run
 =============
 

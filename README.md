@@ -28,11 +28,12 @@ release run, run release-7 (runs/2026-12-26_release7.rst), is `make
 signoff` at commit c4ee19b from an empty build folder. Its partition gives
 SIGNOFF PASS, also with the release bars (`signoff run --release`, 28
 checks), at 5.446 mW at the workload (release 1.0: 8.584 mW). The top's
-ECO stage stopped on a router error (DRT-1231) on a net that it had not
-touched. Commit 6ffcb34 routes such a net again and reruns the router in
-the same session, but that rerun routed the top again from its guides and
-left 25 shorts, so the top's ECO stage is not yet closed (record, section
-8). Its sign-off, with the goal of at most 134 mW in
+ECO stage stopped on a router error (DRT-1231, a pin without an access
+point) on a net that it had not touched. Since commit fa302fd such a pass
+runs again in a session of its own with that pin's net ripped up
+(flow/common/drt_retry.sh); in the run's third start the top's ECO stage
+and the touch-up's first pass closed so with no router violation left
+(record, section 8). Its sign-off, with the goal of at most 134 mW in
 signoff/dirchk_top.toml, is not yet done; estimated at its clock tree
 stage, the top draws 97.25 mW (release 1.0: 148.9 mW). The figures below
 are still release 1.0's.
