@@ -22,8 +22,12 @@ run by make (check-outline-port, check-clocks-port, check-scan-shift-port,
 check-hold-share and check-vt-share on the partition alone).
 
 Every result below comes from that clone's build folder. The top's flow
-stopped in its ECO stage (section 8); its part of this record follows once
-it has ended.
+stopped in its ECO stage in the first and second starts (section 8); the
+third start, at commit fa302fd, built it to GDS and ran both levels'
+sign-off runs and the project's checks (sections 8 to 12). The power goal
+is met at the top (98.41 mW against at most 134), but five project checks
+fail on the fab_clk timing that the touch-up set (section 11), so release
+1.1 is not shipped from this run.
 
 2 Stages and verdicts
 =====================
@@ -142,7 +146,7 @@ mW; u_readout's counter-readout synchronizer (0.80 mW) is unchanged.
    level        estimate at 4_cts    sign-off (release-7)  difference
    ============ ==================== ===================== ==============
    dirchk_port  5.397                5.446                 -0.9 %
-   dirchk_top   97.25                not yet run
+   dirchk_top   97.25                98.41                 -1.2 %
    ============ ==================== ===================== ==============
 
 Both estimates are ``make power-estimate-port`` and ``power-estimate-top``
@@ -292,8 +296,11 @@ the first start's figures.
    (5_11_touch_repair_1)                      stopped with DRT-1231 on the scan input
                                               of u_engine.g_bank[2].u_bank.read_pend[42]
                                               in the router's third round
-   touch pass 2, attempt 2      06:45 -       both listed nets ripped up
-   (5_11_touch_repair_2)
+   touch pass 2, attempt 2      06:45 - 07:04 both listed nets ripped up; 317,
+   (5_11_touch_repair_2)                      then 3, 3 and 0 violations
+   top finish and GDS           07:04 - 07:16
+   top sign-off, --record       07:16 - 07:48 SIGNOFF OPEN, 28 passed (section 9)
+   project checks, top hold     07:16 - 07:51 129 CHECK lines, 5 fail (section 11)
    ============================ ============= ===========================================
 
 The first stop of the third start shows that the DRT-1231 of this design
@@ -315,9 +322,165 @@ The touch-up's new steps ran on the ECO's result for the first time
   buffer from BUFx12_ASAP7_75t_SL to BUFx2_ASAP7_75t_SL; predicted cost
   447.1 -> 5.8.
 
-9 Not yet run
-=============
+9 Top Sign-off
+==============
 
-At the time of this part: the end of the top's ECO stage, its touch stage, its
-sign-off run with the power goal, the flat and clock checks across the
-hierarchy, and the hand-off views of release 1.1.
+The third start went on from the touch-up to the finish and GDS (07:04 to
+07:16), then ran the top's sign-off run with --record (07:16 to 07:48,
+beside the project's layout checks) and check-top-hold (to 07:51). Touch
+pass 2's second attempt ended at 07:04 with 317, then 3, 3 and 0 router
+violations (flow figures: setup +5.1 ps, hold +15.8 / +4.5 ps at SS / FF).
+``make signoff`` ended with exit status 1 (section 11).
+
+* ``signoff run signoff/dirchk_top.toml``: SIGNOFF OPEN, 28 passed; the
+  only open item is slack, on the tool row of the link inputs' functional
+  hold (signoff/pending): -190.6 ps at SS, -142.0 ps at TT and -119.3 ps
+  at FF, 2,008 endpoints (release-5: -215.3 / -156.9 / -128.1 ps). The
+  row was tried again with signoff 1.6d in this run and stays open.
+* goals: 3 of 3 passed, among them the goal of at most 134 mW:
+  **power_mw 98.41** (release-5: 148.93 mW, -33.9 %).
+* runs/signoff.csv holds the top's figures of this run (--record).
+* The layout picture of the top (``make top-image`` on touch/6_final.odb,
+  power, signal wires and fill hidden) is runs/images/dirchk_top_release7.png
+  and, at a lower resolution, dirchk_top_release7_small.png; the
+  partition's is runs/images/dirchk_port_release7.png.
+
+10 Top Figures
+==============
+
+Release 1.0 (run release-5) against this run. Sign-off figures come from
+each run's report.json, the rest from ``make checks`` and check-top-hold in
+each run's build folder.
+
+.. table:: Top figures, release-5 and release-7
+
+   ===================================== ======================= =======================
+   figure                                release-5               release-7
+   ===================================== ======================= =======================
+   power at the workload (TT)            148.93 mW               98.41 mW
+   top sign-off                          OPEN, 28 passed (tool   OPEN, 28 passed (tool
+                                         row)                    row)
+   func setup, SS / TT / FF              +6.0 / +214.3 / +323.4  +5.1 / +226.7 / +344.0
+                                         ps                      ps
+   func hold without link inputs,        +25.3 / +14.1 / +7.0    +25.8 / +15.3 / +5.5
+   SS / TT / FF                          ps                      ps
+   link inputs' hold (tool row), SS      -215.3 ps               -190.6 ps
+   shift setup, SS                       +586.7 ps               +517.4 ps
+   shift hold, SS / TT / FF              +24.5 / +14.1 / +7.0    +25.8 / +15.3 / +5.5
+                                         ps                      ps
+   flat func setup, SS / TT / FF         +4.1 / +214.3 / +323.4  **-49.2** / +184.8 /
+                                         ps                      +316.2 ps
+   flat func hold, SS / TT / FF          +21.2 / +13.0 / +2.3    +23.4 / +11.6 / +3.6
+                                         ps                      ps
+   flat shift hold, SS / TT / FF         +7.8 / +5.6 / +4.2 ps   +22.8 / +9.3 / +3.1 ps
+   core_clk skew across the hierarchy,   76.7 / 72.1 / 77.3 ps   79.6 / 72.5 / 72.0 ps
+   SS / TT / FF (bound 100)
+   top core_clk tree, SS                 561.8 ps, 71.7 skew     562.7 ps, 79.6 skew
+   fab_clk against core_clk, SS / TT /   20.1 / 18.9 / 21.9 ps   **48.8** / **37.1** /
+   FF (bound 30)                                                 28.2 ps
+   fab_clk insertion, SS                 542.3 ps                575.0 ps
+   SRAM clock leads, SS                  35.2 to 59.0 ps         42.5 to 57.4 ps
+   SRAM clock leads, FF                  31.0 to 47.2 ps         32.3 to 48.0 ps
+   clock slew, TT (bound 60)             35.4 ps                 43.6 ps
+   hold buffers, top                     5.20 %                  5.93 %
+   SLVT share, top                       11.51 %                 11.63 %
+   cells synthesized, top                24,532                  24,590
+   cell area, top                        4,241.4 um2             4,290.4 um2
+   partition utilization (outline check) 57.97 %                 58.39 %
+   IR drop, VDD / VSS                    0.60 / 0.85 %           0.66 / 0.71 %
+   latency, pin to FIFO write            5                       5
+   latency, merge choice to east pin     6, one value            6, one value
+   sustained verdicts per kcycle         1000                    1000
+   scan chains failing                   0                       0
+   mutants (sign-off, top)               passed                  passed (survivors
+                                                                 listed by the run)
+   ===================================== ======================= =======================
+
+Thin margins of release 1.0, again: the SRAM lead at SS, 59.0 ps
+against 60, is now 57.4 ps; the flat functional hold at FF, +2.3 ps, is
++3.6 ps; the partition's shift hold at FF, +2.8 ps, is +3.6 ps. Spent: the
+flat shift hold at FF fell from +4.2 to +3.1 ps.
+
+11 Misses
+=========
+
+Five of the 129 CHECK lines fail, all on one cause:
+
+* clock_fab_core_crossing_ss_ps 48.8 (bound 30) and the flat check's
+  48.8 at SS and 37.1 at TT;
+* flat_setup_wns_func_ss_ps -49.2 and flat_setup_tns_func_ss_ps -766.0,
+  on u_ahb.cnt_sel[1] to u_port7/u_readout.block_suffix_q[0] and the like:
+  the counter-select paths from the AHB slave's fab_clk registers into the
+  partitions' core_clk registers, timed in one core cycle.
+
+Cause. The ECO stage's balance left the fab_clk registers at 495.5 to
+503.9 ps at SS, some 35 ps before the balanced core_clk registers (section
+7). The touch-up's new fab_clk step (commit 19483bc) judged the lag against
+the u_ahb_core registers alone (38.6 ps at SS), added two BUFx4 root
+buffers and predicted a lag of -0.4 ps, on placement estimates for the nets
+that the buffers split. The second buffer then drove the long net to the
+fab_clk root buffer, the repair pass put two wire buffers on it
+(wire10222 and wire10221, BUFx12f, 62.7 ps together at SS), and fab_clk
+reached its registers at 575.0 ps at SS: the sign-off run's mean arrivals
+are 571.0 ps for fab_clk against 538.6 ps for core_clk (release-5: 538.5
+against 545.6). The partitions' core_clk registers, which capture the
+counter selects in one cycle, are clocked near 496 ps, so those paths lost
+the 70 ps by which fab_clk moved, and the crossing check, which pairs every
+fab_clk register with the core_clk registers it exchanges data with, sees
+48.8 ps.
+
+What the step lacks: a target drawn from all the crossing pairs (the
+partitions' core_clk registers as well as u_ahb_core), with the flat setup
+of the counter selects as a limit, and a prediction that includes the
+repair pass's wire buffers, or buffers placed beside the fab_clk root
+buffer so that no long net is split. That fix and a new touch stage,
+final, sign-off and checks (about two hours at 8 threads) are the next
+step; they were not started in this session, so release 1.1 is not
+shipped.
+
+12 Power
+========
+
+The top's power table (scripts/power_table.py on this run's
+power/instances.tsv and layout/final.v, each partition at its own run's
+5.446 mW, clocks core_clk, fab_clk and lnk_clk0 to lnk_clk7) against
+release-5's (runs/2026-12-25_power.rst, section 1):
+
+.. table:: Top power by kind (mW, sign-off command, TT, workload)
+
+   ================================================ ========= =========
+   kind                                             release-5 release-7
+   ================================================ ========= =========
+   partitions, 8 at their own run's power           68.67     43.57
+   SRAM power assumed by the limits file            31.50     31.50
+   SRAM clock pins and leakage (Liberty)            36.71     11.67
+   clock tree core_clk                              5.19      4.64
+   registers core_clk, free-running clock           3.67      3.67
+   repair buffers                                   0.94      1.01
+   combinational logic                              0.88      0.93
+   other standard cells                             1.37      1.42
+   total                                            148.93    98.41
+   ================================================ ========= =========
+
+* SRAMs (Liberty) -25.04 mW. Cause: every SRAM's clock pin toggled in every
+  cycle, while the workload enables the directory SRAMs in 29.7 % of the
+  cycles, the pending-E SRAMs in 32.8 % and the log SRAM in none. Fix:
+  each SRAM wrapper clocks its macro through a clock gate enabled by the
+  chip enable (runs/2026-12-25_power.rst, section 3).
+* Partitions -25.10 mW (8 x 3.138): the record register gates of the
+  partition (section 4).
+* core_clk tree -0.55 mW: the 13 SRAM clock pins now hang on gates, and the
+  tree has 616 cells (657 in release-5).
+* Registers, repair buffers and logic of the top are unchanged within
+  0.1 mW; the 322 dummy loads of release-5 are 314 (299 core_clk, 15
+  fab_clk), 0.16 mW.
+
+The estimate before routing, 97.25 mW at 4_cts, lies 1.2 % under the
+sign-off figure (section 5); release-5's 4_cts estimate lay 0.7 % under.
+
+13 Not yet run
+==============
+
+The touch-up's fab_clk step as section 11 says, the stages after it, the
+top's sign-off and checks on that result, the release bars of the top, and
+the hand-off views of release 1.1.

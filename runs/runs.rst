@@ -53,6 +53,7 @@ before global routing.
    release-7 (top, first) c4ee19b    top       ECO stopped   +5.1    \-      +9.3 (flow) 0          \-        \-
    rt-3                   6ffcb34    partition route repair  \-      \-      \-          \-         3,093     \-
    release-7 (top, 2nd)   6ffcb34    top       ECO pass 2    +5.0    \-      +8.0 (flow) 0          25 shorts \-
+   release-7 (top, 3rd)   fa302fd    top       sign-off      +5.1    0       -190.6      0          0         4,290 (cells)
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
@@ -92,7 +93,15 @@ clone and build folder at commit 6ffcb34. There the router's rerun in the
 same session (rows release-7 (top, 2nd) and rt-3, whose DRC column is the
 markers after the pass's own route) routed the block again from its
 guides and left 25 shorts after 64 rounds, and the second pass was stopped
-in its route so that the session could land. Trial rt-2 ran the route repair of commit 48290ef on
+in its route so that the session could land. In the third start, at commit fa302fd, a pass that stops with DRT-1231 runs
+again in a session of its own with that pin's net ripped up: the top's ECO
+and touch stages needed one such rerun each, and the top went on to GDS
+and its sign-off run (row release-7 (top, 3rd)): SIGNOFF OPEN with 28
+passed, only the tool row open, and 98.41 mW against the goal of at most
+134 mW; but five project checks fail on fab_clk, which the touch-up's new
+fab_clk step made 70 ps later (fab_clk against core_clk 48.8 ps at SS,
+flat functional setup -49.2 ps at SS), so release 1.1 is not shipped from
+it. Trial rt-2 ran the route repair of commit 48290ef on
 release-6's partition: its second attempt got past DRT-1231 but kept two
 markers after six router rounds. Both are recorded in
 runs/2026-12-26_release7.rst. Run release-2 was the release
@@ -138,4 +147,5 @@ f61e1fb did so. Later dry runs find it installed.
    7431540    14.2 min        11 passed, 0 failed (system PATH only; beside a route repair trial)
    6f0d7eb    11.9 min        12 passed, 0 failed (system PATH only, at nice 19)
    cb0c056    13.6 min        12 passed, 0 failed (system PATH only, at nice 19 beside the top's ECO stage)
+   fa302fd    14.0 min        12 passed, 0 failed (system PATH only, at nice 19 beside the top's touch stage)
    ========== =============== ==========================================

@@ -14,17 +14,17 @@ dirchk_port,synth_cells,24866
 dirchk_port,timed_endpoints,41223
 dirchk_port,wire_length_um,184169
 dirchk_top,bench_verdicts_per_kcycle,1000
-dirchk_top,cell_area_um2,4241.37
+dirchk_top,cell_area_um2,4290.38
 dirchk_top,core_area_um2,114218
 dirchk_top,die_area_um2,114732
 dirchk_top,excepted_endpoints,136
 dirchk_top,exceptions,12
-dirchk_top,hold_slack_ns,-0.215349
+dirchk_top,hold_slack_ns,-0.190579
 dirchk_top,max_delays_ns,1
 dirchk_top,multicycles,5
 dirchk_top,period_ns,1
-dirchk_top,power_mw,148.929
-dirchk_top,setup_slack_ns,0.006023
-dirchk_top,synth_cells,24532
-dirchk_top,timed_endpoints,25410
-dirchk_top,wire_length_um,395329
+dirchk_top,power_mw,98.4105
+dirchk_top,setup_slack_ns,0.005125
+dirchk_top,synth_cells,24590
+dirchk_top,timed_endpoints,25436
+dirchk_top,wire_length_um,395978

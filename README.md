@@ -20,23 +20,36 @@ and the clock nets.
 
 ## Status
 
-**Release 1.1** (power) is in progress on main. Its changes are clock gates
-on the 13 SRAMs, enabled by each macro's chip enable, and on the
-partition's record registers, which now load only when their record is used
-(commits 19dae9f and after, reasons in runs/2026-12-25_power.rst). Its
-release run, run release-7 (runs/2026-12-26_release7.rst), is `make
-signoff` at commit c4ee19b from an empty build folder. Its partition gives
-SIGNOFF PASS, also with the release bars (`signoff run --release`, 28
-checks), at 5.446 mW at the workload (release 1.0: 8.584 mW). The top's
-ECO stage stopped on a router error (DRT-1231, a pin without an access
-point) on a net that it had not touched. Since commit fa302fd such a pass
-runs again in a session of its own with that pin's net ripped up
-(flow/common/drt_retry.sh); in the run's third start the top's ECO stage
-and the touch-up's first pass closed so with no router violation left
-(record, section 8). Its sign-off, with the goal of at most 134 mW in
-signoff/dirchk_top.toml, is not yet done; estimated at its clock tree
-stage, the top draws 97.25 mW (release 1.0: 148.9 mW). The figures below
-are still release 1.0's.
+**Release 1.1** (power) is in progress on main and is **not shipped**. Its
+changes are clock gates on the 13 SRAMs, enabled by each macro's chip
+enable, and on the partition's record registers, which now load only when
+their record is used (commits 19dae9f and after, reasons in
+runs/2026-12-25_power.rst). Its release run, run release-7
+(runs/2026-12-26_release7.rst), is `make signoff` from an empty build
+folder, in three starts in one clone and build folder (commits c4ee19b,
+6ffcb34 and fa302fd):
+
+| figure | release 1.0 (run release-5) | run release-7 |
+|---|---|---|
+| top power at the workload (power_mw, goal at most 134) | 148.9 mW | **98.41 mW** (goal passed) |
+| partition power | 8.584 mW | 5.446 mW |
+| partition sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars (28) |
+| top sign-off | SIGNOFF OPEN, tool row only | SIGNOFF OPEN, tool row only (28 passed) |
+| fab_clk against core_clk, SS (bound 30) | 20.1 ps | **48.8 ps, fails** |
+| flat functional setup, SS | +4.1 ps | **-49.2 ps, fails** |
+
+Every other figure of release 1.0's table holds (record, section 10), but
+five CHECK lines of the project's checks fail on one cause: the touch-up's
+new fab_clk step (commit 19483bc) aimed fab_clk at the AHB core registers
+alone, and its second root buffer then drove a long net on which the repair
+pass put two wire buffers, so fab_clk came 70 ps later than before the
+step and the counter-select paths into the partitions miss setup (record,
+section 11). A DRT-1231 stop of the detailed router in an ECO route now
+runs that pass again in a session of its own with the pin's net ripped up
+(commit fa302fd, flow/common/drt_retry.sh); that is how the top's ECO and
+touch stages closed in the third start. The layout picture of this run is
+runs/images/dirchk_top_release7.png. Until the fab_clk step is mended and
+the top signed off again, release 1.0 below is the release.
 
 **Release 1.0** is commit de067ec, by run release-5 (record
 runs/2026-12-25_release5.rst): `make signoff PORT_SIGNOFF_ARGS=--release`
