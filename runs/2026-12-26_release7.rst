@@ -417,26 +417,39 @@ Cause. The ECO stage's balance left the fab_clk registers at 495.5 to
 503.9 ps at SS, some 35 ps before the balanced core_clk registers (section
 7). The touch-up's new fab_clk step (commit 19483bc) judged the lag against
 the u_ahb_core registers alone (38.6 ps at SS), added two BUFx4 root
-buffers and predicted a lag of -0.4 ps, on placement estimates for the nets
-that the buffers split. The second buffer then drove the long net to the
-fab_clk root buffer, the repair pass put two wire buffers on it
-(wire10222 and wire10221, BUFx12f, 62.7 ps together at SS), and fab_clk
-reached its registers at 575.0 ps at SS: the sign-off run's mean arrivals
-are 571.0 ps for fab_clk against 538.6 ps for core_clk (release-5: 538.5
-against 545.6). The partitions' core_clk registers, which capture the
-counter selects in one cycle, are clocked near 496 ps, so those paths lost
-the 70 ps by which fab_clk moved, and the crossing check, which pairs every
-fab_clk register with the core_clk registers it exchanges data with, sees
-48.8 ps.
+buffers and predicted a lag of -0.4 ps. insert_buffer put both beside the
+end of the tree stage's delay chain, at the fab_clk port on the east edge
+(237.2 to 237.4, 221.4 to 221.9 um in touch/6_final.odb), so the second
+one now drives the 70 um net to the first of the two wire buffers that
+the route stage had already put on the way to the fab_clk root buffer
+(wire10222 at 218.1, 291.3 um, then wire10221 and clkbuf_0_fab_clk_root at
+191.5, 430.7 um); that net, which the step judged on placement estimates,
+carries 11.7 fF with a 56.7 ps slew on the extracted result. fab_clk then
+reached its registers some 70 ps later than before the step, about 30 ps
+more than predicted: the sign-off run's mean arrivals are 571.0 ps for
+fab_clk against 538.6 ps for core_clk at SS (release-5: 538.5 against
+545.6), and the project's clock check gives a fab_clk insertion of 575.0
+ps. The crossing check pairs each fab_clk register with the core_clk
+registers and SRAM pins that it exchanges data with, and sees 48.8 ps.
 
-What the step lacks: a target drawn from all the crossing pairs (the
-partitions' core_clk registers as well as u_ahb_core), with the flat setup
-of the counter selects as a limit, and a prediction that includes the
-repair pass's wire buffers, or buffers placed beside the fab_clk root
-buffer so that no long net is split. That fix and a new touch stage,
-final, sign-off and checks (about two hours at 8 threads) are the next
-step; they were not started in this session, so release 1.1 is not
-shipped.
+The flat setup miss has the same cause but would remain with a correct
+prediction. The counter selects (u_ahb.cnt_sel[1] at 602.4 ps at SS) are
+captured in one core cycle by the partitions' u_readout registers, which
+core_clk reaches at about 496 ps; the data path takes 822 ps, so the path
+needs cnt_sel's clock no later than about 553 ps, that is the fab_clk
+registers at a mean of about 520 ps. The top's own timing, with the
+partitions as views, gives this path no miss (the top's setup at SS is
++5.1 ps), so only the flat check sees it, and the touch-up, which reads
+the views, cannot.
+
+What the step lacks: its buffers placed beside the load of the net they
+split, so that the long net keeps its routed driver and extracted
+parasitics and the new nets are short; and a target between the crossing
+pairs' window and the flat setup of the counter selects (fab_clk's mean
+about 505 to 520 ps at SS on this run), not the u_ahb_core registers'
+mean alone. That change, a new touch stage, finish, sign-off and checks
+(about two hours at 8 threads) are the next step; they were not started in
+this session, so release 1.1 is not shipped.
 
 12 Power
 ========
