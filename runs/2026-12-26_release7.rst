@@ -404,7 +404,7 @@ flat shift hold at FF fell from +4.2 to +3.1 ps.
 11 Misses
 =========
 
-Five of the 129 CHECK lines fail, all on one cause:
+Five of the 129 CHECK lines fail, all on fab_clk's timing against core_clk:
 
 * clock_fab_core_crossing_ss_ps 48.8 (bound 30) and the flat check's
   48.8 at SS and 37.1 at TT;
@@ -432,24 +432,59 @@ fab_clk against 538.6 ps for core_clk at SS (release-5: 538.5 against
 ps. The crossing check pairs each fab_clk register with the core_clk
 registers and SRAM pins that it exchanges data with, and sees 48.8 ps.
 
-The flat setup miss has the same cause but would remain with a correct
-prediction. The counter selects (u_ahb.cnt_sel[1] at 602.4 ps at SS) are
-captured in one core cycle by the partitions' u_readout registers, which
-core_clk reaches at about 496 ps; the data path takes 822 ps, so the path
-needs cnt_sel's clock no later than about 553 ps, that is the fab_clk
-registers at a mean of about 520 ps. The top's own timing, with the
-partitions as views, gives this path no miss (the top's setup at SS is
-+5.1 ps), so only the flat check sees it, and the touch-up, which reads
-the views, cannot.
+Measured after the run (an STA session a corner on the extracted
+databases with the project's clock-sink procedures, scripts/clock_sinks.tcl;
+not committed): the register and SRAM pairs that the crossing check judges,
+at SS.
 
-What the step lacks: its buffers placed beside the load of the net they
-split, so that the long net keeps its routed driver and extracted
-parasitics and the new nets are short; and a target between the crossing
-pairs' window and the flat setup of the counter selects (fab_clk's mean
-about 505 to 520 ps at SS on this run), not the u_ahb_core registers'
-mean alone. That change, a new touch stage, finish, sign-off and checks
-(about two hours at 8 threads) are the next step; they were not started in
-this session, so release 1.1 is not shipped.
+.. table:: fab_clk against core_clk pairs, SS (ps)
+
+   ================================ =================== ===================
+   sinks                            ECO result          touch result
+                                    (before the touch)  (touch/6_final)
+   ================================ =================== ===================
+   fab_clk registers (120)          496.1 to 504.6      566.5 to 575.0
+   u_ahb_core registers (44)        525.2 to 551.0      525.0 to 559.4
+   u_log_control registers (137)    531.0 to 551.0      531.0 to 550.9
+   u_engine registers (34)          531.4 to 548.3      531.3 to 548.3
+   log SRAM clock pin               576.9               551.0
+   worst pair                       80.7 (address[4]    48.8 (u_ahb_core
+                                    to the log SRAM)    to u_ahb.hrdata)
+   ================================ =================== ===================
+
+Run on the ECO stage's result with its extraction, the project's clock
+check gives 80.7 ps for the crossing, 102.7 ps for the top's own core_clk
+skew and 62.1 ps for the largest SRAM lead at SS, so the touch-up is needed:
+it mended the log SRAM (576.9 to 551.0 ps) and the leads, but overshot
+fab_clk. With the core_clk sinks as they are, every pair is within 30 ps
+only if the earliest fab_clk register comes at 529.4 ps or later (559.4
+minus 30) and the latest at 555.0 or earlier.
+
+The flat setup miss sets the other side. The top's own timing, with the
+partitions as views, times the same path with +7.1 ps (u_ahb.cnt_sel[1]
+to u_port7/cnt_sel[1], setup 204.9 ps at the view's pin), while the flat
+check's path through the partition's input buffer (input11, 149.5 ps into
+a fanout of 8) to block_suffix_q[0] gives -49.2 ps: the view counts 56.4
+ps less inside the partition than the flat netlist does. The views are
+written without the input's driving cell (so that a clock port's driving
+cell does not enter every arc), and this input's slew from the top's long
+route is not what they were characterized with; that is a reading of the
+two reports, not traced further. So the top's ECO and touch stages, which
+read the views, cannot see this path, and fab_clk may come no later than
+about 47 ps earlier than now (the miss over the 5 % late derate), a mean of
+about 524 ps, against the 529.4 ps that the crossing wants for its earliest
+register. On this run no fab_clk delay satisfies both.
+
+The next step therefore has three parts: the touch-up's fab_clk buffers
+placed beside the load of the net they split, so that the long net keeps
+its routed driver and its extracted delay and the prediction holds; a
+fab_clk target inside the crossing window rather than the u_ahb_core mean
+alone; and the counter-select paths into the partitions given margin at
+the top, either by a budget in the top's flow constraints that stands for
+the 56 ps that the views leave out or by views characterized with the
+top's input slews. Then a new touch stage (or more), finish, sign-off and
+checks, about two hours at 8 threads. None of this was started in this
+session, so release 1.1 is not shipped.
 
 12 Power
 ========

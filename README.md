@@ -44,8 +44,9 @@ new fab_clk step (commit 19483bc) aimed fab_clk at the AHB core registers
 alone, and its second root buffer, placed at the fab_clk port, then drove
 the 70 um net to the root's wire buffers, whose delay the step had judged
 on placement estimates, so fab_clk came 70 ps later than before the step;
-the counter-select paths into the partitions, which only the flat check
-times, then miss setup (record, section 11). A DRT-1231 stop of the detailed router in an ECO route now
+the counter-select paths into the partitions then miss setup in the flat
+check, whose partition netlist counts 56 ps more on them than the
+partition's timing view that the top's stages read (record, section 11). A DRT-1231 stop of the detailed router in an ECO route now
 runs that pass again in a session of its own with the pin's net ripped up
 (commit fa302fd, flow/common/drt_retry.sh); that is how the top's ECO and
 touch stages closed in the third start. The layout picture of this run is
