@@ -466,10 +466,13 @@ to u_port7/cnt_sel[1], setup 204.9 ps at the view's pin), while the flat
 check's path through the partition's input buffer (input11, 149.5 ps into
 a fanout of 8) to block_suffix_q[0] gives -49.2 ps: the view counts 56.4
 ps less inside the partition than the flat netlist does. The views are
-written without the input's driving cell (so that a clock port's driving
-cell does not enter every arc), and this input's slew from the top's long
-route is not what they were characterized with; that is a reading of the
-two reports, not traced further. So the top's ECO and touch stages, which
+written without the inputs' driving cells (so that a clock port's driving
+cell does not enter every arc), and their setup arcs are scalars (the slow
+view's cnt_sel[1] to core_clk: 198.4 ps rise, 204.9 ps fall, with no input
+slew index), so the slow slew that the top's long route brings to the pin
+(the flat path's input buffer takes 149.5 ps) never reaches the top's
+timing. The link between the two was read from the reports and the view,
+and not traced further. So the top's ECO and touch stages, which
 read the views, cannot see this path, and fab_clk may come no later than
 about 47 ps earlier than now (the miss over the 5 % late derate), a mean of
 about 524 ps, against the 529.4 ps that the crossing wants for its earliest
