@@ -478,6 +478,15 @@ about 47 ps earlier than now (the miss over the 5 % late derate), a mean of
 about 524 ps, against the 529.4 ps that the crossing wants for its earliest
 register. On this run no fab_clk delay satisfies both.
 
+The partition's own budget says the same: its constraints give cnt_sel an
+input delay of 500 ps after the mean core_clk arrival at its registers
+(partition functional constraints, counter interface), that is about
+996 ps from the fab_clk edge at u_port7, whose registers core_clk reaches
+near 496 ps; the top delivers cnt_sel[1] there at 1,084.6 ps (fab_clk at
+the register 602.4 ps, clock to output 67.2 ps, then 415 ps of buffers and
+wire across the die). Before the touch-up, with fab_clk some 70 ps
+earlier, the top met that budget.
+
 The next step therefore has three parts: the touch-up's fab_clk buffers
 placed beside the load of the net they split, so that the long net keeps
 its routed driver and its extracted delay and the prediction holds; a
