@@ -484,8 +484,10 @@ input delay of 500 ps after the mean core_clk arrival at its registers
 996 ps from the fab_clk edge at u_port7, whose registers core_clk reaches
 near 496 ps; the top delivers cnt_sel[1] there at 1,084.6 ps (fab_clk at
 the register 602.4 ps, clock to output 67.2 ps, then 415 ps of buffers and
-wire across the die). Before the touch-up, with fab_clk some 70 ps
-earlier, the top met that budget.
+wire across the die). With fab_clk some 70 ps earlier, as before the
+touch-up, it would arrive near 1,015 ps, still about 19 ps over, which
+release-5's margin (flat setup +4.1 ps) and the partition's own
+(+5.2 ps at SS on this path) do not cover either.
 
 The next step therefore has three parts: the touch-up's fab_clk buffers
 placed beside the load of the net they split, so that the long net keeps
