@@ -484,10 +484,11 @@ input delay of 500 ps after the mean core_clk arrival at its registers
 996 ps from the fab_clk edge at u_port7, whose registers core_clk reaches
 near 496 ps; the top delivers cnt_sel[1] there at 1,084.6 ps (fab_clk at
 the register 602.4 ps, clock to output 67.2 ps, then 415 ps of buffers and
-wire across the die). With fab_clk some 70 ps earlier, as before the
-touch-up, it would arrive near 1,015 ps, still about 19 ps over, which
-release-5's margin (flat setup +4.1 ps) and the partition's own
-(+5.2 ps at SS on this path) do not cover either.
+wire across the die). Run on the ECO stage's result, before the
+touch-up, the flat check's worst functional setup at SS is -16.6 ps, on
+the reset synchronizer's output into u_port3/u_read.rptr_gray[4] (a path
+that the touch-up's repair pass then closed), and not on a counter
+select: the touch-up's fab_clk step is what put those at -49.2 ps.
 
 The next step therefore has three parts: the touch-up's fab_clk buffers
 placed beside the load of the net they split, so that the long net keeps
