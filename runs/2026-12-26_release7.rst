@@ -486,9 +486,9 @@ near 496 ps; the top delivers cnt_sel[1] there at 1,084.6 ps (fab_clk at
 the register 602.4 ps, clock to output 67.2 ps, then 415 ps of buffers and
 wire across the die). Run on the ECO stage's result, before the
 touch-up, the flat check's worst functional setup at SS is -16.6 ps, on
-the reset synchronizer's output into u_port3/u_read.rptr_gray[4] (a path
-that the touch-up's repair pass then closed), and not on a counter
-select: the touch-up's fab_clk step is what put those at -49.2 ps.
+the reset synchronizer's output into u_port3/u_read.rptr_gray[4] (after
+the touch-up no longer the worst path; its slack there was not read), and
+not on a counter select: the touch-up's fab_clk step is what put those at -49.2 ps.
 
 The next step therefore has three parts: the touch-up's fab_clk buffers
 placed beside the load of the net they split, so that the long net keeps
