@@ -490,6 +490,16 @@ the reset synchronizer's output into u_port3/u_read.rptr_gray[4] (after
 the touch-up no longer the worst path; its slack there was not read), and
 not on a counter select: the touch-up's fab_clk step is what put those at -49.2 ps.
 
+A trial session on touch/6_final with its extraction (not part of the
+flow; 60 ps more setup uncertainty from fab_clk to core_clk standing for
+what the views leave out) lists the counter-select inputs that would then
+miss at SS: u_port7/cnt_sel[1] -52.9 ps, u_port6/cnt_sel[1] -33.0 ps and
+u_port7/cnt_sel[0] -10.0 ps, the rest passing (u_port6/cnt_sel[0] +9.3,
+u_port5/cnt_sel[1] +19.4 ps). Its sizing repair then stopped with signal
+11 in the global router's callback (the ECO stage starts the router's
+incremental mode first for this reason), so what sizing can win there was
+not measured.
+
 The next step therefore has three parts: the touch-up's fab_clk buffers
 placed beside the load of the net they split, so that the long net keeps
 its routed driver and its extracted delay and the prediction holds; a
