@@ -148,4 +148,5 @@ f61e1fb did so. Later dry runs find it installed.
    6f0d7eb    11.9 min        12 passed, 0 failed (system PATH only, at nice 19)
    cb0c056    13.6 min        12 passed, 0 failed (system PATH only, at nice 19 beside the top's ECO stage)
    fa302fd    14.0 min        12 passed, 0 failed (system PATH only, at nice 19 beside the top's touch stage)
+   8c06547    12.5 min        12 passed, 0 failed (system PATH only, at nice 19)
    ========== =============== ==========================================
