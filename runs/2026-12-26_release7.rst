@@ -505,9 +505,12 @@ placed beside the load of the net they split, so that the long net keeps
 its routed driver and its extracted delay and the prediction holds; a
 fab_clk target inside the crossing window rather than the u_ahb_core mean
 alone; and the counter-select paths into the partitions given margin at
-the top, either by a budget in the top's flow constraints that stands for
-the 56 ps that the views leave out or by views characterized with the
-top's input slews. Then a new touch stage (or more), finish, sign-off and
+the top, either by the partition's input budget for cnt_sel (500 ps after its
+registers' mean core_clk arrival) as a path delay constraint in the top's
+flow constraints, by a margin there that stands for the 56 ps that the
+views leave out, or by views characterized with the top's input slews
+(the partition's constraints drive every input with a BUFx2 at zero input
+transition, which is not the slew that the top's route brings either). Then a new touch stage (or more), finish, sign-off and
 checks, about two hours at 8 threads. None of this was started in this
 session, so release 1.1 is not shipped.
 
