@@ -136,7 +136,8 @@ A record is 128 bits. The fields are given below.
    ========== ========= ======================================================
 
 The opcodes that the partition decodes are listed below. Every other opcode
-makes no event.
+makes no event. A record with an undecoded opcode makes no event and changes
+no table or counter.
 
 .. table:: Decoded opcodes
 
@@ -168,7 +169,7 @@ Each record makes at most one event. The mapping is given below.
    0     REQ_E        M2S Req with snoop SnpInv
    1     GRANT_S      S2M NDR Cmp-S whose Tag hits the request tracker; line from the tracker
    2     GRANT_E      S2M NDR Cmp-E whose Tag hits the request tracker; line from the tracker
-   3     BISNP        S2M BISnp, any opcode; line from the record
+   3     BISNP        S2M BISnp with a decoded opcode; line from the record
    4     BIRSP_I      M2S BIRspI or BIRspIBlk whose BITag hits the BI table; line from the table
    5     BIRSP_S      M2S BIRspS, BIRspSBlk, BIRspE or BIRspEBlk whose BITag hits the BI table
    6     EVICT        M2S RwD MemWr or MemWrPtl with metafield Meta0-State and metavalue
@@ -177,7 +178,8 @@ Each record makes at most one event. The mapping is given below.
    ===== ============ ======================================================================
 
 BIRspE is taken as BIRSP_S because the directory keeps no separate E state
-for a host that answered a snoop.
+for a host that answered a snoop. MemClnEvct makes EVICT whatever its snoop
+type, and with SnpData or SnpInv it also allocates a tracker entry.
 
 4.3 Tables of the partition
 ---------------------------
@@ -208,7 +210,11 @@ listed below.
 A BISnp that finds the BI table full still makes its BISNP event, since its
 line is in the record. Where an allocation and a match of the same Tag (or
 BITag) arrive in the same cycle, on the two streams, the match finds the entry
-that is being allocated and frees it at once.
+that is being allocated and frees it at once. This holds also when the
+request replaces a held entry: the match takes the new line, frees the entry,
+and the reuse is counted. A request (a BISnp) that finds the tracker (the BI
+table) full is counted as untracked (BI full) even when a completion (a BIRsp)
+frees another entry in the same cycle.
 
 4.4 Event data at the partition boundary
 ----------------------------------------
@@ -243,6 +249,8 @@ The violation classes are given below.
                       than h; vrd_other is that host
    ===== ============ ==================================================================
 
+vrd_other is 0 when vrd_class is 0.
+
 The flags are given below. More than one can be set.
 
 .. table:: Verdict flags
@@ -252,8 +260,8 @@ The flags are given below. More than one can be set.
    ===== ============ ==================================================================
    0     OUTSIDE      the line is outside the window
    1     LATE         the event is older than the newest timestamp released so far
-   2     COMPETING    REQ_E from h while another host's exclusive request is pending
-   3     UNSOLICITED  GRANT_E to h while h has no pending exclusive request
+   2     COMPETING    REQ_E from h while the line's pending-E slot holds another host
+   3     UNSOLICITED  GRANT_E to h while the line's pending-E slot does not hold h
    4     NOT_SHARER   BISNP to h while h is not a sharer
    5     NO_SNOOP     BIRSP_I or BIRSP_S from h while h has no BISnp pending
    ===== ============ ==================================================================
@@ -276,9 +284,11 @@ counted, in the counter of its slot.
 The merge releases an event (ts, i) of link i only when every other live link
 j has shown a timestamp t_j with (ts, i) ordered before (t_j, j), where pairs
 are ordered by timestamp and then by link number. Equal timestamps therefore
-go to the lower link. A link is absent while lnk_live is low or when it has
-delivered nothing for 256 core cycles, and it rejoins with its next event or
-marker.
+go to the lower link. A link is absent while lnk_live is low or when its
+partition has presented no event or marker (evt_valid low) for 256
+consecutive core cycles, and it rejoins with its next event or marker. Both
+record valids may be low in any cycle, for example when the front end has
+stopped.
 
 7 Register Map
 ==============
@@ -310,7 +320,9 @@ listed below.
    ============= ============== ====== ========== =============================================
 
 A write to WINDOW_LO or WINDOW_HI starts a sweep, even with the value that
-the register already holds. CONTROL reads as zero, and bits [31:1] of
+the register already holds. STATUS bit 0 reads 1 in every read whose address
+phase begins at or after the fab_clk edge that completes a write of WINDOW_LO
+or WINDOW_HI, until the sweep ends. CONTROL reads as zero, and bits [31:1] of
 WINDOW_HI read as zero and are ignored on write. HTRANS BUSY is taken as IDLE,
 and HBURST, HPROT and HMASTLOCK are ignored. A log entry is {zero[2:0],
 other[2:0], class[1:0], host[2:0], index[12:0], ts[39:0]}. An entry i at or
@@ -319,7 +331,9 @@ with HREADYOUT low, while the violation queue uses the log SRAM.
 
 An access to LOG_COUNT, STATUS or a log entry while the core domain is in
 reset, and an access to a link's counters while lnk_live of that link is low
-at any fab_clk edge of the transfer, gets an ERROR response.
+at any fab_clk edge of the transfer, gets an ERROR response. lnk_live falls
+before a counter cleared by the link reset can reach cnt_data, so a counter
+read that ends with OKAY returns the count from before the reset.
 
 The wait states of each register, in fab_clk cycles with HREADYOUT low, are
 given below. A summed counter register takes two more than a single counter,
@@ -337,6 +351,10 @@ because the second counter is registered before the 32-bit add.
    DROPPED, ORDER                       4
    LOG_LO, LOG_HI                       2 with the violation queue idle, at most 130
    ==================================== ===================================================
+
+An ERROR response takes its two cycles after the register's wait states. A
+wrong size, an unmapped address or a write to a read-only register gets it
+with no wait state before it.
 
 A violation that arrives in the same core_clk cycle as a log clear becomes the
 first entry of the new log. The violation queue has priority for the log SRAM
@@ -363,17 +381,23 @@ below.
    core_rst_n     clears the merge, the banks, the verdict path, the log count and the
                   read end of all eight FIFOs, and the write ends through each partition's
                   handshake; a sweep runs when it ends
-   fab_rst_n      returns the registers to their reset values, which starts a sweep
+   fab_rst_n      returns the registers to their reset values. The zero window takes
+                  effect, and its sweep starts, when the fab reset ends. Until then the
+                  core keeps the old window and goes on checking.
    ============== ===========================================================================
 
 Records that arrive while a link's FIFO write end is in reset are tracked but
-their entries are discarded without being counted.
+their entries are discarded without being counted. The write end leaves reset
+before lnk_live rises, so every record taken at the pins after lnk_live rises
+reaches the FIFO.
 
 A reset ends at the second rising edge of its own clock after its pin rises,
 when the synchronizer releases the logic. A port takes its first transfer in
 the cycle that follows. An AHB transfer that starts in the two fab_clk cycles
 before the fab reset ends is held with HREADYOUT low until it ends, and is
-then completed.
+then completed. HREADYOUT can stay low until the fourth rising edge of
+fab_clk after fab_rst_n falls, from power-up or from a transfer in progress,
+and is high from then until the reset ends.
 
 A reset must stay asserted for at least the length given below, which covers
 the two-flop synchronizers and the FIFO handshake between lnk_clk and core_clk
@@ -394,4 +418,7 @@ from any start state. A shorter pulse leaves the result undefined.
 
 After a link reset ends, lnk_live rises within 17 ns, and after a core reset
 within 13 ns. After a core reset or a window write the merge holds until the
-banks have drained and the 256-cycle sweep has ended (STATUS bit 0 low).
+banks have drained and the 256-cycle sweep has ended (STATUS bit 0 low). The
+root chooses no event from the second core_clk edge after the fab_clk edge
+that completes a window write until the sweep ends. Events that it chose in
+earlier cycles are checked against the old window.

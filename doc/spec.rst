@@ -56,7 +56,7 @@ cut to meet the plan.
 
 The parameter that moves the partition's size most is TRACKER_ENTRIES, the
 number of request-tracker entries per link. The planned value is 24, and any
-value from 16 to 32 is accepted. It is set in the package dirchk_pkg (24 at
+value from 16 to 32 is accepted. It is set in the package dirchk_pkg (32 at
 present) and is fixed after the first synthesis at the value whose partition
 cell count comes nearest 24,000. Every partition uses that value, and no
 instance overrides it. A request that finds the tracker full is counted as
@@ -377,11 +377,13 @@ holds and the banks drain (B0 to B3 and the write buffers empty). The forwards
 are then invalidated, and a 256-cycle sweep writes zero into every directory
 word and every pending-E word, with the SRAM ports to itself. The 128
 pending-E words are cleared in the first 128 cycles. The root releases events
-again when the sweep ends, and STATUS bit 0 shows the sweep running. The drain
+again when the sweep ends, and STATUS bit 0 shows the sweep running. The root
+chooses no event from the second core_clk edge after the fab_clk edge that
+completes a window write until the sweep ends. The drain
 takes a few cycles, so the root holds for about 260 core cycles. A window
 write during a sweep starts it again from the drain.
 
-Events chosen before the root holds are checked against the old window.
+Events that it chose in earlier cycles are checked against the old window.
 Events that arrive during the sweep wait in the partition FIFOs, and an entry
 that finds its FIFO full is dropped and counted.
 
@@ -574,16 +576,15 @@ the north and south edges.
    partition  south  scan_clk, test_mode, scan_en, scan_in,         21     158       7.5         M5
                      scan_out
    top        west   8 x 260 link pins                              2,080  500       0.24        M4
-   top        east   vrd_valid and vrd_* fields                     71     500       7.0         M4
-   top        north  core_clk, core_rst_n, fab_clk, fab_rst_n,      118    250       2.1         M5
-                     ahb_*
+   top        east   core_clk, fab_clk, vrd_valid and vrd_* fields  73     500       6.8         M4
+   top        north  core_rst_n, fab_rst_n, ahb_*                   116    250       2.2         M5
    top        south  scan_clk, test_mode, scan_en, scan_in,         161    238       1.5         M5
                      scan_out
    ========== ====== ============================================== ====== ========= =========== =======
 
 The east edge of the top carries 1 + 3 + 3 + 40 + 13 + 2 + 3 + 6 = 71
-verdict pins. The north edge carries four clock and reset pins and 114 AHB
-pins.
+verdict pins and both clocks, 73 pins in all. The north edge carries
+core_rst_n, fab_rst_n and 114 AHB pins, 116 in all.
 
 The partition's west edge is the dense one, with 260 pins at an average pitch
 of 56 / 260 = 0.215 um. M2 (36 nm) carries the cell rails and local wiring,
