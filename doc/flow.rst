@@ -140,7 +140,7 @@ bus is placed from its highest bit. The edges are given below.
    ====== ====== ===== ============================================= =========
    west   M4     260   m2s_valid, m2s_rec, lnk_clk, lnk_rst_n,       0.187
                        s2m_valid, s2m_rec
-   east   M4     130   evt_valid, evt_data, evt_pop, core_clk,       0.374
+   east   M4     131   evt_valid, evt_data, evt_pop, core_clk,       0.374
                        core_rst_n, lnk_live, cnt_sel, cnt_data
    south  M5     21    scan_in[c] and scan_out[c] for c = 0 to 3,    7.344
                        scan_clk, test_mode, scan_en, then c = 4 to 8

@@ -40,7 +40,7 @@ The ports of dirchk_top are listed below by edge. N runs from 0 to 7.
    lnkN_s2m_rec           in    128     lnk_clkN  S2M record
    vrd_valid              out   1       core_clk  verdict valid
    vrd_link               out   3       core_clk  link of the event
-   vrd_kind               out   3       core_clk  event kind (section 4)
+   vrd_kind               out   3       core_clk  event kind[2:0] (section 4)
    vrd_ts                 out   40      core_clk  timestamp of the event
    vrd_index              out   13      core_clk  window index w of the event's line
    vrd_class              out   2       core_clk  violation class (section 5)
@@ -94,7 +94,7 @@ the core side on the east edge and the scan ports on the south edge.
    core_clk     in    1       own       core clock
    core_rst_n   in    1       async     active-low core reset
    evt_valid    out   1       core_clk  head event valid, from a flop
-   evt_data     out   89      core_clk  head event {kind, timestamp, line}, from flops
+   evt_data     out   90      core_clk  head event {kind, timestamp, line}, from flops
    evt_pop      in    1       core_clk  removes the head event; ignored when evt_valid is low
    lnk_live     out   1       core_clk  link out of reset and its FIFO handshake ended
    cnt_sel      in    4       core_clk  counter select
@@ -132,8 +132,27 @@ A record is 128 bits. The fields are given below.
    [53:52]    metavalue 0 Invalid, 2 Any, 3 Shared
    [69:54]    tag       16-bit Tag
    [81:70]    bitag     12-bit BITag
-   [127:82]   line      line address A[51:6]
+   [127:82]   line      line address A[51:6]; in an M2S BIRsp only line[1:0]
+                        is used, as the LowAddr field (A[7:6])
    ========== ========= ======================================================
+
+A block BISnp (BISnpCurBlk, BISnpDataBlk or BISnpInvBlk) snoops lines of the
+aligned group of four whose address is line[45:2]. Its line[1:0] (A[7:6])
+names them as given below.
+
+.. table:: Lines of a block BISnp
+
+   ============ ==================================================
+   line[1:0]    lines snooped
+   ============ ==================================================
+   01           the lower two, line[45:2] followed by 00 and 01
+   10           the upper two, line[45:2] followed by 10 and 11
+   11           all four
+   00           line[45:2] followed by 00 alone, as a line BISnp
+   ============ ==================================================
+
+CXL 3 reserves the code 00 for block opcodes. Every other BISnp, and a
+block BISnp with code 00, snoops one line.
 
 The opcodes that the partition decodes are listed below. Every other opcode
 makes no event. A record with an undecoded opcode makes no event and changes
@@ -159,7 +178,8 @@ record of another class on a stream makes no event and updates no table.
 4.2 Events
 ----------
 
-Each record makes at most one event. The mapping is given below.
+Each record makes at most one event, which covers one line or the lines of a
+block BISnp. The mapping is given below.
 
 .. table:: Record to event
 
@@ -169,24 +189,32 @@ Each record makes at most one event. The mapping is given below.
    0     REQ_E        M2S Req with snoop SnpInv
    1     GRANT_S      S2M NDR Cmp-S whose Tag hits the request tracker; line from the tracker
    2     GRANT_E      S2M NDR Cmp-E whose Tag hits the request tracker; line from the tracker
-   3     BISNP        S2M BISnp with a decoded opcode; line from the record
-   4     BIRSP_I      M2S BIRspI or BIRspIBlk whose BITag hits the BI table; line from the table
-   5     BIRSP_S      M2S BIRspS, BIRspSBlk, BIRspE or BIRspEBlk whose BITag hits the BI table
+   3     BISNP        S2M BISnp with a decoded opcode; lines from the record
+   4     BIRSP_I      M2S BIRspI or BIRspIBlk that the BI table matches; lines from the table
+   5     BIRSP_S      M2S BIRspS or BIRspSBlk that the BI table matches; lines from the table
    6     EVICT        M2S RwD MemWr or MemWrPtl with metafield Meta0-State and metavalue
                       Invalid; M2S Req MemClnEvct
-   7     MARKER       written only when the partition has nothing else to write (section 6)
+   7     BIRSP_E      M2S BIRspE or BIRspEBlk that the BI table matches; lines from the table
+   8     MARKER       written only when the partition has nothing else to write (section 6)
    ===== ============ ======================================================================
 
-BIRspE is taken as BIRSP_S because the directory keeps no separate E state
-for a host that answered a snoop. MemClnEvct makes EVICT whatever its snoop
-type, and with SnpData or SnpInv it also allocates a tracker entry.
+A host that answers with BIRspE or BIRspEBlk keeps the line in E, so BIRSP_E
+takes nothing from an owner. MemClnEvct makes EVICT whatever its snoop type,
+and with SnpData or SnpInv it also allocates a tracker entry.
+
+An event of several lines leaves the partition as one event per line, in
+ascending line order and one after another on evt_data, each with the
+record's kind and timestamp. From there on each is an event of its own, with
+its own verdict.
 
 4.3 Tables of the partition
 ---------------------------
 
 The request tracker has TRACKER_ENTRIES (32) entries of valid, Tag and line, and
-the BI table has 16 entries of valid, BITag and line. Their rules are
-listed below.
+the BI table has 16 entries of valid, BITag, line and pending lines. An entry
+made by a block BISnp is a block entry, and its pending lines are the lines
+that the BISnp snoops. An entry made by any other BISnp has its one line
+pending. Their rules are listed below.
 
 .. table:: Tracker and BI table rules
 
@@ -203,14 +231,24 @@ listed below.
                                                   untracked request)
    S2M BISnp, BITag not held                      allocates the lowest free entry; if none, counted as BI full
    S2M BISnp, BITag held                          replaces the entry, not counted
-   M2S BIRsp, BITag held                          frees the entry and makes its event
+   M2S BIRspIBlk, BIRspSBlk or BIRspEBlk, BITag   frees the entry; its event covers the entry's pending lines
+   held
+   M2S BIRspI, BIRspS or BIRspE, BITag held by    frees the entry; its event covers the entry's line
+   an entry that is not a block entry
+   M2S BIRspI, BIRspS or BIRspE, BITag held by a  its event covers that line, which is no longer pending; the
+   block entry, LowAddr names a pending line      entry is freed with its last pending line
+   M2S BIRspI, BIRspS or BIRspE, BITag held by a  counted as BI unmatched, no event, entry unchanged
+   block entry, LowAddr names no pending line
    M2S BIRsp, no entry                            counted as BI unmatched, no event
    ============================================== ===========================================================
 
+A BIRsp matches when the row that it falls under makes an event. LowAddr k
+names the line of the entry's group whose low two bits are k.
+
 A BISnp that finds the BI table full still makes its BISNP event, since its
-line is in the record. Where an allocation and a match of the same Tag (or
+lines are in the record. Where an allocation and a match of the same Tag (or
 BITag) arrive in the same cycle, on the two streams, the match finds the entry
-that is being allocated and frees it at once. This holds also when the
+that is being allocated and acts on it as on a held entry. This holds also when the
 request replaces a held entry: the match takes the new line, frees the entry,
 and the reuse is counted. A request (a BISnp) that finds the tracker (the BI
 table) full is counted as untracked (BI full) even when a completion (a BIRsp)
@@ -219,7 +257,8 @@ frees another entry in the same cycle.
 4.4 Event data at the partition boundary
 ----------------------------------------
 
-evt_data is {kind[2:0], ts[39:0], line[45:0]}, 89 bits. A MARKER carries the
+evt_data is {kind[3:0], ts[39:0], line[45:0]}, 90 bits, with one line in each
+event. A MARKER carries the
 newest timestamp that the link has shown and a line of zero.
 
 5 Verdicts
@@ -263,7 +302,7 @@ The flags are given below. More than one can be set.
    2     COMPETING    REQ_E from h while the line's pending-E slot holds another host
    3     UNSOLICITED  GRANT_E to h while the line's pending-E slot does not hold h
    4     NOT_SHARER   BISNP to h while h is not a sharer
-   5     NO_SNOOP     BIRSP_I or BIRSP_S from h while h has no BISnp pending
+   5     NO_SNOOP     BIRSP_I, BIRSP_S or BIRSP_E from h while h has no BISnp pending
    ===== ============ ==================================================================
 
 The directory and pending-E updates follow the table of the design
@@ -279,7 +318,7 @@ The partition orders the events of one lnk_clk cycle by timestamp, M2S first on
 a tie. A cycle that makes no event writes a MARKER only when the FIFO is empty
 as the write side sees it and the newest timestamp has advanced since the last
 entry. An entry that finds the FIFO full is dropped and each of its events is
-counted, in the counter of its slot.
+counted, in the counter of its slot. An event of several lines counts once.
 
 The merge releases an event (ts, i) of link i only when every other live link
 j has shown a timestamp t_j with (ts, i) ordered before (t_j, j), where pairs

@@ -192,11 +192,13 @@ the M2S stream in every cycle in which it has nothing else to send there, so
 the partition always knows its link's current time. A record older than one
 of an earlier cycle is counted and passed on.
 
-The partition turns records into seven kinds of event (REQ_E, GRANT_S,
-GRANT_E, BISNP, BIRSP_I, BIRSP_S and EVICT) and into markers, which carry a
-timestamp only. A grant takes its line from the request tracker, which pairs
-each Cmp-S and Cmp-E with its request by Tag. A BIRsp takes its line from the
-BI table, which pairs it with its BISnp by BITag. The record format, the
+The partition turns records into eight kinds of event (REQ_E, GRANT_S,
+GRANT_E, BISNP, BIRSP_I, BIRSP_S, BIRSP_E and EVICT) and into markers, which
+carry a timestamp only. A grant takes its line from the request tracker, which
+pairs each Cmp-S and Cmp-E with its request by Tag. A BIRsp takes its lines
+from the BI table, which pairs it with its BISnp by BITag. A block BISnp
+snoops two or four lines, and the BI table keeps the lines of each entry that
+are still pending, so that a host can answer them together or one by one. The record format, the
 mapping to events, the tracker and BI table rules and the event format at the
 partition boundary are given in Interface Specification, section 4. The top
 adds the host number, which is the link number.
@@ -235,8 +237,9 @@ AHB slave adds the pair.
 Each partition crosses to core_clk through one 16-entry asynchronous FIFO.
 An entry holds what one lnk_clk cycle produced: up to two events, older
 first, or one marker. The pointers are Gray coded and cross through two-flop
-synchronizers. The core side splits entries into single events and presents
-the oldest from flops on evt_valid and evt_data, and the top removes it with
+synchronizers. The core side splits entries into single events, and each event of several
+lines into one event per line, and presents the oldest from flops on evt_valid
+and evt_data, and the top removes it with
 evt_pop, at up to one event per core cycle. An entry that finds the FIFO full
 is dropped and its events are counted. When markers are written is given in
 Interface Specification, section 6.
@@ -361,7 +364,8 @@ the exclusive flag is set.
    BIRSP_I   NO_SNOOP                   h removed from pend_inv and sharers,      none
                                         exclusive cleared if h was the owner
    BIRSP_S   NO_SNOOP                   h removed from pend_inv, exclusive        none
-                                        cleared
+                                        cleared if h was the owner
+   BIRSP_E   NO_SNOOP                   h removed from pend_inv                   none
    EVICT     none                       h removed from sharers, exclusive         none
                                         cleared if h was the owner
    ========= ========================== ========================================= ==========================
@@ -572,7 +576,7 @@ the north and south edges.
    level      edge   signals                                        pins   edge (um) pitch (um)  layer
    ========== ====== ============================================== ====== ========= =========== =======
    partition  west   2 x (128 + 1) record pins, lnk_clk, lnk_rst_n  260    56        0.215       M4
-   partition  east   core_clk, core_rst_n, evt_*, lnk_live, cnt_*   130    56        0.43        M4
+   partition  east   core_clk, core_rst_n, evt_*, lnk_live, cnt_*   131    56        0.43        M4
    partition  south  scan_clk, test_mode, scan_en, scan_in,         21     158       7.5         M5
                      scan_out
    top        west   8 x 260 link pins                              2,080  500       0.24        M4
