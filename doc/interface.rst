@@ -212,9 +212,9 @@ its own verdict.
 
 The request tracker has TRACKER_ENTRIES (32) entries of valid, Tag and line, and
 the BI table has 16 entries of valid, BITag, line and pending lines. An entry
-made by a block BISnp is a block entry, and its pending lines are the lines
-that the BISnp snoops. An entry made by any other BISnp has its one line
-pending. Their rules are listed below.
+made by a block BISnp with code 01, 10 or 11 is a block entry, and its
+pending lines are the lines that the BISnp snoops. An entry made by any other
+BISnp has its one line pending. Their rules are listed below.
 
 .. table:: Tracker and BI table rules
 

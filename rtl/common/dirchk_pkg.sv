@@ -91,25 +91,33 @@ package dirchk_pkg;
   localparam logic [1:0] META_SHARED       = 2'd3;
 
   // ---------------------------------------------------------------- events
-  typedef enum logic [2:0] {
-    EVT_REQ_E   = 3'd0,
-    EVT_GRANT_S = 3'd1,
-    EVT_GRANT_E = 3'd2,
-    EVT_BISNP   = 3'd3,
-    EVT_BIRSP_I = 3'd4,
-    EVT_BIRSP_S = 3'd5,
-    EVT_EVICT   = 3'd6,
-    EVT_MARKER  = 3'd7
+  // The kinds that make a verdict fit vrd_kind, kind[2:0]; a marker makes none.
+  typedef enum logic [3:0] {
+    EVT_REQ_E   = 4'd0,
+    EVT_GRANT_S = 4'd1,
+    EVT_GRANT_E = 4'd2,
+    EVT_BISNP   = 4'd3,
+    EVT_BIRSP_I = 4'd4,
+    EVT_BIRSP_S = 4'd5,
+    EVT_EVICT   = 4'd6,
+    EVT_BIRSP_E = 4'd7,
+    EVT_MARKER  = 4'd8
   } evt_kind_t;
 
   // evt_data at the partition boundary: {kind, timestamp, line}
-  localparam int EVT_W = 3 + TS_W + LINE_W;
+  localparam int EVT_W = 4 + TS_W + LINE_W;
 
   typedef struct packed {
     evt_kind_t          kind;
     logic [TS_W-1:0]    ts;
     logic [LINE_W-1:0]  line;
   } evt_t;
+
+  // ---------------------------------------------------------------- partition FIFO slots
+  // A slot holds one event as {kind, ts, group, lines}, where group is
+  // line[45:2] and lines masks the lines of the group that the event covers.
+  localparam int GROUP_W = LINE_W - 2;
+  localparam int SLOT_W  = 4 + TS_W + GROUP_W + 4;
 
   // ---------------------------------------------------------------- partition counters
   localparam logic [3:0] CNT_DROP_SLOT0    = 4'd0;

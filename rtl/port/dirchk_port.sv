@@ -33,7 +33,7 @@ module dirchk_port
   output logic [PORT_CHAINS-1:0]   scan_out
 );
 
-  localparam int ENTRY_W = 1 + 2 * EVT_W;
+  localparam int ENTRY_W = 1 + 2 * SLOT_W;
   localparam int PTR_W   = 5;
 
   // chains are stitched by the flow
@@ -100,16 +100,20 @@ module dirchk_port
   logic                m2s_valid_l2;
   logic [TS_W-1:0]     m2s_ts_l2;
   logic [LINE_W-1:0]   m2s_line_l2;
+  logic [3:0]          m2s_lines_l2;
   logic [TAG_W-1:0]    m2s_tag_l2;
   logic                m2s_alloc_l2;
   logic                m2s_req_e_l2;
   logic                m2s_evict_l2;
   logic                m2s_birsp_l2;
   logic                m2s_birsp_i_l2;
+  logic                m2s_birsp_e_l2;
 
   logic                s2m_valid_l2;
   logic [TS_W-1:0]     s2m_ts_l2;
-  logic [LINE_W-1:0]   s2m_line_l2;
+  logic [GROUP_W-1:0]  s2m_group_l2;
+  logic [3:0]          s2m_lines_l2;
+  logic                s2m_block_l2;
   logic [BITAG_W-1:0]  s2m_bitag_l2;
   logic                s2m_cmp_l2;
   logic                s2m_grant_l2;
@@ -131,15 +135,19 @@ module dirchk_port
     .m2s_valid_l2   (m2s_valid_l2),
     .m2s_ts_l2      (m2s_ts_l2),
     .m2s_line_l2    (m2s_line_l2),
+    .m2s_lines_l2   (m2s_lines_l2),
     .m2s_tag_l2     (m2s_tag_l2),
     .m2s_alloc_l2   (m2s_alloc_l2),
     .m2s_req_e_l2   (m2s_req_e_l2),
     .m2s_evict_l2   (m2s_evict_l2),
     .m2s_birsp_l2   (m2s_birsp_l2),
     .m2s_birsp_i_l2 (m2s_birsp_i_l2),
+    .m2s_birsp_e_l2 (m2s_birsp_e_l2),
     .s2m_valid_l2   (s2m_valid_l2),
     .s2m_ts_l2      (s2m_ts_l2),
-    .s2m_line_l2    (s2m_line_l2),
+    .s2m_group_l2   (s2m_group_l2),
+    .s2m_lines_l2   (s2m_lines_l2),
+    .s2m_block_l2   (s2m_block_l2),
     .s2m_bitag_l2   (s2m_bitag_l2),
     .s2m_cmp_l2     (s2m_cmp_l2),
     .s2m_grant_l2   (s2m_grant_l2),
@@ -151,16 +159,17 @@ module dirchk_port
   // L2 and L3: request tracker and BI table
   // --------------------------------------------------------------------------
 
-  logic               tracker_reuse_l3;
-  logic               tracker_full_l3;
-  logic               tracker_found_l3;
-  logic               tracker_missed_l3;
-  logic [LINE_W-1:0]  tracker_line_l3;
+  logic                tracker_reuse_l3;
+  logic                tracker_full_l3;
+  logic                tracker_found_l3;
+  logic                tracker_missed_l3;
+  logic [LINE_W-1:0]   tracker_line_l3;
 
-  logic               bi_full_l3;
-  logic               bi_found_l3;
-  logic               bi_missed_l3;
-  logic [LINE_W-1:0]  bi_line_l3;
+  logic                bi_full_l3;
+  logic                bi_found_l3;
+  logic                bi_missed_l3;
+  logic [GROUP_W-1:0]  bi_group_l3;
+  logic [3:0]          bi_lines_l3;
 
   dirchk_port_table #(
     .ENTRIES (TRACKER_ENTRIES),
@@ -184,12 +193,7 @@ module dirchk_port
   );
 
   // a BISnp that replaces its BITag's entry is not counted
-  /* verilator lint_off PINCONNECTEMPTY */
-  dirchk_port_table #(
-    .ENTRIES (BI_ENTRIES),
-    .KEY_W   (BITAG_W),
-    .DATA_W  (LINE_W)
-  ) u_bi_table (
+  dirchk_port_bi_table u_bi_table (
     .clk             (lnk_root_clk),
     .rst             (lnk_rst),
     .test_enable     (scan_en),
@@ -197,28 +201,30 @@ module dirchk_port
     .match_key_l1    (m2s_bitag_l1),
     .alloc_l2        (s2m_bisnp_l2),
     .alloc_key_l2    (s2m_bitag_l2),
-    .alloc_data_l2   (s2m_line_l2),
+    .alloc_group_l2  (s2m_group_l2),
+    .alloc_lines_l2  (s2m_lines_l2),
+    .alloc_block_l2  (s2m_block_l2),
     .match_l2        (m2s_birsp_l2),
-    .alloc_held_l3   (),
+    .match_lines_l2  (m2s_lines_l2),
     .alloc_full_l3   (bi_full_l3),
     .match_found_l3  (bi_found_l3),
     .match_missed_l3 (bi_missed_l3),
-    .match_data_l3   (bi_line_l3)
+    .match_group_l3  (bi_group_l3),
+    .match_lines_l3  (bi_lines_l3)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // --------------------------------------------------------------------------
   // L4: events and order
   // --------------------------------------------------------------------------
 
-  logic              entry_events;
-  logic              entry_two;
-  evt_t              entry_first;
-  evt_t              entry_second;
-  logic [TS_W-1:0]   newest_ts;
-  logic              newest_valid;
-  logic              order_m2s;
-  logic              order_s2m;
+  logic               entry_events;
+  logic               entry_two;
+  logic [SLOT_W-1:0]  entry_first;
+  logic [SLOT_W-1:0]  entry_second;
+  logic [TS_W-1:0]    newest_ts;
+  logic               newest_valid;
+  logic               order_m2s;
+  logic               order_s2m;
 
   dirchk_port_events u_events (
     .clk              (lnk_root_clk),
@@ -226,21 +232,25 @@ module dirchk_port
     .test_enable      (scan_en),
     .m2s_valid_l2     (m2s_valid_l2),
     .m2s_ts_l2        (m2s_ts_l2),
-    .m2s_line_l2      (m2s_line_l2),
+    .m2s_group_l2     (m2s_line_l2[LINE_W-1:2]),
+    .m2s_lines_l2     (m2s_lines_l2),
     .m2s_req_e_l2     (m2s_req_e_l2),
     .m2s_evict_l2     (m2s_evict_l2),
     .m2s_birsp_l2     (m2s_birsp_l2),
     .m2s_birsp_i_l2   (m2s_birsp_i_l2),
+    .m2s_birsp_e_l2   (m2s_birsp_e_l2),
     .s2m_valid_l2     (s2m_valid_l2),
     .s2m_ts_l2        (s2m_ts_l2),
-    .s2m_line_l2      (s2m_line_l2),
+    .s2m_group_l2     (s2m_group_l2),
+    .s2m_lines_l2     (s2m_lines_l2),
     .s2m_grant_l2     (s2m_grant_l2),
     .s2m_grant_e_l2   (s2m_grant_e_l2),
     .s2m_bisnp_l2     (s2m_bisnp_l2),
     .tracker_found_l3 (tracker_found_l3),
     .tracker_line_l3  (tracker_line_l3),
     .bi_found_l3      (bi_found_l3),
-    .bi_line_l3       (bi_line_l3),
+    .bi_group_l3      (bi_group_l3),
+    .bi_lines_l3      (bi_lines_l3),
     .entry_events     (entry_events),
     .entry_two        (entry_two),
     .entry_first      (entry_first),

@@ -27,17 +27,21 @@ module dirchk_port_input
   output logic                m2s_valid_l2,
   output logic [TS_W-1:0]     m2s_ts_l2,
   output logic [LINE_W-1:0]   m2s_line_l2,
+  output logic [3:0]          m2s_lines_l2,
   output logic [TAG_W-1:0]    m2s_tag_l2,
   output logic                m2s_alloc_l2,
   output logic                m2s_req_e_l2,
   output logic                m2s_evict_l2,
   output logic                m2s_birsp_l2,
   output logic                m2s_birsp_i_l2,
+  output logic                m2s_birsp_e_l2,
 
   // L2 S2M record
   output logic                s2m_valid_l2,
   output logic [TS_W-1:0]     s2m_ts_l2,
-  output logic [LINE_W-1:0]   s2m_line_l2,
+  output logic [GROUP_W-1:0]  s2m_group_l2,
+  output logic [3:0]          s2m_lines_l2,
+  output logic                s2m_block_l2,
   output logic [BITAG_W-1:0]  s2m_bitag_l2,
   output logic                s2m_cmp_l2,
   output logic                s2m_grant_l2,
@@ -129,8 +133,10 @@ module dirchk_port_input
   logic m2s_tracked_snoop;
   logic m2s_write_invalid;
   logic m2s_birsp_opcode;
+  logic m2s_block_opcode;
   logic s2m_cmp_opcode;
   logic s2m_bisnp_opcode;
+  logic s2m_block_opcode;
 
   // opcodes that the partition decodes
   always_comb begin
@@ -149,6 +155,13 @@ module dirchk_port_input
         m2s_birsp_opcode = 1'b0;
     endcase
 
+    case (m2s_opcode_l1)
+      OP_BIRSP_I_BLK, OP_BIRSP_S_BLK, OP_BIRSP_E_BLK:
+        m2s_block_opcode = 1'b1;
+      default:
+        m2s_block_opcode = 1'b0;
+    endcase
+
     case (s2m_opcode_l1)
       OP_CMP, OP_CMP_S, OP_CMP_E, OP_CMP_M:
         s2m_cmp_opcode = 1'b1;
@@ -163,6 +176,14 @@ module dirchk_port_input
       default:
         s2m_bisnp_opcode = 1'b0;
     endcase
+
+    // block BISnps
+    case (s2m_opcode_l1)
+      4'd4, 4'd5, 4'd6:
+        s2m_block_opcode = 1'b1;
+      default:
+        s2m_block_opcode = 1'b0;
+    endcase
   end
 
   assign m2s_req           = m2s_valid_l1 && m2s_class_l1 == CLASS_M2S_REQ && m2s_req_opcode;
@@ -170,6 +191,34 @@ module dirchk_port_input
   assign m2s_write_invalid = (m2s_opcode_l1 == OP_MEM_WR || m2s_opcode_l1 == OP_MEM_WR_PTL)
                              && m2s_metaf_l1 == META_FIELD_STATE
                              && m2s_metav_l1 == META_INVALID;
+
+  // --------------------------------------------------------------------------
+  // L2 lines of the group
+  // --------------------------------------------------------------------------
+
+  logic [3:0] m2s_lines;
+  logic [3:0] s2m_lines;
+  logic       s2m_block;
+
+  // A block BIRsp names all four lines, every other M2S record the one line
+  // that line[1:0] gives, which is LowAddr in a line BIRsp.
+  assign m2s_lines = m2s_class_l1 == CLASS_M2S_BIRSP && m2s_block_opcode
+                     ? 4'b1111
+                     : 4'b0001 << m2s_line_l1[1:0];
+
+  // A block BISnp with code 00 snoops line 0 alone and makes a line entry.
+  assign s2m_block = s2m_block_opcode && s2m_line_l1[1:0] != 2'b00;
+
+  always_comb begin
+    s2m_lines = 4'b0001 << s2m_line_l1[1:0];
+    if (s2m_block) begin
+      case (s2m_line_l1[1:0])
+        2'b01:   s2m_lines = 4'b0011;
+        2'b10:   s2m_lines = 4'b1100;
+        default: s2m_lines = 4'b1111;
+      endcase
+    end
+  end
 
   // --------------------------------------------------------------------------
   // L2 registers
@@ -224,13 +273,17 @@ module dirchk_port_input
 
   always_ff @(posedge m2s_l2_clk) begin
     m2s_line_l2    <= m2s_line_l1;
+    m2s_lines_l2   <= m2s_lines;
     m2s_tag_l2     <= m2s_tag_l1;
     m2s_birsp_i_l2 <= m2s_opcode_l1 == OP_BIRSP_I || m2s_opcode_l1 == OP_BIRSP_I_BLK;
+    m2s_birsp_e_l2 <= m2s_opcode_l1 == OP_BIRSP_E || m2s_opcode_l1 == OP_BIRSP_E_BLK;
   end
 
   always_ff @(posedge s2m_l2_clk) begin
     s2m_ts_l2      <= s2m_ts_l1;
-    s2m_line_l2    <= s2m_line_l1;
+    s2m_group_l2   <= s2m_line_l1[LINE_W-1:2];
+    s2m_lines_l2   <= s2m_lines;
+    s2m_block_l2   <= s2m_block;
     s2m_bitag_l2   <= s2m_bitag_l1;
     s2m_grant_e_l2 <= s2m_opcode_l1 == OP_CMP_E;
   end

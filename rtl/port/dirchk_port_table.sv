@@ -1,5 +1,5 @@
 // ============================================================================
-// dirchk_port_table.sv     Tag table for the tracker and BI table
+// dirchk_port_table.sv     Tag table of the request tracker
 // ============================================================================
 
 module dirchk_port_table #(

@@ -5,7 +5,7 @@
 module dirchk_port_write
   import dirchk_pkg::*;
 #(
-  parameter int ENTRY_W = 1 + 2 * EVT_W,
+  parameter int ENTRY_W = 1 + 2 * SLOT_W,
   parameter int PTR_W   = 5
 ) (
   input  logic                                clk,
@@ -16,8 +16,8 @@ module dirchk_port_write
   // L4 entry registers
   input  logic                                entry_events,
   input  logic                                entry_two,
-  input  evt_t                                entry_first,
-  input  evt_t                                entry_second,
+  input  logic [SLOT_W-1:0]                   entry_first,
+  input  logic [SLOT_W-1:0]                   entry_second,
   input  logic [TS_W-1:0]                     newest_ts,
   input  logic                                newest_valid,
 
@@ -101,18 +101,11 @@ module dirchk_port_write
   // Rows
   // --------------------------------------------------------------------------
 
-  evt_t               row_first;
-  logic [ENTRY_W-1:0] row_data;
+  logic [SLOT_W-1:0]   row_first;
+  logic [ENTRY_W-1:0]  row_data;
 
-  // a marker carries the newest timestamp and no line
-  always_comb begin
-    row_first = entry_first;
-    if (!entry_events) begin
-      row_first.kind = EVT_MARKER;
-      row_first.ts   = newest_ts;
-      row_first.line = '0;
-    end
-  end
+  // a marker carries the newest timestamp and names line 0 of group 0
+  assign row_first = entry_events ? entry_first : {EVT_MARKER, newest_ts, GROUP_W'(0), 4'b0001};
 
   assign row_data = {entry_two, entry_second, row_first};
 

@@ -152,6 +152,7 @@ module dirchk_bank
   logic                  b2_bisnp;
   logic                  b2_birsp_i;
   logic                  b2_birsp_s;
+  logic                  b2_birsp_e;
   logic                  b2_evict;
   logic                  b2_same_dir;
   logic                  b2_same_pend;
@@ -171,6 +172,7 @@ module dirchk_bank
       b2_bisnp   <= 1'b0;
       b2_birsp_i <= 1'b0;
       b2_birsp_s <= 1'b0;
+      b2_birsp_e <= 1'b0;
       b2_evict   <= 1'b0;
     end else begin
       b2_valid   <= b1_valid;
@@ -180,6 +182,7 @@ module dirchk_bank
       b2_bisnp   <= b1_valid & (b1_kind == EVT_BISNP);
       b2_birsp_i <= b1_valid & (b1_kind == EVT_BIRSP_I);
       b2_birsp_s <= b1_valid & (b1_kind == EVT_BIRSP_S);
+      b2_birsp_e <= b1_valid & (b1_kind == EVT_BIRSP_E);
       b2_evict   <= b1_valid & (b1_kind == EVT_EVICT);
     end
     b2_host             <= b1_host;
@@ -271,15 +274,20 @@ module dirchk_bank
   logic [7:0]             sharer_clear;
   logic [7:0]             snoop_set;
   logic [7:0]             snoop_clear;
+  logic                   birsp;
   logic                   exclusive_clear;
   logic [DIR_SLOT_W-1:0]  new_entry;
   logic [PEND_SLOT_W-1:0] new_pending;
 
+  assign birsp           = b2_birsp_i | b2_birsp_s | b2_birsp_e;
   assign sharer_set      = b2_host_bit & {8{b2_grant_e | b2_grant_s}};
   assign sharer_clear    = b2_grant_e ? 8'hFF : b2_host_bit & {8{b2_birsp_i | b2_evict}};
   assign snoop_set       = b2_host_bit & {8{b2_bisnp}};
-  assign snoop_clear     = b2_host_bit & {8{b2_birsp_i | b2_birsp_s}};
-  assign exclusive_clear = b2_grant_s | b2_birsp_s | ((b2_birsp_i | b2_evict) & is_sharer);
+  assign snoop_clear     = b2_host_bit & {8{birsp}};
+
+  // While the exclusive flag is set the owner is the only sharer, so
+  // is_sharer stands for the owner.
+  assign exclusive_clear = b2_grant_s | ((b2_birsp_i | b2_birsp_s | b2_evict) & is_sharer);
 
   always_comb begin
     new_entry                   = '0;
@@ -330,7 +338,7 @@ module dirchk_bank
     check_flags[FLAG_COMPETING]   = b2_req_e & pend_valid & ~pend_is_host;
     check_flags[FLAG_UNSOLICITED] = b2_grant_e & ~pend_is_host;
     check_flags[FLAG_NOT_SHARER]  = b2_bisnp & ~is_sharer;
-    check_flags[FLAG_NO_SNOOP]    = (b2_birsp_i | b2_birsp_s) & ~is_snooped;
+    check_flags[FLAG_NO_SNOOP]    = birsp & ~is_snooped;
   end
 
   always_ff @(posedge clk) begin

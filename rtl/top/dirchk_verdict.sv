@@ -10,7 +10,10 @@ module dirchk_verdict
 
   input  logic                      bypass_valid,
   input  logic [2:0]                bypass_link,
+  // Only a marker sets kind[3], and markers make no verdict.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  evt_kind_t                 bypass_kind,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [TS_W-1:0]           bypass_ts,
   input  logic [INDEX_W-1:0]        bypass_index,
   input  logic [FLAGS_W-1:0]        bypass_flags,
@@ -61,7 +64,7 @@ module dirchk_verdict
       vrd_valid <= bypass_valid;
     end
     vrd_link  <= bypass_link;
-    vrd_kind  <= bypass_kind;
+    vrd_kind  <= bypass_kind[2:0];
     vrd_ts    <= bypass_ts;
     vrd_index <= bypass_index;
     vrd_class <= any_class;

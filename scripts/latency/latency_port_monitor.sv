@@ -14,8 +14,8 @@ module latency_port_monitor
   input  logic          write,
   input  logic          entry_events,
   input  logic          entry_two,
-  input  evt_t          entry_first,
-  input  evt_t          entry_second
+  input  logic [SLOT_W-1:0] entry_first,
+  input  logic [SLOT_W-1:0] entry_second
 );
 
   localparam int HISTORY = 32;
@@ -38,9 +38,13 @@ module latency_port_monitor
 
   // The bench gives every record of a stream its own timestamp, so the
   // timestamp finds the record that made the event.
-  function automatic void measure(evt_t entry);
+  function automatic void measure(logic [SLOT_W-1:0] slot);
     longint pin_cycle;
     int     latency;
+    evt_t   entry;
+    entry.kind = evt_kind_t'(slot[SLOT_W-1 -: 4]);
+    entry.ts   = slot[SLOT_W-5 -: TS_W];
+    entry.line = '0;
     pin_cycle = -1;
     if (from_s2m(entry.kind)) begin
       foreach (s2m_ts[i])
