@@ -21,7 +21,7 @@ scripts/checks.mk, and ``make checks`` runs them all.
    ================== ================================= ========== ===========================================
    target             script                            tool       runs on
    ================== ================================= ========== ===========================================
-   check-xprop        scripts/xcheck/xcheck.sh          Icarus     RTL of dirchk_top
+   check-xprop        scripts/xcheck/xcheck.sh          Icarus     RTL and generic netlist of dirchk_top
    check-outline      scripts/outline.tcl               openroad   database of each level, floorplan to final
    check-hold-share   scripts/hold_share.tcl            openroad   database of each level
    check-vt-share     scripts/vt_share.tcl              openroad   database of each level
@@ -81,25 +81,41 @@ timing run then fails every figure.
 =============================
 
 The bench scripts/xcheck/xcheck_tb.sv drives every input of dirchk_top to a
-known value and runs all clocks (core_clk at 1.000 ns, fab_clk at 2.000 ns with
-aligned rising edges, the link clocks at 0.9997 and 1.0003 ns with their own
-phases, scan_clk at 10 ns). All resets are asserted from time zero for their
-minimum lengths of Interface Specification, section 8 (11 ns for the link and
-core resets, 6 ns for fab_rst_n). Each link sends an Idle record in every
-cycle and one exclusive request at 600 ns. At 700 ns the bench reads STATUS
-and the LINKN_DROPPED counter of every link over AHB-Lite.
+known value and runs all clocks (core_clk at 1.000 ns, fab_clk at 2.000 ns
+rising with every second rising edge of core_clk, the link clocks at 0.9997
+and 1.0003 ns with their own phases, scan_clk at 10 ns). All resets are
+asserted together from time zero for 11 ns, the minimum length of all resets
+together in Interface Specification, section 8, with the AHB bus idle (HSEL
+low). Each link sends an Idle record in every cycle and one exclusive
+request at 600 ns. At 700 ns the bench reads STATUS and the LINKN_DROPPED
+counter of every link over AHB-Lite.
 
-The control outputs are sampled at every falling edge of core_clk from 28 ns,
-the latest end of reset plus its recovery time (11 ns and 17 ns for a link),
-to 1.2 us. The figures are given below.
+The bench runs twice on the RTL and twice on a netlist of dirchk_top, once
+with the resets and once without. The netlist comes from Yosys's generic
+synthesis with -noabc, as in the flow, so that every if and case of the RTL
+stays a mux and every flop a plain D flop, with the hierarchy kept. The
+SRAMs are black boxes there and are simulated from their models. Every flop
+starts unknown. Each mux is simulated by scripts/xcheck/xcheck_mux.sv, whose
+output is unknown whenever its select is. That is stricter than a gate, which
+gives a known output when both data inputs agree, but it shows a reset that
+rests on an unreset register. In the RTL, an if on an unknown condition takes
+its else branch, which hides such a reset.
+
+The outputs are sampled at every falling edge of core_clk up to 1.2 us.
+vrd_valid is watched from the second rising edge of core_clk after the reset
+pins rise, and ahb_hreadyout and ahb_hresp from the second rising edge of
+fab_clk. scan_out is watched once both resets have ended. The other verdict
+fields and ahb_hrdata are data, which are not reset, so they are watched
+from the first verdict and from the end of the first read. The figures are
+given below. The netlist runs give the same figures under the prefix
+xprop_netlist.
 
 .. table:: Reset simulation figures
 
    ================================ ====== ===================================================================
    figure                           limit  counts
    ================================ ====== ===================================================================
-   xprop_unknown_samples            <=0    samples in which vrd_valid, ahb_hreadyout, ahb_hresp or scan_out
-                                           is X or Z
+   xprop_unknown_samples            <=0    samples in which a watched output is X or Z
    xprop_unknown_reads              <=0    of the nine reads, those that end with X or Z in HRDATA or HRESP,
                                            or not at all
    xprop_refused_reads              <=0    reads that end with ERROR, which a low lnk_live causes
@@ -110,10 +126,12 @@ to 1.2 us. The figures are given below.
 Only the top's pins are observed. STATUS carries every partition's lnk_live,
 and a counter read is refused while that link's lnk_live is low. An unknown
 evt_valid of a partition reaches vrd_valid through the merge, and a
-partition that never raises it leaves its link without a verdict. The second
-run must show unknown outputs, or the check could not fail. Icarus does not
-support concurrent assertions, so the RTL's own are skipped
-(-gsupported-assertions).
+partition that never raises it leaves its link without a verdict. The runs
+without resets must show unknown outputs, or the check could not fail.
+Icarus does not support concurrent assertions, so the RTL's own are skipped
+(-gsupported-assertions) and the netlist is synthesized without them. The
+check takes about four minutes, most of it in synthesis and the netlist
+runs.
 
 4 Outline
 =========
@@ -422,6 +440,8 @@ below.
    script            broken input                                                 result
    ================= ============================================================ ==============================================
    xcheck.sh         RTL copy whose AHB slave leaves hreadyout out of its reset   xprop_unknown_samples 1172, FAIL, exit 1
+   xcheck.sh         AHB slave whose phase register under reset follows           xprop_netlist_unknown_samples 1185, FAIL,
+                     hreadyout (the RTL before the reset mend)                    exit 1 (RTL runs pass)
    hold_share.tcl    placed partition with 8,000 BUFx2 cells named hold<N> added  hold_share_pct 11.27, FAIL, exit 1
    vt_share.tcl      placed partition with every RVT cell swapped for its SLVT    vt_slvt_share_pct 60.48, FAIL, exit 1
    clock_tree.tcl    trial partition tree with eight buffers ahead of one         insertion 396.3 ps, skew 165.2 ps, FAIL,

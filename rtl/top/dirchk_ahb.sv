@@ -62,6 +62,7 @@ module dirchk_ahb
   phase_t      phase_next;
   phase_t      start_phase;
   phase_t      held_phase;
+  logic        hold_started;
   logic [10:2] address;
   logic        count_sum;
   logic [1:0]  count_step;
@@ -126,10 +127,6 @@ module dirchk_ahb
     endcase
   end
 
-  // A transfer that starts in the two cycles after fab_rst_n rises meets the
-  // synchronized reset, so it is held with HREADYOUT low until the reset ends.
-  // A hold that meets a third reset edge did not come from that window and
-  // is dropped, which also clears a held state left from power-up.
   always_comb begin
     start_phase = DP_IDLE;
     if (!(write_ok || read_ok))
@@ -144,24 +141,28 @@ module dirchk_ahb
       start_phase = DP_LOG;
   end
 
+  // A transfer that starts in the two cycles after fab_rst_n rises meets the
+  // synchronized reset, so it is held with HREADYOUT low until the reset ends.
+  // A hold that meets a third reset edge did not come from that window and
+  // is dropped. The reset branch reads only the bus and hold_started, because
+  // phase and hreadyout have no reset value and would keep each other unknown
+  // from power-up in a four-state simulation.
   always_comb begin
     phase_next = phase;
-    if (hreadyout) begin
-      if (!accept)
-        phase_next = DP_IDLE;
-      else if (rst)
+    if (rst) begin
+      if (accept)
         phase_next = DP_HELD;
-      else
-        phase_next = start_phase;
-    end else if ((phase == DP_HELD) || (phase == DP_HELD_LATE)) begin
-      if (!rst)
-        phase_next = held_phase;
-      else if (phase == DP_HELD)
+      else if (hold_started)
         phase_next = DP_HELD_LATE;
       else
         phase_next = DP_IDLE;
-    end else if (rst) begin
-      phase_next = DP_IDLE;
+    end else if (hreadyout) begin
+      if (accept)
+        phase_next = start_phase;
+      else
+        phase_next = DP_IDLE;
+    end else if ((phase == DP_HELD) || (phase == DP_HELD_LATE)) begin
+      phase_next = held_phase;
     end else if (phase == DP_ERROR) begin
       phase_next = DP_ERROR_END;
     end else if (finish) begin
@@ -173,10 +174,11 @@ module dirchk_ahb
   end
 
   always_ff @(posedge clk) begin
-    phase     <= phase_next;
-    hreadyout <= (phase_next == DP_IDLE) || (phase_next == DP_WRITE) || (phase_next == DP_ERROR_END);
-    hresp     <= (phase_next == DP_ERROR) || (phase_next == DP_ERROR_END);
-    log_req   <= (phase_next == DP_LOG);
+    phase        <= phase_next;
+    hold_started <= rst && accept;
+    hreadyout    <= (phase_next == DP_IDLE) || (phase_next == DP_WRITE) || (phase_next == DP_ERROR_END);
+    hresp        <= (phase_next == DP_ERROR) || (phase_next == DP_ERROR_END);
+    log_req      <= (phase_next == DP_LOG);
     if (accept)
       held_phase <= start_phase;
   end

@@ -7,27 +7,17 @@
 module xcheck_tb;
 
   localparam int LINKS  = 8;
-  localparam int CHAINS = 71;
+  localparam int CHAINS = 79;
 
-  // ---------------------------------------------------------------- reset plan
-  // minimum lengths and recovery times, ps
-  localparam realtime LINK_RESET     = 11000.0;
-  localparam realtime CORE_RESET     = 11000.0;
-  localparam realtime FAB_RESET      = 6000.0;
-  localparam realtime LINK_RECOVERY  = 17000.0;
-  localparam realtime CORE_RECOVERY  = 13000.0;
-  localparam realtime FAB_RECOVERY   = 6000.0;
-  localparam realtime LINK_READY     = LINK_RESET + LINK_RECOVERY;
-  localparam realtime CORE_READY     = CORE_RESET + CORE_RECOVERY;
-  localparam realtime FAB_READY      = FAB_RESET + FAB_RECOVERY;
-  localparam realtime WATCH_START    = LINK_READY > CORE_READY
-                                       ? (LINK_READY > FAB_READY ? LINK_READY : FAB_READY)
-                                       : (CORE_READY > FAB_READY ? CORE_READY : FAB_READY);
-  localparam realtime REQUEST_TIME   = 600000.0;
-  localparam realtime READ_TIME      = 700000.0;
-  localparam realtime END_TIME       = 1200000.0;
+  // ---------------------------------------------------------------- plan, ps
+  // All resets are asserted together for their common minimum length.
+  localparam realtime RESET_LENGTH = 11000.0;
+  localparam realtime REQUEST_TIME = 600000.0;
+  localparam realtime READ_TIME    = 700000.0;
+  localparam realtime END_TIME     = 1200000.0;
 
-  bit with_reset;
+  bit    with_reset;
+  string prefix;
 
   // ---------------------------------------------------------------- ports
   logic                  core_clk   = 1'b0;
@@ -90,11 +80,18 @@ module xcheck_tb;
   );
 
   // ---------------------------------------------------------------- clocks
-  // fab_clk rises with every second core_clk edge. The link clocks sit at
-  // both ends of the +-300 ppm range with their own phases.
+  // fab_clk rises with every second rising edge of core_clk. The link clocks
+  // sit at both ends of the +-300 ppm range with their own phases.
   always #500.0 core_clk = ~core_clk;
-  always #1000.0 fab_clk = ~fab_clk;
   always #5000.0 scan_clk = ~scan_clk;
+
+  initial begin
+    #500.0;
+    forever begin
+      fab_clk = ~fab_clk;
+      #1000.0;
+    end
+  end
 
   for (genvar k = 0; k < LINKS; k++) begin : g_link
     localparam realtime HALF  = (k % 2) ? 500.15 : 499.85;
@@ -126,22 +123,53 @@ module xcheck_tb;
   // ---------------------------------------------------------------- resets
   initial begin
     with_reset = !$test$plusargs("noreset");
+    if (!$value$plusargs("prefix=%s", prefix))
+      prefix = "xprop";
     lnk_rst_n  = with_reset ? '0 : '1;
     core_rst_n = !with_reset;
     fab_rst_n  = !with_reset;
     if (with_reset) begin
-      fork
-        #(LINK_RESET) lnk_rst_n = '1;
-        #(CORE_RESET) core_rst_n = 1'b1;
-        #(FAB_RESET) fab_rst_n = 1'b1;
-      join
+      #(RESET_LENGTH);
+      lnk_rst_n  = '1;
+      core_rst_n = 1'b1;
+      fab_rst_n  = 1'b1;
     end
   end
 
+  // A reset ends at the second rising edge of its clock after its pin rises.
+  // The run without resets starts watching at the same edges.
+  bit core_ready = 1'b0;
+  bit fab_ready  = 1'b0;
+  bit all_ready  = 1'b0;
+
+  initial begin
+    #(RESET_LENGTH);
+    fork
+      begin
+        repeat (2) @(posedge core_clk);
+        core_ready = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge fab_clk);
+        fab_ready = 1'b1;
+      end
+    join
+    all_ready = 1'b1;
+  end
+
   // ---------------------------------------------------------------- watch
-  int unknown_samples;
-  int unknown_by_port [4];
-  int verdicts;
+  // vrd_valid, HREADYOUT and HRESP are watched from the end of their own
+  // reset. The other verdict fields are data, which are not reset, so they
+  // are watched from the first verdict on, and HRDATA from the end of the
+  // first read.
+  localparam int PORTS    = 6;
+  localparam int FIELDS_W = 3 + 3 + 40 + 13 + 2 + 3 + 6;
+
+  bit             read_seen    = 1'b0;
+  bit             verdict_seen = 1'b0;
+  int             unknown_samples;
+  int             unknown_by_port [PORTS];
+  int             verdicts;
   bit [LINKS-1:0] verdict_links;
 
   initial begin
@@ -152,23 +180,31 @@ module xcheck_tb;
     verdict_links   = '0;
   end
 
+  // Icarus can misjudge $isunknown of a wide concatenation, so the verdict
+  // fields are copied into one vector first.
   always @(negedge core_clk) begin
-    if ($realtime >= WATCH_START) begin
-      if ($isunknown(vrd_valid))
-        unknown_by_port[0]++;
-      if ($isunknown(ahb_hreadyout))
-        unknown_by_port[1]++;
-      if ($isunknown(ahb_hresp))
-        unknown_by_port[2]++;
-      if ($isunknown(scan_out))
-        unknown_by_port[3]++;
-      if ($isunknown({vrd_valid, ahb_hreadyout, ahb_hresp, scan_out}))
-        unknown_samples++;
-      if (vrd_valid === 1'b1) begin
-        verdicts++;
-        if (!$isunknown({vrd_link, vrd_kind, vrd_ts, vrd_index, vrd_class, vrd_other, vrd_flags}))
-          verdict_links[vrd_link] = 1'b1;
-      end
+    bit [PORTS-1:0]      unknown;
+    logic [FIELDS_W-1:0] fields;
+
+    fields = {vrd_link, vrd_kind, vrd_ts, vrd_index, vrd_class, vrd_other, vrd_flags};
+    if (vrd_valid === 1'b1)
+      verdict_seen = 1'b1;
+    unknown    = '0;
+    unknown[0] = core_ready && $isunknown(vrd_valid);
+    unknown[1] = verdict_seen && $isunknown(fields);
+    unknown[2] = fab_ready && $isunknown(ahb_hreadyout);
+    unknown[3] = fab_ready && $isunknown(ahb_hresp);
+    unknown[4] = read_seen && $isunknown(ahb_hrdata);
+    unknown[5] = all_ready && $isunknown(scan_out);
+    for (int port = 0; port < PORTS; port++)
+      unknown_by_port[port] += unknown[port];
+    if (unknown != '0)
+      unknown_samples++;
+
+    if (vrd_valid === 1'b1) begin
+      verdicts++;
+      if (!$isunknown(fields))
+        verdict_links[vrd_link] = 1'b1;
     end
   end
 
@@ -200,6 +236,7 @@ module xcheck_tb;
       waits++;
     end while (ahb_hreadyout !== 1'b1 && waits < 600);
     reads++;
+    read_seen = 1'b1;
     if ($isunknown({ahb_hrdata, ahb_hresp}) || ahb_hreadyout !== 1'b1)
       unknown_reads++;
     else if (ahb_hresp)
@@ -224,17 +261,18 @@ module xcheck_tb;
 
   initial begin
     #(END_TIME);
-    $display("note: unknown samples by port: vrd_valid %0d, ahb_hreadyout %0d, ahb_hresp %0d, scan_out %0d",
-             unknown_by_port[0], unknown_by_port[1], unknown_by_port[2], unknown_by_port[3]);
-    $display("note: %0d verdicts, links with a verdict %b", verdicts, verdict_links);
+    $display("note: %s unknown samples by port: vrd_valid %0d, other vrd_* %0d, ahb_hreadyout %0d, ahb_hresp %0d, ahb_hrdata %0d, scan_out %0d",
+             prefix, unknown_by_port[0], unknown_by_port[1], unknown_by_port[2], unknown_by_port[3],
+             unknown_by_port[4], unknown_by_port[5]);
+    $display("note: %s %0d verdicts, links with a verdict %b", prefix, verdicts, verdict_links);
     if (with_reset) begin
-      $display("CHECK xprop_unknown_samples %0d <=0 %s", unknown_samples, verdict(unknown_samples == 0));
+      $display("CHECK %s_unknown_samples %0d <=0 %s", prefix, unknown_samples, verdict(unknown_samples == 0));
       unknown_reads += READS - reads;
-      $display("CHECK xprop_unknown_reads %0d <=0 %s", unknown_reads, verdict(unknown_reads == 0));
-      $display("CHECK xprop_refused_reads %0d <=0 %s", error_reads, verdict(unknown_reads == 0 && error_reads == 0));
-      $display("CHECK xprop_links_with_verdict %0d >=8 %s", $countones(verdict_links), verdict(verdict_links == '1));
+      $display("CHECK %s_unknown_reads %0d <=0 %s", prefix, unknown_reads, verdict(unknown_reads == 0));
+      $display("CHECK %s_refused_reads %0d <=0 %s", prefix, error_reads, verdict(unknown_reads == 0 && error_reads == 0));
+      $display("CHECK %s_links_with_verdict %0d >=8 %s", prefix, $countones(verdict_links), verdict(verdict_links == '1));
     end else begin
-      $display("CHECK xprop_noreset_unknown_samples %0d >=1 %s", unknown_samples, verdict(unknown_samples > 0));
+      $display("CHECK %s_noreset_unknown_samples %0d >=1 %s", prefix, unknown_samples, verdict(unknown_samples > 0));
     end
     $finish;
   end
