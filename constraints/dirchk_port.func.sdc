@@ -61,9 +61,9 @@ set_output_delay {*}$core_outside -max 800 [get_ports {cnt_data[*] lnk_live}]
 set_output_delay {*}$core_outside -min -20 [get_ports {cnt_data[*] lnk_live}]
 
 # ---------------------------------------------------------------- scan ports
-# Chains 0 to 6 are link chains and chain 7 the core chain. Their ports are
-# static in this mode and are timed in their chain's domain only so that no
-# endpoint is left unconstrained, with half the period left to the top.
+# Chains 0 to 7 are lnk_clk chains and chain 8 the core_clk chain. Their
+# ports are static in this mode and are timed in their chain's domain only so
+# that no endpoint is left unconstrained, with half the period left to the top.
 set lnk_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set lnk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
