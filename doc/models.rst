@@ -31,11 +31,14 @@ The agents of the model are listed below.
    ============ ===================================================================
    host         MemRd with SnpData or SnpInv, MemWr giving up an E line,
                 MemClnEvct, silent drop of an S line, BIRspI or BIRspS to a
-                BISnp, MemWr followed by BIRspI to a BISnpInv while in E
+                BISnpData, BIRspI, BIRspS or (from E) BIRspE to a BISnpCur,
+                BIRspI to a BISnpInv, MemWr followed by BIRspI to a BISnpInv
+                while in E
    device       one request of the line at a time, BISnpInv to every other
                 holder before Cmp-E, BISnpData to an E holder before Cmp-S,
                 Cmp-E to SnpData when no other host holds the line, recall of
-                the line by BISnpInv, Cmp to MemWr and MemClnEvct
+                the line by BISnpInv, BISnpCur to an E holder to read its
+                current data, Cmp to MemWr and MemClnEvct
    faulty       with FAULTY_DEVICE set, one Cmp-E or Cmp-S that skips the
    device       snoops that the device's own record requires
    partition    tracker per Tag (SnpData and SnpInv allocate, any NDR frees), one
@@ -70,6 +73,11 @@ The checked properties are listed below.
                                         exclusive flag equal the device's record,
                                         and pend_inv, the pending-E slot, the
                                         tracker and the BI table are empty
+   owner kept                           invariant, legal and faulty device, the
+                                        host whose Cmp-E the tap saw last stays
+                                        the recorded owner until the tap sees its
+                                        MemWr, MemClnEvct, BIRspI or BIRspS, or
+                                        another grant
    deadlock freedom                     no state without a successor, and a quiet
                                         state can be reached from every state
                                         (liveness)
@@ -79,45 +87,59 @@ The checked properties are listed below.
 1.3 Results
 -----------
 
-The runs of make model with MODEL_THREADS=2 give the figures below (commit
-03c79d6). The times are those of the model checker alone, without rumur and
-gcc.
+The runs of make model with MODEL_THREADS=2 give the figures below. The
+times are those of the model checker alone, without rumur and gcc.
 
 .. table:: Message model runs
 
    ============== ====== ============ ============= ======== ========================
    run            hosts  device       states        time     result
    ============== ====== ============ ============= ======== ========================
-   msgs           2      legal        57,737        1 s      pass
-   msgs_faulty    2      faulty       527,337       17 s     pass
-   msgs_three     3      legal        7,482,779     104 s    pass, without liveness
+   msgs           2      legal        72,162        2 s      pass
+   msgs_faulty    2      faulty       759,659       33 s     pass
+   msgs_three     3      legal        7,991,964     141 s    pass, without liveness
    msgs_no_evict  2      legal        under 5,000   0 s      fails as expected
+   msgs_e_as_s    2      legal        under 2,000   0 s      fails as expected
+   msgs_any_s     2      faulty       under 25,000  1 s      fails as expected
    ============== ====== ============ ============= ======== ========================
 
 A failing run stops at its first error, and its state count varies from run
 to run because the threads reach different first traces. The first error can
 also differ: msgs_no_evict stops either at the false violation or at the
 order invariant, since a checker that keeps a host after its write-back
-breaks both. The three-host run
-with its liveness proof took 324 s in one run, over the
-five-minute limit, so the liveness property is removed from that variant.
+breaks both. The three-host run with its liveness proof passed in 417 s
+with four threads, over the five-minute limit, so the liveness property is
+removed from that variant.
 msgs_no_evict drops the EVICT event and must report a violation on legal
-traffic (section 3.4). A run with the GRANT_E check removed from the checker
+traffic (section 3.4). msgs_e_as_s maps BIRspE to BIRSP_S and must lose an
+owner that keeps E (section 3.5). It stops at the owner invariant, or at the
+order invariant in the quiet state that follows. msgs_any_s lets a BIRSP_S
+from any host clear the exclusive flag and must lose the owner after a faulty
+grant (section 3.6). A run with the GRANT_E check removed from the checker
 was made once to confirm that the breach invariant fails, which it did after
 587 states.
 
 1.4 Omissions
 -------------
 
-The model leaves out data values, MemWrPtl, SnpCur, Cmp-M, BISnpCur and the
-BIConflict flow. The three-host run also leaves out the liveness property,
-which took 324 s with four threads. CXL lets the Req, RwD and BIRsp channels pass each other, but
+The model leaves out data values, MemWrPtl, SnpCur, Cmp-M and the BIConflict
+flow. BISnpCur goes only to an E holder, and BIRspE answers only BISnpCur.
+The three-host run also leaves out the liveness property, which took 417 s
+with four threads. CXL lets the Req, RwD and BIRsp channels pass each other, but
 the model keeps each direction of a link in one ordered queue. BITag is not
 modelled because at most one BISnp per host is outstanding for one line. The
 partition's pipeline, FIFO drops, the merge tree and late events are replaced
 by the capture order. Only S lines are dropped silently. A host gives up a line
 only while it has no request of its own outstanding for that line, because a
 cache blocks the line while its request is open.
+
+Block BISnps and BIRsps are not modelled. The model holds one line, and a block
+needs at least two lines of one group, each with its own caches, queues,
+device record and checker slot. Two lines would give on the order of the
+square of the 72,162 states of one line, far past the five-minute limit. The
+BI table's pending lines, the answers by LowAddr and the split of a block
+event into one event per line are covered by the cases of the reference
+model instead (Verification Plan, section 5).
 
 2 Bank Pipeline Model
 =====================
@@ -139,7 +161,8 @@ sweep.
 Every event is also applied, at its B2 cycle, to a sequential directory that
 has no pipeline. The kind and host of an event are chosen when it reaches B2,
 since no earlier stage depends on them. This gives the same behaviour with far
-fewer states.
+fewer states. The kinds are the eight of the design specification, BIRSP_E
+included.
 
 The tables are two directory SRAMs of two words of two slots and a pending-E
 SRAM of two words of four slots, with two hosts. The address split of a line l
@@ -179,15 +202,14 @@ event through a sweep and that a core reset drops a pending write.
 -----------
 
 Each run is bounded to three events and one window write or core reset. The
-runs of make model with MODEL_THREADS=2 give the figures below (commit
-03c79d6).
+runs of make model with MODEL_THREADS=2 give the figures below.
 
 .. table:: Bank model runs
 
    ============== ============================= ============= ======== ==================
    run            forward rule                  states        time     result
    ============== ============================= ============= ======== ==================
-   bank           corrected (section 4)         1,382,582     64 s     pass
+   bank           corrected (section 4)         1,382,582     79 s     pass
    bank_planned   only while the write pends    under 40,000  0 s      fails as expected
    bank_keep_fwd  corrected, sweep keeps it     570 to        0 to     fails as expected
                                                 651,918       10 s
@@ -211,7 +233,13 @@ The model has one bank, and the traffic of the other banks appears only as
 idle cycles at the root. Events outside the window and late events, which take
 the bypass, are left out, as are the verdict OR and the output registers. The
 sweep is two cycles long instead of 256. In the design a pending-E word covers
-two directory words in each SRAM, and in the model it covers one. A run with
+two directory words in each SRAM, and in the model it covers one. The lines of
+a block event reach the root as separate events, and the four lines of a
+group fall in four different banks (w[1:0]), so a bank sees at most one of
+them and the model needs no block events. The pipeline and the sequential
+directory apply the same rules, so the model checks the pipeline and not the
+rules. A wrong rule, such as a BIRSP_S that clears the exclusive flag of
+another host, passes it, and the message model checks the rules instead. A run with
 four events was stopped after 300 s at 24.9 million states, so each run holds
 three events, enough for two events to collide and a third to observe the
 result. A window write during a drain or a sweep is not modelled.
@@ -320,6 +348,54 @@ The clean-evict case follows the same pattern. A host that holds E sends
 MemClnEvct, and the other host then gets Cmp-S (S_OWNED) or Cmp-E (E_SHARED)
 with no BISnp.
 
+3.5 BIRspE taken as BIRSP_S
+---------------------------
+
+A host that answers a BISnpCur with BIRspE keeps its E line. When BIRspE makes
+BIRSP_S, the checker clears the exclusive flag of that owner, and a later Cmp-S
+to another host that skipped the owner's snoop is not flagged. msgs_e_as_s
+stops at the owner invariant after four captures, given below.
+
+.. table:: BIRspE taken as BIRSP_S
+
+   ===== ====== ====================== =========== ===================================
+   step  link   record                 event       checker
+   ===== ====== ====================== =========== ===================================
+   1     0      M2S MemRd SnpInv       REQ_E       pending-E slot host 0
+   2     0      S2M Cmp-E              GRANT_E     host 0 owner
+   3     0      S2M BISnpCur           BISNP       host 0 in pend_inv
+   4     0      M2S BIRspE             BIRSP_S     exclusive cleared, host 0 still in E
+   ===== ====== ====================== =========== ===================================
+
+With BIRSP_E the flag stays set and only pend_inv changes.
+
+3.6 BIRSP_S from a host that is not the owner
+---------------------------------------------
+
+A BISnp can be answered after the device has already granted E to another
+host. When every BIRSP_S clears the exclusive flag, the late answer removes
+the new owner. msgs_any_s needs one faulty grant to reach this, and stops at
+the owner invariant after the captures below.
+
+.. table:: BIRSP_S from a host that is not the owner
+
+   ===== ====== ====================== =========== ===================================
+   step  link   record                 event       checker
+   ===== ====== ====================== =========== ===================================
+   1     1      M2S MemRd SnpInv       REQ_E       pending-E slot host 1
+   2     0      M2S MemRd SnpInv       REQ_E       COMPETING
+   3     1      S2M Cmp-E              GRANT_E     host 1 owner
+   4     1      S2M BISnpCur           BISNP       host 1 in pend_inv
+   5     0      S2M Cmp-E, faulty      GRANT_E     E_SHARED, UNSOLICITED, host 0 owner
+   6     1      M2S BIRspS             BIRSP_S     exclusive cleared, host 0 still in E
+   ===== ====== ====================== =========== ===================================
+
+The faulty Cmp-E is reported at step 5, so the breach invariant, which asks
+only for some violation, holds. A second faulty grant, a Cmp-S to host 1
+while host 0 holds E, would then pass without S_OWNED. The owner invariant
+catches the loss at step 6 with one fault. With the owner rule, BIRSP_S from
+host 1 leaves host 0 the owner.
+
 4 Rules Decided by the Models
 =============================
 
@@ -354,8 +430,8 @@ are part of the specification.
    M6   Core reset clears the stage valid bits, both buffers, the forwards and
         the root. A pending write is lost, which is harmless because the sweep
         zeroes its word.
-   M7   A BIRSP_I or BIRSP_S from a host with no BISnp pending is flagged
-        NO_SNOOP, and its directory update still applies.
+   M7   A BIRSP_I, BIRSP_S or BIRSP_E from a host with no BISnp pending is
+        flagged NO_SNOOP, and its directory update still applies.
    M8   GRANT_S to the current E owner is no violation. The owner stays a
         sharer and the exclusive flag is cleared.
    M9   The pending-E slot keeps the first requester. A REQ_E from that host
@@ -405,6 +481,13 @@ events of other banks between them give three cycles, and three give four.
          no BISnp                                                  on step 5
    T8    MemRd SnpData from host 0, Cmp-E to host 0, MemClnEvct    no violation,
          from host 0, MemRd SnpData from host 1, Cmp-S to host 1   UNSOLICITED on the Cmp-E
+   T9    section 3.5: MemRd SnpInv and Cmp-E to host 4, BISnpCur   Cmp-S: S_OWNED, other 4
+         to host 4, BIRspE from host 4, then MemRd SnpData and
+         Cmp-S to host 1, once with BIRspE and once with BIRspEBlk
+   T10   section 3.6: MemRd SnpData and Cmp-S to host 0,           Cmp-E: E_SHARED, other 0.
+         BISnpData to host 0, MemRd SnpInv and Cmp-E to host 4,    Cmp-S: S_OWNED, other 4
+         BIRspS from host 0, MemRd SnpData and Cmp-S to host 1,
+         once with BIRspS and once with BIRspSBlk
    ===== ========================================================= =========================
 
 6 Running the Models
@@ -412,12 +495,13 @@ events of other banks between them give three cycles, and three give four.
 
 make model builds each run with rumur, compiles it with gcc -O2 -mcx16 and runs
 it on MODEL_THREADS threads (4 unless set), one run after the other. With two
-threads the whole target took 230 s, and the longest run, msgs_three, took
-104 s of the 300 s allowed. An expected failure counts as passed only when
+threads the whole target took 338 s, and the longest run, msgs_three, took
+141 s of the 300 s allowed. With four threads they took 267 s and 73 s. An expected failure counts as passed only when
 the run reports one of the errors named for it, and the target fails when a
 run that must pass finds an error, when an expected failure passes or stops
 at another error, or when a run exceeds 300 s. A variant given only an error
 that it does not reach was seen to fail the target. The variants are made by
-editing one constant of the model (FAULTY_DEVICE, HOSTS, EVICT_EVENTS,
-FORWARD_AS_PLANNED, SWEEP_CLEARS_FORWARD). Logs, generated C and binaries go to
+editing one or two constants of the model (FAULTY_DEVICE, HOSTS,
+EVICT_EVENTS, BIRSP_E_EVENT, OWNER_BIRSP_S, FORWARD_AS_PLANNED,
+SWEEP_CLEARS_FORWARD). Logs, generated C and binaries go to
 build/model.

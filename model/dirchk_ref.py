@@ -34,12 +34,20 @@ RWD_OPCODES = (MEM_WR, MEM_WR_PTL, BI_CONFLICT)
 # M2S BIRsp opcodes
 BIRSP_I, BIRSP_S, BIRSP_E, BIRSP_I_BLK, BIRSP_S_BLK, BIRSP_E_BLK = 0, 1, 2, 4, 5, 6
 BIRSP_OPCODES = (BIRSP_I, BIRSP_S, BIRSP_E, BIRSP_I_BLK, BIRSP_S_BLK, BIRSP_E_BLK)
+BIRSP_BLOCK_OPCODES = (BIRSP_I_BLK, BIRSP_S_BLK, BIRSP_E_BLK)
 
 # S2M NDR opcodes
 CMP, CMP_S, CMP_E, CMP_M, BI_CONFLICT_ACK = 0, 1, 2, 3, 4
 
 # S2M BISnp opcodes
-BISNP_OPCODES = (0, 1, 2, 4, 5, 6)
+BISNP_CUR, BISNP_DATA, BISNP_INV = 0, 1, 2
+BISNP_CUR_BLK, BISNP_DATA_BLK, BISNP_INV_BLK = 4, 5, 6
+BISNP_OPCODES = (BISNP_CUR, BISNP_DATA, BISNP_INV,
+                 BISNP_CUR_BLK, BISNP_DATA_BLK, BISNP_INV_BLK)
+BISNP_BLOCK_OPCODES = (BISNP_CUR_BLK, BISNP_DATA_BLK, BISNP_INV_BLK)
+
+# lines of a block BISnp by line[1:0]
+BLOCK_LINES = {0b01: (0, 1), 0b10: (2, 3), 0b11: (0, 1, 2, 3)}
 
 # snoop types and meta
 SNP_NOOP, SNP_DATA, SNP_CUR, SNP_INV = 0, 1, 2, 3
@@ -47,9 +55,15 @@ META_STATE, META_NOOP = 0, 3
 META_INVALID, META_ANY, META_SHARED = 0, 2, 3
 
 # ---------------------------------------------------------------- events
-REQ_E, GRANT_S, GRANT_E, BISNP, EVT_BIRSP_I, EVT_BIRSP_S, EVICT, MARKER = range(8)
+REQ_E, GRANT_S, GRANT_E, BISNP, EVT_BIRSP_I, EVT_BIRSP_S, EVICT = range(7)
+EVT_BIRSP_E, MARKER = 7, 8
 KIND_NAMES = ("REQ_E", "GRANT_S", "GRANT_E", "BISNP", "BIRSP_I", "BIRSP_S",
-              "EVICT", "MARKER")
+              "EVICT", "BIRSP_E", "MARKER")
+KIND_W = 4
+
+BIRSP_KIND = {BIRSP_I: EVT_BIRSP_I, BIRSP_I_BLK: EVT_BIRSP_I,
+              BIRSP_S: EVT_BIRSP_S, BIRSP_S_BLK: EVT_BIRSP_S,
+              BIRSP_E: EVT_BIRSP_E, BIRSP_E_BLK: EVT_BIRSP_E}
 
 # ---------------------------------------------------------------- verdicts
 VIOL_NONE, VIOL_E_SHARED, VIOL_S_OWNED = 0, 1, 2
@@ -121,15 +135,47 @@ class Record:
                    line=(value >> 82) & ((1 << LINE_W) - 1))
 
 
+def block_bisnp(record):
+    """A block opcode with code 00 is taken as a line BISnp."""
+    return record.opcode in BISNP_BLOCK_OPCODES and record.line & 0x3 != 0
+
+
+def bisnp_lines(record):
+    """Lines that a BISnp snoops, ascending."""
+    if not block_bisnp(record):
+        return (record.line,)
+    group = record.line & ~0x3
+    return tuple(group | low for low in BLOCK_LINES[record.line & 0x3])
+
+
 @dataclass
 class Event:
+    """An event of several lines keeps them in lines, and line is the first."""
     kind: int
     ts: int
     line: int
     link: int = 0
+    lines: tuple = None
+
+    def __post_init__(self):
+        if self.lines is None:
+            self.lines = (self.line,)
+
+    def per_line(self):
+        """The events that the core side presents, one per line, ascending."""
+        return [Event(self.kind, self.ts, line, self.link) for line in self.lines]
 
     def pack(self):
-        return (self.kind << (TS_W + LINE_W)) | (self.ts << LINE_W) | self.line
+        if len(self.lines) != 1:
+            raise ValueError("evt_data carries one line per event")
+        return ((self.kind & ((1 << KIND_W) - 1)) << (TS_W + LINE_W)
+                | (self.ts & TS_MASK) << LINE_W
+                | self.line)
+
+
+def lines_event(kind, ts, lines):
+    lines = tuple(sorted(lines))
+    return Event(kind, ts, lines[0], lines=lines)
 
 
 @dataclass
@@ -204,7 +250,11 @@ class Partition:
         elif stream == "s2m" and record.cls == S2M_BISNP:
             if record.opcode not in BISNP_OPCODES:
                 return
-            entry = {"bitag": record.bitag, "line": record.line}
+            lines = bisnp_lines(record)
+            entry = {"bitag": record.bitag,
+                     "group": lines[0] >> 2,
+                     "block": block_bisnp(record),
+                     "pending": set(lines)}
             held = self.bi_find(record.bitag)
             if held is not None:
                 self.bi_table[held] = entry
@@ -235,15 +285,7 @@ class Partition:
             if record.cls == M2S_BIRSP:
                 if record.opcode not in BIRSP_OPCODES:
                     return None
-                held = self.bi_find(record.bitag)
-                if held is None:
-                    self.count(BI_UNMATCHED)
-                    return None
-                line = self.bi_table[held]["line"]
-                self.bi_table[held] = None
-                if record.opcode in (BIRSP_I, BIRSP_I_BLK):
-                    return Event(EVT_BIRSP_I, record.ts, line)
-                return Event(EVT_BIRSP_S, record.ts, line)
+                return self.birsp_event(record)
             return None
         if record.cls == S2M_NDR:
             if record.opcode not in (CMP, CMP_S, CMP_E, CMP_M):
@@ -263,11 +305,34 @@ class Partition:
         if record.cls == S2M_BISNP:
             if record.opcode not in BISNP_OPCODES:
                 return None
-            return Event(BISNP, record.ts, record.line)
+            return lines_event(BISNP, record.ts, bisnp_lines(record))
         return None
 
+    def birsp_event(self, record):
+        held = self.bi_find(record.bitag)
+        if held is None:
+            self.count(BI_UNMATCHED)
+            return None
+        entry = self.bi_table[held]
+        kind = BIRSP_KIND[record.opcode]
+
+        # block answer, or a line answer to a line entry
+        if record.opcode in BIRSP_BLOCK_OPCODES or not entry["block"]:
+            self.bi_table[held] = None
+            return lines_event(kind, record.ts, entry["pending"])
+
+        # line answer to a block entry, by LowAddr
+        line = entry["group"] << 2 | (record.line & 0x3)
+        if line not in entry["pending"]:
+            self.count(BI_UNMATCHED)
+            return None
+        entry["pending"].discard(line)
+        if not entry["pending"]:
+            self.bi_table[held] = None
+        return Event(kind, record.ts, line)
+
     def cycle(self, m2s=None, s2m=None):
-        """One lnk_clk cycle: returns the events in FIFO entry order."""
+        """One lnk_clk cycle: returns the events of its FIFO entry in order."""
         streams = []
         if m2s is not None:
             if m2s.cls not in M2S_CLASSES:
@@ -305,7 +370,8 @@ class Partition:
         return [event for event, _ in events]
 
     def drop(self, events):
-        """An entry that found the FIFO full: count each event in its slot."""
+        """An entry that found the FIFO full: count each event once, in its
+        slot, whatever its number of lines."""
         for slot, _ in enumerate(events):
             self.count(DROP_SLOT0 + slot)
 
@@ -486,8 +552,13 @@ class Directory:
         elif kind == EVT_BIRSP_S:
             if not self.pend_inv[w] & bit:
                 verdict.flags |= FLAG_NO_SNOOP
+            if self.owner(w) == h:
+                self.exclusive[w] = False
             self.pend_inv[w] &= ~bit
-            self.exclusive[w] = False
+        elif kind == EVT_BIRSP_E:
+            if not self.pend_inv[w] & bit:
+                verdict.flags |= FLAG_NO_SNOOP
+            self.pend_inv[w] &= ~bit
         elif kind == EVICT:
             if self.owner(w) == h:
                 self.exclusive[w] = False
@@ -599,7 +670,8 @@ class Checker:
             m2s, s2m = records.get(link, (None, None))
             events = self.partitions[link].cycle(m2s, s2m)
             for event in events:
-                self.merge.push(link, event)
+                for single in event.per_line():
+                    self.merge.push(link, single)
             if not events:
                 newest = self.partitions[link].newest_ts
                 if newest is not None:

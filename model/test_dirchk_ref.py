@@ -23,8 +23,8 @@ def bisnp(ts, bitag, line, opcode=2):
     return Record(ts=ts, cls=ref.S2M_BISNP, opcode=opcode, bitag=bitag, line=line)
 
 
-def birsp(ts, bitag, opcode=ref.BIRSP_I):
-    return Record(ts=ts, cls=ref.M2S_BIRSP, opcode=opcode, bitag=bitag)
+def birsp(ts, bitag, opcode=ref.BIRSP_I, low_addr=0):
+    return Record(ts=ts, cls=ref.M2S_BIRSP, opcode=opcode, bitag=bitag, line=low_addr)
 
 
 def rwd(ts, line, opcode=ref.MEM_WR, metafield=ref.META_STATE, metavalue=ref.META_INVALID):
@@ -44,6 +44,31 @@ def release(directory, link, kind, w, ts=100, line=None):
     if line is None:
         line = LINE0 | w
     return directory.release(Event(kind, ts, line, link))
+
+
+def run_checker(steps, base=BASE):
+    """Plays (link, record) steps one per cycle, 10 ticks apart, with Idle
+    records on every other link, and returns the verdicts in release order."""
+    checker = ref.Checker()
+    checker.directory.set_window(base)
+    verdicts = []
+    ts = 0
+    for link, record in steps:
+        ts += 10
+        record.ts = ts
+        records = {other: (idle(ts), None) for other in range(ref.LINKS)}
+        if record.cls in ref.M2S_CLASSES:
+            records[link] = (record, None)
+        else:
+            records[link] = (idle(ts), record)
+        verdicts += checker.cycle(records)
+    ts += 10
+    verdicts += checker.cycle({link: (idle(ts), None) for link in range(ref.LINKS)})
+    return verdicts
+
+
+def summary(verdicts):
+    return [(v.kind, v.index, v.cls, v.other, v.flags) for v in verdicts]
 
 
 # ============================================================================
@@ -97,7 +122,17 @@ def test_event_data_is_kind_ts_line():
     assert value >> 86 == ref.GRANT_E
     assert (value >> 46) & ref.TS_MASK == 0xFF_0000_0001
     assert value & ((1 << 46) - 1) == (1 << 45) | 3
-    assert value < 1 << 89
+    assert value < 1 << 90
+
+
+def test_event_kind_is_four_bits():
+    marker = Event(ref.MARKER, ref.TS_MASK, 0).pack()
+    assert marker >> 86 == 8
+    assert marker < 1 << 90
+    assert Event(ref.EVT_BIRSP_E, 1, 2).pack() >> 86 == 7
+    assert ref.KIND_NAMES[ref.EVT_BIRSP_E] == "BIRSP_E"
+    with pytest.raises(ValueError):
+        Event(ref.BISNP, 1, 4, lines=(4, 5)).pack()
 
 
 # ============================================================================
@@ -157,8 +192,8 @@ def test_completion_takes_line_from_tracker(opcode, kind):
     (ref.BIRSP_I_BLK, ref.EVT_BIRSP_I),
     (ref.BIRSP_S, ref.EVT_BIRSP_S),
     (ref.BIRSP_S_BLK, ref.EVT_BIRSP_S),
-    (ref.BIRSP_E, ref.EVT_BIRSP_S),
-    (ref.BIRSP_E_BLK, ref.EVT_BIRSP_S),
+    (ref.BIRSP_E, ref.EVT_BIRSP_E),
+    (ref.BIRSP_E_BLK, ref.EVT_BIRSP_E),
 ])
 def test_birsp_takes_line_from_bi_table(opcode, kind):
     partition = Partition()
@@ -411,12 +446,31 @@ def test_birsp_i_from_owner_clears_exclusive():
     assert release(directory, 1, ref.GRANT_E, 11).cls == ref.VIOL_NONE
 
 
-def test_birsp_s_clears_exclusive_even_from_non_owner():
+def test_birsp_s_from_non_owner_keeps_exclusive():
     directory = Directory(BASE)
     release(directory, 6, ref.GRANT_E, 11)
     verdict = release(directory, 2, ref.EVT_BIRSP_S, 11)
     assert verdict.flags == ref.FLAG_NO_SNOOP
+    assert directory.exclusive[11] and directory.sharers[11] == 1 << 6
+    assert release(directory, 1, ref.GRANT_S, 11).other == 6
+    release(directory, 6, ref.GRANT_E, 11)
+    release(directory, 6, ref.BISNP, 11)
+    assert release(directory, 6, ref.EVT_BIRSP_S, 11).flags == 0
     assert not directory.exclusive[11] and directory.sharers[11] == 1 << 6
+
+
+def test_birsp_e_removes_pending_only():
+    directory = Directory(BASE)
+    release(directory, 6, ref.GRANT_E, 12)
+    release(directory, 6, ref.BISNP, 12)
+    verdict = release(directory, 6, ref.EVT_BIRSP_E, 12)
+    assert (verdict.kind, verdict.cls, verdict.flags) == (7, ref.VIOL_NONE, 0)
+    assert directory.exclusive[12] and directory.sharers[12] == 1 << 6
+    assert directory.pend_inv[12] == 0
+    assert release(directory, 6, ref.EVT_BIRSP_E, 12).flags == ref.FLAG_NO_SNOOP
+    assert directory.exclusive[12] and directory.sharers[12] == 1 << 6
+    verdict = release(directory, 1, ref.GRANT_S, 12)
+    assert (verdict.cls, verdict.other) == (ref.VIOL_S_OWNED, 6)
 
 
 def test_evict_rules():
@@ -698,3 +752,233 @@ def test_forward_grant_s_then_grant_e_same_word(second_w):
         assert (probe.cls, probe.other) == (ref.VIOL_E_SHARED, 1)
         probe = release(directory, 4, ref.GRANT_S, second_w, ts=21)
         assert (probe.cls, probe.other) == (ref.VIOL_S_OWNED, 2)
+
+
+# ============================================================================
+# Block back-invalidates in the partition
+# ============================================================================
+
+GROUP = 0x5550
+
+
+@pytest.mark.parametrize("code, lines", [
+    (0b01, (0, 1)),
+    (0b10, (2, 3)),
+    (0b11, (0, 1, 2, 3)),
+])
+def test_block_bisnp_makes_one_event_per_line(code, lines):
+    line = LINE0 | 0x40 | code
+    verdicts = run_checker([(3, bisnp(0, 9, line, ref.BISNP_INV_BLK))])
+    assert summary(verdicts) == [(ref.BISNP, 0x40 | low, 0, 0, ref.FLAG_NOT_SHARER)
+                                 for low in lines]
+    assert len({v.ts for v in verdicts}) == 1
+
+
+def test_block_code_00_is_taken_as_a_line_bisnp():
+    partition = Partition()
+    events = partition.cycle(s2m=bisnp(1, 7, GROUP, ref.BISNP_DATA_BLK))
+    assert [(e.kind, e.line) for e in events] == [(ref.BISNP, GROUP)]
+    events = partition.cycle(m2s=birsp(2, 7, ref.BIRSP_S, low_addr=1))
+    assert [(e.kind, e.line) for e in events] == [(ref.EVT_BIRSP_S, GROUP)]
+    assert partition.bi_find(7) is None
+    partition.cycle(s2m=bisnp(3, 9, GROUP, ref.BISNP_CUR_BLK))
+    events = partition.cycle(m2s=birsp(4, 9, ref.BIRSP_I_BLK))
+    assert [(e.kind, e.lines) for e in events] == [(ref.EVT_BIRSP_I, (GROUP,))]
+
+    # code 01 makes a block entry, which takes only its pending lines
+    partition.cycle(s2m=bisnp(5, 8, GROUP | 1, ref.BISNP_DATA_BLK))
+    assert partition.cycle(m2s=birsp(6, 8, ref.BIRSP_S, low_addr=2)) == []
+    assert partition.counters[ref.BI_UNMATCHED] == 1
+
+
+@pytest.mark.parametrize("opcode, kind", [
+    (ref.BIRSP_I_BLK, ref.EVT_BIRSP_I),
+    (ref.BIRSP_S_BLK, ref.EVT_BIRSP_S),
+    (ref.BIRSP_E_BLK, ref.EVT_BIRSP_E),
+])
+def test_block_answer_covers_the_pending_lines(opcode, kind):
+    partition = Partition()
+    partition.cycle(s2m=bisnp(1, 0x21, GROUP | 3, ref.BISNP_CUR_BLK))
+    events = partition.cycle(m2s=birsp(2, 0x21, ref.BIRSP_I, low_addr=2))
+    assert [(e.kind, e.lines) for e in events] == [(ref.EVT_BIRSP_I, (GROUP | 2,))]
+    events = partition.cycle(m2s=birsp(3, 0x21, opcode, low_addr=2))
+    assert [(e.kind, e.lines) for e in events] == [(kind, (GROUP, GROUP | 1, GROUP | 3))]
+    assert partition.bi_find(0x21) is None
+    assert partition.cycle(m2s=birsp(4, 0x21, opcode)) == []
+    assert partition.counters[ref.BI_UNMATCHED] == 1
+
+
+@pytest.mark.parametrize("code, order", [
+    (0b11, (2, 0, 3, 1)),
+    (0b11, (3, 2, 1, 0)),
+    (0b10, (3, 2)),
+    (0b01, (0, 1)),
+])
+def test_line_answers_in_any_order_free_after_the_last(code, order):
+    partition = Partition()
+    partition.cycle(s2m=bisnp(1, 0x40, GROUP | code, ref.BISNP_INV_BLK))
+    for step, low in enumerate(order):
+        assert partition.bi_find(0x40) is not None
+        events = partition.cycle(m2s=birsp(2 + step, 0x40, ref.BIRSP_I, low_addr=low))
+        assert [(e.kind, e.line) for e in events] == [(ref.EVT_BIRSP_I, GROUP | low)]
+    assert partition.bi_find(0x40) is None
+    assert partition.counters[ref.BI_UNMATCHED] == 0
+
+
+def test_low_addr_that_is_not_pending_is_unmatched():
+    partition = Partition()
+    partition.cycle(s2m=bisnp(1, 0x3, GROUP | 1, ref.BISNP_INV_BLK))
+    assert partition.cycle(m2s=birsp(2, 0x3, ref.BIRSP_I, low_addr=2)) == []
+    assert partition.counters[ref.BI_UNMATCHED] == 1
+    assert partition.bi_table[partition.bi_find(0x3)]["pending"] == {GROUP, GROUP | 1}
+    events = partition.cycle(m2s=birsp(3, 0x3, ref.BIRSP_I, low_addr=0))
+    assert [(e.kind, e.line) for e in events] == [(ref.EVT_BIRSP_I, GROUP)]
+    assert partition.cycle(m2s=birsp(4, 0x3, ref.BIRSP_E, low_addr=0)) == []
+    assert partition.counters[ref.BI_UNMATCHED] == 2
+    events = partition.cycle(m2s=birsp(5, 0x3, ref.BIRSP_E, low_addr=1))
+    assert [(e.kind, e.line) for e in events] == [(ref.EVT_BIRSP_E, GROUP | 1)]
+    assert partition.bi_find(0x3) is None
+
+
+@pytest.mark.parametrize("code, answer, low, birsp_lines, left", [
+    (0b10, ref.BIRSP_S, 3, (3,), {2}),
+    (0b11, ref.BIRSP_S_BLK, 0, (0, 1, 2, 3), None),
+    (0b01, ref.BIRSP_S, 2, None, {0, 1}),
+])
+def test_same_cycle_block_allocation_and_match(code, answer, low, birsp_lines, left):
+    partition = Partition()
+    events = partition.cycle(m2s=birsp(6, 0x11, answer, low_addr=low),
+                             s2m=bisnp(6, 0x11, GROUP | code, ref.BISNP_DATA_BLK))
+    snooped = tuple(GROUP | k for k in ref.BLOCK_LINES[code])
+    expected = [(ref.BISNP, snooped)]
+    if birsp_lines is not None:
+        expected.insert(0, (ref.EVT_BIRSP_S, tuple(GROUP | k for k in birsp_lines)))
+    assert [(e.kind, e.lines) for e in events] == expected
+    held = partition.bi_find(0x11)
+    if left is None:
+        assert held is None
+    else:
+        assert partition.bi_table[held]["pending"] == {GROUP | k for k in left}
+    assert partition.counters[ref.BI_UNMATCHED] == (1 if birsp_lines is None else 0)
+
+
+def test_block_bisnp_finds_table_full_while_last_line_is_answered():
+    partition = Partition()
+    partition.cycle(s2m=bisnp(1, 0, GROUP | 0b10, ref.BISNP_INV_BLK))
+    for bitag in range(1, ref.BI_ENTRIES):
+        partition.cycle(s2m=bisnp(1 + bitag, bitag, 0x300 + bitag))
+    partition.cycle(m2s=birsp(20, 0, ref.BIRSP_I, low_addr=2))
+    events = partition.cycle(m2s=birsp(21, 0, ref.BIRSP_I, low_addr=3),
+                             s2m=bisnp(21, 0x80, 0x1000 | 0b11, ref.BISNP_INV_BLK))
+    assert [(e.kind, e.lines) for e in events] == [
+        (ref.EVT_BIRSP_I, (GROUP | 3,)), (ref.BISNP, (0x1000, 0x1001, 0x1002, 0x1003))]
+    assert partition.counters[ref.BI_FULL] == 1
+    assert partition.bi_find(0) is None and partition.bi_find(0x80) is None
+
+
+def test_event_of_several_lines_is_dropped_once():
+    partition = Partition()
+    events = partition.cycle(m2s=req(1, 1, 0x40, snoop=ref.SNP_INV),
+                             s2m=bisnp(1, 1, GROUP | 0b11, ref.BISNP_INV_BLK))
+    assert [len(e.per_line()) for e in events] == [1, 4]
+    partition.drop(events)
+    assert partition.counters[ref.DROP_SLOT0] == 1
+    assert partition.counters[ref.DROP_SLOT1] == 1
+
+
+# ============================================================================
+# Back-invalidate cases through the whole checker
+# ============================================================================
+
+@pytest.mark.parametrize("snoop, answer, w", [
+    (ref.BISNP_CUR, ref.BIRSP_E, 0x00B),
+    (ref.BISNP_CUR, ref.BIRSP_E_BLK, 0x00B),
+    (ref.BISNP_CUR_BLK, ref.BIRSP_E_BLK, 0x00B),
+    (ref.BISNP_CUR_BLK, ref.BIRSP_E, 0x00B),
+    (ref.BISNP_CUR_BLK, ref.BIRSP_E, 0x009),
+])
+def test_birsp_e_keeps_the_owner(snoop, answer, w):
+    """Host 4 owns the line and answers a BISnp with BIRspE, so a later Cmp-S
+    to host 1 is S_OWNED."""
+    line = LINE0 | w
+    verdicts = run_checker([
+        (4, req(0, 0x1, line, snoop=ref.SNP_INV)),
+        (4, ndr(0, 0x1, ref.CMP_E)),
+        (4, bisnp(0, 0x5, line, snoop)),
+        (4, birsp(0, 0x5, answer, low_addr=w & 0x3)),
+        (1, req(0, 0x2, line)),
+        (1, ndr(0, 0x2, ref.CMP_S)),
+    ])
+    last = verdicts[-1]
+    assert (last.kind, last.index, last.cls, last.other) == (ref.GRANT_S, w, ref.VIOL_S_OWNED, 4)
+    answers = [v for v in verdicts if v.kind == ref.EVT_BIRSP_E and v.index == w]
+    assert len(answers) == 1 and answers[0].flags == 0
+
+
+@pytest.mark.parametrize("snoop, answer, w", [
+    (ref.BISNP_DATA, ref.BIRSP_S, 0x021),
+    (ref.BISNP_DATA, ref.BIRSP_S_BLK, 0x021),
+    (ref.BISNP_DATA_BLK, ref.BIRSP_S_BLK, 0x021),
+    (ref.BISNP_DATA_BLK, ref.BIRSP_S, 0x021),
+    (ref.BISNP_CUR_BLK, ref.BIRSP_S_BLK, 0x023),
+])
+def test_birsp_s_from_a_sharer_keeps_the_new_owner(snoop, answer, w):
+    """Host 0 shares, is snooped, host 4 gets E before host 0 answers BIRspS:
+    host 4 stays the owner."""
+    line = LINE0 | w
+    verdicts = run_checker([
+        (0, req(0, 0x1, line)),
+        (0, ndr(0, 0x1, ref.CMP_S)),
+        (0, bisnp(0, 0x5, line, snoop)),
+        (4, req(0, 0x2, line, snoop=ref.SNP_INV)),
+        (4, ndr(0, 0x2, ref.CMP_E)),
+        (0, birsp(0, 0x5, answer, low_addr=w & 0x3)),
+        (1, req(0, 0x3, line)),
+        (1, ndr(0, 0x3, ref.CMP_S)),
+    ])
+    on_line = [v for v in verdicts if v.index == w]
+    grant_e = next(v for v in on_line if v.kind == ref.GRANT_E)
+    assert (grant_e.cls, grant_e.other) == (ref.VIOL_E_SHARED, 0)
+    last = on_line[-1]
+    assert (last.kind, last.cls, last.other) == (ref.GRANT_S, ref.VIOL_S_OWNED, 4)
+    answer_verdict = next(v for v in on_line if v.kind == ref.EVT_BIRSP_S)
+    assert answer_verdict.flags == 0
+
+
+@pytest.mark.parametrize("answers", [
+    [(ref.BIRSP_I_BLK, 0)],
+    [(ref.BIRSP_I, 0), (ref.BIRSP_I, 1)],
+    [(ref.BIRSP_I, 1), (ref.BIRSP_I, 0)],
+])
+def test_block_snoop_of_shared_lines_frees_both(answers):
+    """Window 0: host 3 shares 0x1D60 and 0x1D61 and answers a BISnpInvBlk
+    with code 01, so a Cmp-E to host 7 on 0x1D60 is no violation."""
+    steps = []
+    for tag, line in ((1, 0x1D60), (2, 0x1D61)):
+        steps += [(3, req(0, tag, line)), (3, ndr(0, tag, ref.CMP_S))]
+    steps.append((3, bisnp(0, 0x44, 0x1D61, ref.BISNP_INV_BLK)))
+    steps += [(3, birsp(0, 0x44, opcode, low_addr=low)) for opcode, low in answers]
+    steps += [(7, req(0, 9, 0x1D60, snoop=ref.SNP_INV)), (7, ndr(0, 9, ref.CMP_E))]
+    verdicts = run_checker(steps, base=0)
+    assert summary(verdicts[-1:]) == [(ref.GRANT_E, 0x1D60, ref.VIOL_NONE, 0, 0)]
+    answered = [0x1D60, 0x1D61] if len(answers) == 1 else [0x1D60 | low for _, low in answers]
+    snoops = [(v.kind, v.index, v.flags) for v in verdicts
+              if v.kind in (ref.BISNP, ref.EVT_BIRSP_I)]
+    assert snoops == ([(ref.BISNP, 0x1D60, 0), (ref.BISNP, 0x1D61, 0)]
+                      + [(ref.EVT_BIRSP_I, line, 0) for line in answered])
+
+
+def test_block_snoop_verdicts_per_line():
+    """Host 3 shares lines 1 and 3 of a group and is snooped on all four:
+    each line gets its own verdict."""
+    group = LINE0 | 0x60
+    steps = []
+    for tag, low in ((1, 1), (2, 3)):
+        steps += [(3, req(0, tag, group | low)), (3, ndr(0, tag, ref.CMP_S))]
+    steps.append((3, bisnp(0, 0x9, group | 0b11, ref.BISNP_INV_BLK)))
+    steps.append((3, birsp(0, 0x9, ref.BIRSP_I_BLK)))
+    verdicts = run_checker(steps)
+    snoops = [(v.kind, v.index, v.flags) for v in verdicts[2:]]
+    assert snoops[:4] == [(ref.BISNP, 0x60, ref.FLAG_NOT_SHARER), (ref.BISNP, 0x61, 0),
+                          (ref.BISNP, 0x62, ref.FLAG_NOT_SHARER), (ref.BISNP, 0x63, 0)]
+    assert snoops[4:] == [(ref.EVT_BIRSP_I, 0x60 | low, 0) for low in range(4)]

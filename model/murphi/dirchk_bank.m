@@ -27,7 +27,8 @@ type
   pend_word_t : 0..PEND_WORDS-1;
   pend_slot_t : 0..PEND_SLOTS-1;
 
-  kind_t  : enum { REQ_E, GRANT_S, GRANT_E, BISNP, BIRSP_I, BIRSP_S, EVICT };
+  kind_t  : enum { REQ_E, GRANT_S, GRANT_E, BISNP, BIRSP_I, BIRSP_S, BIRSP_E,
+                   EVICT };
   class_t : enum { VIOL_NONE, VIOL_E_SHARED, VIOL_S_OWNED };
   ctrl_t  : enum { CTRL_NONE, CTRL_WINDOW, CTRL_RESET };
   phase_t : enum { RUN, DRAIN, SWEEP };
@@ -221,7 +222,13 @@ begin
   case BIRSP_S:
     v.no_snoop := !d.pend_inv[h];
     d.pend_inv[h] := false;
-    d.exclusive := false;
+    if owner then
+      d.exclusive := false;
+    end;
+
+  case BIRSP_E:
+    v.no_snoop := !d.pend_inv[h];
+    d.pend_inv[h] := false;
 
   case EVICT:
     d.sharers[h] := false;

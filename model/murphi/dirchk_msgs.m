@@ -8,6 +8,8 @@ const
   TAGS          : 2;
   QUEUE_DEPTH   : 3;
   EVICT_EVENTS  : true;
+  BIRSP_E_EVENT : true;
+  OWNER_BIRSP_S : true;
   FAULTY_DEVICE : false;
   FAULTS        : 1;
 
@@ -20,10 +22,11 @@ type
 
   cache_t : enum { C_I, C_S, C_E };
   want_t  : enum { WANT_S, WANT_E };
-  phase_t : enum { DEV_IDLE, DEV_SERVE, DEV_RECALL };
+  phase_t : enum { DEV_IDLE, DEV_SERVE, DEV_RECALL, DEV_READ };
 
-  m2s_kind_t : enum { REQ_DATA, REQ_INV, MEM_WR, CLN_EVCT, BIRSP_I, BIRSP_S };
-  s2m_kind_t : enum { CMP, CMP_S, CMP_E, BISNP_DATA, BISNP_INV };
+  m2s_kind_t : enum { REQ_DATA, REQ_INV, MEM_WR, CLN_EVCT,
+                      BIRSP_I, BIRSP_S, BIRSP_E };
+  s2m_kind_t : enum { CMP, CMP_S, CMP_E, BISNP_CUR, BISNP_DATA, BISNP_INV };
 
   m2s_msg_t : record
     kind : m2s_kind_t;
@@ -66,7 +69,7 @@ type
   end;
 
   event_t : enum { EV_REQ_E, EV_GRANT_S, EV_GRANT_E, EV_BISNP,
-                   EV_BIRSP_I, EV_BIRSP_S, EV_EVICT };
+                   EV_BIRSP_I, EV_BIRSP_S, EV_BIRSP_E, EV_EVICT };
 
 -- ---------------------------------------------------------------- state
 var
@@ -95,6 +98,9 @@ var
 
   violated   : boolean;
   breach     : boolean;
+
+  -- host whose Cmp-E the tap saw last, until the stream shows it giving up
+  stream_owner : array [host_t] of boolean;
 
 -- ---------------------------------------------------------------- queues
 procedure push_m2s(h: host_t; k: m2s_kind_t; t: tag_t);
@@ -234,7 +240,14 @@ begin
   case EV_BIRSP_S:
     assert faults > 0 | pend_inv[h] "NO_SNOOP on legal traffic";
     pend_inv[h] := false;
-    exclusive := false;
+    if exclusive & (sharers[h] | !OWNER_BIRSP_S) then
+      exclusive := false;
+    end;
+
+  case EV_BIRSP_E:
+    assert faults > 0 | pend_inv[h] "NO_SNOOP on legal traffic";
+    cover "owner answers BIRspE" faults = 0 & exclusive & sharers[h];
+    pend_inv[h] := false;
 
   case EV_EVICT:
     if exclusive & sharers[h] then
@@ -247,6 +260,10 @@ end;
 -- ---------------------------------------------------------------- partition
 procedure capture_m2s(h: host_t; m: m2s_msg_t);
 begin
+  if m.kind = MEM_WR | m.kind = CLN_EVCT | m.kind = BIRSP_I | m.kind = BIRSP_S then
+    stream_owner[h] := false;
+  end;
+
   switch m.kind
   case REQ_DATA:
     assert !tracker[h][m.tag] "Tag reuse on legal traffic";
@@ -271,6 +288,15 @@ begin
     assert bi_table[h] "BIRsp with no BI table entry";
     bi_table[h] := false;
     check_event(EV_BIRSP_S, h);
+
+  case BIRSP_E:
+    assert bi_table[h] "BIRsp with no BI table entry";
+    bi_table[h] := false;
+    if BIRSP_E_EVENT then
+      check_event(EV_BIRSP_E, h);
+    else
+      check_event(EV_BIRSP_S, h);
+    end;
   end;
 end;
 
@@ -284,13 +310,19 @@ begin
     assert tracker[h][m.tag] "grant with no tracker entry";
     tracker[h][m.tag] := false;
     check_event(EV_GRANT_S, h);
+    for g: host_t do
+      stream_owner[g] := false;
+    end;
 
   case CMP_E:
     assert tracker[h][m.tag] "grant with no tracker entry";
     tracker[h][m.tag] := false;
     check_event(EV_GRANT_E, h);
+    for g: host_t do
+      stream_owner[g] := (g = h);
+    end;
 
-  case BISNP_DATA, BISNP_INV:
+  case BISNP_CUR, BISNP_DATA, BISNP_INV:
     bi_table[h] := true;
     check_event(EV_BISNP, h);
   end;
@@ -344,6 +376,7 @@ begin
     bi_table[h] := false;
     sharers[h] := false;
     pend_inv[h] := false;
+    stream_owner[h] := false;
     for t: tag_t do
       tracker[h][t] := false;
     end;
@@ -471,8 +504,9 @@ ruleset h: host_t do
     push_birsp(h, BIRSP_I);
   end;
 
-  rule "host answers BISnpData keeping a copy"
-    s2m[h].seen > 0 & s2m[h].entry[0].kind = BISNP_DATA
+  rule "host answers BISnpData or BISnpCur keeping a copy"
+    s2m[h].seen > 0
+    & (s2m[h].entry[0].kind = BISNP_DATA | s2m[h].entry[0].kind = BISNP_CUR)
     & host[h].cache != C_I
   ==>
   begin
@@ -481,13 +515,23 @@ ruleset h: host_t do
     push_birsp(h, BIRSP_S);
   end;
 
-  rule "host answers BISnpData invalid"
-    s2m[h].seen > 0 & s2m[h].entry[0].kind = BISNP_DATA
+  rule "host answers BISnpData or BISnpCur invalid"
+    s2m[h].seen > 0
+    & (s2m[h].entry[0].kind = BISNP_DATA | s2m[h].entry[0].kind = BISNP_CUR)
   ==>
   begin
     pop_s2m(h);
     host[h].cache := C_I;
     push_birsp(h, BIRSP_I);
+  end;
+
+  rule "host answers BISnpCur keeping E"
+    s2m[h].seen > 0 & s2m[h].entry[0].kind = BISNP_CUR
+    & host[h].cache = C_E
+  ==>
+  begin
+    pop_s2m(h);
+    push_birsp(h, BIRSP_E);
   end;
 
   -- ---------------------------------------------------------------- tap
@@ -543,15 +587,20 @@ ruleset h: host_t do
       dev_dir[h] := C_I;
       push_s2m(h, CMP, m.tag);
 
-    case BIRSP_I, BIRSP_S:
+    case BIRSP_I, BIRSP_S, BIRSP_E:
       if !dev_snoop[h] then
         error "BIRsp with no BISnp outstanding";
       end;
       dev_snoop[h] := false;
-      if m.kind = BIRSP_I then
+      switch m.kind
+      case BIRSP_I:
         dev_dir[h] := C_I;
-      else
+      case BIRSP_S:
         dev_dir[h] := C_S;
+      case BIRSP_E:
+        if dev_dir[h] != C_E then
+          error "BIRspE from a host that does not own the line";
+        end;
       end;
     end;
   end;
@@ -609,6 +658,15 @@ ruleset h: host_t do
     end;
   end;
 
+  rule "device reads the owner's current data"
+    dev_phase = DEV_IDLE & dev_dir[h] = C_E
+  ==>
+  begin
+    dev_phase := DEV_READ;
+    dev_snoop[h] := true;
+    push_bisnp(h, BISNP_CUR);
+  end;
+
   -- Fault injection: a grant that skips the snoops it needs.
   rule "faulty device grants exclusive"
     FAULTY_DEVICE & faults < FAULTS
@@ -631,8 +689,9 @@ ruleset h: host_t do
 
 end;
 
-rule "device ends the recall"
-  dev_phase = DEV_RECALL & forall g: host_t do !dev_snoop[g] end
+rule "device ends the recall or read"
+  (dev_phase = DEV_RECALL | dev_phase = DEV_READ)
+  & forall g: host_t do !dev_snoop[g] end
 ==>
 begin
   dev_phase := DEV_IDLE;
@@ -659,6 +718,9 @@ invariant "no violation on legal traffic"
 
 invariant "every breach is reported"
   breach -> violated;
+
+invariant "an owner stays recorded until the stream shows it giving up"
+  forall h: host_t do stream_owner[h] -> exclusive & sharers[h] end;
 
 invariant "checker agrees with the device when quiet"
   faults > 0 | !quiet() |
