@@ -526,12 +526,19 @@ and left the fab_clk registers at 495.5 to 503.9 ps; and the log SRAM,
 clocked through its gate at its leaf's tap, came at 572.7 ps (predicted
 after the balance). The touch-up therefore also:
 
-* adds up to ECO_FAB_BUFFERS (3) buffers at the fab_clk root, after the
-  tree stage's delay chain, each in the one of the fine step's cells that
-  brings the u_ahb registers' mean fab_clk arrival nearest the u_ahb_core
-  registers' mean core_clk arrival over both corners, while that lag
-  exceeds ECO_FAB_LAG (8 ps) at SS, and takes a buffer out again that does
-  not lessen it;
+* adds up to ECO_FAB_BUFFERS (3) buffers to fab_clk's delay chain, each in
+  front of the chain's last cell and beside it, in the one of the fine
+  step's cells that gives the smallest crossing skew over both corners,
+  while that skew exceeds ECO_FAB_CROSS (20 ps) at SS, and takes a buffer
+  out again that does not lessen it. The crossing skew is the crossing
+  check's figure over the register pairs that exchange data between the
+  two clocks, the log SRAM left out. In run release-7 an earlier form of
+  the step aimed the u_ahb registers' mean at the u_ahb_core registers'
+  mean alone, and put its buffers after the chain, where the second took
+  over the 70 um net to the root's wire buffers and was judged on
+  placement estimates: fab_clk came 70 ps later and the crossing reached
+  48.8 ps at SS. In front of the chain's last cell the long net keeps its
+  driver and its extracted parasitics;
 * then sets the log SRAM's window from the fab_clk registers as the fine
   step does (within ECO_CROSS_WINDOW of each, preferably ECO_LOG_LEAD
   ahead of their mean) and, where the pin is later than the window, moves

@@ -247,7 +247,15 @@ nets, drive every input from BUFx2_ASAP7_75t_R and load every output with
 netlist, found by pattern. The clock ports are driven too, so the
 partition's timing views must be written from a copy without
 set_driving_cell, or every arc of the view carries the driver's delay. The
-two modes differ in the settings below.
+views' arcs are scalars at the input slew of the SDC that writes them. The
+setup arcs of cnt_sel, evt_pop and core_rst_n, which the top drives over its
+own routes, are written at 40 ps of input slew (hold arcs at zero), and
+those pins carry max_transition 40 ps in the views, so that the top's
+repair and sign-off keep to that slew (flow/top.mk, view_slew.tcl). At zero
+slew the view timed u_port7/cnt_sel[1] 56 ps earlier than the flat netlist
+in run release-7. On this partition's placement the slow view's setup arc
+of cnt_sel[1] is 403.6 ps at zero slew, 411.0 ps at 40 ps and 415.0 ps at
+80 ps. The two modes differ in the settings below.
 
 .. table:: Mode settings
 

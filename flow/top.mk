@@ -58,6 +58,14 @@ TOP_ECO_IN       := $(TOP_DESIGN)/eco.tcl $(TOP_DESIGN)/eco_clock.tcl $(TOP_DESI
 # session with several corners gives every view the slow clock to output.
 # write_timing_model counts an input's driving cell into every arc from it,
 # the clock ports' too, so the views come from the SDC without those lines.
+# Its arcs are scalars at the input slew of that SDC, and at zero slew the
+# core inputs that the top drives over long routes were timed too early: in
+# run release-7 the flat netlist counted 56 ps more on u_port7/cnt_sel[1]
+# than the view. Their setup arcs are therefore written at VIEW_INPUT_SLEW
+# (hold arcs stay at zero slew), and view_slew.tcl gives those pins that
+# slew as their max_transition, so that the top's repair keeps to it.
+VIEW_INPUT_SLEW  := 40
+VIEW_SLEW_PORTS  := cnt_sel evt_pop core_rst_n
 PORT_RESULTS     ?= $(CURDIR)/build/dirchk_port/results/asap7/dirchk_port/base
 PORT_SOURCE      ?= 6_final
 VIEW_WORK        := $(TOP_WORK)/port_abstract
@@ -73,7 +81,9 @@ PORT_VIEW_FILES  := $(PORT_RESULTS)/$(PORT_SOURCE).odb $(if $(filter 6_%,$(PORT_
 .PHONY: top-port-views-build
 top-port-views:
 	@$(TOP_STAGE) $(TOP_STAMPS)/views $(PORT_VIEWS)/dirchk_port.lef "text:source=$(PORT_SOURCE)" \
+	  "text:slew=$(VIEW_INPUT_SLEW) $(VIEW_SLEW_PORTS)" \
 	  $(PORT_VIEW_FILES) $(PORT_RESULTS)/$(PORT_SOURCE).sdc $(TOP_DESIGN)/drop_tree_paths.tcl \
+	  $(TOP_DESIGN)/view_slew.tcl \
 	  -- '$(MAKE) --no-print-directory top-port-views-build'
 
 top-port-views-build:
@@ -82,9 +92,13 @@ top-port-views-build:
 	cp $(PORT_VIEW_FILES) $(VIEW_RESULTS)/
 	awk '/^set_driving_cell/ { skip = 1 } skip { if (!/\\$$/) skip = 0; next } { print }' \
 	  $(PORT_RESULTS)/$(PORT_SOURCE).sdc > $(VIEW_RESULTS)/$(PORT_SOURCE).sdc
+	echo 'set_input_transition -max $(VIEW_INPUT_SLEW) [get_ports {$(foreach port,$(VIEW_SLEW_PORTS),$(port)*)}]' \
+	  >> $(VIEW_RESULTS)/$(PORT_SOURCE).sdc
 	for corner in slow typ fast; do \
 	  $(PORT_VIEW_ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
 	  cp $(VIEW_RESULTS)/dirchk_port_$$corner.lib $(PORT_VIEWS)/ || exit 1; \
+	  tclsh $(TOP_DESIGN)/view_slew.tcl $(PORT_VIEWS)/dirchk_port_$$corner.lib \
+	    $(VIEW_INPUT_SLEW) $(VIEW_SLEW_PORTS) || exit 1; \
 	  $(if $(filter 3_%,$(PORT_SOURCE)),tclsh $(TOP_DESIGN)/drop_tree_paths.tcl \
 	    $(PORT_VIEWS)/dirchk_port_$$corner.lib || exit 1;) \
 	done

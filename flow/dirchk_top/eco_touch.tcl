@@ -242,42 +242,93 @@ dict for {pin entry} $sinks {
 # The tree stage delays fab_clk at its root until the AHB slave's fab_clk
 # registers come within 15 ps of the AHB core registers on placement
 # estimates (cts_post.tcl), and the ECO stage's balance then moves the
-# core_clk registers to its target but leaves fab_clk as it is. In run
-# release-7 that left the fab_clk registers at 495.5 to 503.9 ps at SS
-# against core_clk registers balanced to a mean of about 537 ps, and the
-# log SRAM, clocked through its clock gate at its leaf's tap, at 572.7 ps:
-# over the 30 ps of the project's crossing check (scripts/clock_tree.tcl).
-# fab_clk therefore gets up to ECO_FAB_BUFFERS buffers more at its root,
-# after the tree stage's delay chain, each in the buffer cell that brings
-# the AHB slave's mean fab_clk arrival nearest the AHB core registers' mean
-# core_clk arrival over the loaded scenes, while that lag exceeds
-# ECO_FAB_LAG ps at the reference scene. A buffer that does not lessen the
-# lag is taken out again. Judged on the extracted parasitics, with
-# placement estimates for the nets that the buffers split.
+# core_clk registers to its target but leaves fab_clk as it is, so fab_clk
+# gets up to ECO_FAB_BUFFERS buffers more here, each in the cell that gives
+# the smallest crossing skew over the loaded scenes, while that skew
+# exceeds ECO_FAB_CROSS ps at the reference scene. A buffer that does not
+# lessen it is taken out again.
+#
+# The crossing skew is the project's crossing check's figure over the
+# register pairs that exchange data between the two clocks: the largest
+# difference of the pair's arrivals. The log SRAM is left out here, since
+# the next step sets it against the fab_clk registers. In run release-7 a
+# step that aimed the fab_clk registers' mean at the AHB core registers'
+# mean alone left them 48.8 ps after the earliest core_clk register that
+# they pair with.
+#
+# Each buffer goes in front of the last cell of the fab_clk delay chain,
+# beside it, on the short net between chain cells. In run release-7 the
+# buffer went after the chain's last cell and took over the 70 um net to
+# the route stage's wire buffers, which the step then judged on placement
+# estimates: fab_clk came 30 ps later than predicted. Here the long net
+# keeps its driver and its extracted parasitics.
 set fab_limit [expr { [env_var_exists_and_non_empty ECO_FAB_BUFFERS] ? $::env(ECO_FAB_BUFFERS) : 3 }]
-set fab_lag_max [expr { [env_var_exists_and_non_empty ECO_FAB_LAG] ? $::env(ECO_FAB_LAG) : 8 }]
+set fab_cross_max [expr { [env_var_exists_and_non_empty ECO_FAB_CROSS] ? $::env(ECO_FAB_CROSS) : 20 }]
 
-# {scene ps}: mean arrival of a clock at the clock pins of the registers
-# under a pattern
-proc eco_touch_mean_arrivals { pattern clock_name } {
-  set found [dict create]
-  foreach pin [get_pins -of_objects [get_cells $pattern] -filter "is_clock"] {
-    dict for {scene time} [top_clock_arrivals [get_full_name $pin] $clock_name] {
-      dict lappend found $scene $time
+# {fab_pin core_pin} clock pin pairs of standard-cell registers that
+# exchange data between fab_clk and core_clk, either way
+proc eco_touch_fab_pairs { } {
+  set pairs [dict create]
+  foreach {from to} {fab_clk core_clk core_clk fab_clk} {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                -group_path_count 100000 -endpoint_path_count 20 -unique_paths_to_endpoint]
+    foreach end $ends {
+      set launch [get_cells -of_objects [[[$end path] start_path] pin]]
+      set capture [get_cells -of_objects [$end pin]]
+      set clock_pins {}
+      foreach cell [list $launch $capture] {
+        if { [regexp {^(fakeram|dirchk_port)} [get_property $cell ref_name]] } {
+          break
+        }
+        set pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+        if { [llength $pin] != 1 } {
+          break
+        }
+        lappend clock_pins [get_full_name $pin]
+      }
+      if { [llength $clock_pins] != 2 } {
+        continue
+      }
+      if { $from eq "fab_clk" } {
+        dict set pairs $clock_pins 1
+      } else {
+        dict set pairs [lreverse $clock_pins] 1
+      }
     }
   }
-  if { ![dict size $found] } {
-    utl::error FLW 1001 "touch: no $clock_name arrival at the registers $pattern."
+  if { ![dict size $pairs] } {
+    utl::error FLW 1001 "touch: no register pair found between fab_clk and core_clk."
   }
-  return [dict map {scene times} $found { eco_clock_mean $times }]
+  return [dict keys $pairs]
 }
 
-# {scene ps}: how much later the AHB core registers are clocked than the
-# AHB slave's fab_clk registers
-proc eco_touch_fab_lag { } {
-  set core [eco_touch_mean_arrivals u_ahb_core.* core_clk]
-  set fab [eco_touch_mean_arrivals u_ahb.* fab_clk]
-  return [dict map {scene time} $core { expr { $time - [dict get $fab $scene] } }]
+# {scene {pin ps ...}} of a clock at a list of clock pins
+proc eco_touch_pin_arrivals { pins clock_name } {
+  set found [dict create]
+  foreach pin $pins {
+    dict for {scene time} [top_clock_arrivals $pin $clock_name] {
+      dict set found $scene $pin $time
+    }
+  }
+  return $found
+}
+
+# {scene ps}: largest arrival difference over the pairs, with the core_clk
+# arrivals taken once (the step changes only fab_clk)
+proc eco_touch_fab_cross { } {
+  global fab_pairs fab_core_arrivals
+  set fab [eco_touch_pin_arrivals [lsort -unique [lmap pair $fab_pairs { lindex $pair 0 }]] fab_clk]
+  set worst [dict create]
+  dict for {scene core} $fab_core_arrivals {
+    set largest 0.0
+    foreach pair $fab_pairs {
+      lassign $pair fab_pin core_pin
+      set gap [expr { abs([dict get $core $core_pin] - [dict get $fab $scene $fab_pin]) }]
+      set largest [expr { max($largest, $gap) }]
+    }
+    dict set worst $scene $largest
+  }
+  return $worst
 }
 
 proc eco_touch_lag_cost { lags } {
@@ -293,9 +344,11 @@ proc eco_touch_lag_text { lags } {
   return [join [lmap {scene lag} $lags { format "%s %.1f" $scene $lag }] ", "]
 }
 
-# The net after the fab_clk mux and the tree stage's delay chain
-proc eco_touch_fab_root { } {
+# The last cell of the fab_clk delay chain after the fab_clk mux, or "" when
+# the chain is empty
+proc eco_touch_fab_chain_end { } {
   set net [get_nets -of_objects [get_pins u_fab_clk_mux.u_mux/Y]]
+  set last ""
   while { 1 } {
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     if { [llength $loads] != 1 } {
@@ -305,21 +358,32 @@ proc eco_touch_fab_root { } {
     if { ![regexp {^fab_clk_(delay|touch)_} [get_full_name $cell]] } {
       break
     }
+    set last [get_full_name $cell]
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
   }
-  return [get_full_name $net]
+  return $last
 }
 
-set fab_lag [eco_touch_fab_lag]
-utl::info FLW 1002 "touch: fab_clk lag behind the AHB core registers [eco_touch_lag_text $fab_lag] ps"
+set fab_pairs [eco_touch_fab_pairs]
+set fab_core_arrivals [eco_touch_pin_arrivals [lsort -unique [lmap pair $fab_pairs { lindex $pair 1 }]] core_clk]
+set fab_cross [eco_touch_fab_cross]
+utl::info FLW 1002 "touch: fab_clk against core_clk over [llength $fab_pairs] register pairs [eco_touch_lag_text $fab_cross] ps"
 set fab_added {}
 for { set fab_round 0 } { $fab_round < $fab_limit } { incr fab_round } {
-  if { [dict get $fab_lag $eco_clock_reference] <= $fab_lag_max } {
+  if { [dict get $fab_cross $eco_clock_reference] <= $fab_cross_max } {
     break
   }
-  set cost [eco_touch_lag_cost $fab_lag]
-  set root [eco_touch_fab_root]
-  insert_buffer -net $root -buffer_cell BUFx4_ASAP7_75t_L \
+  set chain_end [eco_touch_fab_chain_end]
+  if { $chain_end eq "" } {
+    utl::warn FLW 1009 "touch: no fab_clk delay chain after the fab_clk mux, no buffer added"
+    break
+  }
+  set cost [eco_touch_lag_cost $fab_cross]
+  set end_inst [$block findInst [string map {\\ ""} $chain_end]]
+  lassign [$end_inst getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set input_net [get_nets -of_objects [get_pins -of_objects [get_cells $chain_end] -filter "direction == input"]]
+  insert_buffer -net $input_net -buffer_cell BUFx4_ASAP7_75t_L -location $location \
     -buffer_name fab_clk_touch_$fab_round -net_name fab_clk_touch_$fab_round
   set buffer [get_full_name [lindex [get_cells fab_clk_touch_$fab_round*] 0]]
   set trials [dict create]
@@ -327,7 +391,7 @@ for { set fab_round 0 } { $fab_round < $fab_limit } { incr fab_round } {
     replace_cell $buffer $cell
     log_cmd estimate_parasitics -placement
     log_cmd read_spef $::env(ECO_SPEF)
-    dict set trials $cell [eco_touch_fab_lag]
+    dict set trials $cell [eco_touch_fab_cross]
   }
   set best ""
   set best_cost ""
@@ -339,20 +403,18 @@ for { set fab_round 0 } { $fab_round < $fab_limit } { incr fab_round } {
     }
   }
   if { $best_cost >= $cost - 1.0 } {
-    set load [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $buffer] -filter "direction == output"]] \
-                -filter "direction == input"]
-    eco_clock_unbuffer $buffer [get_full_name $load]
+    eco_clock_unbuffer $buffer [get_full_name [get_pins -of_objects [get_cells $chain_end] -filter "direction == input"]]
     log_cmd estimate_parasitics -placement
     log_cmd read_spef $::env(ECO_SPEF)
-    utl::info FLW 1003 [format "touch: a fab_clk buffer would not lessen the lag (cost %.1f -> %.1f), none kept" $cost $best_cost]
+    utl::info FLW 1003 [format "touch: a fab_clk buffer would not lessen the crossing skew (cost %.1f -> %.1f), none kept" $cost $best_cost]
     break
   }
   replace_cell $buffer $best
   log_cmd estimate_parasitics -placement
   log_cmd read_spef $::env(ECO_SPEF)
-  set fab_lag [eco_touch_fab_lag]
+  set fab_cross [eco_touch_fab_cross]
   lappend fab_added $buffer
-  utl::info FLW 1004 "touch: fab_clk buffer $buffer ($best) after $root, lag [eco_touch_lag_text $fab_lag] ps"
+  utl::info FLW 1004 "touch: fab_clk buffer $buffer ($best) before $chain_end, crossing skew [eco_touch_lag_text $fab_cross] ps"
 }
 utl::info FLW 1005 "touch: [llength $fab_added] fab_clk buffers added"
 
