@@ -253,9 +253,9 @@ own routes, are written at 40 ps of input slew (hold arcs at zero), and
 those pins carry max_transition 40 ps in the views, so that the top's
 repair and sign-off keep to that slew (flow/top.mk, view_slew.tcl). At zero
 slew the view timed u_port7/cnt_sel[1] 56 ps earlier than the flat netlist
-in run release-7. On this partition's placement the slow view's setup arc
-of cnt_sel[1] is 403.6 ps at zero slew, 411.0 ps at 40 ps and 415.0 ps at
-80 ps. The two modes differ in the settings below.
+in run release-7. In trial view-slew-1, on run defects-1's placed
+partition, the slow view's setup arc of cnt_sel[1] is 403.6 ps at zero
+slew, 411.0 ps at 40 ps and 415.0 ps at 80 ps. The two modes differ in the settings below.
 
 .. table:: Mode settings
 
