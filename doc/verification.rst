@@ -27,9 +27,9 @@ SRAM models. Its files are listed below.
    ========================== ==================================================================
    file                       contents
    ========================== ==================================================================
-   tb/dirchk_bench_pkg.sv     record builders, partition_model (decode, tracker, BI table,
-                              counters), directory_model (directory, pending-E table, log),
-                              link_source (one front end's stimulus), scoreboard
+   tb/dirchk_bench_pkg.sv     record builders, partition_model (decode, tracker, BI table with
+                              pending lines, counters), directory_model (directory, pending-E
+                              table, log), link_source (one front end's stimulus), scoreboard
    tb/dirchk_tb.sv            clocks, resets, the design as dut, front ends, release rule,
                               verdict monitor, AHB-Lite master, the runs
    ========================== ==================================================================
@@ -89,6 +89,18 @@ after another record, or at random. Random traffic sends every record class
 and decoded opcode, including ones that make no event, completions with no
 request and records on the wrong stream.
 
+BISnps are 45% of the random S2M actions, and a quarter of them are block
+BISnps, with each of the four codes of line[1:0] equally likely. A line
+BISnp, and a block BISnp with code 00, gets one BIRsp of any of the six
+opcodes. A block BISnp with another code gets one block BIRsp in half of the
+cases and is otherwise answered line by line, with LowAddr, in random order.
+In a third of these an extra line BIRsp with a random LowAddr is put among
+the answers, and in a quarter the last answers are replaced by one block
+BIRsp. The share is kept low because a block BISnp makes up to eight
+events. With half of the BISnps as block BISnps and BISnps at 60% of the
+actions, the FIFOs overflowed behind the sweep of a core reset in the resets
+run, where no event may drop.
+
 The normal, wrap and async runs add some of the features below to their
 random traffic:
 
@@ -118,7 +130,10 @@ partition_model applies every record at the pins in the cycle in which the
 design captures it. It follows the record-to-event table and the tracker and
 BI table rules of the Interface Specification, section 4, and it keeps the
 nine counters. Its events, in FIFO-entry order, go to the scoreboard with
-their pin time, their FIFO entry and their slot.
+their pin time, their FIFO entry and their slot. An event of several lines
+goes as one expected event per line, in ascending line order, each with the
+entry and slot of the event. The bench keeps its own kind codes, those of
+vrd_kind in the Interface Specification, section 4.2.
 
 The scoreboard keeps one queue of expected events per link. A verdict must
 match the first expected event of its link with the same kind, timestamp and
@@ -130,11 +145,12 @@ index. Events ahead of it in the queue are accounted for as below.
    event passed over                         outcome
    ========================================= ==========================================
    marked optional (reset window)            counted as discarded, no error
-   on a link whose FIFO may fill             counted as dropped, compared with
+   on a link whose FIFO may fill             counted as dropped, once for all the
+                                             lines of an event, compared with
                                              LINKn_DROPPED at the end
    otherwise                                 error, event lost or overtaken
-   one slot of an entry whose other slot     error, half of a FIFO entry lost
-   left the design
+   part of an entry (a slot or a line of an  error, part of a FIFO entry lost
+   event) whose other part left the design
    ========================================= ==========================================
 
 Each matched verdict is then checked, in release order, by directory_model,
@@ -158,7 +174,8 @@ expected event has left with its verdict and its final register reads agree.
    ================================ =============================================================
    verdict fields                   link, kind, ts and index match an expected event, and class,
                                     other and flags equal directory_model's
-   link order                       events of one link leave in FIFO-entry order
+   link order                       events of one link leave in FIFO-entry order, and the
+                                    lines of one event in ascending order
    release order                    a verdict that is not LATE never precedes, by (timestamp,
                                     link), the previous one, except from a link that has just
                                     rejoined after a reset or a silence
@@ -221,22 +238,27 @@ thread.
                 outside the window, with time-base offsets of 0 to 6 ticks,
                 paired streams and order breaks on every link. Every link
                 must make every event kind, both violation classes and every
-                flag but LATE must show (NO_SNOOP from two BISnps of link 2
-                on one line), and all counters and the first 64 log entries
-                are read back.
+                flag but LATE must show (NO_SNOOP from three BISnps of link
+                2 on one line), block BISnps of every code and line BIRsps
+                to block entries with and without a pending line must occur
+                (link 2 also gets one block BISnp answered line by line),
+                and all counters and the first 64 log entries are read
+                back.
    workload     One event per core cycle in all, link k on timestamps k mod  5        0.2
-                8 with lines of bank k mod 4, every event kind, 480 events
-                per link. It prints FIGURE verdicts_per_kcycle over a steady
-                window of about 3,000 cycles.
+                8 with lines of bank k mod 4, every event kind but BIRSP_E,
+                line BISnps only, 480 events per link. It prints FIGURE
+                verdicts_per_kcycle over a steady window of about 3,000
+                cycles.
    busy         Link 0 at one event per cycle beside seven Idle links, 1,200 21       1.1
                 events, none lost and every LINKn_DROPPED zero. The other
                 links then jump 48 timestamps ahead, and link 3's events go
                 under the latency check. Then the absent links of section
                 2.4.
-   directed     Register map, wait states and ERROR responses, IDLE and BUSY 15       0.7
+   directed     Register map, wait states and ERROR responses, IDLE and BUSY 19       1.8
                 transfers, the write-back and clean evict cases, the forward
                 cases, fourteen window cases, the twelve drain cases of
-                section 2.6, and a log clear and restart.
+                section 2.6, the back-invalidate cases of section 2.10,
+                and a log clear and restart.
    tracker      Every case below on every link, links k and k + 4 together:  9        0.5
                 no-completion flood and graded exclusive requests over every
                 pending-E slot of every bank, grants ahead of their
@@ -286,13 +308,17 @@ thread.
    models       The testbench cases T1 to T8 of the Protocol Models.         3        0.1
    ============ ============================================================ ======== ========
 
-The twelve runs simulate about 206 us together. In the sign-off command's
+The twelve runs simulate about 211 us together. In the sign-off command's
 bench check of run verif_top2 (commit 03c79d6), which runs them three at a
 time on a shared machine, they took 10.7 s of wall time in all, against the
-40 s allowed, and the wall times above are from that check. Before the reset
-cases of sections 2.8 and 2.9 were added, the same check took 7.5 s (run
-base_top, commit fb0e156). The wall time depends on the load of the machine,
-and one run of the check under heavier load took 14.6 s (verif_top1).
+40 s allowed, and the wall times above are from that check, except that of
+the directed run. Before the reset cases of sections 2.8 and 2.9 were added,
+the same check took 7.5 s (run base_top, commit fb0e156). The wall time
+depends on the load of the machine, and one run of the check under heavier
+load took 14.6 s (verif_top1). With the cases of section 2.10 and the block
+BISnps of the random traffic, a bench check on four threads of a more heavily
+loaded machine took 22.4 s in all and 1.8 s for the directed run, where the
+bench before them took 19.4 s on the same machine.
 
 2.2 Minimum reset lengths
 -------------------------
@@ -618,6 +644,73 @@ The sweeps of run verif_top2 gave the results below.
    fab_rst_n        none                        0 to 15
    ================ =========================== ==================================
 
+2.10 Back-Invalidate Cases
+--------------------------
+
+The directed run checks BIRSP_E, BIRSP_S from a sharer that is not the owner
+and block BISnps in window 0, with Idle records on every other link. Host h
+is link h. Each case drains and is then checked on its own, against the
+verdicts given below, which are written into the bench rather than taken from
+its model: kind, link, index, class, other and flags of every verdict, the
+order of the lines of each event and LOG_COUNT. All log entries that the
+cases make are read back at the end, after a log clear before the first
+case.
+
+Cases A and B place one record every 60 ticks, as given below. Each runs
+once with the line BIRsp and once with the block BIRsp of the same kind, and
+WINDOW_LO is rewritten with its own value between the two rounds, so that
+the sweep clears the directory.
+
+.. table:: Cases A (line 0x0AEB) and B (line 0x1ABF)
+
+   ===== ===== ====================================== ======== ==========================
+   case  link  record                                 event    verdict
+   ===== ===== ====================================== ======== ==========================
+   A     4     M2S Req MemRd SnpInv, Tag T1           REQ_E    none
+   A     4     S2M NDR Cmp-E, Tag T1                  GRANT_E  none
+   A     4     S2M BISnpCur, BITag B1                 BISNP    none
+   A     4     M2S BIRspE or BIRspEBlk, BITag B1      BIRSP_E  none
+   A     1     M2S Req MemRd SnpData, Tag T2          none
+   A     1     S2M NDR Cmp-S, Tag T2                  GRANT_S  S_OWNED, other 4, logged
+   B     0     M2S Req MemRd SnpData, Tag T3          none
+   B     0     S2M NDR Cmp-S, Tag T3                  GRANT_S  none
+   B     0     S2M BISnpInv, BITag B2                 BISNP    none
+   B     4     M2S Req MemRd SnpInv, Tag T4           REQ_E    none
+   B     4     S2M NDR Cmp-E, Tag T4                  GRANT_E  E_SHARED, other 0, logged
+   B     0     M2S BIRspS or BIRspSBlk, BITag B2      BIRSP_S  none
+   B     1     M2S Req MemRd SnpData, Tag T5          none
+   B     1     S2M NDR Cmp-S, Tag T5                  GRANT_S  S_OWNED, other 4, logged
+   ===== ===== ====================================== ======== ==========================
+
+In case C host 3 first takes every line of seven groups of four from 0x1D60
+with SnpData and Cmp-S. Each group then gets a BISnpInvBlk from link 3 and
+the answers given below. Every BISnp must give one BISNP verdict per snooped
+line, and every BIRsp one verdict per line that it covers, in ascending line
+order and without a flag. The answers of groups 3 and 4 interleave in time.
+
+.. table:: Case C, block BISnps of link 3
+
+   ====== ================ ============== ========================================= ==================
+   group  lines            line field     answers in order (LowAddr)                lines still shared
+   ====== ================ ============== ========================================= ==================
+   0      0x1D60 to 0x1D63 0x1D61 (01)    BIRspIBlk                                 0x1D62, 0x1D63
+   1      0x1D64 to 0x1D67 0x1D66 (10)    BIRspIBlk                                 0x1D64, 0x1D65
+   2      0x1D68 to 0x1D6B 0x1D6B (11)    BIRspIBlk                                 none
+   3      0x1D6C to 0x1D6F 0x1D6F (11)    BIRspI (2), (0), (2), (3), (1), (1)       none
+   4      0x1D70 to 0x1D73 0x1D72 (10)    BIRspI (0), (3), (2)                      0x1D70, 0x1D71
+   5      0x1D74 to 0x1D77 0x1D77 (11)    BIRspE (1), BIRspIBlk                     0x1D75
+   6      0x1D78 to 0x1D7B 0x1D78 (00)    BIRspI (2)                                0x1D79 to 0x1D7B
+   ====== ================ ============== ========================================= ==================
+
+In group 3 the second LowAddr 2 names a line already answered and the second
+LowAddr 1 comes after the entry was freed, and in group 4 LowAddr 0 names a
+line outside the block. These three make no event, and LINK3_BIUNM must rise
+by 3. The BIRspIBlk of group 5 covers lines 0x1D74, 0x1D76 and 0x1D77. Group
+6 snoops 0x1D78 alone, as a line BISnp, and its BIRspI covers that line
+whatever its LowAddr (section 7). Host 7 then takes every line with SnpInv
+and Cmp-E. Its GRANT_E must be E_SHARED with other 3 on the lines that host
+3 still shares and must have no violation on the others.
+
 3 Review Findings
 =================
 
@@ -684,6 +777,14 @@ The other cases that the testbench must cover are given below with their run.
    timestamp bit turning over
    every event kind, both classes     normal, with a coverage check per link, and tracker, which
    and every partition copy           runs every table case on every partition copy
+   BIRSP_E from the owner, from       directed, case A of section 2.10
+   BIRspE and BIRspEBlk
+   BIRSP_S from a sharer that is not  directed, case B of section 2.10
+   the owner
+   block BISnps of codes 01, 10 and   directed, case C of section 2.10, and the random traffic of
+   11, block and line-by-line         normal, busy, wrap, async, resets and reset_sweep, whose
+   BIRsps, LowAddr without a pending  scoreboard checks every line
+   line
    a link absent, rejoining, and      busy, with the cases of section 2.4 for every link, leaf and
    live without having shown          middle node
    anything
@@ -713,10 +814,11 @@ The other cases that the testbench must cover are given below with their run.
 model/dirchk_ref.py is the Python model of the same rules: record fields,
 record to event decode, tracker and BI table rules with their counters, the
 merge order by (timestamp modulo 2^40, link), directory and pending-E checks
-and updates, window, LATE, the log and the register map. model/test_dirchk_ref.py
-holds 102 pytest cases taken from the tables of the Interface Specification and
-the Design Specification, and cases for DR-1, DR-2, DR-3, DR-4, DR-5, DR-7 and
-the forward case. They run with python3 -m pytest model.
+and updates, window, LATE, the log and the register map.
+model/test_dirchk_ref.py holds 135 pytest cases taken from the tables of the
+Interface Specification and the Design Specification, cases for DR-1, DR-2,
+DR-3, DR-4, DR-5, DR-7 and the forward case, and cases for BIRSP_E, the
+owner-only clear and block BISnps. They run with python3 -m pytest model.
 
 6 Latency Check
 ===============
@@ -789,8 +891,10 @@ the readings below.
    vrd_other with class 0                zero
    OUTSIDE on a LATE event               set when the line is outside the window, as for any event
    flags of an unchecked event           LATE and OUTSIDE only
-   BIRSP_S from a host that is not the   exclusive is cleared, as the table says without condition
-   owner
+   entry of a block BISnp with code 00   a line entry, as the record is taken as a line BISnp, so a
+                                         line BIRsp frees it whatever its LowAddr. It could also be
+                                         read as a block entry with line 00 pending, in which a
+                                         LowAddr other than 00 would find no pending line.
    undecoded opcode with SnpData or      no event and no tracker action
    SnpInv
    tracker full while a completion frees allocation is decided first, so the request is untracked
@@ -818,22 +922,26 @@ complemented window added. With the reset cases of sections 2.8 and 2.9
 (commit b28d755) all of them pass with Verilator's own default seed, with
 seeds 1 to 6, and with seeds 1 to 6 and random start values in every run, and
 the sign-off command's bench check passes at both levels (runs verif_top2 and
-verif_port2). The figures below are from seed 1, which the sign-off command
-uses.
+verif_port2). On the present RTL, which makes BIRSP_E and block BISnps,
+all twelve runs pass with seeds 1 to 6 and the bench checks pass at both
+levels, and the rows of the normal, busy and directed runs are from that RTL.
+The figures below are from seed 1, which the sign-off command uses.
 
 .. table:: Results against the RTL
 
    ============ ========= ====================================================================
    run          result    note
    ============ ========= ====================================================================
-   normal       pass      every kind on every link, both classes, every flag but LATE
+   normal       pass      every kind on every link, both classes, every flag but LATE; 17,
+                          9, 17 and 22 block BISnps with codes 00 to 11, and 31 line BIRsps
+                          to block entries, 5 of them without a pending line
    workload     pass      FIGURE verdicts_per_kcycle 1000
-   busy         pass      link 3 latency under 24.0 ns; absent-link latency 44.7 ns at most,
+   busy         pass      link 3 latency under 24.0 ns; absent-link latency 50.3 ns at most,
                           against 140 ns
    directed     pass      every wait state as the register map gives it; spacings 2 to 7
                           seen; 3 of 14 window writes between the two events; the drain
                           cases' EVICT checked 8 times in the old window and 4 times in the
-                          new
+                          new; every verdict of section 2.10 as required
    tracker      pass      every table counter moved on every link; no drop with seed 1 or
                           with Verilator's default seed
    drops        pass      LINK0_DROPPED 26 before and after the core reset with a full FIFO;
@@ -847,6 +955,34 @@ uses.
    reset_sweep  pass      FIFO sweeps as in section 2.9
    models       pass
    ============ ========= ====================================================================
+
+The cases of section 2.10 give the results below on the present RTL and on
+the RTL of commit 18632c2, which takes BIRspE as BIRSP_S, clears the
+exclusive flag on every BIRSP_S and takes every BISnp as a line BISnp of the
+line in its record. Each failing case fails through its own checks, whatever
+the cases before it did.
+
+.. table:: Results of the back-invalidate cases
+
+   ====================== ============= ==================================================
+   case                   present RTL   RTL of commit 18632c2
+   ====================== ============= ==================================================
+   A with BIRspE          pass          fail: BIRSP_S (kind 5) in place of BIRSP_E, and
+                                        the GRANT_S of host 1 without violation or log
+                                        entry
+   A with BIRspEBlk       pass          fail, as with BIRspE
+   B with BIRspS          pass          fail: the GRANT_S of host 1 without violation or
+                                        log entry
+   B with BIRspSBlk       pass          fail, as with BIRspS
+   C, groups 0 to 2       pass          fail: BISNP and BIRSP_I only on the line that the
+                                        line field names, and E_SHARED with other 3 on
+                                        the group's other snooped lines
+   C, groups 3 and 4      pass          fail: the first BIRspI covered the line that the
+                                        BISnp's line field names and freed the entry
+   C, group 5             pass          fail, as groups 3 and 4
+   C, group 6             pass          pass, as a block BISnp with code 00 snoops the
+                                        line that its line field names
+   ====================== ============= ==================================================
 
 The coverage check of the sign-off command passes at both levels, with the
 figures below (runs verif_top2 and verif_port2, commit 03c79d6). The
@@ -1062,8 +1198,8 @@ The bench has the weaknesses below.
   drop links a late verdict that arrives after its expiry (400 cycles) is
   reported as unexpected, not as late.
 - Throughput is measured only in the workload pattern, with every event kind
-  but balanced banks. Bank conflicts at full rate are covered only by the
-  forward and models bursts.
+  but BIRSP_E, line BISnps only and balanced banks. Bank conflicts at full
+  rate are covered only by the forward and models bursts.
 - The window switch is resolved from the OUTSIDE flag. A window rewritten with
   its own value is only tested with no events in flight (T6).
 - The release rule is a necessary condition only. It counts every record
@@ -1095,6 +1231,9 @@ The bench has the weaknesses below.
   not given by the Interface Specification, section 8, so the bench does not
   count them. A hold that ends one cycle early (the default mutant draw's
   survivor in the AHB slave) is not seen.
+- A block entry never meets a BITag replacement or an allocation and a match
+  in the same cycle, and it meets a full BI table only by chance in random
+  traffic. The tracker run makes these cases with line BISnps only.
 - DR-6 and DR-8 are physical findings that the bench does not reach.
 
 The latency check of section 6 has the weaknesses below.
