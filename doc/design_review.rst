@@ -119,3 +119,52 @@ layout. The table below gives the faults that were shown.
                    SRAMs nor the record registers among the   counts.
                    gated registers.
    ====== ======== ========================================== ========================================== ==========================================
+
+4 Findings of the Event and BI Table Review
+===========================================
+
+The mends of BIRSP_E, the owner's exclusive flag and block BISnps change the
+event format and the BI table, and the changed plan was reviewed the same
+way before its layout. The table below gives the faults that were shown.
+
+.. table:: Event and BI table review findings
+
+   ====== ======== ========================================== ========================================== ==========================================
+   id     severity failing case                               fix                                        covered by
+   ====== ======== ========================================== ========================================== ==========================================
+   E-1    medium   A BISnp and a BIRsp of its BITag in one    None. A BIRsp answers a BISnp that the     Not covered; legal traffic cannot make
+                   cycle with equal timestamps: M2S goes      front end has already captured, so its     the case.
+                   first on a tie, so the BIRsp's event       timestamp is later, and the tie rule
+                   precedes its BISNP and both are flagged    orders the two correctly.
+                   (NO_SNOOP, then NOT_SHARER).
+   E-2    low      The same-cycle sentence said that a        The sentence names the tracker, and a      Document review.
+                   replaced entry is freed and its reuse      BISnp that replaces a BI entry is not
+                   counted, against the BI table's own rows.  counted, as its row says.
+   E-3    medium   A link reset while the merge is taking     A link reset can end such an event after   Run resets (link resets in mid-traffic
+                   the lines of a block leaves the number of  any line: the lines taken get verdicts,    with block BISnps in the random traffic);
+                   verdicts undefined.                        the rest are discarded and not counted.    no directed case.
+   E-4    medium   Two line BIRsps of one BITag in            The table decides the match in L3 on the   Run directed: back-to-back BIRsps of one
+                   consecutive cycles: read as matched in L2, entries and pending lines that the record  BITag (a repeated LowAddr unmatched, two
+                   the second sees the pending lines before   before left (Design Specification,         lines freeing the entry).
+                   the first's update and answers a line      section 3.2).
+                   twice.
+   E-5    low      LINKN_BIUNM said "no BI table entry",      Both register rows say what is counted.    Document review.
+                   which misses a LowAddr that finds no
+                   pending line, and LINKN_DROPPED did not
+                   say how an event of several lines counts.
+   E-6    low      A host whose E grant the checker did not   None. The directory records only the       Not covered.
+                   see (a sweep, a drop, an untracked         grants that it sees, and BIRSP_E takes
+                   request) answers BIRspE, and a later S     nothing from an owner and makes none.
+                   grant to another host is not flagged.
+   E-7    low      The pin table mixes the plan's edge        None. The table gives the plan's edges;    Not covered.
+                   lengths with placed ones (top north 250    the placed pins are in the Top Floorplan.
+                   um, south 238 um).
+   E-8    low      HREADYOUT was said to be high from the     The sentence excepts a held transfer.      Document review.
+                   fourth edge until the end of a fab reset,
+                   against the held transfer of the two
+                   cycles before the end.
+   E-9    low      A counter read whose link's lnk_live falls None in this change; the case was not     Not covered.
+                   at the edge that ends the transfer is owed simulated.
+                   ERROR by the letter of section 7, but the
+                   transfer already ends with OKAY.
+   ====== ======== ========================================== ========================================== ==========================================

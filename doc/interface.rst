@@ -248,9 +248,9 @@ names the line of the entry's group whose low two bits are k.
 A BISnp that finds the BI table full still makes its BISNP event, since its
 lines are in the record. Where an allocation and a match of the same Tag (or
 BITag) arrive in the same cycle, on the two streams, the match finds the entry
-that is being allocated and acts on it as on a held entry. This holds also when the
-request replaces a held entry: the match takes the new line, frees the entry,
-and the reuse is counted. A request (a BISnp) that finds the tracker (the BI
+that is being allocated and acts on it as on a held entry. In the tracker this
+holds also when the request replaces a held entry: the match takes the new
+line, frees the entry, and the reuse is counted. A request (a BISnp) that finds the tracker (the BI
 table) full is counted as untracked (BI full) even when a completion (a BIRsp)
 frees another entry in the same cycle.
 
@@ -347,12 +347,13 @@ listed below.
    0x008         CONTROL        W      0          bit 0: write 1 to clear the log
    0x00C         STATUS         RO     \-         bit 0: sweep running; bits [15:8]: lnk_live
    0x010         LOG_COUNT      RO     0          violations since the last clear, saturating
-   0x100+0x20N   LINKN_DROPPED  RO     0          events of link N dropped at a full FIFO
+   0x100+0x20N   LINKN_DROPPED  RO     0          events of link N dropped at a full FIFO, an
+                                                  event of several lines counted once
    0x104+0x20N   LINKN_UNTRACK  RO     0          requests that found the tracker full
    0x108+0x20N   LINKN_UNMATCH  RO     0          Cmp-S and Cmp-E with no tracker entry
    0x10C+0x20N   LINKN_REUSE    RO     0          requests that replaced an entry of their Tag
    0x110+0x20N   LINKN_BIFULL   RO     0          BISnps that found the BI table full
-   0x114+0x20N   LINKN_BIUNM    RO     0          BIRsps with no BI table entry
+   0x114+0x20N   LINKN_BIUNM    RO     0          BIRsps that the BI table does not match
    0x118+0x20N   LINKN_ORDER    RO     0          records older than one of an earlier cycle
    0x800+8i      LOG_LO(i)      RO     \-         log entry i, bits [31:0]
    0x804+8i      LOG_HI(i)      RO     \-         log entry i, bits [63:32]
@@ -428,7 +429,9 @@ below.
 Records that arrive while a link's FIFO write end is in reset are tracked but
 their entries are discarded without being counted. The write end leaves reset
 before lnk_live rises, so every record taken at the pins after lnk_live rises
-reaches the FIFO.
+reaches the FIFO. A link reset can end an event of several lines after any
+of its lines: the lines that the merge has taken get their verdicts, and the
+rest are discarded without being counted.
 
 A reset ends at the second rising edge of its own clock after its pin rises,
 when the synchronizer releases the logic. A port takes its first transfer in
@@ -436,7 +439,8 @@ the cycle that follows. An AHB transfer that starts in the two fab_clk cycles
 before the fab reset ends is held with HREADYOUT low until it ends, and is
 then completed. HREADYOUT can stay low until the fourth rising edge of
 fab_clk after fab_rst_n falls, from power-up or from a transfer in progress,
-and is high from then until the reset ends.
+and is high from then until the reset ends, apart from a transfer held in the
+two cycles before the reset ends.
 
 A reset must stay asserted for at least the length given below, which covers
 the two-flop synchronizers and the FIFO handshake between lnk_clk and core_clk

@@ -217,7 +217,8 @@ stages, against a limit of six. The stages are given below.
    L1     input registers at the west pins, both streams
    L2     decode, tracker search by Tag (Req allocates, NDR matches), BI table search by BITag
           (BISnp allocates, BIRsp matches)
-   L3     tracker and BI table read and update, with a completion in L2 also matching a request
+   L3     tracker and BI table read and update, each record seeing the entries and pending lines
+          as the record before it left them, with a completion in L2 also matching a request
           allocated in the same cycle
    L4     events formed, the two directions ordered by timestamp (M2S first on a tie), marker
           decision, order-break detection
