@@ -98,7 +98,10 @@ from it had no hold arc on any link data input (run handoff-1).
 The following limits apply to the views:
 
 * Setup and hold arcs are single values, and clock to output is indexed by
-  load only. write_timing_model sets the SDC's derates aside (a partition
+  load only. The partition's setup arcs of cnt_sel, evt_pop and core_rst_n
+  are written at 40 ps of input slew and those pins carry max_transition
+  40 ps, which the chip must keep. Every other arc is written at zero input
+  slew. write_timing_model sets the SDC's derates aside (a partition
   view written with and without them came out the same), so the views carry
   no OCV and the chip's own derates apply.
 * The top's view times through the partition views and the SRAMs' typical

@@ -20,38 +20,34 @@ and the clock nets.
 
 ## Status
 
-**Release 1.1** (power) is in progress on main and is **not shipped**. Its
-changes are clock gates on the 13 SRAMs, enabled by each macro's chip
-enable, and on the partition's record registers, which now load only when
-their record is used (commits 19dae9f and after, reasons in
-runs/2026-12-25_power.rst). Its release run, run release-7
-(runs/2026-12-26_release7.rst), is `make signoff` from an empty build
-folder, in three starts in one clone and build folder (commits c4ee19b,
-6ffcb34 and fa302fd):
+**Main is ahead of every layout.** Since run release-7, main mends three
+design defects and one constraint comment:
 
-| figure | release 1.0 (run release-5) | run release-7 |
-|---|---|---|
-| top power at the workload (power_mw, goal at most 134) | 148.9 mW | **98.41 mW** (goal passed) |
-| partition power | 8.584 mW | 5.446 mW |
-| partition sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars (28) |
-| top sign-off | SIGNOFF OPEN, tool row only | SIGNOFF OPEN, tool row only (28 passed) |
-| fab_clk against core_clk, SS (bound 30) | 20.1 ps | **48.8 ps, fails** |
-| flat functional setup, SS | +4.1 ps | **-49.2 ps, fails** |
+* an S grant while another host holds E went unreported after a BIRsp:
+  BIRspE and BIRspEBlk now make their own event, BIRSP_E, which takes
+  nothing from the owner, and BIRSP_S clears the exclusive flag only when
+  its host is the owner;
+* a block BISnp updated one line of its block: the BI table keeps each
+  entry's pending lines, block and line-by-line BIRsps (LowAddr) answer
+  them, and an event of several lines leaves the partition as one event per
+  line;
+* the AHB slave's reset rested on its unreset phase register, so control
+  outputs stayed unknown in a four-state netlist simulation: the reset
+  path no longer reads it, and `make check-xprop` now runs on a generic
+  netlist too;
+* the partition's functional SDC named the scan chains wrongly in a comment.
 
-Every other figure of release 1.0's table holds (record, section 10), but
-five CHECK lines of the project's checks fail on one cause: the touch-up's
-new fab_clk step (commit 19483bc) aimed fab_clk at the AHB core registers
-alone, and its second root buffer, placed at the fab_clk port, then drove
-the 70 um net to the root's wire buffers, whose delay the step had judged
-on placement estimates, so fab_clk came 70 ps later than before the step;
-the counter-select paths into the partitions then miss setup in the flat
-check, whose partition netlist counts 56 ps more on them than the
-partition's timing view that the top's stages read (record, section 11). A DRT-1231 stop of the detailed router in an ECO route now
-runs that pass again in a session of its own with the pin's net ripped up
-(commit fa302fd, flow/common/drt_retry.sh); that is how the top's ECO and
-touch stages closed in the third start. The layout picture of this run is
-runs/images/dirchk_top_release7.png. Until the fab_clk step is mended and
-the top signed off again, release 1.0 below is the release.
+The Interface and Design Specifications, the reference and Murphi models and
+the testbench follow (directed cases for each defect, each failing on the
+RTL before the mend), and the top flow now writes the partition views'
+setup arcs at the input slew that the top must keep and judges the
+touch-up's fab_clk step on the crossing pairs (runs/2026-12-26_defects1.rst).
+The new layout of this RTL, run defects-1, has not reached the top yet, so
+no layout or sign-off figure below describes main. Release 1.0 (below) is
+the release and carries the three defects. Release 1.1 (power, run
+release-7, runs/2026-12-26_release7.rst) is not shipped: its top misses
+fab_clk against core_clk (48.8 ps at SS, bound 30) and the flat functional
+setup (-49.2 ps at SS), and it also carries the defects.
 
 **Release 1.0** is commit de067ec, by run release-5 (record
 runs/2026-12-25_release5.rst): `make signoff PORT_SIGNOFF_ARGS=--release`
