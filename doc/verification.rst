@@ -254,7 +254,7 @@ thread.
                 links then jump 48 timestamps ahead, and link 3's events go
                 under the latency check. Then the absent links of section
                 2.4.
-   directed     Register map, wait states and ERROR responses, IDLE and BUSY 19       1.8
+   directed     Register map, wait states and ERROR responses, IDLE and BUSY 20       2.2
                 transfers, the write-back and clean evict cases, the forward
                 cases, fourteen window cases, the twelve drain cases of
                 section 2.6, the back-invalidate cases of section 2.10,
@@ -308,7 +308,7 @@ thread.
    models       The testbench cases T1 to T8 of the Protocol Models.         3        0.1
    ============ ============================================================ ======== ========
 
-The twelve runs simulate about 211 us together. In the sign-off command's
+The twelve runs simulate about 212 us together. In the sign-off command's
 bench check of run verif_top2 (commit 03c79d6), which runs them three at a
 time on a shared machine, they took 10.7 s of wall time in all, against the
 40 s allowed, and the wall times above are from that check, except that of
@@ -318,7 +318,9 @@ depends on the load of the machine, and one run of the check under heavier
 load took 14.6 s (verif_top1). With the cases of section 2.10 and the block
 BISnps of the random traffic, a bench check on four threads of a more heavily
 loaded machine took 22.4 s in all and 1.8 s for the directed run, where the
-bench before them took 19.4 s on the same machine.
+bench before them took 19.4 s on the same machine. Cases D and E of section
+2.10 add 1 us to the directed run, and the top's bench check then took 22.0 s
+in all and 2.2 s for the directed run, on four threads.
 
 2.2 Minimum reset lengths
 -------------------------
@@ -647,8 +649,9 @@ The sweeps of run verif_top2 gave the results below.
 2.10 Back-Invalidate Cases
 --------------------------
 
-The directed run checks BIRSP_E, BIRSP_S from a sharer that is not the owner
-and block BISnps in window 0, with Idle records on every other link. Host h
+The directed run checks BIRSP_E, BIRSP_S from a sharer that is not the owner,
+block BISnps, a BI table full of block entries and BIRsps of one BITag in
+consecutive cycles in window 0, with Idle records on every other link. Host h
 is link h. Each case drains and is then checked on its own, against the
 verdicts given below, which are written into the bench rather than taken from
 its model: kind, link, index, class, other and flags of every verdict, the
@@ -710,6 +713,77 @@ by 3. The BIRspIBlk of group 5 covers lines 0x1D74, 0x1D76 and 0x1D77. Group
 whatever its LowAddr (section 7). Host 7 then takes every line with SnpInv
 and Cmp-E. Its GRANT_E must be E_SHARED with other 3 on the lines that host
 3 still shares and must have no violation on the others.
+
+Case D fills the BI table of link 6 with block entries. Host 6 first takes
+the lines given below with SnpData and Cmp-S. Link 6 then sends sixteen block
+BISnps four ticks apart, BITag 0xC60 + n for entry n, since the table starts
+empty and allocates the lowest free entry. A seventeenth, a BISnpInv with
+BITag 0xC70 on line 0x0E39, finds the table full. Every BISNP verdict on a
+line that host 6 does not share must carry NOT_SHARER. No answer is sent
+before the last BISnp.
+
+.. table:: Case D, BI table of link 6
+
+   ====== =========== ================ ======================================
+   entry  line field  lines of host 6  answers in order (LowAddr, B block)
+   ====== =========== ================ ======================================
+   0      0x0E03 (11) all              3, 1, 2, 0
+   1      0x0E05 (01) 0x0E04, 0x0E05   1, 0
+   2      0x0E0B (11) 0x0E09, 0x0E0B   2, B
+   3      0x0E0E (10) 0x0E0E           3, 3, 2
+   4      0x0E13 (11) none             1, 3, 0, 2
+   5      0x0E17 (11) all              2, 1, B
+   6      0x0E19 (01) 0x0E18           0, 2, 1
+   7      0x0E1F (11) all              3, 0, 0, 2, 1
+   8      0x0E22 (10) 0x0E23           3, B
+   9      0x0E27 (11) 0x0E25, 0x0E26   2, 2, 0, 3, 3, 1
+   10     0x0E2B (11) all              0, 3, 1, B
+   11     0x0E2D (01) none             1, 1, 0
+   12     0x0E33 (11) 0x0E30, 0x0E32   3, 2, 1, 0
+   13     0x0E0E (10) as entry 3       3, 2, 2
+   14     0x0E27 (11) as entry 9       1, 3, 0, 2
+   15     0x0E37 (11) all              2, 0, B
+   ====== =========== ================ ======================================
+
+The answers go round the table in the entry order 9, 4, 14, 0, 12, 7, 3, 15,
+1, 10, 6, 13, 2, 11, 5, 8, one per entry and round, four ticks apart, and
+take BIRspI, BIRspS and BIRspE in turn, or their block forms. A B answer
+covers the lines that the entry still has pending. A LowAddr that names a
+line already answered (entries 3, 7, 9, 11 and 13) or a line outside the
+block (entry 6) makes no event. Entries 13 and 14 snoop the groups of
+entries 3 and 9 again, so on each of those six lines the later of the two
+answers must carry NO_SNOOP. The bench derives every verdict from the table
+and also requires the totals worked out by hand: 19 BISNP verdicts with
+NOT_SHARER, 52 BIRsp verdicts, 6 of them with NO_SNOOP, and 7 answers without
+an event. Every BITag from 0xC60 to 0xC70 then gets one more BIRsp, which
+must find no entry, so LINK6_BIUNM must rise by 24 and LINK6_BIFULL by 1.
+
+Case E places BIRsps of one BITag on link 2 in consecutive lnk_clk cycles,
+at exact drive cycles, so that each meets its entry as the record before it
+left it. Host 2 first shares every line, so no verdict has a flag. The
+BISnps go four ticks apart and the answers are given below, with the drive
+cycle counted from the first answer. The last BIRspI of BITag 0xC20 follows
+about ten cycles after the others.
+
+.. table:: Case E, BIRsps of link 2 in consecutive cycles
+
+   ====== ======================= ===== ================ ==========================
+   BITag  BISnp                   cycle answer           verdicts
+   ====== ======================= ===== ================ ==========================
+   0xC20  BISnpInvBlk 0x0F01 (01) 0     BIRspI (0)       BIRSP_I on 0x0F00
+   0xC20                          1     BIRspI (0)       none, BI unmatched
+   0xC20                          later BIRspI (1)       BIRSP_I on 0x0F01
+   0xC21  BISnpCurBlk 0x0F05 (01) 4     BIRspI (0)       BIRSP_I on 0x0F04
+   0xC21                          5     BIRspI (1)       BIRSP_I on 0x0F05
+   0xC21                          6     BIRspIBlk        none, BI unmatched
+   0xC22  BISnpData 0x0F08        9     BIRspS           BIRSP_S on 0x0F08
+   0xC22                          10    BIRspI           none, BI unmatched
+   0xC23  BISnpInvBlk 0x0F0F (11) 13    BIRspI (3)       BIRSP_I on 0x0F0F
+   0xC23                          14    BIRspSBlk        BIRSP_S on 0x0F0C to 0x0F0E
+   0xC23                          15    BIRspE (0)       none, BI unmatched
+   ====== ======================= ===== ================ ==========================
+
+LINK2_BIUNM must rise by 4.
 
 3 Review Findings
 =================
@@ -785,6 +859,11 @@ The other cases that the testbench must cover are given below with their run.
    11, block and line-by-line         normal, busy, wrap, async, resets and reset_sweep, whose
    BIRsps, LowAddr without a pending  scoreboard checks every line
    line
+   every BI entry a block entry       directed, case D of section 2.10, with NOT_SHARER and NO_SNOOP
+   answered line by line, BI table    from the grants that the case makes first
+   full
+   BIRsps of one BITag in             directed, case E of section 2.10
+   consecutive cycles
    a link absent, rejoining, and      busy, with the cases of section 2.4 for every link, leaf and
    live without having shown          middle node
    anything
@@ -984,6 +1063,9 @@ the cases before it did.
                                         line that its line field names
    ====================== ============= ==================================================
 
+Cases D and E pass on the present RTL and were not run on the RTL of commit
+18632c2.
+
 The coverage check of the sign-off command passes at both levels, with the
 figures below (runs verif_top2 and verif_port2, commit 03c79d6). The
 partition's configuration runs all twelve runs and counts dirchk_port as it
@@ -1062,7 +1144,19 @@ given.
             control draw                                 which made BIRSP_S events
    seed 2   BI table entry 13 line bit 16 stuck at 1     tracker, the complemented window, where
                                                          the BIRSP_I verdicts came out OUTSIDE
+   default  BI table entry 9 match lost from the         directed, case D of section 2.10: entry
+            pending-line update of a line BIRsp, so a    9's second LowAddr 2 and 3 made BIRSP_S
+            line already answered matches again          verdicts, its extra BIRspIBlk covered
+                                                         all four lines, and LINK6_BIUNM read 21
+                                                         against 24
    ======== ============================================ ==========================================
+
+The RTL that makes BIRSP_E and block BISnps (commit a954c53) moved the
+default draw, which then caught 27 of 30 and 19 of 20 in the partition, with
+the entry 9 mutant above as the new survivor. With case D the check catches
+28 of 30 and 19 of 20 in 293 s on four threads, run from a copy of the
+working tree. Its survivors are the first three partition rows of the
+default draw in the table below.
 
 The survivors and the reason each is left are given below.
 
@@ -1232,8 +1326,9 @@ The bench has the weaknesses below.
   count them. A hold that ends one cycle early (the default mutant draw's
   survivor in the AHB slave) is not seen.
 - A block entry never meets a BITag replacement or an allocation and a match
-  in the same cycle, and it meets a full BI table only by chance in random
-  traffic. The tracker run makes these cases with line BISnps only.
+  in the same cycle. The tracker run makes these cases with line BISnps only.
+  A full BI table of block entries is made only on link 6 (case D of section
+  2.10), and BIRsps in consecutive cycles only on link 2 (case E).
 - DR-6 and DR-8 are physical findings that the bench does not reach.
 
 The latency check of section 6 has the weaknesses below.
