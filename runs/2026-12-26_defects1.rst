@@ -57,7 +57,11 @@ decode's reset) and one new one:
 
 No bench case had ten BI entries of one link outstanding while block
 entries were answered line by line, so the pending-line update of entry 9
-was never needed. The directed run gets such a case (section 4).
+was never needed. Commit dbb3596 adds such a case to the directed run (16
+block entries of one link answered line by line, and back-to-back BIRsps of
+one BITag), and the partition's mutant check then gives 28 of 30 and 19 of
+20, the entry 9 mutant caught by the directed run; the other three
+survivors remain.
 
 3 Trial view-slew-1
 ===================
