@@ -63,6 +63,11 @@ one BITag), and the partition's mutant check then gives 28 of 30 and 19 of
 20, the entry 9 mutant caught by the directed run; the other three
 survivors remain.
 
+The project's RTL checks on commit dbb3596: ``make check-xprop`` passes
+all ten figures (RTL and netlist, 1,187 unknown samples in each run without
+resets), and ``make check-latency`` gives fifo_latency_cycles 5 (limit 6)
+and verdict_latency_cycles 6 with one value (limit 8), over 18,326 events.
+
 3 Trial view-slew-1
 ===================
 

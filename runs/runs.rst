@@ -54,6 +54,7 @@ before global routing.
    rt-3                   6ffcb34    partition route repair  \-      \-      \-          \-         3,093     \-
    release-7 (top, 2nd)   6ffcb34    top       ECO pass 2    +5.0    \-      +8.0 (flow) 0          25 shorts \-
    release-7 (top, 3rd)   fa302fd    top       sign-off      +5.1    0       -190.6      0          0         4,290 (cells)
+   view-slew-1            a954c53    partition views       \-      \-      \-          \-         \-        \-
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
@@ -149,4 +150,6 @@ f61e1fb did so. Later dry runs find it installed.
    cb0c056    13.6 min        12 passed, 0 failed (system PATH only, at nice 19 beside the top's ECO stage)
    fa302fd    14.0 min        12 passed, 0 failed (system PATH only, at nice 19 beside the top's touch stage)
    8c06547    12.5 min        12 passed, 0 failed (system PATH only, at nice 19)
+   daa73bd    25.5 min        12 passed, 0 failed (system PATH only, at nice 19 beside the partition's
+                              detailed route and two testbench runs)
    ========== =============== ==========================================
