@@ -75,7 +75,8 @@ port-route: port-cts
 # (route_repair.sh). Its result replaces 5_route.odb, the copy of the
 # filled result that the finish stage reads.
 PORT_REPAIR_ATTEMPTS := 4
-PORT_REPAIR_IN   := flow/common/route_repair.sh flow/common/drt_retry.sh flow/common/route_repair.tcl flow/common/eco_route.tcl
+PORT_REPAIR_IN   := flow/common/route_repair.sh flow/common/drt_retry.sh flow/common/route_repair.tcl flow/common/eco_route.tcl \
+                    flow/common/eco_extract.tcl
 
 port-repair: port-route
 	@$(STAGE) $(PORT_STAMPS)/repair $(PORT_RESULTS)/5_4_route_repair.odb $(PORT_STAMPS)/route $(PORT_REPAIR_IN) \

@@ -47,7 +47,7 @@ TOP_CTS_IN       := $(TOP_SDC_IN) $(TOP_DESIGN)/cts_pre.tcl $(TOP_DESIGN)/cts_po
                     flow/common/pre_cts.tcl flow/common/post_cts.tcl
 TOP_ROUTE_IN     := $(TOP_DESIGN)/config.mk
 TOP_TOUCH_IN     := $(TOP_DESIGN)/eco_touch.tcl flow/common/eco_route.tcl flow/common/drt_retry.sh
-TOP_ECO_IN       := $(TOP_DESIGN)/eco.tcl $(TOP_DESIGN)/eco_clock.tcl $(TOP_DESIGN)/clock_arrival.tcl $(TOP_DESIGN)/eco_extract.tcl \
+TOP_ECO_IN       := $(TOP_DESIGN)/eco.tcl $(TOP_DESIGN)/eco_clock.tcl $(TOP_DESIGN)/clock_arrival.tcl flow/common/eco_extract.tcl \
                     flow/common/eco_route.tcl flow/common/drt_retry.sh
 
 .PHONY: top-port-views top-synth top-floorplan top-place top-cts top-route top-eco top-touch top-final top-gds
@@ -153,10 +153,10 @@ top_route_pass = bash flow/common/drt_retry.sh $(TOP_ROUTE_ATTEMPTS) $(5) $(2)/5
                  $(call top_pass,$(1),$(2)) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/$(3) ECO_RIP_PINS_FILE=$(5)
 top_two_pass = rm -rf $(2) && mkdir -p $(2)/pass1 && \
 	      { if [ -f $(1)/rip_pins.txt ]; then cp $(1)/rip_pins.txt $(2)/rip_pins.txt; else : > $(2)/rip_pins.txt; fi; } && \
-	      $(call top_pass,$(1),$(2)/pass1) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_extract.tcl RUN_LOG_NAME_STEM=$(4) && \
+	      $(call top_pass,$(1),$(2)/pass1) RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=$(4) && \
 	      test -s $(2)/pass1/5_route_in.spef && \
 	      $(call top_route_pass,$(1),$(2)/pass1,$(3),$(5),$(2)/rip_pins.txt) && \
-	      $(call top_pass,$(2)/pass1,$(2)) ECO_CLOCK=0 RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_extract.tcl RUN_LOG_NAME_STEM=$(6) && \
+	      $(call top_pass,$(2)/pass1,$(2)) ECO_CLOCK=0 RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=$(6) && \
 	      test -s $(2)/5_route_in.spef && \
 	      $(call top_route_pass,$(2)/pass1,$(2),eco.tcl,$(7),$(2)/rip_pins.txt) ECO_CLOCK=0
 

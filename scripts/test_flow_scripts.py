@@ -17,15 +17,23 @@ RETRY = ROOT / "flow" / "common" / "drt_retry.sh"
 # result, "pin NAME" ends with DRT-1231 on NAME, "fail" ends with another
 # error, and "written" writes the result but ends with an error. Each failing
 # attempt exits non-zero, as the flow's make does. Each attempt also copies
-# the pin file it was given to pins_N.txt.
+# the pin file it was given to pins_N.txt. The extraction that route_repair.sh
+# runs first writes its SPEF, or fails when STUB_DIR/extract_fails exists.
 STUB = r"""#!/usr/bin/env bash
 set -euo pipefail
+spef=""
 for arg in "$@"; do
   case $arg in
     RUN_LOG_NAME_STEM=*) stem=${arg#*=} ;;
     REPAIR_PINS_FILE=*|ECO_RIP_PINS_FILE=*) pins=${arg#*=} ;;
+    ECO_SPEF=*) spef=${arg#*=} ;;
   esac
 done
+if [ -n "$spef" ]; then
+  [ ! -e "$STUB_DIR/extract_fails" ] || exit 1
+  echo spef > "$spef"
+  exit 0
+fi
 attempt=${stem##*_}
 cp "$pins" "$STUB_DIR/pins_$attempt.txt"
 line=$(sed -n "${attempt}p" "$STUB_DIR/plan")
@@ -66,6 +74,15 @@ def test_route_repair_first_attempt(tmp_path):
     assert result.returncode == 0, result.stderr
     assert (tmp_path / "results" / "5_4_route_repair.odb").read_text() == "odb\n"
     assert (tmp_path / "pins_1.txt").read_text() == ""
+    assert (tmp_path / "results" / "5_3_fillcell.spef").read_text() == "spef\n"
+
+
+def test_route_repair_extraction_fails(tmp_path):
+    (tmp_path / "extract_fails").write_text("")
+    result = run(tmp_path, ["ok"])
+    assert result.returncode != 0
+    assert not (tmp_path / "pins_1.txt").exists()
+    assert (tmp_path / "results" / "5_4_route_repair.odb").read_text() == "old"
 
 
 def test_route_repair_pin_then_ok(tmp_path):

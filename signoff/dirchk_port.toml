@@ -124,12 +124,13 @@ reason = "an S2M record's snoop type and metadata are never read"
 
 # ---------------------------------------------------------------- crossings
 # The schemes are those of the Design Specification, section 3.3. The top
-# bit of the binary write pointer is the Gray pointer's, which synthesis
-# merged into one register.
+# bit of each binary pointer, write and read, is its Gray pointer's, which
+# synthesis merges into one register.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["g_counter[*].u_counter.gray", "u_read.rptr_gray", "u_reset.core_hold",
-          "u_reset.link_request", "u_reset.write_ack", "u_write.wptr_bin[4]", "u_write.wptr_gray"]
+          "u_reset.link_request", "u_reset.write_ack", "u_read.rptr_bin[4]", "u_write.wptr_bin[4]",
+          "u_write.wptr_gray"]
 reason = "Gray pointers and counters, and level handshakes, each into a two-flop synchronizer"
 
 [[crossing]]
