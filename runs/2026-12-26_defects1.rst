@@ -99,3 +99,69 @@ in the views (commit ba41746), so that the top's repair keeps its slew to
 the one the arcs assume and sign-off checks it. The touch-up's fab_clk step
 is judged on the crossing pairs and puts its buffers inside the delay chain
 (same commit). Neither has run on a routed top yet.
+
+4 Partition Layout, First Pass
+==============================
+
+``make port-gds`` from the empty build folder at 8 threads, 19:13 to
+21:23: synthesis 25,700 cells (24,866 before the mends, as ORFS synthesis
+counted them on a trial); global route 0 overflow, worst setup +0.06 ps on
+placement-era estimates; detailed route from 19:36 to 21:19 (2,356, 1,744,
+252, 86, then 1, 1 and 0 violations), no marker left (FLW-0966); the
+finish report's worst setup +10.15 ps at SS.
+
+The project's partition checks on this database all pass: outline 2.994
+aspect, 59.69 % utilization, layers M5; lnk_clk 322.2 / 48.2 ps and
+core_clk 193.1 / 11.1 ps insertion / skew at SS (187.2 / 30.1 and 113.7 /
+10.2 at FF); scan chains flush, none failing; hold buffers 1.82 % of cell
+area; SLVT 7.32 %.
+
+Its sign-off run (``make signoff``'s partition run, --record) gave SIGNOFF
+FAIL with 25 passed and two items failed:
+
+.. code-block:: text
+
+   FAIL  crossings    8 of 9 items passed, 161 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry:
+           u_read.rptr_bin[4] (core_clk) to u_write.u_rptr_sync.stage1[4] (lnk_clk)
+   FAIL  electrical   11 of 13 items passed, 725 s
+           fail slew/func/FF: 3 pins over; worst _32867_/B1 0.3209 ns (at most 0.32),
+           _33123_/A2 0.3206 ns (at most 0.32)
+   figures: synth_cells=25700 die_area_um2=8384.4 cell_area_um2=5131.9 power_mw=5.5296
+            setup_slack_ns=0.010276 hold_slack_ns=0.006083
+
+Everything else passed, among it setup (+10.3 ps), hold (+6.1 ps), DRC,
+LVS, IR, equivalence, the bench on RTL and netlists, and mutants (28 of 30
+and 19 of 20, the three survivors listed in the Verification Plan).
+
+Crossings. The binary read pointer's top bit equals the Gray pointer's,
+and synthesis merged the two registers, as it had already done for the
+write pointer. The configuration now lists u_read.rptr_bin[4] beside
+u_write.wptr_bin[4] (commit 3943950); nothing in the layout changes.
+
+Slew. _32867_/B1 and _33123_/A2 lie on net1869, which a BUFx10 placed by
+placement repair (place1870) drives to 43 loads: 0.307 ns at SS and 0.321
+ns at FF, against the kit's 0.32 ns. Placement repair aims 20 % inside the
+limit on placement estimates. repair_design on the routed database found
+nothing to mend, since it estimates the nets that it judges again. The
+route repair stage now extracts the routed database in a session of its
+own and gives the driver of each pin over 300 ps the next stronger buffer
+(commit 3943950). A trial that extracted in the same session as the
+repair made the router start from 451,399 violations (extraction drops the
+router's patches from the loaded database, as the top's ECO stage already
+notes), and was stopped. On this database the stage resizes place1870 from
+BUFx10 to BUFx12 and routes its two nets again.
+
+5 Top, First Start
+==================
+
+The top's stages ran on the views of that first partition from 21:23
+until the partition's slew repair made them stale, and were stopped in
+detailed route at 22:10. At global route (5_1_grt.odb, SS, global-route
+parasitics): worst setup +16.1 ps, TNS 0, no hold violation, 0 overflow.
+The worst path is a counter select, u_port7/cnt_sel[2], now timed with the
+views' setup arcs at 40 ps of input slew. Read in a session of its own on
+that database, the slews at the partitions' pins stay inside the views'
+max_transition of 40 ps: at most 29.5 ps on cnt_sel, 26.0 ps on evt_pop and
+34.2 ps on core_rst_n. The worst setup to those pins: cnt_sel +16.1 ps,
+evt_pop +40.1 ps, core_rst_n +402.5 ps.

@@ -55,6 +55,8 @@ before global routing.
    release-7 (top, 2nd)   6ffcb34    top       ECO pass 2    +5.0    \-      +8.0 (flow) 0          25 shorts \-
    release-7 (top, 3rd)   fa302fd    top       sign-off      +5.1    0       -190.6      0          0         4,290 (cells)
    view-slew-1            a954c53    partition views       \-      \-      \-          \-         \-        \-
+   defects-1 (partition)  a954c53    partition sign-off    +10.3   0       +6.1        0          0         5,132 (cells)
+   defects-1 (top, first) a954c53    top       global route  +16.1   0       \-          0          \-        \-
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
@@ -102,7 +104,14 @@ passed, only the tool row open, and 98.41 mW against the goal of at most
 134 mW; but five project checks fail on fab_clk, which the touch-up's new
 fab_clk step made 70 ps later (fab_clk against core_clk 48.8 ps at SS,
 flat functional setup -49.2 ps at SS), so release 1.1 is not shipped from
-it. Trial rt-2 ran the route repair of commit 48290ef on
+it. Run defects-1 lays out the mends of three design defects (BIRSP_E and the
+owner's exclusive flag, block BISnps, the AHB slave's reset) from an empty
+build folder in the checkout; its partition's first sign-off run failed on
+an unlisted crossing and on a routed slew of 0.321 ns at FF, both answered
+in commit 3943950, and its top's first start was stopped at detailed route
+when the partition's repair made its views stale (record
+runs/2026-12-26_defects1.rst, which also holds trial view-slew-1 on that
+partition's placement). Trial rt-2 ran the route repair of commit 48290ef on
 release-6's partition: its second attempt got past DRT-1231 but kept two
 markers after six router rounds. Both are recorded in
 runs/2026-12-26_release7.rst. Run release-2 was the release
