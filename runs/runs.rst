@@ -161,4 +161,6 @@ f61e1fb did so. Later dry runs find it installed.
    8c06547    12.5 min        12 passed, 0 failed (system PATH only, at nice 19)
    daa73bd    25.5 min        12 passed, 0 failed (system PATH only, at nice 19 beside the partition's
                               detailed route and two testbench runs)
+   3943950    18.2 min        12 passed, 0 failed (system PATH only, at nice 19 beside the partition's
+                              route repair)
    ========== =============== ==========================================
