@@ -427,7 +427,10 @@ targets are listed below.
    port-place     place.mk, clock roots, stitch, repair   5.4 min
    port-cts       cts.mk, SDCs, tree hooks                3.2 min
    port-route     router rounds (20)                      97 min
-   port-repair    route_repair.sh, .tcl, eco_route.tcl    0.2 min, no marker
+   port-repair    route_repair.sh, .tcl, eco_route.tcl,   0.2 min with
+                  eco_extract.tcl                         nothing to mend,
+                                                          over 30 min a
+                                                          routing attempt
    port-final     none                                    3 min
    port-gds       none                                    0.1 min
    port-abstract  none                                    not used
