@@ -101,6 +101,7 @@ set ladder [expr { [env_var_exists_and_non_empty ROUTE_SLEW_BUFFERS] ? $::env(RO
 set_max_transition $slew_limit [current_design]
 with_output_to_variable report { report_check_types -max_slew -violators }
 set changed {}
+set swapped {}
 foreach line [split $report "\n"] {
   if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
     continue
@@ -112,12 +113,19 @@ foreach line [split $report "\n"] {
   }
   set inst [get_cells -of_objects $driver]
   set master [get_property $inst ref_name]
-  if { ![regexp {^(BUF[^_]+)(_ASAP7_75t_\S+)$} $master -> size suffix] || [lsearch $ladder $size] < 0 } {
-    utl::warn FLW 971 "slew repair: $pin_name is driven by $master, left as it is"
+  set name [string map {\\ ""} [get_full_name $inst]]
+  if { $name in $changed || $name in $swapped } {
     continue
   }
-  set name [string map {\\ ""} [get_full_name $inst]]
-  if { $name in $changed } {
+  # The SLVT twin has the same footprint and pins, so its wires stay.
+  if { [regexp {^(\S+_ASAP7_75t_)(R|L)$} $master -> stem] && [llength [get_lib_cells -quiet */${stem}SL]] } {
+    replace_cell $inst ${stem}SL
+    utl::info FLW 969 "slew repair: $pin_name over $slew_limit ps, $name $master -> ${stem}SL"
+    lappend swapped $name
+    continue
+  }
+  if { ![regexp {^(BUF[^_]+)(_ASAP7_75t_\S+)$} $master -> size suffix] || [lsearch $ladder $size] < 0 } {
+    utl::warn FLW 971 "slew repair: $pin_name is driven by $master, left as it is"
     continue
   }
   set step [expr { [lsearch $ladder $size] + 1 }]
