@@ -462,16 +462,19 @@ and was stopped in its seventh
 those markers. In run release-7 the router left none, and the stage passed
 the database on unchanged.
 
-The stage also extracts the routed database and gives the driver of every
-pin whose slew exceeds ROUTE_SLEW_LIMIT (300 ps, the kit's 320 ps less the
-4.4 % by which a slew at FF exceeded the same pin's at SS in run defects-1)
-at a loaded corner the next stronger buffer, when it is a buffer, and
-routes its nets again with the markers' nets. Placement repair aims 20 %
-inside the limit on placement estimates, which put that pin's slew far
-lower. In run defects-1 a BUFx10 placed by the repair drove 43 loads at
-0.321 ns at FF, and the partition's sign-off failed on it; repair_design on
-the routed database, which estimates the nets that it judges again, found
-nothing to mend there.
+The stage also extracts the routed database, in a session of its own, and
+gives the driver of every pin whose slew exceeds ROUTE_SLEW_LIMIT (300 ps,
+the kit's 320 ps less the 4.4 % by which a slew at FF exceeded the same
+pin's at SS in run defects-1) at a loaded corner its SLVT twin, whose
+footprint and pins are the same, so that no wire is routed again.
+Placement repair aims 20 % inside the limit on placement estimates, which
+put that pin's slew far lower. In run defects-1 a BUFx10 placed by the
+repair drove 43 loads at 0.321 ns at FF, and the partition's sign-off
+failed on it. repair_design on the routed database, which estimates the
+nets that it judges again, found nothing to mend there. An upsized buffer
+moved its pins, and routing its two nets again left over 600 router
+violations after three rounds. A swap inside the global router's
+incremental mode left both nets open.
 
 port-check is the CI part of the flow. It reads the placed database with each
 mode's SDC in flow/common/check_placed.tcl and fails on an SDC object that

@@ -7,9 +7,9 @@
 # spacing) on one gated clock net of the tracker from round 13 to round 20.
 # This step takes the router's marker report of the routed database, rips
 # up each net that a marker names, and routes them again in both routers'
-# incremental modes while every other wire stays, together with the nets of
-# a slew repair on the extracted database (below). It fails if the router
-# still reports a marker. On run release-6's partition this stopped with
+# incremental modes while every other wire stays. It fails if the router
+# still reports a marker. A slew over its limit on the extracted database is
+# mended first (below). On run release-6's partition this stopped with
 # DRT-1231 (a scan input pin without an access point, on a net it had not
 # touched), so route_repair.sh runs it again with the nets of the pins in
 # REPAIR_PINS_FILE ripped up too.
@@ -88,19 +88,17 @@ if { [info exists ::env(REPAIR_PINS_FILE)] && [file exists $::env(REPAIR_PINS_FI
 # buffer (BUFx10) drove 43 loads at 0.321 ns at FF against the kit's 0.32 ns,
 # which its estimate put far lower, so repair_design on the routed database
 # saw nothing to mend. route_repair.sh extracts the routed database first,
-# in a session of its own (eco_extract.tcl), and the driver of every pin over ROUTE_SLEW_LIMIT ps at a loaded corner, when it
-# is a buffer, takes the next stronger buffer of ROUTE_SLEW_BUFFERS. Its
-# nets are routed again with the markers' nets. Only resized cells move.
-log_cmd remove_fillers
-log_cmd global_route -start_incremental
+# in a session of its own (eco_extract.tcl), and the driver of every pin
+# over ROUTE_SLEW_LIMIT ps at a loaded corner takes its SLVT twin, whose
+# footprint and pins are the same. The swap is made in the database alone,
+# outside the global router's incremental mode, which would otherwise drop
+# the driver's wires (seen as two open nets in run defects-1). A driver that
+# already is SLVT is left for the sign-off run to report.
 log_cmd estimate_parasitics -placement
 log_cmd read_spef $::env(RESULTS_DIR)/5_3_fillcell.spef
 set slew_limit [expr { [env_var_exists_and_non_empty ROUTE_SLEW_LIMIT] ? $::env(ROUTE_SLEW_LIMIT) : 300 }]
-set ladder [expr { [env_var_exists_and_non_empty ROUTE_SLEW_BUFFERS] ? $::env(ROUTE_SLEW_BUFFERS) :
-                   "BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24" }]
 set_max_transition $slew_limit [current_design]
 with_output_to_variable report { report_check_types -max_slew -violators }
-set changed {}
 set swapped {}
 foreach line [split $report "\n"] {
   if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
@@ -111,74 +109,42 @@ foreach line [split $report "\n"] {
     utl::warn FLW 970 "slew repair: $pin_name has no single driver, left as it is"
     continue
   }
-  set inst [get_cells -of_objects $driver]
-  set master [get_property $inst ref_name]
-  set name [string map {\\ ""} [get_full_name $inst]]
-  if { $name in $changed || $name in $swapped } {
+  set name [string map {\\ ""} [get_full_name [get_cells -of_objects $driver]]]
+  if { $name in $swapped } {
     continue
   }
-  # The SLVT twin has the same footprint and pins, so its wires stay.
-  if { [regexp {^(\S+_ASAP7_75t_)(R|L)$} $master -> stem] && [llength [get_lib_cells -quiet */${stem}SL]] } {
-    replace_cell $inst ${stem}SL
-    utl::info FLW 969 "slew repair: $pin_name over $slew_limit ps, $name $master -> ${stem}SL"
-    lappend swapped $name
-    continue
-  }
-  if { ![regexp {^(BUF[^_]+)(_ASAP7_75t_\S+)$} $master -> size suffix] || [lsearch $ladder $size] < 0 } {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set twin [regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL}]
+  set twin_master [[ord::get_db] findMaster $twin]
+  if { $twin eq $master || $twin_master eq "NULL" } {
     utl::warn FLW 971 "slew repair: $pin_name is driven by $master, left as it is"
     continue
   }
-  set step [expr { [lsearch $ladder $size] + 1 }]
-  if { $step >= [llength $ladder] } {
-    utl::warn FLW 972 "slew repair: $pin_name is driven by the strongest buffer $master, left as it is"
-    continue
-  }
-  set stronger [lindex $ladder $step]$suffix
-  replace_cell $inst $stronger
-  utl::info FLW 969 "slew repair: $pin_name over $slew_limit ps, $name $master -> $stronger"
-  lappend changed $name
-}
-if { [llength $changed] } {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if { [$inst getName] in $changed || [$inst getPlacementStatus] ne "PLACED" } {
-      continue
-    }
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  log_cmd detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  log_cmd check_placement
-  foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
+  $inst swapMaster $twin_master
+  utl::info FLW 969 "slew repair: $pin_name over $slew_limit ps, $name $master -> $twin"
+  lappend swapped $name
 }
 
 # ---------------------------------------------------------------- reroute
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 963 "[dict size $nets] nets ripped up: [lrange [dict keys $nets] 0 9]"
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 if { [dict size $nets] } {
+  log_cmd remove_fillers
+  log_cmd global_route -start_incremental
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 963 "[dict size $nets] nets ripped up: [lrange [dict keys $nets] 0 9]"
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
   eco_detailed_route repair 964 "The route repair left unrouted nets."
   set left [repair_markers $::env(REPORTS_DIR)/repair_route_drc.rpt]
   if { [llength $left] } {
     utl::error FLW 965 "[llength $left] router markers left after the repair."
   }
+  eco_fill
 }
-eco_fill
 utl::info FLW 966 "No router marker left."
 
 write_db $::env(RESULTS_DIR)/5_4_route_repair.odb
