@@ -163,8 +163,8 @@ way before its layout. The table below gives the faults that were shown.
                    fourth edge until the end of a fab reset,
                    against the held transfer of the two
                    cycles before the end.
-   E-9    low      A counter read whose link's lnk_live falls None in this change; the case was not     Not covered.
-                   at the edge that ends the transfer is owed simulated.
-                   ERROR by the letter of section 7, but the
-                   transfer already ends with OKAY.
+   E-9    low      A counter read whose link's lnk_live       None in this change; the case was not      Not covered.
+                   falls at the edge that ends the transfer   simulated.
+                   is owed ERROR by the letter of section 7,
+                   but the transfer already ends with OKAY.
    ====== ======== ========================================== ========================================== ==========================================

@@ -145,12 +145,28 @@ ns at FF, against the kit's 0.32 ns. Placement repair aims 20 % inside the
 limit on placement estimates. repair_design on the routed database found
 nothing to mend, since it estimates the nets that it judges again. The
 route repair stage now extracts the routed database in a session of its
-own and gives the driver of each pin over 300 ps the next stronger buffer
-(commit 3943950). A trial that extracted in the same session as the
-repair made the router start from 451,399 violations (extraction drops the
-router's patches from the loaded database, as the top's ECO stage already
-notes), and was stopped. On this database the stage resizes place1870 from
-BUFx10 to BUFx12 and routes its two nets again.
+own and gives the driver of each pin over 300 ps its SLVT twin, whose
+footprint and pins are the same (commit fb3c21c). Three earlier forms did
+not serve:
+
+.. table:: Forms of the slew repair on this database
+
+   ===================================== =========================================================
+   form (commit)                         result
+   ===================================== =========================================================
+   extraction in the repair session,     the router started from 451,399 violations (extraction
+   upsizing (trial, not committed)       drops the router's patches from the loaded database, as
+                                         the top's ECO stage already notes); stopped
+   extraction in its own session,        place1870 BUFx10 -> BUFx12; the route of its two nets
+   upsizing, nets routed again (3943950) stopped once with DRT-1231 on u_write.g_row[11].row[23]'s
+                                         SE pin, and the rerun left 731, 643 and 633 violations
+                                         after three rounds; stopped
+   SLVT twin by replace_cell in the      place1870 BUFx10_L -> BUFx10_SL, slew slack in the finish
+   global router's incremental mode      report +58.4 ps, but the sign-off run's lvs found both
+   (d9c5bba)                             nets of the buffer open (the router dropped their wires)
+   SLVT twin by dbInst swapMaster before the same swap with no router step (this section's result)
+   any router step (fb3c21c)
+   ===================================== =========================================================
 
 5 Top, First Start
 ==================

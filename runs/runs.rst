@@ -54,8 +54,8 @@ before global routing.
    rt-3                   6ffcb34    partition route repair  \-      \-      \-          \-         3,093     \-
    release-7 (top, 2nd)   6ffcb34    top       ECO pass 2    +5.0    \-      +8.0 (flow) 0          25 shorts \-
    release-7 (top, 3rd)   fa302fd    top       sign-off      +5.1    0       -190.6      0          0         4,290 (cells)
-   view-slew-1            a954c53    partition views       \-      \-      \-          \-         \-        \-
-   defects-1 (partition)  a954c53    partition sign-off    +10.3   0       +6.1        0          0         5,132 (cells)
+   view-slew-1            a954c53    partition views         \-      \-      \-          \-         \-        \-
+   defects-1 (partition)  a954c53    partition sign-off      +10.3   0       +6.1        0          0         5,132 (cells)
    defects-1 (top, first) a954c53    top       global route  +16.1   0       \-          0          \-        \-
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
