@@ -181,3 +181,27 @@ that database, the slews at the partitions' pins stay inside the views'
 max_transition of 40 ps: at most 29.5 ps on cnt_sel, 26.0 ps on evt_pop and
 34.2 ps on core_rst_n. The worst setup to those pins: cnt_sel +16.1 ps,
 evt_pop +40.1 ps, core_rst_n +402.5 ps.
+
+6 Partition, Second Sign-Off Start
+==================================
+
+``make signoff`` restarted at 23:14 at commit fb3c21c: the route repair
+stage swapped place1870 to BUFx10_ASAP7_75t_SL (FLW-0969) with no router
+step, the finish report's worst slew slack rose from 13.2 to 58.4 ps, and
+the finish, GDS and the views followed. The partition's sign-off run began
+at 23:22. When the session stopped, lock, design, placement, size,
+structure, lvs (7 of 7, both nets of the swapped buffer closed), grid,
+equivalence and crossings (9 of 9, with u_read.rptr_bin[4] listed) had
+passed, and the rest (electrical, timing, DRC, bench and the others) had
+not reported. The top's stages had begun again from synthesis
+on the new views.
+
+7 Not Yet Run
+=============
+
+The partition's sign-off to its end and with the release bars; the top's
+stages on the final partition views, its ECO and touch-up stages (the
+touch-up's new fab_clk step has not run on a routed top), finish, GDS and
+sign-off (the tool row of the link inputs to be tried again); the
+project's layout checks of the top and flat timing; the power of both
+levels.

@@ -44,11 +44,15 @@ setup arcs at the input slew that the top must keep and judges the
 touch-up's fab_clk step on the crossing pairs (runs/2026-12-26_defects1.rst).
 The new layout of this RTL, run defects-1, has routed the partition: its
 first sign-off run failed only on a crossing that the configuration had not
-listed and on a slew of 0.321 ns against 0.32 ns at FF on one net, both
-answered in commit 3943950 (route repair now mends routed slews), and its
-top had reached global route (worst setup +16.1 ps) when the partition's
-repair made its views stale. The run goes on from the partition's repair
-stage; no layout or sign-off figure below describes main. Release 1.0 (below) is
+listed and on a slew of 0.321 ns against 0.32 ns at FF on one net. The
+crossing is now listed, and the route repair stage gives a driver over
+300 ps its SLVT twin on the extracted routed database (commit fb3c21c).
+The partition's second sign-off run was still running when this session
+stopped (lvs, crossings, equivalence, placement, structure and grid had
+passed), and its top had
+reached global route once (worst setup +16.1 ps) on the first partition's
+views. The run goes on from there in the next session; no layout or
+sign-off figure below describes main. Release 1.0 (below) is
 the release and carries the three defects. Release 1.1 (power, run
 release-7, runs/2026-12-26_release7.rst) is not shipped: its top misses
 fab_clk against core_clk (48.8 ps at SS, bound 30) and the flat functional
