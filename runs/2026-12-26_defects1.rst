@@ -191,9 +191,11 @@ step, the finish report's worst slew slack rose from 13.2 to 58.4 ps, and
 the finish, GDS and the views followed. The partition's sign-off run began
 at 23:22. When the session stopped, lock, design, placement, size,
 structure, lvs (7 of 7, both nets of the swapped buffer closed), grid,
-equivalence and crossings (9 of 9, with u_read.rptr_bin[4] listed) had
-passed, and the rest (electrical, timing, DRC, bench and the others) had
-not reported. The top's stages had begun again from synthesis
+equivalence, crossings (9 of 9, with u_read.rptr_bin[4] listed),
+parasitics, electrical (13 of 13, the slew now inside its limit), slack
+(30 of 30), corners and routing had passed, and the rest (bench, power,
+coverage, constraints, clocks, IR, DRC, gate-level runs, RTL and mutants,
+all passed in the first run) had not reported. The top's stages had begun again from synthesis
 on the new views.
 
 7 Not Yet Run

@@ -48,8 +48,8 @@ listed and on a slew of 0.321 ns against 0.32 ns at FF on one net. The
 crossing is now listed, and the route repair stage gives a driver over
 300 ps its SLVT twin on the extracted routed database (commit fb3c21c).
 The partition's second sign-off run was still running when this session
-stopped (lvs, crossings, equivalence, placement, structure and grid had
-passed), and its top had
+stopped (lvs, crossings, electrical, slack, routing and the other checks
+that had reported had passed), and its top had
 reached global route once (worst setup +16.1 ps) on the first partition's
 views. The run goes on from there in the next session; no layout or
 sign-off figure below describes main. Release 1.0 (below) is
