@@ -1,18 +1,18 @@
 name,figure,value
 dirchk_port,bench_verdicts_per_kcycle,1000
-dirchk_port,cell_area_um2,5049.48
+dirchk_port,cell_area_um2,5131.85
 dirchk_port,core_area_um2,7932.57
 dirchk_port,die_area_um2,8384.43
-dirchk_port,excepted_endpoints,994
+dirchk_port,excepted_endpoints,1002
 dirchk_port,exceptions,25
-dirchk_port,hold_slack_ns,0.003647
+dirchk_port,hold_slack_ns,0.006083
 dirchk_port,max_delays_ns,1.9
 dirchk_port,period_ns,1
-dirchk_port,power_mw,5.44632
-dirchk_port,setup_slack_ns,0.005173
-dirchk_port,synth_cells,24866
-dirchk_port,timed_endpoints,41223
-dirchk_port,wire_length_um,184169
+dirchk_port,power_mw,5.52966
+dirchk_port,setup_slack_ns,0.010276
+dirchk_port,synth_cells,25700
+dirchk_port,timed_endpoints,41980
+dirchk_port,wire_length_um,186482
 dirchk_top,bench_verdicts_per_kcycle,1000
 dirchk_top,cell_area_um2,4290.38
 dirchk_top,core_area_um2,114218
