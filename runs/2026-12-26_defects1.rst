@@ -182,27 +182,62 @@ max_transition of 40 ps: at most 29.5 ps on cnt_sel, 26.0 ps on evt_pop and
 34.2 ps on core_rst_n. The worst setup to those pins: cnt_sel +16.1 ps,
 evt_pop +40.1 ps, core_rst_n +402.5 ps.
 
-6 Partition, Second Sign-Off Start
-==================================
+6 Partition Sign-Off
+====================
 
 ``make signoff`` restarted at 23:14 at commit fb3c21c: the route repair
 stage swapped place1870 to BUFx10_ASAP7_75t_SL (FLW-0969) with no router
 step, the finish report's worst slew slack rose from 13.2 to 58.4 ps, and
-the finish, GDS and the views followed. The partition's sign-off run began
-at 23:22. When the session stopped, lock, design, placement, size,
-structure, lvs (7 of 7, both nets of the swapped buffer closed), grid,
-equivalence, crossings (9 of 9, with u_read.rptr_bin[4] listed),
-parasitics, electrical (13 of 13, the slew now inside its limit), slack
-(30 of 30), corners and routing had passed, and the rest (bench, power,
-coverage, constraints, clocks, IR, DRC, gate-level runs, RTL and mutants,
-all passed in the first run) had not reported. The top's stages had begun again from synthesis
-on the new views.
+the finish, GDS and the views followed. The partition's sign-off run that
+began at 23:22 was stopped with the session, after lock, design,
+placement, size, structure, lvs (7 of 7, both nets of the swapped buffer
+closed), grid, equivalence, crossings (9 of 9), parasitics, electrical
+(13 of 13), slack, corners and routing had passed.
+
+The next session (2026-12-26, 23:55, commit e5b6440, the same build folder)
+ran ``make signoff`` again: every partition stage and the views were up to
+date, and the partition's sign-off run with --record (23:56 to 00:23)
+gave SIGNOFF PASS, 27 passed. ``signoff run signoff/dirchk_port.toml
+--release -j 4`` (00:43 to 01:10, after the record was committed in
+2aa9040) gave **SIGNOFF PASS, 28 passed**, record 16 of 16 items:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       16 of 16 items passed, 0 s
+   figures: synth_cells=25700 die_area_um2=8384.4 cell_area_um2=5131.9 power_mw=5.5297
+            setup_slack_ns=0.010276 hold_slack_ns=0.006083
+   SIGNOFF PASS dirchk_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. table:: Partition sign-off figures, run defects-1 (release run)
+
+   ============================== ==========================================================
+   figure                         value
+   ============================== ==========================================================
+   setup, func                    +10.3 ps (SS, cnt_sel[0]), +58.7 ps (TT), +83.6 ps (FF)
+   hold, func                     +15.0 ps (SS), +15.7 ps (TT), +6.1 ps (FF)
+   setup, shift                   +480.0 ps (SS)
+   hold, shift                    +21.7 ps (SS), +15.5 ps (TT), +6.1 ps (FF)
+   clock slew                     30.7 ps at TT (at most 60)
+   port skew, lnk_clk / core_clk  22.2 / 4.8 ps at SS (at most 50)
+   IR drop                        0.30 % per rail (2.12 mV)
+   power, workload at TT          5.53 mW
+   coverage                       99.5 % lines, 99.4 % branches
+   mutants                        28 of 30, 19 of 20 (survivors: the three listed
+                                  in the Verification Plan)
+   cells                          25,700 synthesized, 28,320 placed; 65.0 %
+                                  utilization after tree and repair
+   ============================== ==========================================================
+
+The picture of the partition (``make port-image`` on 6_final.odb) is
+runs/images/dirchk_port_defects1.png.
 
 7 Not Yet Run
 =============
 
-The partition's sign-off to its end and with the release bars; the top's
-stages on the final partition views, its ECO and touch-up stages (the
+The top's stages on the final partition views, its ECO and touch-up stages (the
 touch-up's new fab_clk step has not run on a routed top), finish, GDS and
 sign-off (the tool row of the link inputs to be tried again); the
 project's layout checks of the top and flat timing; the power of both

@@ -57,6 +57,7 @@ before global routing.
    view-slew-1            a954c53    partition views         \-      \-      \-          \-         \-        \-
    defects-1 (partition)  a954c53    partition sign-off      +10.3   0       +6.1        0          0         5,132 (cells)
    defects-1 (top, first) a954c53    top       global route  +16.1   0       \-          0          \-        \-
+   defects-1 (repaired)   fb3c21c    partition PASS, release +10.3   0       +6.1        0          0         5,132 (cells)
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
