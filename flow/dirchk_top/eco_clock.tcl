@@ -667,6 +667,11 @@ proc eco_clock_fine { windows } {
             replace_cell $inst_name $master
             log_cmd estimate_parasitics -placement
           }
+        } else {
+          # The trials left the buffer in its own cell but its nets without
+          # estimates, and the next insert_buffer stops with EST-0104 on
+          # pending invalid parasitics (run defects-1, its first ECO pass).
+          log_cmd estimate_parasitics -placement
         }
       }
     }
