@@ -164,4 +164,6 @@ f61e1fb did so. Later dry runs find it installed.
                               detailed route and two testbench runs)
    3943950    18.2 min        12 passed, 0 failed (system PATH only, at nice 19 beside the partition's
                               route repair)
+   8c9710e    21.3 min        12 passed, 0 failed (system PATH only, at nice 19 beside the top's ECO
+                              stage)
    ========== =============== ==========================================

@@ -20,8 +20,9 @@ and the clock nets.
 
 ## Status
 
-**Main is ahead of every layout.** Since run release-7, main mends three
-design defects and one constraint comment:
+**The partition of main signs off; the top of main is not yet laid out to
+the end.** Since run release-7, main mends three design defects and one
+constraint comment:
 
 * an S grant while another host holds E went unreported after a BIRsp:
   BIRspE and BIRspEBlk now make their own event, BIRSP_E, which takes
@@ -41,22 +42,28 @@ The Interface and Design Specifications, the reference and Murphi models and
 the testbench follow (directed cases for each defect, each failing on the
 RTL before the mend), and the top flow now writes the partition views'
 setup arcs at the input slew that the top must keep and judges the
-touch-up's fab_clk step on the crossing pairs (runs/2026-12-26_defects1.rst).
-The new layout of this RTL, run defects-1, has routed the partition: its
-first sign-off run failed only on a crossing that the configuration had not
-listed and on a slew of 0.321 ns against 0.32 ns at FF on one net. The
-crossing is now listed, and the route repair stage gives a driver over
-300 ps its SLVT twin on the extracted routed database (commit fb3c21c).
-The partition's second sign-off run was still running when this session
-stopped (lvs, crossings, electrical, slack, routing and the other checks
-that had reported had passed), and its top had
-reached global route once (worst setup +16.1 ps) on the first partition's
-views. The run goes on from there in the next session; no layout or
-sign-off figure below describes main. Release 1.0 (below) is
-the release and carries the three defects. Release 1.1 (power, run
-release-7, runs/2026-12-26_release7.rst) is not shipped: its top misses
-fab_clk against core_clk (48.8 ps at SS, bound 30) and the flat functional
-setup (-49.2 ps at SS), and it also carries the defects.
+touch-up's fab_clk step on the crossing pairs.
+
+Run defects-1 (runs/2026-12-26_defects1.rst) lays out this RTL from an
+empty build folder. Every ECO of the layout is a scripted stage of the
+flow (route repair of the partition, ECO and touch-up of the top), so no
+script or patch of an earlier ECO is left outside the build.
+
+* The partition signs off: SIGNOFF PASS with the release bars
+  (`signoff run --release`, 28 checks), setup +10.3 ps at SS, hold +6.1 ps
+  at FF, 5.53 mW at the workload. Its route repair stage gives the driver
+  of any pin over 300 ps of slew its SLVT twin on the extracted routed
+  database (one buffer in this run, commit fb3c21c).
+* The top has been routed on the final partition views with no router
+  violation (worst setup +16.1 ps at global route). Its first ECO pass
+  stopped in the clock step with EST-0104, which commit 8c9710e mends; the
+  ECO, touch-up, finish and sign-off stages had not ended when this was
+  written. No top figure below describes main.
+
+Release 1.0 (below) is the release and carries the three defects. Release
+1.1 (power, run release-7, runs/2026-12-26_release7.rst) is not shipped:
+its top misses fab_clk against core_clk (48.8 ps at SS, bound 30) and the
+flat functional setup (-49.2 ps at SS), and it also carries the defects.
 
 **Release 1.0** is commit de067ec, by run release-5 (record
 runs/2026-12-25_release5.rst): `make signoff PORT_SIGNOFF_ARGS=--release`
@@ -67,8 +74,8 @@ inputs are be75bed's, found every stage up to date and ran both levels'
 sign-off runs whole and every project check. Every figure below comes from
 that run unless another run is named.
 
-The design is **not signed off as a whole**: the partition signs off, and
-the top has one open item of the sign-off command, a tool row (below).
+Release 1.0 is **not signed off as a whole**: its partition signs off, and
+its top has one open item of the sign-off command, a tool row (below).
 
 * The port partition signs off: SIGNOFF PASS with the release bars
   (`signoff run --release`, 28 checks).
@@ -115,17 +122,19 @@ release-5 with signoff 1.6d and stays open.
 ## Targets and results
 
 The table gives each target of the specification with the latest measured
-figure and the run that produced it. Every run named is release-5, the
-release run of release 1.0 at commit de067ec (its stages built at be75bed,
-whose stage inputs are the same). Sign-off figures use extracted
+figure and the run that produced it. The partition's figures come from run
+defects-1, the layout of main's RTL (runs/2026-12-26_defects1.rst). The
+top's come from release-5, the release run of release 1.0 at commit de067ec
+(its stages built at be75bed, whose stage inputs are the same), whose RTL
+carries the three defects above. Sign-off figures use extracted
 parasitics and 5% OCV. Figures that rest on the SRAMs' typical-only model
 are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| partition timing, func | slack not negative | setup +13.6 ps (SS), hold +4.2 ps (FF), +9.6 ps (TT) | sign-off, release-5 |
-| partition timing, shift | slack not negative | setup +484 ps, hold +2.8 ps (FF) | sign-off, release-5 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 28 checks | release-5 |
+| partition timing, func | slack not negative | setup +10.3 ps (SS), hold +6.1 ps (FF), +15.7 ps (TT) | sign-off, defects-1 |
+| partition timing, shift | slack not negative | setup +480 ps, hold +6.1 ps (FF) | sign-off, defects-1 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 28 checks | defects-1 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; open slack (tool row only) | release-5 |
 | top timing, func | slack not negative | setup +6.0 ps (SS), +214.3 ps (TT), +323.4 ps (FF); hold without link inputs +25.3 / +14.1 / +7.0 ps (SS / TT / FF); link inputs -215.3 ps (SS, a tool row), -156.9 ps (TT) | sign-off and make check-top-hold, release-5 |
 | top timing, shift | slack not negative | setup +586.7 ps (SS), hold +24.5 / +14.1 / +7.0 ps (SS / TT / FF) | sign-off, release-5 |
@@ -136,24 +145,24 @@ are estimates.
 | fab_clk against core_clk | 30 ps | 20.1 ps (SS), 18.9 ps (TT, flat), 21.9 ps (FF) | make check-clocks-top, release-5 |
 | SRAM clock lead ahead of its bank | 28 to 60 ps (the project's clock check; planned about 40) | 35.2 to 59.0 ps (SS), 33.5 to 47.5 ps (TT, flat), 31.0 to 47.2 ps (FF) | make check-clocks-top, release-5 |
 | clock slew, top | 60 ps at TT | 35.4 ps | sign-off, release-5 |
-| hold buffers | under 8% / 10% of cell area | 1.91% partition (1,308, 95.4 um2), 5.20% top (3,024, 220.5 um2) | make check-hold-share, release-5 |
+| hold buffers | under 8% / 10% of cell area | 1.82% partition (1,280, 93.3 um2; defects-1), 5.20% top (3,024, 220.5 um2; release-5) | make check-hold-share, defects-1 and release-5 |
 | sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload, sign-off release-5 |
-| partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 | make check-latency, release-5 |
-| merge choice to east pin | constant, at most 8 core cycles | 6, one value | make check-latency, release-5 |
-| partition cells | about 24,000 | 24,438 synthesized, 27,164 placed | sign-off, release-5 |
+| partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 | make check-latency, defects-1 |
+| merge choice to east pin | constant, at most 8 core cycles | 6, one value | make check-latency, defects-1 |
+| partition cells | about 24,000 | 25,700 synthesized, 28,320 placed | sign-off, defects-1 |
 | top cells | about 16,000 | 24,532 synthesized, 31,757 placed | sign-off and make check-vt-share, release-5 |
-| partition utilization | 58% | 63.2% after tree and repair | sign-off, release-5 |
-| partition outline | about 3:1 | 158.436 x 52.920 um (2.99:1), 8,384 um2 | release-5 |
+| partition utilization | 58% | 65.0% after tree and repair (59.7% at placement) | sign-off and make check-outline, defects-1 |
+| partition outline | about 3:1 | 158.436 x 52.920 um (2.99:1), 8,384 um2 | defects-1 |
 | top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | release-5 |
-| SLVT cells | at most 28% | 9.95% partition, 11.51% top | make check-vt-share, release-5 |
-| scan chains | at most 1,000 flops, every chain flushes | 912 to 913 (lnk_clk), 851 (core_clk); 9 and 79 chains flush | make check-scan-shift, release-5 |
-| lnk_clk tree, partition | 350 ps, 80 ps skew | 314 ps, 28.5 ps at SS | make check-clocks-port, release-5 |
-| core_clk tree, partition | about 150 ps, 80 ps skew | 196 ps, 12.2 ps at SS | make check-clocks-port, release-5 |
-| static IR drop, partition | 1.0% per rail | 0.37% | sign-off, release-5 |
+| SLVT cells | at most 28% | 7.32% partition (defects-1), 11.51% top (release-5) | make check-vt-share, defects-1 and release-5 |
+| scan chains | at most 1,000 flops, every chain flushes | 930 to 931 (lnk_clk), 855 (core_clk), 9 chains flush (defects-1); 79 chains flush at the top (release-5) | make check-scan-shift, defects-1 and release-5 |
+| lnk_clk tree, partition | 350 ps, 80 ps skew | 322 ps, 48.2 ps at SS | make check-clocks-port, defects-1 |
+| core_clk tree, partition | about 150 ps, 80 ps skew | 193 ps, 11.1 ps at SS | make check-clocks-port, defects-1 |
+| static IR drop, partition | 1.0% per rail | 0.30% | sign-off, defects-1 |
 | static IR drop, top | 2.0% per rail | 0.60% VDD, 0.85% VSS (5.9 mV; estimate: SRAM power as the specification assumes it) | sign-off, release-5 |
 | mutants, top draw | 85% / 70% | 86.7% / 100% | sign-off, release-5 |
-| mutants, partition draw | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | sign-off, release-5 |
-| coverage | 90% lines and branches | 99.6% lines, 99.0% branches (top) | sign-off, release-5 |
+| mutants, partition draw | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | sign-off, defects-1 |
+| coverage | 90% lines and branches | 99.6% lines, 99.0% branches (top, release-5); 99.5% lines, 99.4% branches (partition, defects-1) | sign-off, release-5 and defects-1 |
 
 ## Using it
 
