@@ -234,7 +234,42 @@ gave SIGNOFF PASS, 27 passed. ``signoff run signoff/dirchk_port.toml
 The picture of the partition (``make port-image`` on 6_final.odb) is
 runs/images/dirchk_port_defects1.png.
 
-7 Not Yet Run
+7 Top, Second Start
+===================
+
+The top's stages on the final partition views ran in ``make signoff``
+(2026-12-26, 23:55). Synthesis and the floorplan had run on them at the end
+of the previous session (23:21 to 23:24); placement ran again (23:56 to
+00:06), and the tree stage was up to date: its stamp, written at 21:51 in
+the first start, holds the same hash of its inputs, since the views of the
+repaired partition are byte for byte the first start's (so the buffer that
+the route repair swapped changes no boundary arc of the views), and so are
+the inputs of synthesis, floorplan and placement built from them. Global route (00:24) gave the
+first start's figures again: worst setup +16.1 ps, no hold violation, 0
+overflow. Detailed route (00:25 to 01:12, 8 threads) left 6,392, 959, 840,
+28 and then 0 violations.
+
+The ECO stage's first pass stopped at 01:40 with EST-0104 (inconsistent
+parasitics state) in the clock step's fine step: for one partition's
+core_clk pin, the cell trials on its tap buffer found no better cell, the
+buffer went back to its own cell without a new estimate, and the next
+insert_buffer found invalid parasitics pending. Commit 8c9710e estimates
+again on that branch, as the other branches already did, and ``make
+top-gds`` went on from the ECO stage at 01:57. Its first pass, on the
+extracted routed database (log 5_5_eco_1):
+
+.. code-block:: text
+
+   routed, slow: worst setup -9.1 ps, worst hold -41.2 ps
+   routed, fast: worst setup 362.0 ps, worst hold -26.7 ps
+   121 core_clk buffers, 24 fine-step trials and 23 scan_clk buffers inserted
+   after clock balance, slow: worst setup -34.8 ps, worst hold -72.3 ps
+   after setup repair, slow: worst setup 6.4 ps, worst hold -72.3 ps
+   after hold repair, slow: worst setup 6.4 ps, worst hold 12.6 ps
+   after hold repair, fast: worst setup 360.6 ps, worst hold 8.0 ps
+   ECO cells: 491 added, 21 resized, 0 removed; 980 nets routed again
+
+8 Not Yet Run
 =============
 
 The top's stages on the final partition views, its ECO and touch-up stages (the
