@@ -47,7 +47,8 @@ TOP_CTS_IN       := $(TOP_SDC_IN) $(TOP_DESIGN)/cts_pre.tcl $(TOP_DESIGN)/cts_po
                     flow/common/pre_cts.tcl flow/common/post_cts.tcl
 TOP_ROUTE_IN     := $(TOP_DESIGN)/config.mk
 TOP_TOUCH_IN     := $(TOP_DESIGN)/eco_touch.tcl flow/common/eco_route.tcl flow/common/drt_retry.sh
-TOP_ECO_IN       := $(TOP_DESIGN)/eco.tcl $(TOP_DESIGN)/eco_clock.tcl $(TOP_DESIGN)/clock_arrival.tcl flow/common/eco_extract.tcl \
+TOP_RIP_PINS     := $(TOP_DESIGN)/rip_pins.txt
+TOP_ECO_IN       := $(TOP_RIP_PINS) $(TOP_DESIGN)/eco.tcl $(TOP_DESIGN)/eco_clock.tcl $(TOP_DESIGN)/clock_arrival.tcl flow/common/eco_extract.tcl \
                     flow/common/eco_route.tcl flow/common/drt_retry.sh
 
 .PHONY: top-port-views top-synth top-floorplan top-place top-cts top-route top-eco top-touch top-final top-gds
@@ -144,7 +145,11 @@ top-route: top-cts
 # its results folder (the first pass writes into pass1 there), $(3) the
 # first pass's script, $(4) to $(7) the log stems of its four steps; the
 # second pass is eco.tcl's repair without the clock step. The stage's pin
-# file starts as a copy of the stage before's, if it has one.
+# file starts as a copy of the stage before's, if it has one, and otherwise
+# as a copy of TOP_RIP_PINS: the pins on which an earlier run of the same
+# database stopped the ECO's router with DRT-1231, so that a rebuild rips
+# their nets up from the first attempt (each attempt repeats the pass's
+# clock step, some 25 minutes).
 TOP_LOGS     := $(TOP_WORK)/logs/asap7/dirchk_top/base
 TOP_ROUTE_ATTEMPTS := 4
 top_pass     = $(TOP_ORFS) run ECO_ODB=$(1)/5_route.odb ECO_SDC=$(1)/5_route.sdc \
@@ -152,7 +157,7 @@ top_pass     = $(TOP_ORFS) run ECO_ODB=$(1)/5_route.odb ECO_SDC=$(1)/5_route.sdc
 top_route_pass = bash flow/common/drt_retry.sh $(TOP_ROUTE_ATTEMPTS) $(5) $(2)/5_route.odb $(TOP_LOGS) $(4) -- \
                  $(call top_pass,$(1),$(2)) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/$(3) ECO_RIP_PINS_FILE=$(5)
 top_two_pass = rm -rf $(2) && mkdir -p $(2)/pass1 && \
-	      { if [ -f $(1)/rip_pins.txt ]; then cp $(1)/rip_pins.txt $(2)/rip_pins.txt; else : > $(2)/rip_pins.txt; fi; } && \
+	      { if [ -f $(1)/rip_pins.txt ]; then cp $(1)/rip_pins.txt $(2)/rip_pins.txt; else cp $(TOP_RIP_PINS) $(2)/rip_pins.txt; fi; } && \
 	      $(call top_pass,$(1),$(2)/pass1) RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=$(4) && \
 	      test -s $(2)/pass1/5_route_in.spef && \
 	      $(call top_route_pass,$(1),$(2)/pass1,$(3),$(5),$(2)/rip_pins.txt) && \
