@@ -269,11 +269,24 @@ extracted routed database (log 5_5_eco_1):
    after hold repair, fast: worst setup 360.6 ps, worst hold 8.0 ps
    ECO cells: 491 added, 21 resized, 0 removed; 980 nets routed again
 
+The pass's detailed route (8 threads, 03:00) stopped 90 % into its second
+round with DRT-1231 on u_port0/cnt_data[26], an M4 pin on the partition's
+east edge. drt_retry.sh ran the pass again in a session of its own with
+that pin's net ripped up (log 5_5_eco_2, 03:14 to 04:23: the same edits,
+980 nets plus the listed one routed again, 1,280 violations after the
+first round as before); it stopped at the same point on the neighbouring
+pin, u_port0/cnt_data[27]. The third attempt, with both nets ripped up,
+began at 04:24 (log 5_5_eco_3). Each attempt repeats the clock step before
+it routes, and a new start of the stage began with an empty pin list, so
+the stage now starts from the committed list flow/dirchk_top/rip_pins.txt,
+which holds both pins (commit b3fb6c9).
+
 8 Not Yet Run
 =============
 
-The top's stages on the final partition views, its ECO and touch-up stages (the
-touch-up's new fab_clk step has not run on a routed top), finish, GDS and
-sign-off (the tool row of the link inputs to be tried again); the
-project's layout checks of the top and flat timing; the power of both
-levels.
+The end of the top's ECO stage (the third attempt of its first pass was
+running when the session stopped; the stage will run from its start with
+the two pins listed), its touch-up (the new fab_clk step has not run on a
+routed top), finish, GDS and sign-off (the tool row of the link inputs to
+be tried again); the project's layout checks of the top, flat timing and
+check-top-hold; the top's power.

@@ -58,6 +58,7 @@ before global routing.
    defects-1 (partition)  a954c53    partition sign-off      +10.3   0       +6.1        0          0         5,132 (cells)
    defects-1 (top, first) a954c53    top       global route  +16.1   0       \-          0          \-        \-
    defects-1 (repaired)   fb3c21c    partition PASS, release +10.3   0       +6.1        0          0         5,132 (cells)
+   defects-1 (top, 2nd)   8c9710e    top       ECO stopped   +6.4    \-      +8.0 (flow) 0          \-        \-
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
@@ -112,7 +113,12 @@ an unlisted crossing and on a routed slew of 0.321 ns at FF, both answered
 in commit 3943950, and its top's first start was stopped at detailed route
 when the partition's repair made its views stale (record
 runs/2026-12-26_defects1.rst, which also holds trial view-slew-1 on that
-partition's placement). Trial rt-2 ran the route repair of commit 48290ef on
+partition's placement). The repaired partition signs off with the release
+bars (row defects-1 (repaired)); its views were byte for byte the first
+start's, and the top's second start routed with no violation, but its ECO
+stage stopped once with EST-0104 (commit 8c9710e) and twice with DRT-1231
+on u_port0's east-edge pins (row defects-1 (top, 2nd), the ECO's predicted
+figures), and had not ended when the session stopped. Trial rt-2 ran the route repair of commit 48290ef on
 release-6's partition: its second attempt got past DRT-1231 but kept two
 markers after six router rounds. Both are recorded in
 runs/2026-12-26_release7.rst. Run release-2 was the release

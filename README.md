@@ -55,10 +55,15 @@ script or patch of an earlier ECO is left outside the build.
   of any pin over 300 ps of slew its SLVT twin on the extracted routed
   database (one buffer in this run, commit fb3c21c).
 * The top has been routed on the final partition views with no router
-  violation (worst setup +16.1 ps at global route). Its first ECO pass
-  stopped in the clock step with EST-0104, which commit 8c9710e mends; the
-  ECO, touch-up, finish and sign-off stages had not ended when this was
-  written. No top figure below describes main.
+  violation (worst setup +16.1 ps at global route). Its ECO stage has not
+  ended: the first start stopped in the clock step with EST-0104 (mended in
+  commit 8c9710e), and the next two attempts of its first pass (its
+  predicted figures before routing: worst setup +6.4 ps at SS, hold +12.6 /
+  +8.0 ps at SS / FF) stopped in the detailed router with DRT-1231 on two
+  of u_port0's east-edge pins, whose nets the stage now rips up from the
+  start (commit b3fb6c9). The touch-up, finish, GDS, the top's sign-off run
+  and the project's top checks have not run on main. No top figure below
+  describes main.
 
 Release 1.0 (below) is the release and carries the three defects. Release
 1.1 (power, run release-7, runs/2026-12-26_release7.rst) is not shipped:
@@ -188,9 +193,11 @@ it; output in build/checks.log), and both
 runs write their figures to runs/signoff.csv (`--record`). The release run is
 `make signoff PORT_SIGNOFF_ARGS=--release`, which applies the release bars to
 the partition, the level with no open row, against its recorded figures.
-From an empty build folder it takes about 6.5 hours at 8 threads (run
-release-5); each stage keeps a stamp of its inputs' hash, so a stopped run
-goes on from its first unbuilt stage. Other targets are `make model`
+From an empty build folder it took about 6.5 hours at 8 threads in run
+release-5; in run defects-1 the partition to GDS alone took 2.2 hours and the
+top from placement to the end of detailed route 1.3 hours, so a whole run no
+longer fits one six-hour session. Each stage keeps a stamp of its inputs'
+hash, so a stopped run goes on from its first unbuilt stage. Other targets are `make model`
 (Murphi protocol models, outside CI, needs the Debian package rumur), the stage
 targets port-place to port-gds and top-synth to top-gds (top-eco, the ECO on
 the routed database, and top-touch, which sets the SRAM clock leads on the
