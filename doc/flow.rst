@@ -452,8 +452,9 @@ found so are kept in the stage's rip_pins.txt, which the next stage starts
 from, so that every later route rips up their nets too (eco_route.tcl's
 eco_rip_listed_pins). The ECO stage starts from flow/dirchk_top/rip_pins.txt,
 the pins on which the ECO's router stopped in earlier runs of the same routed
-database (run defects-1: u_port0/cnt_data[26] in the first attempt,
-u_port0/cnt_data[27] in the second, east-edge M4 pins of a partition), since
+database (run defects-1: u_port0/cnt_data[26], [27] and [28] in its first three
+attempts, east-edge M4 pins of a partition; one pin an attempt did not
+converge there, and the cause is open), since
 each attempt repeats the pass's clock step, some 25 minutes, before it
 routes. A change of the routed database makes the list stale; a listed pin
 then only costs the reroute of its net. A rerun of the router in the stopped session (commit

@@ -275,18 +275,24 @@ east edge. drt_retry.sh ran the pass again in a session of its own with
 that pin's net ripped up (log 5_5_eco_2, 03:14 to 04:23: the same edits,
 980 nets plus the listed one routed again, 1,280 violations after the
 first round as before); it stopped at the same point on the neighbouring
-pin, u_port0/cnt_data[27]. The third attempt, with both nets ripped up,
-began at 04:24 (log 5_5_eco_3). Each attempt repeats the clock step before
-it routes, and a new start of the stage began with an empty pin list, so
-the stage now starts from the committed list flow/dirchk_top/rip_pins.txt,
-which holds both pins (commit b3fb6c9).
+pin, u_port0/cnt_data[27]. The third attempt, with both nets ripped up
+(log 5_5_eco_3, 04:24 to 05:38), stopped at the same point on the next pin,
+u_port0/cnt_data[28]. Each attempt repeats the clock step before it routes,
+and a new start of the stage began with an empty pin list, so the stage now
+starts from the committed list flow/dirchk_top/rip_pins.txt, which holds
+the three pins (commit b3fb6c9 and the next). One pin an attempt does not
+converge on this database: the router loses the access points of
+neighbouring pins of one group in turn. In the routed database before the
+ECO the pins lie on the partition's east edge at x = 162.468 um, and the
+first cells east of it (the halo's tap cells) at 164.484 um; the ECO's own
+result near the pins has not been read. The fourth and last attempt was
+running when the session stopped.
 
 8 Not Yet Run
 =============
 
-The end of the top's ECO stage (the third attempt of its first pass was
-running when the session stopped; the stage will run from its start with
-the two pins listed), its touch-up (the new fab_clk step has not run on a
+The cause of the ECO router's DRT-1231 on u_port0's cnt_data pins and the
+end of the top's ECO stage, its touch-up (the new fab_clk step has not run on a
 routed top), finish, GDS and sign-off (the tool row of the link inputs to
 be tried again); the project's layout checks of the top, flat timing and
 check-top-hold; the top's power.

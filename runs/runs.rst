@@ -116,8 +116,8 @@ runs/2026-12-26_defects1.rst, which also holds trial view-slew-1 on that
 partition's placement). The repaired partition signs off with the release
 bars (row defects-1 (repaired)); its views were byte for byte the first
 start's, and the top's second start routed with no violation, but its ECO
-stage stopped once with EST-0104 (commit 8c9710e) and twice with DRT-1231
-on u_port0's east-edge pins (row defects-1 (top, 2nd), the ECO's predicted
+stage stopped once with EST-0104 (commit 8c9710e) and three times with
+DRT-1231 on u_port0's east-edge pins (row defects-1 (top, 2nd), the ECO's predicted
 figures), and had not ended when the session stopped. Trial rt-2 ran the route repair of commit 48290ef on
 release-6's partition: its second attempt got past DRT-1231 but kept two
 markers after six router rounds. Both are recorded in

@@ -57,11 +57,12 @@ script or patch of an earlier ECO is left outside the build.
 * The top has been routed on the final partition views with no router
   violation (worst setup +16.1 ps at global route). Its ECO stage has not
   ended: the first start stopped in the clock step with EST-0104 (mended in
-  commit 8c9710e), and the next two attempts of its first pass (its
+  commit 8c9710e), and the next three attempts of its first pass (its
   predicted figures before routing: worst setup +6.4 ps at SS, hold +12.6 /
-  +8.0 ps at SS / FF) stopped in the detailed router with DRT-1231 on two
-  of u_port0's east-edge pins, whose nets the stage now rips up from the
-  start (commit b3fb6c9). The touch-up, finish, GDS, the top's sign-off run
+  +8.0 ps at SS / FF) stopped in the detailed router with DRT-1231 on
+  u_port0's east-edge pins cnt_data[26], [27] and [28] in turn, each
+  attempt with the nets of the pins before ripped up. One pin an attempt
+  does not converge here; the cause is not yet found. The touch-up, finish, GDS, the top's sign-off run
   and the project's top checks have not run on main. No top figure below
   describes main.
 
