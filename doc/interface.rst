@@ -392,7 +392,9 @@ because the second counter is registered before the 32-bit add.
    LOG_LO, LOG_HI                       2 with the violation queue idle, at most 130
    ==================================== ===================================================
 
-An ERROR response takes its two cycles after the register's wait states. A
+An ERROR response takes its two cycles after the register's wait states,
+except that a log entry read gets it after the first wait state in which it
+finds the core domain in reset. A
 wrong size, an unmapped address or a write to a read-only register gets it
 with no wait state before it.
 
