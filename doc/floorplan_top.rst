@@ -364,15 +364,22 @@ what is left on the routed database (flow/dirchk_top/eco.tcl):
    legalizer places the new and resized cells. Each net whose pins, masters
    or places changed loses its wires, the global router routes those nets
    incrementally, and the detailed router routes them and repairs what it
-   finds. Fill cells go back in. The detailed router can stop with
-   DRT-1231 (a pin without an access point) on a net that the ECO did not
-   touch, as run release-7's first ECO pass did on the scan enable of a
-   merge register (u_engine.u_merge.g_leaf[2].u_node.q1_event[77]), 20 %
-   into its first round. flow/common/eco_route.tcl then reads the pin from
-   the router's output, routes that pin's net again in the global router's
-   incremental mode with its wire ripped up, and runs the detailed router
-   again, up to four runs in the session; another error, or the same pin
-   twice, stops the stage.
+   finds. Fill cells go back in. Every route of the stage also rips up the
+   nets of the pins listed in flow/dirchk_top/rip_pins.txt ("*" matches any
+   run of characters in a name): all east-edge pins of u_port0. The
+   detailed router can stop with DRT-1231 (a pin without an access point)
+   on a net that the ECO did not touch, as run release-7's first ECO pass
+   did on the scan enable of a merge register, 20 % into its first round,
+   and as run defects-1's first pass did on u_port0/cnt_data[26], [27] and
+   [28] in three attempts, in its first router round to be repaired, each
+   attempt with the nets of the pins before ripped up, so that one pin an
+   attempt did not converge. Each routing pass therefore runs through
+   flow/dirchk_top/eco_retry.sh: a first attempt that stops with DRT-1231
+   is followed by one in which flow/dirchk_top/eco_rip.tcl destroys every
+   wire and the router routes the whole top from its guides, and the pass
+   fails if that attempt fails too (tested with a stand-in for the flow in
+   scripts/test_flow_scripts.py). Each attempt repeats the pass's clock
+   step, some 25 minutes, before it routes.
 4. The result is the eco variant, on which the flow's final report, the GDS
    and sign-off run.
 

@@ -445,19 +445,8 @@ and fails if a marker is left. Its result replaces 5_route.odb. A detailed
 route that stops with DRT-1231 (a pin without an access point) on a net
 that it did not touch is run again in a session of its own with that pin's
 net ripped up from the start, up to four attempts (flow/common/drt_retry.sh,
-called by route_repair.sh and by each routing pass of the top's ECO and
-touch stages; tested with a stand-in for the flow in
-scripts/test_flow_scripts.py, CI step flow_scripts). On the top the pins
-found so are kept in the stage's rip_pins.txt, which the next stage starts
-from, so that every later route rips up their nets too (eco_route.tcl's
-eco_rip_listed_pins). The ECO stage starts from flow/dirchk_top/rip_pins.txt,
-the pins on which the ECO's router stopped in earlier runs of the same routed
-database (run defects-1: u_port0/cnt_data[26], [27] and [28] in its first three
-attempts, east-edge M4 pins of a partition; one pin an attempt did not
-converge there, and the cause is open), since
-each attempt repeats the pass's clock step, some 25 minutes, before it
-routes. A change of the routed database makes the list stale; a listed pin
-then only costs the reroute of its net. A rerun of the router in the stopped session (commit
+called by route_repair.sh; tested with a stand-in for the flow in
+scripts/test_flow_scripts.py, CI step flow_scripts). A rerun of the router in the stopped session (commit
 6ffcb34) started from the stopped router's state and was taken out. In run release-6 the
 router left two markers on one gated clock net of the tracker from round 13
 on. On that database the first attempt stopped with DRT-1231 on

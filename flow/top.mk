@@ -46,10 +46,11 @@ TOP_PLACE_IN     := $(TOP_DESIGN)/place_resize.tcl flow/common/scan_stitch.tcl \
 TOP_CTS_IN       := $(TOP_SDC_IN) $(TOP_DESIGN)/cts_pre.tcl $(TOP_DESIGN)/cts_post.tcl \
                     flow/common/pre_cts.tcl flow/common/post_cts.tcl
 TOP_ROUTE_IN     := $(TOP_DESIGN)/config.mk
-TOP_TOUCH_IN     := $(TOP_DESIGN)/eco_touch.tcl flow/common/eco_route.tcl flow/common/drt_retry.sh
 TOP_RIP_PINS     := $(TOP_DESIGN)/rip_pins.txt
+TOP_TOUCH_IN     := $(TOP_RIP_PINS) $(TOP_DESIGN)/eco_touch.tcl flow/common/eco_route.tcl $(TOP_DESIGN)/eco_rip.tcl \
+                    $(TOP_DESIGN)/eco_retry.sh
 TOP_ECO_IN       := $(TOP_RIP_PINS) $(TOP_DESIGN)/eco.tcl $(TOP_DESIGN)/eco_clock.tcl $(TOP_DESIGN)/clock_arrival.tcl flow/common/eco_extract.tcl \
-                    flow/common/eco_route.tcl flow/common/drt_retry.sh
+                    flow/common/eco_route.tcl $(TOP_DESIGN)/eco_rip.tcl $(TOP_DESIGN)/eco_retry.sh
 
 .PHONY: top-port-views top-synth top-floorplan top-place top-cts top-route top-eco top-touch top-final top-gds
 .PHONY: top-report top-check top-image
@@ -138,26 +139,23 @@ top-route: top-cts
 #
 # top_pass gives the run command of one pass: $(1) the folder of the
 # database and SDC that it reads, $(2) the folder of its extraction and
-# result. top_route_pass runs a pass that routes through drt_retry.sh, with
+# result. top_route_pass runs a pass that routes through eco_retry.sh, with
 # $(3) its script and $(4) its log stem (attempt N logs to $(4)_N.log), and
 # the stage's pin file $(5), whose nets every route of the stage rips up.
 # top_two_pass gives a stage's command: $(1) the folder that it reads, $(2)
 # its results folder (the first pass writes into pass1 there), $(3) the
 # first pass's script, $(4) to $(7) the log stems of its four steps; the
 # second pass is eco.tcl's repair without the clock step. The stage's pin
-# file starts as a copy of the stage before's, if it has one, and otherwise
-# as a copy of TOP_RIP_PINS: the pins on which an earlier run of the same
-# database stopped the ECO's router with DRT-1231, so that a rebuild rips
-# their nets up from the first attempt (each attempt repeats the pass's
-# clock step, some 25 minutes).
+# file is a copy of TOP_RIP_PINS (eco_rip.tcl reads it): pins whose nets
+# every route rips up, because an ECO route of an earlier run stopped on or
+# beside them with DRT-1231. A first attempt that stops so is followed by
+# one that routes every net again (eco_retry.sh).
 TOP_LOGS     := $(TOP_WORK)/logs/asap7/dirchk_top/base
-TOP_ROUTE_ATTEMPTS := 4
 top_pass     = $(TOP_ORFS) run ECO_ODB=$(1)/5_route.odb ECO_SDC=$(1)/5_route.sdc \
                  ECO_SPEF=$(2)/5_route_in.spef ECO_RESULTS=$(2)
-top_route_pass = bash flow/common/drt_retry.sh $(TOP_ROUTE_ATTEMPTS) $(5) $(2)/5_route.odb $(TOP_LOGS) $(4) -- \
+top_route_pass = bash $(TOP_DESIGN)/eco_retry.sh $(2)/5_route.odb $(TOP_LOGS) $(4) -- \
                  $(call top_pass,$(1),$(2)) RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/$(3) ECO_RIP_PINS_FILE=$(5)
-top_two_pass = rm -rf $(2) && mkdir -p $(2)/pass1 && \
-	      { if [ -f $(1)/rip_pins.txt ]; then cp $(1)/rip_pins.txt $(2)/rip_pins.txt; else cp $(TOP_RIP_PINS) $(2)/rip_pins.txt; fi; } && \
+top_two_pass = rm -rf $(2) && mkdir -p $(2)/pass1 && cp $(TOP_RIP_PINS) $(2)/rip_pins.txt && \
 	      $(call top_pass,$(1),$(2)/pass1) RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=$(4) && \
 	      test -s $(2)/pass1/5_route_in.spef && \
 	      $(call top_route_pass,$(1),$(2)/pass1,$(3),$(5),$(2)/rip_pins.txt) && \

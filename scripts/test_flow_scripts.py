@@ -1,32 +1,38 @@
 # ============================================================================
 # test_flow_scripts.py     Tests of the flow's own shell steps
 # ============================================================================
-"""Runs flow/common/route_repair.sh, and flow/common/drt_retry.sh as the
-top's ECO passes call it, with a stand-in for the flow's make command, which
-writes the attempt's log and, when told to, its result: the step passes
-when an attempt writes the result, runs again with the pin that a DRT-1231
-names, and fails on every other ending."""
+"""Runs flow/common/route_repair.sh and flow/common/drt_retry.sh, and
+flow/dirchk_top/eco_retry.sh as the top's ECO passes call it, with a
+stand-in for the flow's make command, which writes the attempt's log and,
+when told to, its result: a step passes when an attempt writes the result.
+drt_retry.sh runs again with the pin that a DRT-1231 names, eco_retry.sh
+once more with every wire ripped up, and both fail on every other ending."""
 import subprocess
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 REPAIR = ROOT / "flow" / "common" / "route_repair.sh"
 RETRY = ROOT / "flow" / "common" / "drt_retry.sh"
+ECO_RETRY = ROOT / "flow" / "dirchk_top" / "eco_retry.sh"
 
 # The stand-in: attempt N's log holds the Nth line of PLAN. "ok" writes the
 # result, "pin NAME" ends with DRT-1231 on NAME, "fail" ends with another
 # error, and "written" writes the result but ends with an error. Each failing
 # attempt exits non-zero, as the flow's make does. Each attempt also copies
-# the pin file it was given to pins_N.txt. The extraction that route_repair.sh
+# the pin file it was given to pins_N.txt, and the ECO_RIP_ALL it was given
+# (empty without one) to rip_all_N.txt. The extraction that route_repair.sh
 # runs first writes its SPEF, or fails when STUB_DIR/extract_fails exists.
 STUB = r"""#!/usr/bin/env bash
 set -euo pipefail
 spef=""
+pins=/dev/null
+rip_all=""
 for arg in "$@"; do
   case $arg in
     RUN_LOG_NAME_STEM=*) stem=${arg#*=} ;;
     REPAIR_PINS_FILE=*|ECO_RIP_PINS_FILE=*) pins=${arg#*=} ;;
     ECO_SPEF=*) spef=${arg#*=} ;;
+    ECO_RIP_ALL=*) rip_all=${arg#*=} ;;
   esac
 done
 if [ -n "$spef" ]; then
@@ -36,6 +42,7 @@ if [ -n "$spef" ]; then
 fi
 attempt=${stem##*_}
 cp "$pins" "$STUB_DIR/pins_$attempt.txt"
+echo "$rip_all" > "$STUB_DIR/rip_all_$attempt.txt"
 line=$(sed -n "${attempt}p" "$STUB_DIR/plan")
 log=$STUB_DIR/logs/$stem.log
 case $line in
@@ -120,9 +127,8 @@ def test_route_repair_result_with_error(tmp_path):
     assert "status 2" in result.stderr
 
 
-# drt_retry.sh as a top ECO pass calls it: the stage's pin file is given
-# with what earlier routes of the stage listed, and the result is the pass's
-# 5_route.odb.
+# drt_retry.sh with a pin file that holds what earlier routes listed, and a
+# result named as a top ECO pass's 5_route.odb.
 def run_retry(tmp_path, plan, listed="", attempts=4, separator="--"):
     for folder in ("results", "logs"):
         (tmp_path / folder).mkdir(exist_ok=True)
@@ -164,6 +170,69 @@ def test_retry_old_result_does_not_count(tmp_path):
 
 def test_retry_usage(tmp_path):
     result = run_retry(tmp_path, ["ok"], separator="++")
+    assert result.returncode == 2
+    assert "usage" in result.stderr
+    assert (tmp_path / "results" / "5_route.odb").read_text() == "old"
+
+
+# eco_retry.sh as a top ECO pass calls it: the result is the pass's
+# 5_route.odb, and the stage's pin file goes to the script unchanged.
+def run_eco_retry(tmp_path, plan, separator="--"):
+    for folder in ("results", "logs"):
+        (tmp_path / folder).mkdir(exist_ok=True)
+    (tmp_path / "plan").write_text("".join(line + "\n" for line in plan))
+    stub = tmp_path / "orfs"
+    stub.write_text(STUB.replace("5_4_route_repair.odb", "5_route.odb"))
+    stub.chmod(0o755)
+    pins = tmp_path / "rip_pins.txt"
+    pins.write_text("u_port0/cnt_data[*]\n")
+    (tmp_path / "results" / "5_route.odb").write_text("old")
+    return subprocess.run(
+        ["bash", str(ECO_RETRY), str(tmp_path / "results" / "5_route.odb"),
+         str(tmp_path / "logs"), "5_5_eco", separator, str(stub), "run", f"ECO_RIP_PINS_FILE={pins}"],
+        capture_output=True, text=True,
+        env={"PATH": "/usr/bin:/bin", "STUB_DIR": str(tmp_path)})
+
+
+def test_eco_retry_first_attempt(tmp_path):
+    result = run_eco_retry(tmp_path, ["ok"])
+    assert result.returncode == 0, result.stderr
+    assert (tmp_path / "rip_all_1.txt").read_text() == "\n"
+    assert not (tmp_path / "logs" / "5_5_eco_2.log").exists()
+    assert (tmp_path / "results" / "5_route.odb").read_text() == "odb\n"
+
+
+def test_eco_retry_pin_then_every_wire(tmp_path):
+    result = run_eco_retry(tmp_path, ["pin u_port0/evt_data[3]", "ok"])
+    assert result.returncode == 0, result.stderr
+    assert (tmp_path / "rip_all_2.txt").read_text() == "1\n"
+    # The pin file is not changed.
+    assert (tmp_path / "pins_2.txt").read_text() == "u_port0/cnt_data[*]\n"
+    assert "u_port0/evt_data[3]" in result.stdout
+
+
+def test_eco_retry_second_attempt_fails(tmp_path):
+    result = run_eco_retry(tmp_path, ["pin a/SE", "pin b/SE"])
+    assert result.returncode != 0
+    assert "every wire" in result.stderr
+    assert not (tmp_path / "logs" / "5_5_eco_3.log").exists()
+    assert not (tmp_path / "results" / "5_route.odb").exists()
+
+
+def test_eco_retry_other_error(tmp_path):
+    result = run_eco_retry(tmp_path, ["fail", "ok"])
+    assert result.returncode != 0
+    assert "without DRT-1231" in result.stderr
+    assert not (tmp_path / "logs" / "5_5_eco_2.log").exists()
+
+
+def test_eco_retry_result_with_error(tmp_path):
+    result = run_eco_retry(tmp_path, ["written", "written"])
+    assert result.returncode != 0
+
+
+def test_eco_retry_usage(tmp_path):
+    result = run_eco_retry(tmp_path, ["ok"], separator="++")
     assert result.returncode == 2
     assert "usage" in result.stderr
     assert (tmp_path / "results" / "5_route.odb").read_text() == "old"

@@ -39,6 +39,7 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 source [file join [file dirname [info script]] .. common eco_route.tcl]
+source [file join [file dirname [info script]] eco_rip.tcl]
 
 set block [ord::get_db_block]
 set eco_dir $::env(ECO_RESULTS)
@@ -294,8 +295,8 @@ dict for {name pins} $after {
   incr rerouted
 }
 utl::info FLW 963 "$rerouted nets lose their wires and are routed again"
-# Nets of pins on which an earlier attempt's router stopped (drt_retry.sh).
-incr rerouted [eco_rip_listed_pins eco]
+# Nets of the listed pins, or every net (eco_rip.tcl).
+incr rerouted [eco_rip_top_pins eco]
 # The global router routes the nets that the edits and the legalizer
 # changed. The detailed router keeps the wires that the nets still have.
 if { $rerouted > 0 } {

@@ -43,6 +43,7 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 }
 source [file join [file dirname [info script]] eco_clock.tcl]
 source [file join [file dirname [info script]] .. common eco_route.tcl]
+source [file join [file dirname [info script]] eco_rip.tcl]
 
 set block [ord::get_db_block]
 set before [dict create]
@@ -667,8 +668,8 @@ dict for {name net} $nets {
   }
 }
 utl::info FLW 992 "touch: [dict size $resized] buffers resized, [expr { [llength $retapped] / 3 }] taps moved, $rerouted nets routed again"
-# Nets of pins on which an earlier route of the stage stopped (drt_retry.sh).
-set ripped [eco_rip_listed_pins touch]
+# Nets of the listed pins, or every net (eco_rip.tcl).
+set ripped [eco_rip_top_pins touch]
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_touch.rpt
 if { [dict size $resized] || [llength $retapped] || $ripped > 0 } {
   eco_detailed_route touch 993 "The touch left unrouted nets."
