@@ -288,11 +288,136 @@ first cells east of it (the halo's tap cells) at 164.484 um; the ECO's own
 result near the pins has not been read. The fourth and last attempt was
 running when the session stopped.
 
-8 Not Yet Run
-=============
+8 Top, Third Start
+==================
 
-The cause of the ECO router's DRT-1231 on u_port0's cnt_data pins and the
-end of the top's ECO stage, its touch-up (the new fab_clk step has not run on a
-routed top), finish, GDS and sign-off (the tool row of the link inputs to
-be tried again); the project's layout checks of the top, flat timing and
-check-top-hold; the top's power.
+A new session found the build folder of run defects-1 in place. The
+ECO's detailed router had stopped in three attempts on u_port0/cnt_data[26],
+[27] and [28] in turn, each in its second round and each with the nets of
+the pins before ripped up, so ripping one pin an attempt did not converge.
+Commit 3db7d85 changes the top's ECO routes: each route rips up the nets of
+all 130 east-edge pins of u_port0 (flow/dirchk_top/rip_pins.txt, seven
+patterns), and a route that stops with DRT-1231 is run once more with every
+wire destroyed (flow/dirchk_top/eco_retry.sh, eco_rip.tcl). ``make
+top-gds`` then ran from the ECO stage (2026-12-27, 06:27; every stage before
+it up to date).
+
+Before that start, eco_touch.tcl ran by hand at 4 threads on the routed
+database before the ECO (trial touch-probe, outside the stage, its own
+work folder): the fab_clk step ran to its end (507 crossing pairs, 48.1 /
+36.4 ps at SS / FF, no buffer kept), the SRAM steps and the scan_out repair
+ran, and the run was stopped in its detailed route, so that the stage's
+routes had the memory to themselves. Its figures are of that trial only.
+
+The ECO stage, 06:27 to 08:29, one attempt a route (no DRT-1231):
+
+.. code-block:: text
+
+   pass 1 (log 5_5_eco_1): the same edits as the second start
+     routed, slow: worst setup -9.1 ps, worst hold -41.2 ps
+     after hold repair, slow / fast: setup 6.4 / 360.6 ps, hold 12.6 / 8.0 ps
+     ECO cells: 491 added, 21 resized, 0 removed; 980 nets + 130 listed routed again
+     detailed route 37 min: 1,807, 216, 212, then 0 violations
+     after the ECO (extracted), slow: worst setup -14.3 ps, worst hold -6.3 ps
+   pass 2 (log 5_7_eco_repair_1)
+     after hold repair, slow / fast: setup 8.5 / 359.6 ps, hold 20.1 / 8.0 ps
+     ECO cells: 182 added, 1 resized; 368 nets + 130 listed routed again
+     detailed route 35 min: 911, 131, 115, 3, then 0 violations
+     after the ECO, slow: worst setup 2.7 ps, worst hold 20.2 ps; fast: hold 6.6 ps
+
+The touch-up stage, 08:29 to 09:59:
+
+.. code-block:: text
+
+   pass 1 (log 5_9_touch_1)
+     SRAM leads before, slow / fast: 43.1 to 57.5 / 27.6 to 45.6 ps
+     fab_clk against core_clk, 511 pairs: 33.1 ps slow, 25.5 ps fast;
+       a fab_clk buffer would not lessen it (cost 75.5 -> 80.7), none kept
+     log SRAM clock: ICG resized and moved up a level (cost 788.2 -> 15.4 predicted)
+     scan_out hold 100 ps stricter on 79 ports: 12 hold buffers
+     16 buffers resized, 3 taps moved; detailed route 38 min, 0 violations
+   pass 2 (log 5_11_touch_repair_1)
+     after hold repair, slow / fast: setup 12.4 / 359.6 ps, hold 21.4 / 8.0 ps
+     21 cells added, 42 nets + 130 listed routed again; detailed route 35 min: 366, 71, 72, 4, 4, 0
+     after the ECO, slow: worst setup 13.3 ps, worst hold 21.4 ps; fast: hold 6.2 ps
+
+Finish and GDS ran from 09:59 to 10:08. The layout picture is
+runs/images/dirchk_top_defects1.png (``make top-image``).
+
+9 Top Sign-Off
+==============
+
+``signoff run signoff/dirchk_top.toml -j 8 --record`` (10:13 to 11:01, the
+project's layout checks beside it) gave **SIGNOFF OPEN, 28 passed**, open:
+slack, the tool row of the link inputs' functional hold alone (signoff
+1.6d; the row was tried again and stays open). Excerpt:
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed, 343 s
+           fail hold/func/SS: -0.19701 ns (at least 0), lnk5_m2s_rec[70] to u_port5/m2s_rec[70];
+                2008 of 12560 endpoints miss [open: tool: ...]
+   PASS  clocks  ... slew/func/TT: 59.738 ps (at most 60)
+   PASS  drc          3 of 3 items passed, 2903 s
+   PASS  lvs, routing, power, ir, gatesim, macros, rtl, mutants, coverage, ...
+   figures: synth_cells=25421 cell_area_um2=4351.9 wire_length_um=4.0414e+05
+            power_mw=99.093 setup_slack_ns=0.013265 hold_slack_ns=-0.19701
+   SIGNOFF OPEN dirchk_top (not signed off): 28 passed; open: slack
+
+Slack by mode and corner (ps), from the run's report:
+
+.. code-block:: text
+
+   func  setup  SS +13.3   TT +229.8   FF +344.7
+   func  hold   SS -197.0  TT -146.6   FF -118.4   (link inputs, the tool row)
+   shift setup  SS +401.4  TT +566.9   FF +660.7
+   shift hold   SS +27.1   TT +16.1    FF +3.1
+
+Also: power 99.09 mW at the workload (87.41 mW of it the SRAMs' stated
+power), IR drop 0.54 % VDD and 0.50 % VSS, coverage 99.76 % lines and
+99.45 % branches, mutants 27 of 30 and 20 of 20. runs/signoff.csv holds
+the run's top figures (--record).
+
+``make check-top-hold`` after it: worst functional hold without the link
+inputs +27.1 ps at SS, +16.1 ps at TT, +3.1 ps at FF (u_port3/evt_data[50]
+to u_engine.u_merge.bound_ts[124]); pass.
+
+``make -k checks-layout`` (10:13 to 11:08, both levels): 134 CHECK
+lines, 8 of them FAIL on four misses of the top, every other line passes
+(four-state check on RTL and netlist, outlines, hold share 1.82 % and
+6.06 %, SLVT 7.32 % and 13.00 %, clock trees of both levels, scan shift,
+latency, AHB hold):
+
+.. code-block:: text
+
+   CHECK clock_fab_core_crossing_ss_ps 32.4 <=30 FAIL       (and flat_ at SS)
+   CHECK clock_sram_lead_min_ff_ps 28.0 >=28 FAIL           (and flat_ at FF)
+   CHECK flat_setup_wns_func_ss_ps -1.2 >=0 FAIL
+   CHECK flat_setup_tns_func_ss_ps -2.4 >=0 FAIL
+   note: worst setup endpoint u_port3/u_read.second$_SDFFE_PP0P_/D
+         (core_clk from u_port2/u_read.evt_data[68]$_DFF_P_/QN)
+   CHECK flat_hold_wns_func_ff_ps -2.2 >=0 FAIL
+   CHECK flat_hold_tns_func_ff_ps -2.3 >=0 FAIL
+   note: worst hold endpoint u_engine.u_merge.bound_ts[124]$_DFFE_PP_/D
+         (core_clk from u_port3/u_read.evt_data[50]$_DFF_P_/QN)
+
+The crossing skew was 33.1 ps at SS in the touch-up's own estimate, whose
+fab_clk step tries one delay buffer after the fab_clk mux and found none
+that lessens the skew over the 511 pairs (cost 75.5 to 80.7): the pairs'
+core_clk ends spread wider than a delay of the whole fab_clk tree can
+serve. The SRAM lead at FF belongs to bank 2 (registers at 321.5 ps on
+average, one SRAM pin at 293.5 ps). Before its edits the touch-up's
+estimate put u_dir_b2_s1 at 30.0 ps and u_pend_b2 at 27.6 ps at FF, and it
+moved the taps of both up a tree level; which of the bank's pins the
+check's figure belongs to was not traced. The flat hold at FF is the path that
+the top's sign-off, timed against the partition's view, passes at +3.1 ps;
+the flat setup miss is a path between two partitions through the top. None
+of these was traced further, and no ECO was run on them.
+
+10 Not Yet Run
+==============
+
+A new ECO to mend the four misses of the project's top checks above, and a
+run of ``make signoff`` whole from an empty build folder on this RTL (the
+levels were built across three sessions, with stage stamps). The top's
+power by kind (scripts/power_table.py) was not run on this layout.

@@ -59,6 +59,7 @@ before global routing.
    defects-1 (top, first) a954c53    top       global route  +16.1   0       \-          0          \-        \-
    defects-1 (repaired)   fb3c21c    partition PASS, release +10.3   0       +6.1        0          0         5,132 (cells)
    defects-1 (top, 2nd)   8c9710e    top       ECO stopped   +6.4    \-      +8.0 (flow) 0          \-        \-
+   defects-1 (top, 3rd)   3db7d85    top       sign-off      +13.3   0       -197.0      0          0         4,352 (cells)
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
@@ -118,7 +119,13 @@ bars (row defects-1 (repaired)); its views were byte for byte the first
 start's, and the top's second start routed with no violation, but its ECO
 stage stopped once with EST-0104 (commit 8c9710e) and three times with
 DRT-1231 on u_port0's east-edge pins (row defects-1 (top, 2nd), the ECO's predicted
-figures), and had not ended when the session stopped. Trial rt-2 ran the route repair of commit 48290ef on
+figures). In the third start (commit 3db7d85: every top ECO route rips up
+u_port0's east-edge nets, and after a DRT-1231 routes every net again)
+each routing pass ended in its first attempt, and the top went on to GDS
+and its sign-off run (row defects-1 (top, 3rd)): SIGNOFF OPEN with 28
+passed, only the tool row open, 99.09 mW; four project checks miss on it
+(fab_clk against core_clk 32.4 ps at SS, one SRAM lead at FF under 28 ps,
+flat functional setup -1.2 ps at SS and hold -2.2 ps at FF). Trial rt-2 ran the route repair of commit 48290ef on
 release-6's partition: its second attempt got past DRT-1231 but kept two
 markers after six router rounds. Both are recorded in
 runs/2026-12-26_release7.rst. Run release-2 was the release
@@ -172,4 +179,6 @@ f61e1fb did so. Later dry runs find it installed.
                               route repair)
    8c9710e    21.3 min        12 passed, 0 failed (system PATH only, at nice 19 beside the top's ECO
                               stage)
+   3db7d85    19.8 min        12 passed, 0 failed (system PATH only, at nice 19 beside the top's
+                              finish, GDS and sign-off run)
    ========== =============== ==========================================

@@ -14,17 +14,17 @@ dirchk_port,synth_cells,25700
 dirchk_port,timed_endpoints,41980
 dirchk_port,wire_length_um,186482
 dirchk_top,bench_verdicts_per_kcycle,1000
-dirchk_top,cell_area_um2,4290.38
+dirchk_top,cell_area_um2,4351.94
 dirchk_top,core_area_um2,114218
 dirchk_top,die_area_um2,114732
 dirchk_top,excepted_endpoints,136
 dirchk_top,exceptions,12
-dirchk_top,hold_slack_ns,-0.190579
+dirchk_top,hold_slack_ns,-0.197008
 dirchk_top,max_delays_ns,1
 dirchk_top,multicycles,5
 dirchk_top,period_ns,1
-dirchk_top,power_mw,98.4105
-dirchk_top,setup_slack_ns,0.005125
-dirchk_top,synth_cells,24590
-dirchk_top,timed_endpoints,25436
-dirchk_top,wire_length_um,395978
+dirchk_top,power_mw,99.0933
+dirchk_top,setup_slack_ns,0.013265
+dirchk_top,synth_cells,25421
+dirchk_top,timed_endpoints,25524
+dirchk_top,wire_length_um,404144

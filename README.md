@@ -10,9 +10,9 @@ window in eight 256x128 SRAMs, holds pending exclusive requests in four
 the east edge with its verdict, one per core cycle. An AHB-Lite slave on
 `fab_clk` sets the window and reads the log and the counters.
 
-![Top level after routing](runs/images/dirchk_top_release5_small.png)
+![Top level after routing](runs/images/dirchk_top_defects1_small.png)
 
-The picture shows the routed top of release 1.0 (run release-5) with
+The picture shows the routed top of main (run defects-1) with
 power, signal wires and fill hidden: the eight partitions stacked on the
 west edge, SRAM column A (directory s0 and pending-E) and column B
 (directory s1 and the log) on either side of the spine, the spine's cells
@@ -20,8 +20,10 @@ and the clock nets.
 
 ## Status
 
-**The partition of main signs off; the top of main is not yet laid out to
-the end.** Since run release-7, main mends three design defects and one
+**The partition of main signs off. The top of main is laid out to GDS and
+its sign-off run is open on the tool row alone, as release 1.0's, but four
+of the project's checks miss on it (below), so main is not signed off as a
+whole.** Since run release-7, main mends three design defects and one
 constraint comment:
 
 * an S grant while another host holds E went unreported after a BIRsp:
@@ -54,17 +56,25 @@ script or patch of an earlier ECO is left outside the build.
   at FF, 5.53 mW at the workload. Its route repair stage gives the driver
   of any pin over 300 ps of slew its SLVT twin on the extracted routed
   database (one buffer in this run, commit fb3c21c).
-* The top has been routed on the final partition views with no router
-  violation (worst setup +16.1 ps at global route). Its ECO stage has not
-  ended: the first start stopped in the clock step with EST-0104 (mended in
-  commit 8c9710e), and the next three attempts of its first pass (its
-  predicted figures before routing: worst setup +6.4 ps at SS, hold +12.6 /
-  +8.0 ps at SS / FF) stopped in the detailed router with DRT-1231 on
-  u_port0's east-edge pins cnt_data[26], [27] and [28] in turn, each
-  attempt with the nets of the pins before ripped up. One pin an attempt
-  does not converge here; the cause is not yet found. The touch-up, finish, GDS, the top's sign-off run
-  and the project's top checks have not run on main. No top figure below
-  describes main.
+* The top is laid out to GDS on the final partition views. Its whole
+  sign-off run (`signoff run signoff/dirchk_top.toml --record`) gives
+  SIGNOFF OPEN with 28 checks passed: the only open item is the link
+  inputs' functional hold, the tool row below. Setup +13.3 ps at SS, shift
+  hold +3.1 ps at FF, clock slew 59.7 ps (limit 60), 99.09 mW, IR drop
+  0.54 %, DRC and LVS pass. Each routing pass of its ECO and touch-up
+  stages rips up u_port0's 130 east-edge nets and, after a DRT-1231,
+  routes every net again (commit 3db7d85); in this run every pass routed
+  in its first attempt.
+* Four of the project's checks miss on the top (`make checks-layout`, run
+  defects-1): fab_clk against core_clk 32.4 ps at SS (bound 30; the
+  touch-up's fab_clk step found no fab_clk buffer that lessens it), the
+  lead of one bank-2 SRAM clock pin at FF, which rounds to 28.0 ps and lies
+  under its 28 ps bound, flat functional setup -1.2 ps at SS (2 endpoints,
+  worst from u_port2's u_read.evt_data[68] to u_port3's u_read.second,
+  through the top), and flat functional hold -2.2 ps at FF (u_port3's
+  evt_data[50] into the merge's bound_ts[124], which the top's sign-off,
+  timed against the partition's view, passes at +3.1 ps). Every other
+  project check passes, check-top-hold among them.
 
 Release 1.0 (below) is the release and carries the three defects. Release
 1.1 (power, run release-7, runs/2026-12-26_release7.rst) is not shipped:
@@ -115,24 +125,28 @@ budgets count from the mean clock arrival of the top's own registers, and the
 link clocks reach none at the top, since the link inputs feed the
 partitions directly. The top's link inputs are then timed from the port edge
 against each partition view's own link-tree insertion (-215.3 ps at SS,
--156.9 ps at TT, -128.1 ps at FF). Two checks of the project stand in. The
+-156.9 ps at TT, -128.1 ps at FF in run release-5; -197.0, -146.6 and
+-118.4 ps in run defects-1). Two checks of the project stand in. The
 flat timing check (`make check-flat-timing`) times the link inputs with
 their 400 ps and 20 ps budgets from the mean arrival at the partitions' link
-registers, and passes functional hold (+21.2, +13.0 and +2.3 ps at SS, TT
-and FF, run release-5). `make check-top-hold` reads the sign-off run's own
+registers; it passed functional hold in run release-5 (+21.2, +13.0 and
++2.3 ps at SS, TT and FF), and in run defects-1 it gives +27.1 and +15.3 ps
+at SS and TT and misses at FF by 2.2 ps on a partition output into the
+top's merge (above), so on main the stand-in does not pass whole.
+`make check-top-hold` reads the sign-off run's own
 endpoint slacks and gives the worst functional hold of the top without the
 link inputs: +25.3 ps at SS, +14.1 ps at TT and +7.0 ps at FF on run
-release-5, so every other endpoint passes. The row was tried again in run
-release-5 with signoff 1.6d and stays open.
+release-5, and +27.1, +16.1 and +3.1 ps on run defects-1, so every other
+endpoint passes. The row was tried again with signoff 1.6d in runs
+release-5 and defects-1 and stays open.
 
 ## Targets and results
 
 The table gives each target of the specification with the latest measured
 figure and the run that produced it. The partition's figures come from run
-defects-1, the layout of main's RTL (runs/2026-12-26_defects1.rst). The
-top's come from release-5, the release run of release 1.0 at commit de067ec
-(its stages built at be75bed, whose stage inputs are the same), whose RTL
-carries the three defects above. Sign-off figures use extracted
+defects-1, the layout of main's RTL (runs/2026-12-26_defects1.rst), and so
+do the top's, except where a row names release-5, the release run of
+release 1.0. Sign-off figures use extracted
 parasitics and 5% OCV. Figures that rest on the SRAMs' typical-only model
 are estimates.
 
@@ -141,34 +155,34 @@ are estimates.
 | partition timing, func | slack not negative | setup +10.3 ps (SS), hold +6.1 ps (FF), +15.7 ps (TT) | sign-off, defects-1 |
 | partition timing, shift | slack not negative | setup +480 ps, hold +6.1 ps (FF) | sign-off, defects-1 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 28 checks | defects-1 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; open slack (tool row only) | release-5 |
-| top timing, func | slack not negative | setup +6.0 ps (SS), +214.3 ps (TT), +323.4 ps (FF); hold without link inputs +25.3 / +14.1 / +7.0 ps (SS / TT / FF); link inputs -215.3 ps (SS, a tool row), -156.9 ps (TT) | sign-off and make check-top-hold, release-5 |
-| top timing, shift | slack not negative | setup +586.7 ps (SS), hold +24.5 / +14.1 / +7.0 ps (SS / TT / FF) | sign-off, release-5 |
-| flat timing, func | slack not negative | setup +4.1 ps (SS), +214.3 ps (TT); hold +21.2 ps (SS), +13.0 ps (TT), +2.3 ps (FF) | make check-flat-timing, release-5 |
-| flat timing, shift | slack not negative | hold +7.8 ps (SS), +5.6 ps (TT), +4.2 ps (FF); no endpoint unconstrained | make check-flat-timing, release-5 |
-| core_clk skew across the hierarchy | 100 ps | 76.7 ps (SS), 72.1 ps (TT), 77.3 ps (FF) | make check-flat-timing, release-5 |
-| top core_clk tree | 600 ps | 561.8 ps, 71.7 ps skew at SS (361.0 ps, 77.3 ps at FF) | make check-clocks-top, release-5 |
-| fab_clk against core_clk | 30 ps | 20.1 ps (SS), 18.9 ps (TT, flat), 21.9 ps (FF) | make check-clocks-top, release-5 |
-| SRAM clock lead ahead of its bank | 28 to 60 ps (the project's clock check; planned about 40) | 35.2 to 59.0 ps (SS), 33.5 to 47.5 ps (TT, flat), 31.0 to 47.2 ps (FF) | make check-clocks-top, release-5 |
-| clock slew, top | 60 ps at TT | 35.4 ps | sign-off, release-5 |
-| hold buffers | under 8% / 10% of cell area | 1.82% partition (1,280, 93.3 um2; defects-1), 5.20% top (3,024, 220.5 um2; release-5) | make check-hold-share, defects-1 and release-5 |
-| sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload, sign-off release-5 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; open slack (tool row only) | defects-1 |
+| top timing, func | slack not negative | setup +13.3 ps (SS), +229.8 ps (TT), +344.7 ps (FF); hold without link inputs +27.1 / +16.1 / +3.1 ps (SS / TT / FF); link inputs -197.0 ps (SS, a tool row), -146.6 ps (TT), -118.4 ps (FF) | sign-off and make check-top-hold, defects-1 |
+| top timing, shift | slack not negative | setup +401.4 ps (SS), hold +27.1 / +16.1 / +3.1 ps (SS / TT / FF) | sign-off, defects-1 |
+| flat timing, func | slack not negative | setup **-1.2 ps (SS), missed**, +229.8 ps (TT), +344.7 ps (FF); hold +27.1 ps (SS), +15.3 ps (TT), **-2.2 ps (FF), missed** | make check-flat-timing, defects-1 |
+| flat timing, shift | slack not negative | setup +228.3 ps (SS); hold +18.2 ps (SS), +15.7 ps (TT), +6.1 ps (FF); no endpoint unconstrained | make check-flat-timing, defects-1 |
+| core_clk skew across the hierarchy | 100 ps | 76.3 ps (SS), 67.1 ps (TT), 69.6 ps (FF) | make check-flat-timing, defects-1 |
+| top core_clk tree | 600 ps | 563.7 ps, 76.3 ps skew at SS (350.3 ps, 69.6 ps at FF) | make check-clocks-top, defects-1 |
+| fab_clk against core_clk | 30 ps | **32.4 ps (SS), missed**, 26.9 ps (TT, flat), 26.4 ps (FF) | make check-clocks-top, defects-1 |
+| SRAM clock lead ahead of its bank | 28 to 60 ps (the project's clock check; planned about 40) | 34.0 to 57.3 ps (SS), 30.3 to 51.8 ps (TT, flat), **28.0 (under 28 before rounding, missed)** to 47.0 ps (FF) | make check-clocks-top, defects-1 |
+| clock slew, top | 60 ps at TT | 59.7 ps | sign-off, defects-1 |
+| hold buffers | under 8% / 10% of cell area | 1.82% partition (1,280, 93.3 um2), 6.06% top (3,618, 263.8 um2) | make check-hold-share, defects-1 |
+| sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload, sign-off defects-1 |
 | partition latency, pin to FIFO write | 6 lnk_clk cycles | 5 | make check-latency, defects-1 |
 | merge choice to east pin | constant, at most 8 core cycles | 6, one value | make check-latency, defects-1 |
 | partition cells | about 24,000 | 25,700 synthesized, 28,320 placed | sign-off, defects-1 |
-| top cells | about 16,000 | 24,532 synthesized, 31,757 placed | sign-off and make check-vt-share, release-5 |
+| top cells | about 16,000 | 25,421 synthesized, 32,892 placed | sign-off and make check-vt-share, defects-1 |
 | partition utilization | 58% | 65.0% after tree and repair (59.7% at placement) | sign-off and make check-outline, defects-1 |
 | partition outline | about 3:1 | 158.436 x 52.920 um (2.99:1), 8,384 um2 | defects-1 |
-| top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | release-5 |
-| SLVT cells | at most 28% | 7.32% partition (defects-1), 11.51% top (release-5) | make check-vt-share, defects-1 and release-5 |
-| scan chains | at most 1,000 flops, every chain flushes | 930 to 931 (lnk_clk), 855 (core_clk), 9 chains flush (defects-1); 79 chains flush at the top (release-5) | make check-scan-shift, defects-1 and release-5 |
+| top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | defects-1 |
+| SLVT cells | at most 28% | 7.32% partition, 13.00% top | make check-vt-share, defects-1 |
+| scan chains | at most 1,000 flops, every chain flushes | 930 to 931 (lnk_clk), 855 (core_clk), 9 chains flush in the partition; no chain fails at the top | make check-scan-shift, defects-1 |
 | lnk_clk tree, partition | 350 ps, 80 ps skew | 322 ps, 48.2 ps at SS | make check-clocks-port, defects-1 |
 | core_clk tree, partition | about 150 ps, 80 ps skew | 193 ps, 11.1 ps at SS | make check-clocks-port, defects-1 |
 | static IR drop, partition | 1.0% per rail | 0.30% | sign-off, defects-1 |
-| static IR drop, top | 2.0% per rail | 0.60% VDD, 0.85% VSS (5.9 mV; estimate: SRAM power as the specification assumes it) | sign-off, release-5 |
-| mutants, top draw | 85% / 70% | 86.7% / 100% | sign-off, release-5 |
+| static IR drop, top | 2.0% per rail | 0.54% VDD, 0.50% VSS (3.8 mV; estimate: SRAM power as the specification assumes it) | sign-off, defects-1 |
+| mutants, top draw | 85% / 70% | 90.0% / 100% (27 of 30, 20 of 20) | sign-off, defects-1 |
 | mutants, partition draw | 85% / 70% | 93.3% / 95% (28 of 30, 19 of 20) | sign-off, defects-1 |
-| coverage | 90% lines and branches | 99.6% lines, 99.0% branches (top, release-5); 99.5% lines, 99.4% branches (partition, defects-1) | sign-off, release-5 and defects-1 |
+| coverage | 90% lines and branches | 99.8% lines, 99.4% branches (top); 99.5% lines, 99.4% branches (partition) | sign-off, defects-1 |
 
 ## Using it
 
@@ -196,7 +210,8 @@ runs write their figures to runs/signoff.csv (`--record`). The release run is
 the partition, the level with no open row, against its recorded figures.
 From an empty build folder it took about 6.5 hours at 8 threads in run
 release-5; in run defects-1 the partition to GDS alone took 2.2 hours and the
-top from placement to the end of detailed route 1.3 hours, so a whole run no
+top from placement to the end of detailed route 1.3 hours, its ECO and
+touch-up stages 3.5 hours and its sign-off run 48 minutes, so a whole run no
 longer fits one six-hour session. Each stage keeps a stamp of its inputs'
 hash, so a stopped run goes on from its first unbuilt stage. Other targets are `make model`
 (Murphi protocol models, outside CI, needs the Debian package rumur), the stage
