@@ -69,7 +69,7 @@ script or patch of an earlier ECO is left outside the build.
   defects-1): fab_clk against core_clk 32.4 ps at SS (bound 30; the
   touch-up's fab_clk step found no fab_clk buffer that lessens it), the
   lead of one bank-2 SRAM clock pin at FF, which rounds to 28.0 ps and lies
-  under its 28 ps bound, flat functional setup -1.2 ps at SS (2 endpoints,
+  under its 28 ps bound, flat functional setup -1.2 ps at SS (-2.4 ps in all,
   worst from u_port2's u_read.evt_data[68] to u_port3's u_read.second,
   through the top), and flat functional hold -2.2 ps at FF (u_port3's
   evt_data[50] into the merge's bound_ts[124], which the top's sign-off,
