@@ -380,8 +380,8 @@ what is left on the routed database (flow/dirchk_top/eco.tcl):
    fails if that attempt fails too (tested with a stand-in for the flow in
    scripts/test_flow_scripts.py). Each attempt repeats the pass's clock
    step, some 25 minutes, before it routes.
-4. The result is the eco variant, on which the flow's final report, the GDS
-   and sign-off run.
+4. The result is the eco variant, which the touch-up stage (section 8.1)
+   reads.
 
 The resizer estimates the nets that it changes from placement until they are
 routed. In run top-eco-1 the slew step inserted one buffer and the hold
@@ -513,8 +513,7 @@ against a budget ECO_SCAN_OUT_HOLD (100 ps) stricter than the flow's SDC,
 since the flat check counts that budget from a register some 82 ps later at
 FF (run record of release-4); then, on the touched result's own extraction,
 the ECO stage's repair pass without the clock step. Its result is the touch
-variant, which the final stage, the GDS, sign-off, the project's checks and
-the hand-off read.
+variant, which the swap stage (section 8.2) reads.
 
 In run release-4 the stage resized 12 buffers, moved the taps of
 u_dir_b1_s0, u_dir_b1_s1 and u_pend_b1 one level up and added 4 scan_out
@@ -555,3 +554,45 @@ after the balance). The touch-up therefore also:
 A smoke run of these steps on run release-5's ECO result (with the lag
 bound forced below zero, since release-5 needed no buffer, and with no gate
 in front of its log SRAM) is recorded in runs/2026-12-26_release7.rst.
+
+8.2 Threshold-voltage swaps on the touched result
+-------------------------------------------------
+
+The kit's three flavors of a cell (SLVT _SL fastest, then LVT _L, then RVT
+_R) differ only in their implant layers: the pins, the outline and every
+route stay as they are when a placed cell changes flavor. The stage
+top-swap (flow/top.mk) is the top's last ECO: flow/dirchk_top/eco_swap.tcl
+reads the touch variant's routed database and gives each cell listed in
+flow/dirchk_top/swaps.txt its new flavor, without legalizing or routing;
+its result is the swap variant, which the final stage, the GDS, sign-off,
+the project's checks and the hand-off read. Each line of the list names an
+instance, its master now, its master after the swap and the miss that it
+mends. A line that does not parse, a missing instance or one listed twice,
+a master now that differs from the database's, two masters that are not
+flavors of one cell, a master missing from the library and an empty list
+each stop the stage before any cell changes (tested on a two-cell
+database in scripts/test_flow_scripts.py). The list therefore belongs to
+one layout: when the touch-up stage's result changes, the stage stops
+until the list is written again from that result's misses.
+
+The list of run defects-1 mends the four misses of the project's checks on
+its touched result (run record of defects-1, section 11), chosen on flat
+timing of that result in func mode with the swaps made in the same session
+(trial swap-1), at SS and FF, and in shift mode:
+
+* fab_clk against core_clk, 32.4 ps at SS: in every crossing pair the
+  core_clk end was the later, so the whole fab_clk tree comes later. The
+  touch-up's fab_clk step tries a whole delay buffer, some 24 ps at SS,
+  and kept none; the last cell of the fab_clk delay chain in RVT adds
+  12.0 ps at SS and 3.5 ps at FF (trial: 20.4 ps at SS, 22.9 ps at FF);
+* the lead of u_dir_b2_s1 at FF, 28.0 ps: its clock pin's own buffer in
+  LVT (trial: 32.8 ps at FF, 49.9 ps at SS);
+* flat setup at SS, -1.2 ps from u_port2's u_read.evt_data[68] to u_port3's
+  u_read.second: five of the top's cells on the path in SLVT (trial: worst
+  flat setup +10.6 ps at SS);
+* flat hold at FF, -2.2 ps from u_port3's evt_data[50] into the merge's
+  bound_ts[124]: the one top cell of the data path is RVT already, so the
+  three buffers above the register's leaf go to SLVT and the capture clock
+  comes earlier (trial: bound_ts[124] +3.3 ps, worst flat hold +1.5 ps at
+  FF on another merge register).
+

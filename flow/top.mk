@@ -13,10 +13,13 @@ TOP_RESULTS      := $(TOP_WORK)/results/asap7/dirchk_top/base
 # The routed database goes through an ECO stage, whose result is the eco
 # variant; the final report and the GDS are written there.
 TOP_ECO_RESULTS  := $(TOP_WORK)/results/asap7/dirchk_top/eco
-# A touch-up stage then sets the SRAM clock leads on the routed result; its
-# variant, touch, holds the final report, the GDS and the hand-off views.
+# A touch-up stage then sets the SRAM clock leads on the routed result, and
+# a swap stage changes the threshold voltage of listed cells on the touched
+# result; its variant, swap, holds the final report, the GDS and the hand-off
+# views.
 TOP_TOUCH_RESULTS := $(TOP_WORK)/results/asap7/dirchk_top/touch
-TOP_FINAL_RESULTS := $(TOP_TOUCH_RESULTS)
+TOP_SWAP_RESULTS := $(TOP_WORK)/results/asap7/dirchk_top/swap
+TOP_FINAL_RESULTS := $(TOP_SWAP_RESULTS)
 TOP_STAMPS       := $(TOP_WORK)/stamps
 TOP_STAGE        := flow/common/stage.sh
 PORT_VIEWS       ?= $(TOP_WORK)/port_views
@@ -49,10 +52,11 @@ TOP_ROUTE_IN     := $(TOP_DESIGN)/config.mk
 TOP_RIP_PINS     := $(TOP_DESIGN)/rip_pins.txt
 TOP_TOUCH_IN     := $(TOP_RIP_PINS) $(TOP_DESIGN)/eco_touch.tcl flow/common/eco_route.tcl $(TOP_DESIGN)/eco_rip.tcl \
                     $(TOP_DESIGN)/eco_retry.sh
+TOP_SWAP_IN      := $(TOP_DESIGN)/eco_swap.tcl $(TOP_DESIGN)/swaps.txt
 TOP_ECO_IN       := $(TOP_RIP_PINS) $(TOP_DESIGN)/eco.tcl $(TOP_DESIGN)/eco_clock.tcl $(TOP_DESIGN)/clock_arrival.tcl flow/common/eco_extract.tcl \
                     flow/common/eco_route.tcl $(TOP_DESIGN)/eco_rip.tcl $(TOP_DESIGN)/eco_retry.sh
 
-.PHONY: top-port-views top-synth top-floorplan top-place top-cts top-route top-eco top-touch top-final top-gds
+.PHONY: top-port-views top-synth top-floorplan top-place top-cts top-route top-eco top-touch top-swap top-final top-gds
 .PHONY: top-report top-check top-image
 
 # ---------------------------------------------------------------- partition views
@@ -175,14 +179,26 @@ top-touch: top-eco
 	@$(TOP_STAGE) $(TOP_STAMPS)/touch $(TOP_TOUCH_RESULTS)/5_route.odb $(TOP_STAMPS)/eco $(TOP_TOUCH_IN) \
 	  -- '$(call top_two_pass,$(TOP_ECO_RESULTS),$(TOP_TOUCH_RESULTS),eco_touch.tcl,5_8_touch_extract,5_9_touch,5_10_touch_extract,5_11_touch_repair)'
 
-top-final: top-touch
-	@$(TOP_STAGE) $(TOP_STAMPS)/final $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_STAMPS)/touch \
-	  -- '$(TOP_ORFS) FLOW_VARIANT=touch do-finish'
+# Threshold-voltage swaps listed in swaps.txt, each with the miss that it
+# mends, on the touched result (eco_swap.tcl): the flavors of a cell share
+# their layout, so nothing is placed or routed again. The list names cells of
+# one layout, and a cell whose master differs from the list stops the stage.
+top-swap: top-touch
+	@$(TOP_STAGE) $(TOP_STAMPS)/swap $(TOP_SWAP_RESULTS)/5_route.odb $(TOP_STAMPS)/touch $(TOP_SWAP_IN) \
+	  -- 'rm -rf $(TOP_SWAP_RESULTS) && mkdir -p $(TOP_SWAP_RESULTS) && \
+	      $(TOP_ORFS) run ECO_ODB=$(TOP_TOUCH_RESULTS)/5_route.odb ECO_SDC=$(TOP_TOUCH_RESULTS)/5_route.sdc \
+	        ECO_RESULTS=$(TOP_SWAP_RESULTS) ECO_SWAP_LIST=$(CURDIR)/$(TOP_DESIGN)/swaps.txt \
+	        RUN_SCRIPT=$(CURDIR)/$(TOP_DESIGN)/eco_swap.tcl RUN_LOG_NAME_STEM=5_12_swap && \
+	      test -s $(TOP_SWAP_RESULTS)/5_route.odb'
+
+top-final: top-swap
+	@$(TOP_STAGE) $(TOP_STAMPS)/final $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_STAMPS)/swap \
+	  -- '$(TOP_ORFS) FLOW_VARIANT=swap do-finish'
 
 # The merged layout takes the partition's own.
 top-gds: top-final
 	@$(TOP_STAGE) $(TOP_STAMPS)/gds $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_STAMPS)/final \
-	  $(PORT_RESULTS)/6_final.gds -- '$(TOP_ORFS) FLOW_VARIANT=touch do-gds'
+	  $(PORT_RESULTS)/6_final.gds -- '$(TOP_ORFS) FLOW_VARIANT=swap do-gds'
 
 # ---------------------------------------------------------------- placed checks
 top-report: top-place

@@ -6,7 +6,7 @@ FLOW_HOME         ?= /opt/orfs/flow
 CHECK_WORK        ?= build/checks
 CHECK_THREADS     ?= 2
 CHECK_PORT_DIR    ?= build/dirchk_port/results/asap7/dirchk_port/base
-CHECK_TOP_DIR     ?= build/dirchk_top/results/asap7/dirchk_top/touch
+CHECK_TOP_DIR     ?= build/dirchk_top/results/asap7/dirchk_top/swap
 CHECK_TOP_FLOW    ?= build/dirchk_top/results/asap7/dirchk_top/base
 
 # ---------------------------------------------------------------- inputs

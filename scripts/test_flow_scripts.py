@@ -6,14 +6,21 @@ flow/dirchk_top/eco_retry.sh as the top's ECO passes call it, with a
 stand-in for the flow's make command, which writes the attempt's log and,
 when told to, its result: a step passes when an attempt writes the result.
 drt_retry.sh runs again with the pin that a DRT-1231 names, eco_retry.sh
-once more with every wire ripped up, and both fail on every other ending."""
+once more with every wire ripped up, and both fail on every other ending.
+The top's swap list (flow/dirchk_top/eco_swap.tcl) is read by OpenROAD
+against a small database of two cells."""
+import os
 import subprocess
+
+import pytest
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 REPAIR = ROOT / "flow" / "common" / "route_repair.sh"
 RETRY = ROOT / "flow" / "common" / "drt_retry.sh"
 ECO_RETRY = ROOT / "flow" / "dirchk_top" / "eco_retry.sh"
+ECO_SWAP = ROOT / "flow" / "dirchk_top" / "eco_swap.tcl"
+KIT_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
 
 # The stand-in: attempt N's log holds the Nth line of PLAN. "ok" writes the
 # result, "pin NAME" ends with DRT-1231 on NAME, "fail" ends with another
@@ -236,3 +243,77 @@ def test_eco_retry_usage(tmp_path):
     assert result.returncode == 2
     assert "usage" in result.stderr
     assert (tmp_path / "results" / "5_route.odb").read_text() == "old"
+
+
+# ---------------------------------------------------------------- swap list
+# A database with u_inv (INVx1, RVT) and u_reg.q[3]$_DFF_ (AO21x1, RVT); the
+# list is read by eco_swap_apply, and the masters printed afterwards.
+SWAP_DRIVER = r"""
+set ::eco_swap_test 1
+source {%(script)s}
+read_lef {%(lef)s/asap7_tech_1x_201209.lef}
+foreach flavor {%(flavors)s} {
+  read_lef "%(lef)s/asap7sc7p5t_28_${flavor}_1x_220121a.lef"
+}
+set db [ord::get_db]
+set block [odb::dbBlock_create [odb::dbChip_create $db [$db getTech]] swap_test]
+odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] u_inv
+odb::dbInst_create $block [$db findMaster AO21x1_ASAP7_75t_R] {u_reg.q[3]$_DFF_}
+if {[catch {eco_swap_apply $block {%(list)s}} result]} {
+  puts "RESULT error $result"
+} else {
+  puts "RESULT swapped $result"
+}
+foreach inst [$block getInsts] {
+  puts "MASTER [$inst getName] [[$inst getMaster] getName]"
+}
+"""
+
+
+def run_swap(tmp_path, text, flavors="R L SL"):
+    (tmp_path / "swaps.txt").write_text(text)
+    driver = tmp_path / "driver.tcl"
+    driver.write_text(SWAP_DRIVER % {"script": ECO_SWAP, "lef": KIT_LEF, "flavors": flavors,
+                                     "list": tmp_path / "swaps.txt"})
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(driver)],
+                            capture_output=True, text=True, cwd=tmp_path)
+    lines = result.stdout.splitlines()
+    outcome = [line for line in lines if line.startswith("RESULT ")]
+    assert len(outcome) == 1, result.stdout + result.stderr
+    masters = dict(line.split()[1:3] for line in lines if line.startswith("MASTER "))
+    return outcome[0], masters
+
+
+def test_swap_list_applied(tmp_path):
+    outcome, masters = run_swap(
+        tmp_path,
+        "# instance  now  after\n"
+        "u_inv INVx1_ASAP7_75t_R INVx1_ASAP7_75t_SL   # setup\n"
+        "\n"
+        "u_reg.q\\[3\\]$_DFF_ AO21x1_ASAP7_75t_R AO21x1_ASAP7_75t_L  # hold\n")
+    assert outcome == "RESULT swapped 2"
+    assert masters == {"u_inv": "INVx1_ASAP7_75t_SL", "u_reg.q[3]$_DFF_": "AO21x1_ASAP7_75t_L"}
+
+
+@pytest.mark.parametrize("text,code", [
+    ("u_inv INVx1_ASAP7_75t_L INVx1_ASAP7_75t_SL\n", "FLW-1025"),
+    ("u_inv INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R\n", "FLW-1026"),
+    ("u_inv INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R\n", "FLW-1026"),
+    ("u_inv INVx1_ASAP7_75t_R INVx2_ASAP7_75t_SL\n", "FLW-1026"),
+    ("u_none INVx1_ASAP7_75t_R INVx1_ASAP7_75t_SL\n", "FLW-1024"),
+    ("u_inv INVx1_ASAP7_75t_R INVx1_ASAP7_75t_SL\nu_inv INVx1_ASAP7_75t_R INVx1_ASAP7_75t_L\n", "FLW-1023"),
+    ("u_inv INVx1_ASAP7_75t_R\n", "FLW-1022"),
+    ("# nothing\n\n", "FLW-1028"),
+])
+def test_swap_list_refused(tmp_path, text, code):
+    # A good line first: a refused list swaps nothing.
+    outcome, masters = run_swap(tmp_path, "u_reg.q[3]$_DFF_ AO21x1_ASAP7_75t_R AO21x1_ASAP7_75t_SL\n" + text
+                                if code != "FLW-1028" else text)
+    assert outcome.startswith("RESULT error") and code in outcome, outcome
+    assert masters == {"u_inv": "INVx1_ASAP7_75t_R", "u_reg.q[3]$_DFF_": "AO21x1_ASAP7_75t_R"}
+
+
+def test_swap_list_unknown_master(tmp_path):
+    outcome, masters = run_swap(tmp_path, "u_inv INVx1_ASAP7_75t_R INVx1_ASAP7_75t_SL\n", flavors="R L")
+    assert outcome.startswith("RESULT error") and "FLW-1027" in outcome, outcome
+    assert masters["u_inv"] == "INVx1_ASAP7_75t_R"

@@ -11,8 +11,8 @@ related_clocks = [["core_clk", "fab_clk"]]
 
 [files]
 synth = "build/dirchk_top/results/asap7/dirchk_top/base/1_2_yosys.v"
-odb   = "build/dirchk_top/results/asap7/dirchk_top/touch/6_final.odb"
-gds   = "build/dirchk_top/results/asap7/dirchk_top/touch/6_final.gds"
+odb   = "build/dirchk_top/results/asap7/dirchk_top/swap/6_final.odb"
+gds   = "build/dirchk_top/results/asap7/dirchk_top/swap/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -216,8 +216,10 @@ longer fits one six-hour session. Each stage keeps a stamp of its inputs'
 hash, so a stopped run goes on from its first unbuilt stage. Other targets are `make model`
 (Murphi protocol models, outside CI, needs the Debian package rumur), the stage
 targets port-place to port-gds and top-synth to top-gds (top-eco, the ECO on
-the routed database, and top-touch, which sets the SRAM clock leads on the
-ECO's extracted result, lie between top-route and top-final), port-image and
+the routed database, top-touch, which sets the SRAM clock leads on the
+ECO's extracted result, and top-swap, which changes the threshold voltage
+of the cells that flow/dirchk_top/swaps.txt lists on the touched result,
+lie between top-route and top-final), port-image and
 top-image. `make power-estimate-port` and then `make power-estimate-top`
 estimate each level's power at the workload from its clock tree database,
 before routing: a gate-level run of the bench's workload gives every net's
