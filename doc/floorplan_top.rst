@@ -576,12 +576,12 @@ one layout: when the touch-up stage's result changes, the stage stops
 until the list is written again from that result's misses.
 
 The list of run defects-1 mends the four misses of the project's checks on
-its touched result (run record of defects-1, section 11), chosen on flat
+its touched result (run record of defects-1, sections 10 and 11), chosen on flat
 timing of that result in func mode with the swaps made in the same session
 (trial swap-1), at SS and FF, and in shift mode:
 
-* fab_clk against core_clk, 32.4 ps at SS: in every crossing pair the
-  core_clk end was the later, so the whole fab_clk tree comes later. The
+* fab_clk against core_clk, 32.4 ps at SS: in each of the widest crossing
+  pairs the core_clk end was the later, so the whole fab_clk tree comes later. The
   touch-up's fab_clk step tries a whole delay buffer, some 24 ps at SS,
   and kept none; the last cell of the fab_clk delay chain in RVT adds
   12.0 ps at SS and 3.5 ps at FF (trial: 20.4 ps at SS, 22.9 ps at FF);

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. 2026-12-26_defects1.rst   Layout of the defect mends, first start
+.. 2026-12-26_defects1.rst   Layout of the defect mends
 .. ============================================================================
 
 ===============
@@ -403,21 +403,159 @@ latency, AHB hold):
 
 The crossing skew was 33.1 ps at SS in the touch-up's own estimate, whose
 fab_clk step tries one delay buffer after the fab_clk mux and found none
-that lessens the skew over the 511 pairs (cost 75.5 to 80.7): the pairs'
-core_clk ends spread wider than a delay of the whole fab_clk tree can
-serve. The SRAM lead at FF belongs to bank 2 (registers at 321.5 ps on
+that lessens the skew over the 511 pairs (cost 75.5 to 80.7). That the
+pairs' core_clk ends spread wider than a delay of the whole fab_clk tree
+can serve, as this record first read it, is wrong: section 10 finds every
+widest pair with its core_clk end the later, and a 12 ps delay of the whole
+tree mends it. The SRAM lead at FF belongs to bank 2 (registers at 321.5 ps on
 average, one SRAM pin at 293.5 ps). Before its edits the touch-up's
 estimate put u_dir_b2_s1 at 30.0 ps and u_pend_b2 at 27.6 ps at FF, and it
-moved the taps of both up a tree level; which of the bank's pins the
-check's figure belongs to was not traced. The flat hold at FF is the path that
+moved the taps of both up a tree level; section 10 traces the figure to
+u_dir_b2_s1. The flat hold at FF is the path that
 the top's sign-off, timed against the partition's view, passes at +3.1 ps;
-the flat setup miss is a path between two partitions through the top. None
-of these was traced further, and no ECO was run on them.
+the flat setup miss is a path between two partitions through the top.
+Sections 10 and 11 trace them and mend them by a further stage.
 
-10 Not Yet Run
+10 Trial Swap-1
+===============
+
+A new session (2026-12-27, 11:32) found the build folder in place. The
+four misses were traced on the touched result (touch/6_final.v and .spef,
+with the partition's final netlist and SPEF) in OpenSTA sessions set up as
+the project's flat check sets them up (scripts/flat_timing.tcl's
+libraries, netlists, parasitics, SDC and asynchronous link clocks, with
+scripts/clock_sinks.tcl), func mode at SS and FF and shift mode at SS and
+FF, 4 or 2 threads each. Each session walked the clock paths of the
+crossing pairs' and the SRAMs' sinks, then changed cells with
+replace_cell, printed the worst setup and hold endpoints, the totals, the
+crossing pairs and the SRAM leads, and put the cells back. The sessions ran
+by hand from a work folder outside the checkout; their script is not in
+the tree.
+
+What the traces found (SS unless named):
+
+.. code-block:: text
+
+   crossing   each of the widest pairs has its core_clk end the later:
+              u_ahb.clear_toggle (fab_clk, 526.0) -> u_log_control.log_count[25]
+              (core_clk, 558.5), u_core_reset_sync.sync_out (554.0) ->
+              u_ahb.hreadyout (524.0); fab_clk registers 524 to 531 ps.
+              fab_clk's 14-cell BUFx4 delay chain, 24.2 ps a cell, feeds the
+              whole fab_clk tree.
+   SRAM lead  u_dir_b2_s1 at FF: 293.5 ps, bank 2's registers 321.5 ps on
+              average; its pin's own buffer sram_clk_u_dir_b2_s19745 is BUFx4 RVT.
+   setup      u_port2 u_read.evt_data[68] -> u_port3 u_read.second, -1.2 ps,
+              and u_port3 u_read.rptr_bin[4], -1.1 ps: the top part of the
+              path holds RVT cells _37584_, _37585_, _37586_, _44735_, _44736_.
+   hold, FF   u_port3 evt_data[50] -> u_engine.u_merge.bound_ts[124] -2.2 ps,
+              [125] -0.1 ps; the one top cell of the data path (_34735_) is
+              RVT, the kit's slowest flavor; the capture clock comes through
+              clkbuf_5_24_0 -> eco_clk_delay_43_13091 -> clkbuf_leaf_16 (BUFx12 LVT).
+
+Sets tried, each from the touched result (crossing SS / FF, worst flat
+setup SS, worst flat hold FF, in ps):
+
+.. code-block:: text
+
+   before                                              32.4 / 26.4   -1.2    -2.2
+   set1  core leaf delay SLVT, fab leaf RVT, SRAM LVT,
+         five setup cells SLVT, _34735_ to LVT          30.3 / 25.1   +10.6   -4.9
+   set3  set1 without _34735_, leaf_16 SLVT             30.3 / 25.1   +10.6   -0.2
+   set4  set3 with fab_clk_delay_139766 RVT for the
+         fab leaf                                       18.2 / 21.7   +10.6   -0.2
+   set6  set4 without the core leaf delay, with
+         eco_clk_delay_43_13091 SLVT                    20.4 / 22.9   +10.6   +1.3
+   set7  set6 and clkbuf_5_24_0 SLVT                    20.4 / 22.9   +10.6   +1.5
+
+Set1's LVT on _34735_ made the hold 2.7 ps worse, since LVT is faster
+than RVT; the kit has no slower flavor. With set7 the SRAM leads are 43.1
+to 57.3 ps at SS and 31.9 to 47.0 ps at FF, bound_ts[124]'s hold +3.3 ps
+at FF, and the worst flat hold at FF +1.5 ps on u_engine.u_merge.g_leaf[2]
+.u_node.q1_event[23], which none of the swaps reaches (the same before). In
+shift mode the worst flat hold stays +6.1 ps at FF and goes from +18.2 to
++27.1 ps at SS. A further swap of eco_clk_split_1_13047 to SLVT, above the
+register of the top's worst clock slew, took its slew at FF from 57.1 to
+56.4 ps only and was left out. Set7 is flow/dirchk_top/swaps.txt.
+
+11 Swap Stage and Fourth Start
+==============================
+
+Commit 5cd718a adds the stage top-swap between top-touch and top-final:
+flow/dirchk_top/eco_swap.tcl gives the cells of flow/dirchk_top/swaps.txt
+their new flavor on the touched routed database, without legalizing or
+routing, and the finish, GDS, sign-off and checks read its swap variant
+(Top Floorplan, section 8.2). ``make top-gds`` (12:08 to 12:17) found every
+stage up to the touch-up up to date; the swap stage (log 5_12_swap) changed
+10 cells, then finish and GDS ran. The layout picture of the swap variant
+(``make top-image``) is byte for byte runs/images/dirchk_top_defects1.png,
+since the picture shows no implant layer.
+
+``signoff run signoff/dirchk_top.toml -j 8 --record`` (12:20 to 13:06)
+gave **SIGNOFF OPEN, 28 passed**, open: slack, the tool row of the link
+inputs' functional hold alone. Excerpt:
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed, 337 s
+           fail hold/func/SS: -0.19701 ns (at least 0), lnk5_m2s_rec[70] to u_port5/m2s_rec[70];
+                2008 of 12560 endpoints miss [open: tool: ...]
+   PASS  clocks       13 of 13 items passed      (slew/func/TT 59.738 ps, at most 60)
+   PASS  drc, lvs, routing, power, ir, gatesim, macros, rtl, mutants, coverage, ...
+   figures: power_mw=99.1 setup_slack_ns=0.013265 hold_slack_ns=-0.19701
+   SIGNOFF OPEN dirchk_top (not signed off): 28 passed; open: slack
+
+Slack by mode and corner (ps), from the run's report:
+
+.. code-block:: text
+
+   func  setup  SS +13.3   TT +229.8   FF +344.7
+   func  hold   SS -197.0  TT -146.6   FF -118.4   (link inputs, the tool row)
+   shift setup  SS +401.4  TT +566.9   FF +660.7
+   shift hold   SS +27.1   TT +16.1    FF +6.7
+
+Also: power 99.10 mW, IR drop 0.54 %, DRC 0 and LVS pass, coverage
+99.76 % lines and 99.45 % branches, mutants 27 of 30 and 20 of 20. The
+only figure of runs/signoff.csv that changed is power_mw (99.0933 to
+99.1003). ``make check-top-hold``: +27.1 ps at SS, +16.1 ps at TT, +6.7 ps
+at FF (u_port4/evt_data[23] to u_engine.u_merge.g_leaf[2].u_node.q1_event[23]);
+pass.
+
+``make -k checks-layout`` (12:20 to 13:10, both levels): **all 134 CHECK
+lines PASS**. The four misses of section 9 and the figures that the swaps
+move:
+
+.. code-block:: text
+
+   CHECK clock_fab_core_crossing_ss_ps 20.4 <=30 PASS     (32.4 before)
+   CHECK clock_fab_core_crossing_ff_ps 22.9 <=30 PASS     (26.4)
+   CHECK clock_sram_lead_min_ss_ps 43.1 >=28 PASS         (34.0)
+   CHECK clock_sram_lead_min_ff_ps 31.9 >=28 PASS         (28.0)
+   CHECK flat_setup_wns_func_ss_ps 10.6 >=0 PASS          (-1.2)
+   CHECK flat_hold_wns_func_ff_ps 1.5 >=0 PASS            (-2.2)
+   CHECK flat_hold_wns_shift_ss_ps 27.1 >=0 PASS          (18.2)
+   CHECK clock_fab_clk_insertion_ss_ps 544.3 <=600 PASS   (532.3)
+   CHECK vt_slvt_share_pct 13.02 <=28.0 PASS              (13.00, top)
+
+Every figure equals trial swap-1's. The worst flat functional hold at FF,
++1.5 ps, is thin; the top's sign-off gives that endpoint +6.7 ps against
+the partition's view.
+
+A CI dry run of 5cd718a (clean clone, empty HOME, system PATH only, nice
+19 beside the sign-off run and the checks) passed: 12 steps, 26.6 minutes.
+
+A later commit corrects two comments of flow/dirchk_top/swaps.txt (the
+record's section number, and "each of the widest" crossing pairs where
+"every" stood), which changes the swap stage's input hash: ``make
+top-gds`` (13:14 to 13:23) ran the swap, finish and GDS stages again, and
+5_route.odb, 6_final.odb, 6_final.def and 6_final.v came out byte for byte
+the same as the ones that the sign-off run and the checks above read. The
+SPEF and GDS, which carry the time they were written, were not compared,
+and sign-off was not run again.
+
+12 Not Yet Run
 ==============
 
-A new ECO to mend the four misses of the project's top checks above, and a
-run of ``make signoff`` whole from an empty build folder on this RTL (the
-levels were built across three sessions, with stage stamps). The top's
-power by kind (scripts/power_table.py) was not run on this layout.
+A run of ``make signoff`` whole from an empty build folder on this RTL:
+the levels were built across four sessions, with stage stamps, and the
+partition's sign-off of section 6 stands for its part. The top's power by
+kind (scripts/power_table.py) was not run on this layout.

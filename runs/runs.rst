@@ -60,6 +60,7 @@ before global routing.
    defects-1 (repaired)   fb3c21c    partition PASS, release +10.3   0       +6.1        0          0         5,132 (cells)
    defects-1 (top, 2nd)   8c9710e    top       ECO stopped   +6.4    \-      +8.0 (flow) 0          \-        \-
    defects-1 (top, 3rd)   3db7d85    top       sign-off      +13.3   0       -197.0      0          0         4,352 (cells)
+   defects-1 (top, swap)  5cd718a    top       sign-off      +13.3   0       -197.0      0          0         4,352 (cells)
    ====================== ========== ========= ============= ======= ======= =========== ========== ========= ===============
 
 The partition's figures of run port-routed are the sign-off command's, with
@@ -125,7 +126,14 @@ each routing pass ended in its first attempt, and the top went on to GDS
 and its sign-off run (row defects-1 (top, 3rd)): SIGNOFF OPEN with 28
 passed, only the tool row open, 99.09 mW; four project checks miss on it
 (fab_clk against core_clk 32.4 ps at SS, one SRAM lead at FF under 28 ps,
-flat functional setup -1.2 ps at SS and hold -2.2 ps at FF). Trial rt-2 ran the route repair of commit 48290ef on
+flat functional setup -1.2 ps at SS and hold -2.2 ps at FF). Trial
+swap-1 traced those four on the touched result and chose ten
+threshold-voltage swaps, which commit 5cd718a makes in a new stage,
+top-swap, on the routed database with no new routing; the fourth start
+ran the swap, finish, GDS and sign-off (row defects-1 (top, swap)):
+SIGNOFF OPEN with 28 passed, only the tool row open, shift hold +6.7 ps at
+FF, and every one of the 134 CHECK lines of the project's layout checks
+passes. Trial rt-2 ran the route repair of commit 48290ef on
 release-6's partition: its second attempt got past DRT-1231 but kept two
 markers after six router rounds. Both are recorded in
 runs/2026-12-26_release7.rst. Run release-2 was the release
@@ -181,4 +189,6 @@ f61e1fb did so. Later dry runs find it installed.
                               stage)
    3db7d85    19.8 min        12 passed, 0 failed (system PATH only, at nice 19 beside the top's
                               finish, GDS and sign-off run)
+   5cd718a    26.6 min        12 passed, 0 failed (system PATH only, at nice 19 beside the top's
+                              sign-off run and the project's layout checks)
    ========== =============== ==========================================

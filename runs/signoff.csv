@@ -23,7 +23,7 @@ dirchk_top,hold_slack_ns,-0.197008
 dirchk_top,max_delays_ns,1
 dirchk_top,multicycles,5
 dirchk_top,period_ns,1
-dirchk_top,power_mw,99.0933
+dirchk_top,power_mw,99.1003
 dirchk_top,setup_slack_ns,0.013265
 dirchk_top,synth_cells,25421
 dirchk_top,timed_endpoints,25524

@@ -20,11 +20,11 @@ and the clock nets.
 
 ## Status
 
-**The partition of main signs off. The top of main is laid out to GDS and
-its sign-off run is open on the tool row alone, as release 1.0's, but four
-of the project's checks miss on it (below), so main is not signed off as a
-whole.** Since run release-7, main mends three design defects and one
-constraint comment:
+**The partition of main signs off. The top of main is laid out to GDS, its
+sign-off run is open on the tool row alone, as release 1.0's, and every
+project check passes on it; main is therefore in release 1.0's state, not
+signed off as a whole for the tool row (below).** Since run release-7, main
+mends three design defects and one constraint comment:
 
 * an S grant while another host holds E went unreported after a BIRsp:
   BIRspE and BIRspEBlk now make their own event, BIRSP_E, which takes
@@ -47,9 +47,10 @@ setup arcs at the input slew that the top must keep and judges the
 touch-up's fab_clk step on the crossing pairs.
 
 Run defects-1 (runs/2026-12-26_defects1.rst) lays out this RTL from an
-empty build folder. Every ECO of the layout is a scripted stage of the
-flow (route repair of the partition, ECO and touch-up of the top), so no
-script or patch of an earlier ECO is left outside the build.
+empty build folder, in four starts with stage stamps. Every ECO of the
+layout is a scripted stage of the flow (route repair of the partition,
+ECO, touch-up and threshold-voltage swaps of the top), so no script or
+patch of an earlier ECO is left outside the build.
 
 * The partition signs off: SIGNOFF PASS with the release bars
   (`signoff run --release`, 28 checks), setup +10.3 ps at SS, hold +6.1 ps
@@ -60,21 +61,21 @@ script or patch of an earlier ECO is left outside the build.
   sign-off run (`signoff run signoff/dirchk_top.toml --record`) gives
   SIGNOFF OPEN with 28 checks passed: the only open item is the link
   inputs' functional hold, the tool row below. Setup +13.3 ps at SS, shift
-  hold +3.1 ps at FF, clock slew 59.7 ps (limit 60), 99.09 mW, IR drop
+  hold +6.7 ps at FF, clock slew 59.7 ps (limit 60), 99.10 mW, IR drop
   0.54 %, DRC and LVS pass. Each routing pass of its ECO and touch-up
   stages rips up u_port0's 130 east-edge nets and, after a DRT-1231,
   routes every net again (commit 3db7d85); in this run every pass routed
   in its first attempt.
-* Four of the project's checks miss on the top (`make checks-layout`, run
-  defects-1): fab_clk against core_clk 32.4 ps at SS (bound 30; the
-  touch-up's fab_clk step found no fab_clk buffer that lessens it), the
-  lead of one bank-2 SRAM clock pin at FF, which rounds to 28.0 ps and lies
-  under its 28 ps bound, flat functional setup -1.2 ps at SS (-2.4 ps in all,
-  worst from u_port2's u_read.evt_data[68] to u_port3's u_read.second,
-  through the top), and flat functional hold -2.2 ps at FF (u_port3's
-  evt_data[50] into the merge's bound_ts[124], which the top's sign-off,
-  timed against the partition's view, passes at +3.1 ps). Every other
-  project check passes, check-top-hold among them.
+* Every project check passes on both levels (`make checks-layout`, 134
+  CHECK lines, and `make check-top-hold`). Four of them missed on the
+  touched top (fab_clk against core_clk 32.4 ps at SS, one bank-2 SRAM
+  lead at FF under 28 ps, flat functional setup -1.2 ps at SS and hold
+  -2.2 ps at FF); the swap stage top-swap (commit 5cd718a, Top Floorplan,
+  section 8.2) mends them with ten threshold-voltage swaps on the routed
+  database, chosen on flat timing of that result (trial swap-1): 20.4 ps,
+  31.9 ps, +10.6 ps and +1.5 ps. The flat hold at FF is thin: +1.5 ps on a
+  partition output into the merge, which the top's sign-off, timed against
+  the partition's view, passes at +6.7 ps.
 
 Release 1.0 (below) is the release and carries the three defects. Release
 1.1 (power, run release-7, runs/2026-12-26_release7.rst) is not shipped:
@@ -129,14 +130,12 @@ against each partition view's own link-tree insertion (-215.3 ps at SS,
 -118.4 ps in run defects-1). Two checks of the project stand in. The
 flat timing check (`make check-flat-timing`) times the link inputs with
 their 400 ps and 20 ps budgets from the mean arrival at the partitions' link
-registers; it passed functional hold in run release-5 (+21.2, +13.0 and
-+2.3 ps at SS, TT and FF), and in run defects-1 it gives +27.1 and +15.3 ps
-at SS and TT and misses at FF by 2.2 ps on a partition output into the
-top's merge (above), so on main the stand-in does not pass whole.
+registers; it passes functional hold: +21.2, +13.0 and +2.3 ps at SS, TT
+and FF in run release-5, and +27.1, +15.3 and +1.5 ps in run defects-1.
 `make check-top-hold` reads the sign-off run's own
 endpoint slacks and gives the worst functional hold of the top without the
 link inputs: +25.3 ps at SS, +14.1 ps at TT and +7.0 ps at FF on run
-release-5, and +27.1, +16.1 and +3.1 ps on run defects-1, so every other
+release-5, and +27.1, +16.1 and +6.7 ps on run defects-1, so every other
 endpoint passes. The row was tried again with signoff 1.6d in runs
 release-5 and defects-1 and stays open.
 
@@ -156,14 +155,14 @@ are estimates.
 | partition timing, shift | slack not negative | setup +480 ps, hold +6.1 ps (FF) | sign-off, defects-1 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 28 checks | defects-1 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; open slack (tool row only) | defects-1 |
-| top timing, func | slack not negative | setup +13.3 ps (SS), +229.8 ps (TT), +344.7 ps (FF); hold without link inputs +27.1 / +16.1 / +3.1 ps (SS / TT / FF); link inputs -197.0 ps (SS, a tool row), -146.6 ps (TT), -118.4 ps (FF) | sign-off and make check-top-hold, defects-1 |
-| top timing, shift | slack not negative | setup +401.4 ps (SS), hold +27.1 / +16.1 / +3.1 ps (SS / TT / FF) | sign-off, defects-1 |
-| flat timing, func | slack not negative | setup **-1.2 ps (SS), missed**, +229.8 ps (TT), +344.7 ps (FF); hold +27.1 ps (SS), +15.3 ps (TT), **-2.2 ps (FF), missed** | make check-flat-timing, defects-1 |
-| flat timing, shift | slack not negative | setup +228.3 ps (SS); hold +18.2 ps (SS), +15.7 ps (TT), +6.1 ps (FF); no endpoint unconstrained | make check-flat-timing, defects-1 |
+| top timing, func | slack not negative | setup +13.3 ps (SS), +229.8 ps (TT), +344.7 ps (FF); hold without link inputs +27.1 / +16.1 / +6.7 ps (SS / TT / FF); link inputs -197.0 ps (SS, a tool row), -146.6 ps (TT), -118.4 ps (FF) | sign-off and make check-top-hold, defects-1 |
+| top timing, shift | slack not negative | setup +401.4 ps (SS), hold +27.1 / +16.1 / +6.7 ps (SS / TT / FF) | sign-off, defects-1 |
+| flat timing, func | slack not negative | setup +10.6 ps (SS), +229.8 ps (TT), +344.7 ps (FF); hold +27.1 ps (SS), +15.3 ps (TT), +1.5 ps (FF) | make check-flat-timing, defects-1 |
+| flat timing, shift | slack not negative | setup +228.3 ps (SS); hold +27.1 ps (SS), +15.7 ps (TT), +6.1 ps (FF); no endpoint unconstrained | make check-flat-timing, defects-1 |
 | core_clk skew across the hierarchy | 100 ps | 76.3 ps (SS), 67.1 ps (TT), 69.6 ps (FF) | make check-flat-timing, defects-1 |
 | top core_clk tree | 600 ps | 563.7 ps, 76.3 ps skew at SS (350.3 ps, 69.6 ps at FF) | make check-clocks-top, defects-1 |
-| fab_clk against core_clk | 30 ps | **32.4 ps (SS), missed**, 26.9 ps (TT, flat), 26.4 ps (FF) | make check-clocks-top, defects-1 |
-| SRAM clock lead ahead of its bank | 28 to 60 ps (the project's clock check; planned about 40) | 34.0 to 57.3 ps (SS), 30.3 to 51.8 ps (TT, flat), **28.0 (under 28 before rounding, missed)** to 47.0 ps (FF) | make check-clocks-top, defects-1 |
+| fab_clk against core_clk | 30 ps | 20.4 ps (SS), 20.6 ps (TT, flat), 22.9 ps (FF) | make check-clocks-top, defects-1 |
+| SRAM clock lead ahead of its bank | 28 to 60 ps (the project's clock check; planned about 40) | 43.1 to 57.3 ps (SS), 38.9 to 51.8 ps (TT, flat), 31.9 to 47.0 ps (FF) | make check-clocks-top, defects-1 |
 | clock slew, top | 60 ps at TT | 59.7 ps | sign-off, defects-1 |
 | hold buffers | under 8% / 10% of cell area | 1.82% partition (1,280, 93.3 um2), 6.06% top (3,618, 263.8 um2) | make check-hold-share, defects-1 |
 | sustained verdicts | 990 per kcycle | 1000 per kcycle | bench +test=workload, sign-off defects-1 |
@@ -174,7 +173,7 @@ are estimates.
 | partition utilization | 58% | 65.0% after tree and repair (59.7% at placement) | sign-off and make check-outline, defects-1 |
 | partition outline | about 3:1 | 158.436 x 52.920 um (2.99:1), 8,384 um2 | defects-1 |
 | top outline | about 2:1 | 237.924 x 482.220 um (2.03:1), 114,732 um2 | defects-1 |
-| SLVT cells | at most 28% | 7.32% partition, 13.00% top | make check-vt-share, defects-1 |
+| SLVT cells | at most 28% | 7.32% partition, 13.02% top | make check-vt-share, defects-1 |
 | scan chains | at most 1,000 flops, every chain flushes | 930 to 931 (lnk_clk), 855 (core_clk), 9 chains flush in the partition; no chain fails at the top | make check-scan-shift, defects-1 |
 | lnk_clk tree, partition | 350 ps, 80 ps skew | 322 ps, 48.2 ps at SS | make check-clocks-port, defects-1 |
 | core_clk tree, partition | about 150 ps, 80 ps skew | 193 ps, 11.1 ps at SS | make check-clocks-port, defects-1 |
