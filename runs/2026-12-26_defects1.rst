@@ -552,10 +552,36 @@ the same as the ones that the sign-off run and the checks above read. The
 SPEF and GDS, which carry the time they were written, were not compared,
 and sign-off was not run again.
 
-12 Not Yet Run
+12 Top Power
+============
+
+scripts/power_table.py on the fourth start's top sign-off run
+(power/instances.tsv, layout/final.v, report.json; each partition at its
+own sign-off run's 5.530 mW; clocks core_clk, fab_clk and lnk_clk0 to
+lnk_clk7) gives the total of the run, 99.10 mW. Its larger kinds:
+
+.. code-block:: text
+
+   kind                                                cells     total mW
+   hardened block dirchk_port (its own run)                8        44.24
+   SRAM fakeram_256x128 (assumed, [power] macro_mw)        8        24.00
+   SRAM fakeram_256x128 (Liberty)                          8         7.47
+   SRAM fakeram7_128x64 (assumed, [power] macro_mw)        4         6.00
+   clock tree core_clk                                   643         4.69
+   SRAM fakeram7_128x64 (Liberty)                          4         4.07
+   registers core_clk, free-running clock               2776         3.70
+   SRAM fakeram_256x64 (assumed, [power] macro_mw)         1         1.50
+   repair buffers                                       2702         0.97
+   combinational logic                                 18613         0.92
+   clock tree fab_clk                                     34         0.13
+   total                                              151255        99.10
+
+13 Not Yet Run
 ==============
 
 A run of ``make signoff`` whole from an empty build folder on this RTL:
 the levels were built across four sessions, with stage stamps, and the
-partition's sign-off of section 6 stands for its part. The top's power by
-kind (scripts/power_table.py) was not run on this layout.
+partition's sign-off of section 6 stands for its part. ``make handoff`` ran
+on the swap variant after the fourth start and wrote every view (fab_clk's
+mean arrival 541.4 / 404.9 / 325.8 ps at SS / TT / FF); the Integration
+Notes keep release 1.0's figures.
